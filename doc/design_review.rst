@@ -1,0 +1,201 @@
+=========================
+Almansa-TTU design review
+=========================
+
+1 Scope
+=======
+
+The plan of Almansa-TTU was reviewed before any design work by reviewers who
+had no part in it and were given only the requirements and the plan. They
+worked concrete cases through it and reported only faults that they could
+show, each with its failing case. Rows R1 to R15 come from the review of the
+first plan, in which R9 repeats R1. Rows S1 to S6 come from the review of the
+revised plan. The plan was fixed after each review, and the specification and
+the Interface document state the result.
+
+2 Findings
+==========
+
+Each finding is listed below with its severity, the fix or the reason for
+none, and the test or run that covers it. Test names are testbench runs
+(``+test=NAME``), and section numbers refer to the specification unless the
+Interface document is named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 32 9 30 23
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Key K at subtable 0, bucket 3A, way 2 moves to way 0. The row is read
+       once, written with K in way 0, then written again from the old read
+       with way 2 cleared, so K is lost while its counters stay raised. A
+       move to the same slot cleared the rule outright.
+     - critical
+     - The second write within one row is built from the first write's
+       result. A move to the same slot writes the action only (section 5.2).
+     - ``+test=commands``, the ordering model
+   * - R2
+     - A bucket is cleared at edge T and its counters fall at T+1. A later
+       lookup fails the filter, the bucket is not enabled, and its stale
+       output still holds the deleted key, which matches.
+     - major
+     - Each type's pass bit is registered at E3 and gates that type's
+       compares (section 3.2).
+     - ``+test=ordering``
+   * - R3
+     - One pending insert is under the count threshold, and the parser fills
+       lane 0 in every cycle. Lane 1 applies the rule and lane 0 never does.
+     - major
+     - The bubble request also rises when the oldest command has waited
+       more than 32 cycles, and every command completes within a stated
+       bound (Interface, section 5).
+     - ``+test=ordering``, ``+test=traffic``
+   * - R4
+     - Untagged headers between the two 32-bit writes of the 39-bit default
+       action take the new low bits with the old high bits.
+     - major
+     - The low word goes to a shadow register, and the high word's write
+       loads all 39 bits at once (Interface, section 6.5).
+     - ``+test=default``
+   * - R5
+     - With one counter, one bucket and one action slot, the ordering model
+       could not express a relocation, and its completion check failed
+       under a lookup in every cycle.
+     - major
+     - The model has both lanes, one counter shared by two keys, one bucket
+       in each subtable with two ways, and a parser that grants a bubble
+       within its bound (section 5.6).
+     - the ordering model
+   * - R6
+     - Lane 1 has read a row for an insert when the BIST zeroes every macro,
+       and then writes the old row back. A header at E3 reads a bucket
+       during BIST writes and leaves with a wrong action.
+     - critical
+     - The BIST raises both bubble requests, drops new headers and waits for
+       drained pipelines and an empty queue before it takes the macros
+       (section 6).
+     - ``+test=bist``
+   * - R7
+     - The parser ignores the bubble request, the queue fills, and the next
+       command write holds ``s_axi_awready`` low for good, which also blocks
+       a BIST start.
+     - major
+     - A write to a full queue completes at once with SLVERR and sets a
+       sticky overflow bit (Interface, section 7.3).
+     - ``+test=regs``
+   * - R8
+     - The kit's only flip-flop with a reset has no scan input. A core reset
+       that stopped ACLK left the register port's synchronizer without
+       edges, and a divider with no reset stayed unknown in four-state
+       simulation.
+     - major
+     - Every reset is synchronous through synchronizers on ``clk``, ACLK runs
+       through a core reset, the divider is held by the AXI reset, and every
+       clock gate opens during reset (section 8).
+     - four-state reset simulation, ``+test=reset_core``,
+       ``+test=reset_axi``, ``+test=reset_both``
+   * - R9
+     - A relocation to the same slot deleted the rule. This is R1, found
+       independently.
+     - major
+     - As R1.
+     - ``+test=commands``
+   * - R10
+     - A repeated delete of an absent key cleared another key's slot and
+       decremented a counter shared with a live key to 0, so the live key
+       failed the filter. A counter at 0 wrapped to 15. An insert into an
+       occupied way replaced a live rule.
+     - major
+     - Each command is checked against the row it read, writes nothing on a
+       mismatch and sets a sticky error bit. A counter at 0 is never
+       decremented (Interface, section 7.2).
+     - ``+test=commands``
+   * - R11
+     - The 9 um pair channels are rows under 14 um beside a macro, which get
+       no tap from the stock tap step, so every cell in them is beyond the
+       30 um tap distance.
+     - critical
+     - The floorplan script places a tap in every channel row, and the
+       floorplan check counts them (section 9.5).
+     - floorplan check, early sign-off run on the placed design
+   * - R12
+     - Hold buffers of about 110 ps at the SRAM pins after the select, 30 to
+       60 ps of SRAM clock lag and a 150 um wire took E4 to 625 to 665 ps. The pass
+       decision ran 90 to 125 um to the bucket enables.
+     - major
+     - Hold delay sits on the executor and BIST legs ahead of the select,
+       the table pairs are flipped so their enables face the filter's read
+       data, and the budgets include skew and wire (section 11).
+     - placed and routed timing reports
+   * - R13
+     - Four action banks side by side buried three banks' pins against
+       their neighbours, and four pin channels did not fit the outline.
+     - major
+     - The banks stand in two facing pairs with one channel each and their
+       wrappers in the bays (section 9.2).
+     - floorplan check
+   * - R14
+     - The bump arithmetic gave each rail its own 50 um array. One
+       alternating 50 um array gives about 15 bumps a rail and twice the
+       current a bump.
+     - major
+     - The grid is designed for one alternating array, which also meets the
+       looser reading (section 10.2).
+     - IR run
+   * - R15
+     - After an idle stretch the lane gate is closed, and ``prsL_valid``
+       arrives 435 ps into the cycle with 40 to 80 ps left to open the gate
+       of about 3,600 registers.
+     - major
+     - The input registers and their valid bit are never gated, and the lane
+       gate is enabled from registered stage valid bits (section 3.3).
+     - ``+test=ordering``, placed and routed timing reports
+   * - S1
+     - The core leaves reset before the register port's request registers
+       are cleared, and a stale command push or BIST start reaches the core.
+     - major
+     - ACLK runs through a core reset, the core reset clears the port's
+       request registers on ACLK, and the 16-cycle minimum covers two
+       synchronizer stages and at least two ACLK edges (section 8).
+     - ``+test=reset_core``
+   * - S2
+     - A core reset alone stopped ACLK and reset the AXI handshake, so
+       transfers already accepted got no response.
+     - critical
+     - ACLK runs through a core reset, and only ``s_axi_aresetn`` resets the
+       AXI handshake. Core register accesses during a core reset end with
+       SLVERR (Interface, section 9.1).
+     - ``+test=reset_core``
+   * - S3
+     - The shift mode held ``scan_en`` at 1, so the capture paths between
+       the ACLK domain and the core were never timed for hold.
+     - major
+     - The shift mode fixes only ``test_mode`` at 1 and leaves ``scan_en``
+       free, so shift and capture are both timed (section 7.3).
+     - sign-off timing in mode shift
+   * - S4
+     - A relocation to another slot checked only the old way, and
+       overwrote a live rule held in the new way.
+     - major
+     - The old way must hold the key and the new way must be empty, else
+       nothing is written and cmd_error is set (Interface, section 7.2).
+     - ``+test=commands``
+   * - S5
+     - The plan did not say whether a single-tagged header's only tag is the
+       S-tag or the C-tag, so every edit of such a header was undefined.
+     - major
+     - The only tag is the C-tag, and there is no S-tag. The edit table gives
+       every operation pair for 0, 1 and 2 tags (Interface, section 4.2).
+     - ``+test=edit``
+   * - S6
+     - A tagged header that misses both tables had no defined action or hit
+       flag.
+     - major
+     - It takes the default action with ``dnL_hit`` at 0, selected at the
+       action register from the registered hit bit (section 3.2).
+     - ``+test=default``

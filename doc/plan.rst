@@ -1,0 +1,947 @@
+=========================
+Almansa-TTU specification
+=========================
+
+1 Design
+========
+
+Almansa-TTU is the VLAN tag translation unit of a metro aggregation switch.
+Each lookup lane takes one parsed header per core clock cycle, looks its tags
+up in two rule tables, pushes, pops or rewrites its S- and C-tags and hands
+the header downstream exactly 8 cycles later. Rules are written over a 32-bit
+AXI4-Lite register port and applied to the tables in the lanes' idle cycles.
+
+The block is implemented flat on ASAP7 at 1.5 GHz and signed off as one level
+named ``ttu``. The top module is ``ttu``, and its one sizing parameter is
+``LANES`` (planned 2, range 1 to 2). One lane holds about 34,000 cells and ten
+SRAM macros, and the planned block about 75,000 cells and 20 macros.
+
+A 64-byte frame occupies 84 bytes (672 bits) on the line, preamble and
+inter-frame gap included. A 1.6 Tb/s pipe therefore carries 2.38 G frames/s.
+Two lanes at 1.5 GHz give 3.0 G lookups/s, which leaves 20.6% of the cycles
+spare for rule updates. At full load the block delivers 2 x 672 bits x 1.5 GHz
+= 2016 Gb/s. A switch holds four units, or eight units of one lane, each of
+which serves an 800 Gb/s pipe.
+
+Ports, registers, the key and action formats and the command rules are
+specified in the Interface document. This document covers the structure,
+clocking, floorplan and budgets.
+
+2 Units
+=======
+
+The units are listed below, one module per file. SRAMs, clock gates, the
+clock mux, clock buffers and synchronizers sit behind wrappers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 52
+
+   * - Module
+     - Instances
+     - Function
+   * - ``ttu_lane``
+     - 1 per lane
+     - one lookup lane with its ten SRAM wrappers and counters
+   * - ``ttu_ingress``
+     - 1 per lane
+     - input registers at the west edge, keys of both types
+   * - ``ttu_hash``
+     - 2 per lane, 1 per executor
+     - four hashes of a 32-bit key
+   * - ``ttu_filter``
+     - 2 per lane
+     - counting Bloom filter of one key type, counter select, pass decision
+   * - ``ttu_table``
+     - 2 per lane
+     - d-left table of one key type, eight 32-bit compares, in-table priority
+   * - ``ttu_resolve``
+     - 1 per lane
+     - priority between key types, enable and address of one action bank
+   * - ``ttu_action``
+     - 2 per lane
+     - action bank of one key type
+   * - ``ttu_delay``
+     - 1 per lane
+     - header window and tag fields carried beside the lookup
+   * - ``ttu_edit``
+     - 1 per lane
+     - tag edit into a 40-byte window, output registers at the east edge
+   * - ``ttu_lane_counters``
+     - 1 per lane
+     - lookup, hit and drop counters
+   * - ``ttu_lane_update``
+     - 1 per lane
+     - clear sequence and rule commands applied to its own lane's macros
+   * - ``ttu_update``
+     - 1
+     - command queue shared by both lanes
+   * - ``ttu_regs``
+     - 1
+     - AXI4-Lite slave and registers on ACLK
+   * - ``ttu_mbist``
+     - 1
+     - March C- sequencer for every macro
+   * - ``ttu_clock_reset``
+     - 1
+     - ACLK divider, test clock mux, reset synchronizers
+   * - ``ttu_sram_256x128``, ``ttu_sram_2048x39``
+     - 16, 4
+     - SRAM wrapper with clock gate, access select and BIST compare collar
+   * - ``ttu_clock_gate``, ``ttu_clock_mux``, ``ttu_clock_buffer``, ``ttu_sync``
+     - as needed
+     - wrappers of the kit's clock cells and the two-stage synchronizer
+
+3 Lookup pipeline
+=================
+
+3.1 Stages
+----------
+
+Each header carries a single-tag key and a double-tag key. A double-tagged
+header probes both key types, a single-tagged header probes the single type
+only, and an untagged header probes nothing. Keys, hashes, priorities and the
+default action are defined in Interface, section 3.
+
+The stages of one lane are listed below. A header driven on the west ports in
+cycle n is captured by the input registers at edge E0 (the rising edge that
+ends cycle n), and each stage takes one cycle. A stage is named by the edge at
+which its work is captured.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 44 26
+
+   * - Edge
+     - Starts from
+     - Work
+     - Ends in
+   * - E0
+     - west ports
+     - capture, never clock-gated
+     - input registers
+   * - E1
+     - input registers
+     - key formation, eight hashes, probe bits
+     - hash registers
+   * - E2
+     - hash registers
+     - filter row address and enable of each probed type
+     - filter SRAM inputs
+   * - E3
+     - filter SRAM outputs
+     - counter select, pass decision
+     - bucket SRAM enable, address and gate enable, pass registers
+   * - E4
+     - bucket SRAM outputs, pass registers
+     - compares gated by the pass bit, in-table and type priority
+     - action SRAM enable, address and gate enable, hit registers
+   * - E5
+     - action SRAM outputs
+     - action word or default action
+     - action register
+   * - E6
+     - action register
+     - edit decode, new tag words
+     - edit registers
+   * - E7
+     - edit registers
+     - byte shift and tag insertion into 40 bytes
+     - output registers at the east edge
+
+The output registers are loaded at edge E7, which ends cycle n + 7, so the
+header appears on the east ports in cycle n + 8. The latency is 8 cycles for
+every header, against a limit of 10. The two spare cycles are held for
+transport or edit registers that placed timing may call for, and the latency
+stays fixed if they are used.
+
+3.2 Critical stages
+-------------------
+
+The E3 and E4 stages stay single-cycle because a bucket read cannot start
+before its filter answer, and an action read cannot start before its
+compare. A bucket that is not enabled keeps its last output. Each type's pass
+bit is therefore registered at E3 and gates that type's compares in the next
+cycle, so a filter miss never gives a hit from a stale bucket output.
+
+The action register selects between the action bank's output and the live
+default action from the registered hit bit. A header that probes and misses
+takes the default action exactly as an untagged header does.
+
+3.3 Lane clock gate
+-------------------
+
+The pipeline data registers after the input registers run on ``lane_clock``,
+which is ``clk`` through the lane's clock gate. The gate is enabled while any
+registered stage valid bit is set. The input registers and their valid bit
+stay on ``clk``, because ``prsL_valid`` arrives too late in the cycle to open a
+gate for the edge that captures it. Valid bits, counters, the executor and
+the BIST collars also run on ``clk``.
+
+4 Memories
+==========
+
+Each lane owns the ten macros listed below, 20 in all. The index m is also
+the macro's position in BIST_FAIL (bit 10 x lane + m).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 20 46
+
+   * - m
+     - Macro
+     - Kit cell
+     - Contents
+   * - 0, 1
+     - filter single, banks A and B
+     - fakeram_256x128
+     - 32 counters of 4 bits a row, 8192 a bank
+   * - 2, 3
+     - filter double, banks A and B
+     - fakeram_256x128
+     - as above
+   * - 4, 5
+     - table single, subtables 0 and 1
+     - fakeram_256x128
+     - one bucket of four 32-bit keys a row
+   * - 6, 7
+     - table double, subtables 0 and 1
+     - fakeram_256x128
+     - as above
+   * - 8
+     - action single
+     - fakeram7_2048x39
+     - one 39-bit action a slot
+   * - 9
+     - action double
+     - fakeram7_2048x39
+     - as above
+
+Every macro has one port, so in each cycle it is used by exactly one of the
+lookup, the update executor, the BIST or nobody. The wrapper takes the
+address and data from the executor when its enable is set, else from the BIST
+bus when its enable is set, else from the lookup. The executor never accesses
+a macro in a cycle in which the lookup uses it (section 5.3), and the BIST runs
+only on drained lanes with an idle executor (section 6). The macro's clock
+pin is driven by its own clock gate, enabled only for an access. Its chip
+enable is held low while ``scan_en`` is 1.
+
+The hold delay of the executor and BIST inputs sits on their legs ahead of
+the select, so the lookup legs into the E3 and E4 stages carry no hold
+buffers.
+
+The kit's Verilog models of both macros OR a write into the stored word. The
+project simulates with its own behavioural models, which keep the kit's
+module and pin names and store plain writes. A read with ``ce_in`` at 1 and
+``we_in`` at 0 loads ``rd_out`` at the clock edge. A write stores ``wd_in`` and
+leaves ``rd_out`` unchanged, and ``rd_out`` also holds while ``ce_in`` is 0.
+
+5 Update engine and ordering
+============================
+
+5.1 Queue and executors
+-----------------------
+
+Software keeps the table image and chooses each rule's slot. A command enters
+one queue of eight entries shared by both lanes (Interface, section 7). Each
+lane's executor applies every command, in order, to its own lane's copy. An
+entry leaves the queue when both lanes have applied it. The executor computes
+every index from the key with its own copy of the lookup's hash functions.
+
+5.2 Order of accesses
+---------------------
+
+A filter or bucket write is a read-modify-write of the whole row, because the
+macros have no write mask. The order of accesses within one lane is given
+below for each command that passes its check.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Operation
+     - Accesses in order
+   * - insert
+     - read filter rows A and B and the bucket row, write the action, write
+       filter rows A and B (counters +1), write the bucket row (key appears)
+   * - delete
+     - read the bucket row and filter rows A and B, write the bucket row (key
+       cleared), write filter rows A and B (counters -1)
+   * - relocate to the other subtable
+     - read both bucket rows, write the action at the new slot, write the new
+       row with the key, write the old row with its way cleared
+   * - relocate within one row
+     - read the row, write the action at the new slot, write the row with the
+       key in both ways, then write that result with the old way cleared
+   * - relocate to the same slot
+     - read the row, write the action
+
+Counters therefore rise before an entry appears and fall after it goes, and a
+relocation writes the new slot before it frees the old one. A lookup reads
+the filter one cycle before the bucket, so a bucket write comes at least one
+cycle after the filter write of an insert, and a filter write at least one
+cycle after the bucket write of a delete. The second write of a relocation
+within one row is built from the first write's result, not from the row read.
+
+5.3 Access groups
+-----------------
+
+The executor waits, access by access, until the group it needs is free. Banks
+A and B of one filter form one group and are accessed in the same cycle. Both
+subtables of one table form one group, and each action bank is a group. The
+lane tells the executor which groups its lookup uses in the current cycle
+from registered stage bits, as listed below (t is the key type).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Group of type t
+     - Busy when
+   * - filter
+     - the header at the E2 stage is valid and probes type t
+   * - table
+     - the header at the E3 stage is valid and probes type t, whether or not
+       it passes the filter
+   * - action
+     - the header at the E4 stage is valid and probes type t, whether or not
+       it hits
+
+The table and action rules are conservative, so the executor needs no late
+signal from the E3 or E4 logic. A lookup and an update therefore never meet on
+one macro, and the update is the one that waits.
+
+5.4 Bubble request
+------------------
+
+The executor raises its lane's ``prsL_bubble_req`` while the lane has more than
+one unapplied command, while its oldest unapplied command has waited more
+than 32 cycles at the head of the lane's queue, during the clear sequence and
+while the BIST requests or holds the macros. The request is registered. The
+parser's obligation and the completion bound of 128 cycles are stated in
+Interface, section 5.
+
+The bound is derived as follows. A lone command raises the request after at
+most 33 cycles at the head (32 cycles of waiting and one register). A command
+then needs at most five accesses, and each finds its group free within 8
+cycles, since a bubble enters the west ports at least once every 4 cycles and
+reaches the E4 stage within 4 more. This gives 33 + 5 x 8 = 73 cycles, within
+the stated 128. A parser that ignores the request only delays commands.
+
+5.5 Clear sequence
+------------------
+
+The SRAMs power up with random contents. After every core reset each executor
+writes zeros to rows 0 to 255 of its lane's eight 256x128 macros, all eight in
+each cycle, for 256 cycles. Only then is STATUS.ready set. The action banks
+are not cleared, because an action is read only on a hit, and every key that
+can hit was written by an insert, which writes its action first. The
+behaviour at the ports during the sequence is given in Interface, section 3.6.
+
+5.6 Ordering model
+------------------
+
+The ordering rules above are model-checked in Murphi (rumur) by ``make model``
+before the update RTL is written. The model has both lanes, one filter counter
+shared by two keys, one bucket in each subtable with two ways each and their
+action slots, a lookup in every cycle and a parser that grants a bubble within
+its bound. It runs insert, delete, relocation to the other subtable, within
+one row and to the same slot, and the failing cases of Interface, section 7.2.
+It checks that no lookup misses a live rule or returns a stale or torn action,
+that both copies agree once the queue is empty, and that every command
+completes.
+
+.. ORDERING MODEL RESULTS: what the model found, the decisions its writer had
+   to take, and what it leaves out, with the testbench case for each
+   counterexample. Filled in from the model's run.
+
+6 Memory BIST
+=============
+
+The BIST is started from the register port (Interface, section 8). It first
+raises both bubble requests and drops new headers. It then waits until both
+lanes' pipelines are empty, the queue is empty and both executors are idle, so
+commands queued before the start are applied first. The clear sequence also
+finishes before the BIST takes the macros. Only then does it run.
+
+The run is a March C- over all 20 macros in parallel, with a solid background
+(every bit of a word written with the same value). The elements are listed
+below, over addresses 0 to 2047. A 256x128 macro takes part only at addresses
+below 256.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 25 45
+
+   * - Element
+     - Order
+     - Operations
+     - Cycles
+   * - 1
+     - up
+     - write 0
+     - 2048
+   * - 2
+     - up
+     - read 0, write 1
+     - 4096
+   * - 3
+     - up
+     - read 1, write 0
+     - 4096
+   * - 4
+     - down
+     - read 0, write 1
+     - 4096
+   * - 5
+     - down
+     - read 1, write 0
+     - 4096
+   * - 6
+     - up
+     - read 0
+     - 2048
+
+The run takes 10 x 2048 = 20,480 cycles (13.7 us at 1.5 GHz) after the drain.
+Each read's data is compared in the wrapper's collar one cycle later, and a
+mismatch sets that macro's sticky fail flag. All flags are cleared when a run
+starts. The last element leaves every macro at zero, so the tables are empty
+after a run. A core reset aborts the BIST.
+
+7 Clocks, modes and test
+========================
+
+7.1 Clocks
+----------
+
+The clocks are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 42 22 22
+
+   * - Clock
+     - Source
+     - Period
+     - Sinks
+   * - ``clk``
+     - port ``clk``
+     - 666.7 ps in func, 5.0 ns in shift
+     - lanes, SRAMs, queue, BIST, synchronizers
+   * - ``aclk``
+     - divider register, defined on the clock buffer after it
+     - 1333.3 ps in func
+     - register port
+   * - ``aclk_out``
+     - output port, ACLK forwarded
+     - as ``aclk``
+     - the register port's master outside
+
+ACLK is ``clk`` divided by two in ``ttu_clock_reset``. A toggle register drives
+a clock buffer wrapper, on whose output the generated clock ``aclk`` is
+defined, and then the test clock mux. The mux selects ``clk`` when
+``test_mode`` is 1. The muxed clock runs the register port and leaves the
+block through a buffer as ``aclk_out``, so the master is timed against the
+clock that the port uses. Paths between ``clk`` and ``aclk`` are synchronous
+and are timed as such, with the tightest pair of edges one ``clk`` period
+apart.
+
+The divider toggles on every ``clk`` edge except while ``divider_hold`` is set,
+which loads 0. ``divider_hold`` is set while all four stages of a shift
+register fed by the synchronized AXI reset are 1. ACLK therefore runs through
+a core reset and stops low during an AXI reset (section 8).
+
+7.2 Clock gates
+---------------
+
+Clock gates are per lane and per SRAM bank, as listed below. Each is an
+integrated clock gate of the kit behind ``ttu_clock_gate``, with ``scan_en`` on
+its test enable.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 62
+
+   * - Gate
+     - Count
+     - Enable
+   * - lane gate
+     - 2
+     - any registered stage valid bit of the lane, or the lane's reset
+   * - SRAM gate
+     - 20
+     - the macro's chip enable (lookup, executor or BIST access)
+
+The reset term forces each lane gate open while the core is in reset, so that
+the reset reaches the registers behind it.
+
+7.3 Modes
+---------
+
+Two modes are signed off, as listed below. BIST is part of the func mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocks
+   * - func
+     - 0
+     - 0
+     - ``clk`` at 1.5 GHz, ``aclk`` and ``aclk_out`` at 750 MHz
+   * - shift
+     - 1
+     - free
+     - ``clk`` at 200 MHz, which the test clock mux also feeds to the ACLK
+       domain and ``aclk_out``
+
+In shift only ``test_mode`` is held by case analysis. ``scan_en`` stays free, so
+both the shift paths and the capture paths are timed at 200 MHz, including
+the paths between the ACLK domain and the core. The SRAMs' chip enables are
+low while ``scan_en`` is 1.
+
+7.4 Scan
+--------
+
+Scan is full. Every flip-flop, the register port's included, is replaced by a
+scan flip-flop after the floorplan. The flip-flops are stitched by location
+after global placement into 16 chains, from ``scan_in[15:0]`` to
+``scan_out[15:0]``, balanced to within one flip-flop. No chain ends on the
+first stage of a synchronizer. At the planned size of about 8,000 flip-flops
+(an estimate) a chain holds about 500, and one load takes 2.5 us at 200 MHz.
+The kit has no scan flip-flop with a reset pin, so every reset in the design
+is synchronous.
+
+8 Resets
+========
+
+8.1 Structure
+-------------
+
+Two reset inputs are used, both active low and asynchronous at the pins.
+``rst_n`` resets the core and ``s_axi_aresetn`` the register port. Each passes a
+two-stage synchronizer of plain flip-flops on ``clk`` and becomes the
+active-high ``core_reset`` or ``axi_reset``. Each lane takes its own
+registered copy of ``core_reset``.
+
+The register port is reset by ``port_reset``, a ``clk``-domain register set by
+``axi_reset`` and held for 4 ``clk`` cycles after ``divider_hold`` falls, so it
+is still asserted on the first ACLK edges after ACLK restarts. The register
+port's registers that carry requests into the core (command push, BIST start,
+error clear) are also reset by ``core_reset``, which they see because ACLK runs
+during a core reset. The core-side registers that detect those requests are
+reset by ``core_reset`` or ``port_reset``. A crossing between the two domains is
+thus cleared on both sides by either reset.
+
+What each reset alone does at the ports and registers is given in Interface,
+section 9.
+
+8.2 Minimum lengths
+-------------------
+
+Each reset input must stay low for at least the length given below, with
+``clk`` running.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - Reset
+     - Minimum
+     - What the length must cover
+   * - ``rst_n`` alone
+     - 16 ``clk`` cycles
+     - 2 synchronizer cycles, 1 cycle for the lane's registered copy, 1
+       cycle for a lane gate to open, and two ACLK edges (4 cycles) for the
+       register port's request registers
+   * - ``s_axi_aresetn`` alone
+     - 16 ``clk`` cycles
+     - 2 synchronizer cycles and 4 shift register cycles before ACLK stops,
+       which give the register port two ACLK edges in reset before the stop,
+       and two more after the restart from ``port_reset``
+   * - both, at power-up
+     - 16 ``clk`` cycles, together
+     - as above, for both domains at once
+
+The longest of these sums is 8 cycles, and 16 gives twice that. The testbench
+applies each reset alone, and both together, at exactly 16 cycles.
+
+8.3 Power-up
+------------
+
+At power-up both resets must be asserted together, for at least 16 ``clk``
+cycles with ``clk`` running. The divider and the register port reach a known
+state only through the AXI reset, and the core only through the core reset.
+A crossing request register left unknown by one reset alone could start a
+command or a BIST run once the other reset ends.
+
+After the core reset ends, the clear sequence runs for 256 cycles before
+STATUS.ready is set.
+
+9 Floorplan
+===========
+
+9.1 Core size
+-------------
+
+The core is a rectangle with width 1.2 times its height at 62% utilization,
+counting cells, taps and macros over the core. The macro area follows from the
+kit's abstracts, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 14 30
+
+   * - Macro
+     - Size
+     - Count
+     - Area
+   * - fakeram_256x128
+     - 16.72 x 84.0 um
+     - 16
+     - 16 x 1,404.5 = 22,472 um2
+   * - fakeram7_2048x39
+     - 20.33 x 166.6 um
+     - 4
+     - 4 x 3,387.0 = 13,548 um2
+   * - total
+     -
+     - 20
+     - 36,020 um2
+
+With about 12,000 um2 of placed cells (an estimate before the first
+placement), the core area is (36,020 + 12,000) / 0.62 = 77,450 um2. The height
+is then sqrt(77,450 / 1.2) = 254.1 um and the width 304.9 um. The outline is
+fixed from the placed cell area at RTL freeze.
+
+9.2 Macro placement
+-------------------
+
+Data flows from west to east, so each lane is a row of macros in pipeline
+order. Lane 0's row is flush with the north core edge and lane 1's with the
+south edge. A row holds four facing pairs of 256x128 macros, in the order
+filter single, table single, filter double, table double. Each pair's pin
+edges face a shared channel that holds the pair's counter select or
+compares, the executor's write registers and the BIST collars.
+
+A 256x128 macro has all its pins on one edge, with the read data on the
+lowest 37 um and the address, enable and clock in the top 6 um. The
+orientations follow from this, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 20 20 34
+
+   * - Pair
+     - Lane 0
+     - Lane 1
+     - Effect
+   * - filter pairs
+     - FN and N
+     - S and FS
+     - read data at the side facing the band between the rows
+   * - table pairs
+     - S and FS
+     - FN and N
+     - enables next to the filter's read data, read data next to the action
+       address pins
+
+The pass decision then travels about 45 um along the row, and the compare
+result leaves the table at the edge nearest its action bank.
+
+The four action banks are 166.6 um tall and do not fit in a lane row. They
+stand east of the rows in two facing pairs. Each pair holds a lane 0 bank in
+FN, flush with the north edge and with its pins to the east, and a lane 1 bank
+in FS, flush with the south edge and with its pins to the west. The address
+pins are at the top of the lane 0 banks and at the bottom of the lane 1 banks,
+next to their own lane's row.
+
+The single-type banks form the western pair and the double-type banks the
+eastern pair. The compare result of the table single pair then runs about
+130 um to its bank's channel, within the 150 um of section 11, where the
+eastern pair would need about 175 um.
+
+9.3 Regions and channels
+------------------------
+
+The regions between and beside the macros are listed below, with the basis of
+each size. Cell areas in this table are estimates before the first synthesis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 16 30 32
+
+   * - Region
+     - Size
+     - Holds
+     - Basis
+   * - pair channel
+     - 9 um x 84 um, 8 in all
+     - access selects, executor write registers, BIST collars, counter
+       select or compares
+     - about 320 um2 of cells, or 6.1 um at 62%, and room for 532 M4 pin
+       connections and the hold buffers of the executor legs
+   * - action channel
+     - 6 um x 166.6 um, 2 in all
+     - pin access of two banks only
+     - the action wrappers stand in the bays
+   * - bays
+     - 20.3 um x 87.4 um, 4 in all
+     - action wrappers and action registers
+     - the column under a lane 0 bank and above a lane 1 bank
+   * - west strip
+     - 20 um x 254 um
+     - input registers, keys and hashing of both lanes
+     - a flip-flop must stand within about 25 um of its pin (section 11)
+   * - east strip
+     - 15 um x 254 um
+     - edit output registers of both lanes
+     - 658 output flip-flops and their last select, about 350 um2
+   * - band between rows
+     - 86 um tall
+     - header delay lines, queue, executors, BIST sequencer, register port
+     - 254.1 - 2 x 84 = 86.1 um
+
+9.4 Stack width
+---------------
+
+The stack from west to east is 20 + 4 x 42.44 + 2 x 46.66 + 15 = 298.1 um wide,
+where a 256x128 pair is 2 x 16.72 + 9 = 42.44 um and an action pair
+2 x 20.33 + 6 = 46.66 um. This leaves 6.8 um of the planned 304.9 um width, so
+the stack is checked against the first placed cell area before the outline
+is frozen. If it does not fit, the input registers move to the west end of the
+band between the rows, where both lanes' west pins then lie, and the first
+filter pairs stand against the west edge.
+
+9.5 Taps and blockages
+----------------------
+
+Rows shorter than 14 um beside a macro get no tap from the stock tap step, and
+every pair channel is such a row. The floorplan script places a tap in every
+channel row, and the floorplan check counts them. Channels get soft
+blockages at their mouths where the placer would crowd them.
+
+9.6 Pins
+--------
+
+Pins are placed by script from the port names. Lane 0's ports take the north
+half of the west and east edges and lane 1's the south half, on M4 and M6.
+The south edge carries the register port, test pins, clock and resets on M5
+and M7, with ``clk`` near its centre. Every west port starts with ``prs`` and
+every east port with ``dn``. The parser inputs number 2 x 298 = 596.
+
+10 Power and IR drop
+====================
+
+10.1 Power estimate
+-------------------
+
+The peak load is the power-virus workload (section 12). The estimate follows,
+at 0.7 V. Every figure in it is an estimate, and the SRAM figures rest on the
+macros' typical-only models.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Load
+     - Power
+     - Current
+   * - 16 fakeram_256x128, all read every cycle, at 6 mW
+     - 96 mW
+     - 137 mA
+   * - 4 fakeram7_2048x39 at 9 mW (two are read, all are counted)
+     - 36 mW
+     - 51 mA
+   * - logic and clock tree at full activity (1.6 uW a cell over 75,000)
+     - 120 mW
+     - 171 mA
+   * - subtotal, the planning figure
+     - 252 mW
+     - 360 mA
+   * - SRAM Liberty power, which sign-off adds (20 x about 2 mW)
+     - 40 mW
+     - 57 mA
+   * - total as sign-off counts it
+     - 292 mW
+     - 417 mA
+
+The IR drop budget below uses the total, 417 mA, or 27.8 mA a bump.
+
+10.2 Bump map
+-------------
+
+The bumps form one array on a 50 um pitch over the block, with VDD and VSS
+alternating in both directions. Each bump has a 16 um square pad that feeds
+the M9 straps beneath it, and the straps of its own net under the pad are the
+sign-off source points. The array is centred on the core, with as many columns
+and rows as fit with every pad wholly inside the core. The bump in column i
+and row j, counted from the south-west bump, is VDD when i + j is even and VSS
+when it is odd.
+
+For the planned core of 304.9 x 254.1 um this gives the positions below,
+relative to the core's lower-left corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Axis
+     - Bump centres
+   * - x, columns 0 to 5
+     - 27.45, 77.45, 127.45, 177.45, 227.45, 277.45 um
+   * - y, rows 0 to 4
+     - 27.05, 77.05, 127.05, 177.05, 227.05 um
+
+That is 30 bumps, 15 on each rail. Bumps of the same rail are 70.7 um apart
+on the diagonals. The east corners are about 82 um from the nearest VDD bump
+and the west corners the same distance from the nearest VSS bump, so the IR
+maps are read there first. A reading with each rail on its own 50 um array is
+easier to meet, so a grid that meets this map meets both.
+
+10.3 IR drop shares
+-------------------
+
+The limit is 3% of the supply at 1.25 times the virus power. Static drop is
+linear in current, so the limit at the virus power itself is 3% / 1.25 = 2.4%,
+or 16.8 mV at 0.7 V, on each rail. The block is signed off flat, so the whole
+limit is its own. The drop is shared out as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 12 52
+
+   * - Part
+     - Share
+     - Drop
+     - What the share requires
+   * - bump spreading on M9 and M8
+     - 1.4%
+     - 9.8 mV
+     - each rail's straps cover at least 19% of M9 and of M8
+   * - straps on M7 to M5, vias V5 to V8
+     - 0.6%
+     - 4.2 mV
+     - at most about 1 mA through each crossing of an M8 strap with an M7
+       strap of its rail, and 8 cuts or more at each via level there
+   * - M1 and M2 rails, vias V1 to V4
+     - 0.4%
+     - 2.8 mV
+     - each rail's M5 straps at most 5.4 um apart
+   * - total
+     - 2.4%
+     - 16.8 mV
+     -
+
+The spreading share is the largest, because the whole 27.8 mA of a bump
+passes through the straps near its pad, and bumps of one rail are 70.7 um
+apart. A disc of radius b = 40.5 um (one bump's share of the core) fed at a
+pad of equivalent radius a = 9.0 um drops I x R / (2 pi) x (ln(b/a) - 0.48)
+= 4.5 mA x R, where R is the mesh's resistance per square for one rail. A drop
+of 9.8 mV allows R = 2.16 ohm. M8 and M9 at 0.4 ohm a square meet this with 19%
+of each layer on each rail, for example 1.6 um straps every 8.4 um.
+Both layers carry only power, so the coverage costs no signal tracks.
+
+The rail share follows from a rail segment of length L between two M5 straps
+of its rail, fed from both ends. At twice the average current density
+(5.8 uA per um of rail), the M1 and M2 rails in parallel (28 ohm/um) drop
+J r L^2 / 8 = 0.6 mV, and the single-cut stack V2 to V4 (46 ohm) drops
+J L R = 1.5 mV, at L = 5.4 um. The strap share covers the short M7 runs
+between M8 straps and the three via levels at each crossing. At 1 mA a
+crossing, 8 cuts of 8.2 to 11.8 ohm drop 1.0 to 1.5 mV a level.
+
+The hot spots are the SRAM rows, which draw about 1.5 times the average
+density, and the west input strip, where 596 inputs toggle every cycle. They
+are cleared with added straps and vias and by spreading clock buffers,
+without losing timing.
+
+11 Timing budgets
+=================
+
+The period is 666.7 ps at SS, 0.63 V, 100 C, with 20 ps of setup and 8 ps of
+hold uncertainty and 5% OCV. The SRAMs have only a typical view, so they carry
+a 10% derate, which gives an estimated 240 ps clock-to-output and 55 ps of
+setup and hold. The budgets are listed below. The two SRAM paths are
+estimates that rest on those figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Path
+     - Budget
+   * - west input to register
+     - 666.7 - 435 - 20 = 211 ps, so an input register stands within about
+       25 um of its pin
+   * - register to ``prsL_bubble_req``
+     - 211 ps, from a register at the west edge
+   * - register to east output
+     - 666.7 - 300 - 20 = 346 ps
+   * - register port, in and out
+     - 1333.3 - 530 - 20 = 783 ps, against ``aclk``
+   * - E3, filter row to bucket enable
+     - 240 + select 70 + pass 30 + 45 um of wire 25 + gate setup 50 + skew 30
+       + uncertainty 20 = 465 ps, 471 ps with 5% OCV on the logic, 195 ps
+       to spare
+   * - E4, bucket row to action address
+     - 240 + compare 60 + priority 50 + 150 um of wire 75 + SRAM setup 55 +
+       skew 30 + uncertainty 20 = 530 ps, 539 ps with 5% OCV on the logic,
+       127 ps to spare
+
+Both SRAM paths hold only if no hold buffer sits on their lookup legs and the
+SRAM clocks are balanced to the registers around them. Core clock skew must
+stay within 60 ps over every register and SRAM clock pin. SLVT may be at most
+25% of cells, and LVT is the default flavour. Placed timing at SS, with scan
+flip-flops, clock gates, OCV and uncertainty, must come within 5% of the
+period (33 ps) before routing starts.
+
+12 Verification
+===============
+
+The self-checking testbench drives only the ports and compares every east-port
+output, cycle by cycle, with a reference model. Its runs are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``+test=virus``
+     - the power workload, in which both lanes are valid every cycle, every
+       filter passes, every bucket bank and one action bank per lane is read,
+       the headers toggle and every edit is a double push. It prints
+       ``FIGURE lookup_gbps`` and ``FIGURE latency_cycles``.
+   * - ``+test=traffic``
+     - 80% load with rules inserted, deleted and relocated in the bubbles,
+       and the completion bound
+   * - ``+test=commands``
+     - every command and every failed check, with lookups of the affected
+       keys in every cycle
+   * - ``+test=ordering``
+     - delete followed by lookups, a single command on a fully loaded lane, a
+       header after an idle stretch, counter saturation
+   * - ``+test=edit``
+     - every operation pair for 0, 1, 2 and 3 incoming tags
+   * - ``+test=default``
+     - default action updates under traffic, tagged misses
+   * - ``+test=regs``
+     - register map, error responses, overlapping channels, queue overflow
+   * - ``+test=bist``
+     - BIST started under traffic and with commands queued
+   * - ``+test=reset_core``
+     - core reset alone, mid-traffic and in each phase of a register write
+   * - ``+test=reset_axi``
+     - AXI reset alone, mid-traffic and in each phase of a register write
+   * - ``+test=reset_both``
+     - both resets together at the minimum length
+
+``lookup_gbps`` is the delivered lookups per cycle x 672 bits x the clock
+frequency, and must reach 1600. ``latency_cycles`` is the measured latency and
+must be at most 10. Besides the testbench, a four-state reset simulation
+checks that no control output is unknown after both resets, a scan shift
+simulation passes a pattern through every chain, and the ordering model runs
+as in section 5.6.
