@@ -1,0 +1,16 @@
+# ============================================================================
+# layout_picture.tcl
+# Small PNG of a layout from its DEF
+# ============================================================================
+
+# Run from the project's root:
+#   QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
+# with LAYOUT_DEF, LAYOUT_PNG and LEF_FILES in the environment.
+
+foreach lef $::env(LEF_FILES) {
+  read_lef $lef
+}
+read_def $::env(LAYOUT_DEF)
+
+set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 800}]
+save_image -width $width $::env(LAYOUT_PNG)
