@@ -1,0 +1,37 @@
+#!/usr/bin/env python3
+# ============================================================================
+# make_cases.py
+# Netlists with one scan flip-flop cut or held
+# ============================================================================
+"""Writes two faulty copies of a stitched netlist into WORK_DIR:
+
+    si_open.v    one flip-flop's scan input left open, so its chain breaks
+    se_held.v    one flip-flop's scan enable tied low, so it loads its data
+                 input during shift while the chain still traces whole
+
+run.sh beside this file makes them and runs the scan shift test on each.
+"""
+
+import os
+import re
+from pathlib import Path
+
+netlist  = Path(os.environ.get("NETLIST", "build/ttu/final.v"))
+work_dir = Path(os.environ.get("WORK_DIR", "build/ttu/scan_cases"))
+work_dir.mkdir(parents=True, exist_ok=True)
+
+text = netlist.read_text()
+
+# The hundredth scan flip-flop of the netlist is the one altered.
+flops = list(re.finditer(r"SDF\w+_ASAP7_75t_\w+\s+(\\\S+|\w+)\s*\((.*?)\);", text, re.S))
+victim = flops[99]
+pins = victim[2]
+
+cuts = {
+    "si_open.v": re.sub(r"\.SI\([^)]*\)", ".SI()", pins),
+    "se_held.v": re.sub(r"\.SE\([^)]*\)", ".SE(1'b0)", pins),
+}
+for name, changed in cuts.items():
+    faulty = text[:victim.start(2)] + changed + text[victim.end(2):]
+    (work_dir / name).write_text(faulty)
+    print(f"{work_dir / name}: {victim[1]} altered")

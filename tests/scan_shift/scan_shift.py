@@ -1,0 +1,209 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_shift.py
+# Traces the scan chains of a netlist and shifts them
+# ============================================================================
+"""Run from the project's root:
+
+    NETLIST=build/ttu/final.v python3 tests/scan_shift/scan_shift.py
+
+SIMULATOR, set by the make include in tools/, is the simulator's command
+line with {files}, {top} and {seed} standing for the file list, the top
+module and the seed.
+"""
+
+import os
+import re
+import subprocess
+import sys
+from pathlib import Path
+
+NETLIST      = Path(os.environ.get("NETLIST", "build/ttu/final.v"))
+WORK_DIR     = Path(os.environ.get("WORK_DIR", os.environ.get("RESULTS_DIR", "build/ttu") + "/scan_shift"))
+SEED         = os.environ.get("SEED", "1")
+FLOW_HOME    = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow"))
+KIT_MODELS   = FLOW_HOME / "platforms/asap7/verilog/stdcell"
+OWN_MODELS   = Path("tb/models")
+TESTBENCH    = Path(__file__).with_name("scan_shift_tb.sv")
+TOP          = "scan_shift_tb"
+
+BUFFER_CELL  = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_")
+INVERTER     = re.compile(r"INV\w*_ASAP7_75t_")
+FLIP_FLOP    = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_")
+
+
+def fail(reason):
+    print(f"FAIL: {reason}")
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Netlist
+# ----------------------------------------------------------------------------
+def read_netlist(path):
+    """Cells and their pin nets, net loads and the scan port width of ttu."""
+    text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
+    body = re.search(r"\bmodule\s+ttu\b(.*?)\bendmodule\b", text, re.S)
+    if body is None:
+        fail(f"{path} holds no module ttu")
+
+    width = re.search(r"\binput\s+\[(\d+):0\]\s+scan_in\b", body.group(1))
+    if width is None:
+        fail(f"{path} has no scan_in bus")
+
+    name = r"(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+    cells = {}
+    loads = {}
+    for statement in body.group(1).split(";"):
+        statement = statement.strip()
+        alias = re.fullmatch(r"assign\s+" + name + r"\s*=\s*" + name, statement)
+        if alias:
+            cells[f"assign {alias[1]}"] = ("assign", {"A": alias[2], "Y": alias[1]})
+            loads.setdefault(alias[2], []).append((f"assign {alias[1]}", "A"))
+            continue
+        instance = re.match(r"([A-Za-z_]\w*)\s+" + name + r"\s*\((.*)\)$", statement, re.S)
+        if instance is None or instance[1] in ("input", "output", "wire", "inout"):
+            continue
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*" + name + r"?\s*\)", instance[3]))
+        cells[instance[2]] = (instance[1], pins)
+        for pin, net in pins.items():
+            if net:
+                loads.setdefault(net, []).append((instance[2], pin))
+    return cells, loads, int(width[1]) + 1
+
+
+def next_elements(net, cells, loads, chains):
+    """The scan inputs and scan outputs that a net reaches through buffers
+    and inverters, each with the inversions on the way."""
+    found = []
+    pending = [(net, 0)]
+    seen = set()
+    while pending:
+        net, inversions = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        port = re.fullmatch(r"scan_out\[(\d+)\]", net)
+        if port and int(port[1]) < chains:
+            found.append(("out", int(port[1]), inversions))
+        for instance, pin in loads.get(net, []):
+            master, pins = cells[instance]
+            if pin == "SI":
+                found.append(("flop", instance, inversions))
+            elif pin == "A" and (master == "assign" or BUFFER_CELL.match(master)):
+                pending.append((pins.get("Y", ""), inversions))
+            elif pin == "A" and INVERTER.match(master):
+                pending.append((pins.get("Y", ""), inversions + 1))
+    return found
+
+
+def trace_chains(cells, loads, chains):
+    lengths   = []
+    inverted  = []
+    on_chain  = set()
+    for chain in range(chains):
+        net       = f"scan_in[{chain}]"
+        length    = 0
+        inversion = 0
+        while True:
+            found = next_elements(net, cells, loads, chains)
+            if len(found) != 1:
+                where = "scan_in" if length == 0 else f"flip-flop {length}"
+                fail(f"chain {chain} leads from {where} to {len(found)} scan inputs or outputs")
+            kind, target, inversions = found[0]
+            inversion += inversions
+            if kind == "out":
+                if target != chain:
+                    fail(f"chain {chain} ends at scan_out[{target}]")
+                break
+            if target in on_chain:
+                fail(f"chain {chain} reaches {target} a second time")
+            on_chain.add(target)
+            length += 1
+            pins = cells[target][1]
+            if "QN" in pins:
+                net = pins["QN"]
+                inversion += 1
+            else:
+                net = pins.get("Q", "")
+        lengths.append(length)
+        inverted.append(inversion % 2)
+        print(f"chain {chain:2d}  length {length:5d}  inversions {inversion:5d}")
+
+    flops = [name for name, (master, _) in cells.items() if FLIP_FLOP.match(master)]
+    missing = [name for name in flops if name not in on_chain]
+    print(f"flip-flops {len(flops)}, on chains {len(on_chain)}")
+    if missing:
+        fail(f"{len(missing)} flip-flops on no chain, first {missing[0]}")
+    if min(lengths) == 0:
+        fail(f"chain {lengths.index(0)} holds no flip-flop")
+    return lengths, inverted
+
+
+# ----------------------------------------------------------------------------
+# Cell models
+# ----------------------------------------------------------------------------
+def write_models(work_dir):
+    """The kit ships models of its RVT cells only. LVT and SLVT cells have
+    the same functions, so their models are the RVT ones renamed, written
+    outside the project at run time. The Verilator stand-in (dff.v) is left
+    out, since the kit's own flip-flop models run in four states."""
+    own = {path.stem for path in OWN_MODELS.glob("*.v")}
+    kit = [path for path in sorted(KIT_MODELS.glob("*.v")) if path.name != "dff.v"]
+    if not kit:
+        fail(f"no cell models in {KIT_MODELS}")
+    models = list(kit)
+    for flavour in ("L", "SL"):
+        text = "\n".join(path.read_text() for path in kit)
+        text = re.sub(r"\bprimitive\b.*?\bendprimitive\b", "", text, flags=re.S)
+        text = re.sub(r"_ASAP7_75t_R\b", f"_ASAP7_75t_{flavour}", text)
+        for name in own:
+            text = re.sub(r"\bmodule\s+" + re.escape(name) + r"\b.*?\bendmodule\b", "", text, flags=re.S)
+        target = work_dir / f"cells_{flavour}.v"
+        target.write_text(text)
+        models.append(target)
+    return models
+
+
+# ----------------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------------
+def main():
+    if not NETLIST.is_file():
+        fail(f"netlist {NETLIST} not found")
+    command = os.environ.get("SIMULATOR", "")
+    if "{files}" not in command or "{top}" not in command:
+        fail("SIMULATOR is not set to a command with {files} and {top}")
+
+    cells, loads, chains = read_netlist(NETLIST)
+    print(f"netlist {NETLIST}, {len(cells)} cells, {chains} chains")
+    lengths, inverted = trace_chains(cells, loads, chains)
+
+    WORK_DIR.mkdir(parents=True, exist_ok=True)
+    package = WORK_DIR / "scan_chains_pkg.sv"
+    package.write_text(
+        "package scan_chains_pkg;\n"
+        f"  localparam int CHAINS = {chains};\n"
+        f"  localparam int LENGTH [CHAINS] = '{{{', '.join(map(str, lengths))}}};\n"
+        f"  localparam bit INVERTED [CHAINS] = '{{{', '.join(map(str, inverted))}}};\n"
+        "endpackage\n")
+
+    files = write_models(WORK_DIR) + sorted(OWN_MODELS.glob("*.v")) + [NETLIST, package, TESTBENCH]
+    file_list = WORK_DIR / "files.f"
+    file_list.write_text("".join(f"{Path(path).resolve()}\n" for path in files))
+
+    log = WORK_DIR / "scan_shift.log"
+    run = command.format(files=file_list, top=TOP, seed=SEED)
+    with log.open("w") as handle:
+        result = subprocess.run(run, shell=True, stdout=handle, stderr=subprocess.STDOUT)
+    lines = log.read_text().splitlines()
+    for line in lines:
+        if re.match(r"chain\s+\d+:|chain\s+\d+\s+length", line):
+            print(line)
+    if result.returncode != 0 or "PASS" not in [line.strip() for line in lines]:
+        fail(f"simulation did not pass, see {log}")
+    print("PASS")
+
+
+if __name__ == "__main__":
+    main()
