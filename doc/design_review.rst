@@ -54,7 +54,7 @@ Interface document is named.
      - The bubble request also rises when the oldest command has waited
        more than 32 cycles, and every command completes within a stated
        bound (Interface, section 5).
-     - ``+test=ordering``, ``+test=traffic``
+     - ``+test=ordering``, ``+test=traffic``, the progress model
    * - R4
      - Untagged headers between the two 32-bit writes of the 39-bit default
        action take the new low bits with the old high bits.
@@ -67,10 +67,11 @@ Interface document is named.
        could not express a relocation, and its completion check failed
        under a lookup in every cycle.
      - major
-     - The model has both lanes, one counter shared by two keys, one bucket
-       in each subtable with two ways, and a parser that grants a bubble
-       within its bound (section 5.6).
-     - the ordering model
+     - The ordering model has both lanes' executors, one counter shared by
+       two keys and one bucket in each subtable with two ways. The progress
+       model has a parser that grants a bubble within its bound
+       (section 5.6).
+     - the ordering model, the progress model
    * - R6
      - Lane 1 has read a row for an insert when the BIST zeroes every macro,
        and then writes the old row back. A header at E3 reads a bucket
@@ -104,7 +105,7 @@ Interface document is named.
        independently.
      - major
      - As R1.
-     - ``+test=commands``
+     - ``+test=commands``, the ordering model
    * - R10
      - A repeated delete of an absent key cleared another key's slot and
        decremented a counter shared with a live key to 0, so the live key
@@ -114,7 +115,7 @@ Interface document is named.
      - Each command is checked against the row it read, writes nothing on a
        mismatch and sets a sticky error bit. A counter at 0 is never
        decremented (Interface, section 7.2).
-     - ``+test=commands``
+     - ``+test=commands``, the ordering model
    * - R11
      - The 9 um pair channels are rows under 14 um beside a macro, which get
        no tap from the stock tap step, so every cell in them is beyond the

@@ -47,11 +47,13 @@ on the rising edge of ``clk``.
      - in
      - 16
      - TCI of the outer tag, {PCP[15:13], DEI[12], VID[11:0]}, read when
-       ``prsL_ntags`` is not 0
+       ``prsL_ntags`` is not 0. Bits [15:12] are not used, because the edit
+       takes the tag contents from the window.
    * - ``prsL_itag``
      - in
      - 16
-     - TCI of the inner tag, read when ``prsL_ntags`` is 2 or 3
+     - TCI of the inner tag, read when ``prsL_ntags`` is 2 or 3. Bits
+       [15:12] are not used, as for ``prsL_otag``.
    * - ``prsL_bubble_req``
      - out
      - 1
@@ -451,8 +453,11 @@ in their slot.
      - ``DROPSL``
 
 Every other header is looked up and counted in ``LOOKUPSL``, and a header that
-hits is also counted in ``HITSL``. The first and last headers dropped around the
-start and end of these periods are not fixed to a cycle. Each header around
+hits is also counted in ``HITSL``. ``LOOKUPSL`` and ``DROPSL`` advance when the
+header is accepted or dropped at the input registers, and ``HITSL`` when a
+header that hit passes the action read, not when the header leaves on the
+east ports. The first and last headers dropped around the start and end of
+these periods are not fixed to a cycle. Each header around
 them is either looked up in full or dropped in full.
 
 4 Action word and tag edit
@@ -632,14 +637,17 @@ tags (0, 1 or 2) and n_out output tags:
 ================
 
 The block raises ``prsL_bubble_req`` when lane L needs idle cycles to apply rule
-commands, during the clear sequence and while the BIST requests or holds the
-macros. The conditions are given in the specification, section 5.4.
+commands, during a core reset and the clear sequence, and while the BIST is
+requested or running. The conditions are given in the specification,
+section 5.4.
 
 While ``prsL_bubble_req`` is 1, the parser must leave ``prsL_valid`` at 0 in at
 least one cycle of every 4 consecutive cycles. Every command then completes
-in each lane within 128 cycles of reaching the head of that lane's queue. A
-parser that ignores the request only delays commands, and the queue may then
-fill (section 7.3).
+in each lane within 55 cycles of reaching the head of that lane's queue. A
+BIST run or a core reset extends the bound, because a command that reaches
+the head during the BIST run, or during the clear sequence after the reset,
+waits until it ends. A parser that ignores the request only delays commands,
+and the queue may then fill (section 7.3).
 
 A header presented while ``prsL_bubble_req`` is 1 is looked up as usual, except
 in the cases of section 3.6.
@@ -726,10 +734,11 @@ named reads 0 and is ignored on writes.
      - RO
      - headers of lane L dropped
 
-The macro numbering m of BIST_FAIL is given in the
-specification, section 4. The three counters of each lane are 32 bits wide,
-wrap, and are cleared by a core reset. A read of a write-only register returns
-0 with OKAY.
+The macro numbering m of BIST_FAIL is given in the specification, section 4.
+BIST_FAIL and the counters are core registers. The three counters of each lane
+are 32 bits wide, wrap, and are cleared by a core reset. A read of
+BIST_CONTROL or CMD_CONTROL, which are write-only, returns 0 with OKAY, or
+SLVERR during a core reset.
 
 6.3 STATUS
 ----------
@@ -749,16 +758,20 @@ writing 0 leaves it.
      - the core is out of reset and its clear sequence has ended
    * - 1
      - bist_busy
-     - a BIST run has been started and has not ended
+     - 1 from the start request to the end of the run, the drain of the
+       queue and pipelines included
    * - 2
      - bist_done
-     - a BIST run has ended, cleared by the next start or a core reset
+     - a BIST run has ended, set 4 ``clk`` cycles after the run's last
+       read and cleared by the next start or a core reset
    * - 3
      - cmd_error
      - sticky, a command failed its check (section 7.2)
    * - 4
      - queue_overflow
-     - sticky, a command was written to a full queue
+     - sticky, a command was written to a full queue. Only a write that
+       would otherwise be queued sets it, that is one with all four strobes,
+       an operation other than 0, and the core out of reset.
    * - 5
      - queue_empty
      - both lanes have applied every queued command
@@ -790,8 +803,8 @@ The transfers listed below complete with SLVERR.
      - nothing is queued
    * - a CMD_CONTROL write to a full queue
      - nothing is queued, STATUS.queue_overflow is set
-   * - during a core reset, a write to CMD_CONTROL or BIST_CONTROL, a STATUS
-       write with bit 3 set, and a read of BIST_FAIL or a counter
+   * - during a core reset, a read or write of CMD_CONTROL or BIST_CONTROL, a
+       STATUS write with bit 3 set, and a read of BIST_FAIL or a counter
      - section 9.1
 
 6.5 Default action
@@ -861,7 +874,7 @@ command that fails writes nothing in that lane and sets STATUS.cmd_error.
      - Check
      - Effect
    * - insert
-     - key bit 31 is 1, and the way is empty (bit 31 at 0)
+     - the way is empty (bit 31 at 0)
      - action written, both filter counters +1, key written to the way
    * - delete
      - the way holds exactly the key
@@ -876,13 +889,19 @@ command that fails writes nothing in that lane and sets STATUS.cmd_error.
      - the way holds the key
      - action rewritten
 
+Every command whose key has bit 31 at 0 fails, whatever its operation.
+Software must therefore set key bit 31 in every command. A command with
+operation 0 is refused at the register port (section 6.4) and never reaches
+the queue. If one did, it would count as a failed check.
+
 A filter counter at 15 is never changed again, and a counter at 0 is never
 decremented. A deleted key's action stays in its bank but can no longer be
-read. Software must set key bit 31 in every command.
+read.
 
 The order in which each lane writes the rows is given in the specification,
-section 5.2. A lookup never misses a live rule and never returns a torn
-action while a command is applied.
+section 5.2. While a command is applied, a lookup in that lane returns the
+result from before the command or the result from after it. A lookup
+therefore never misses a live rule and never returns a torn action.
 
 7.3 Queue
 ---------
@@ -890,18 +909,21 @@ action while a command is applied.
 The queue holds 8 commands and is shared by both lanes. Each lane applies the
 commands in order, independently of the other lane, and a command leaves the
 queue when both lanes have applied it. A header can therefore see the new
-rule in one lane before it is visible in the other. STATUS.queue_empty shows
-that both lanes have applied every command, and STATUS.cmd_error then shows
-whether any of them failed.
+rule in one lane before it is visible in the other. A command that fails its
+check counts as applied by that lane, so it also leaves the queue.
+STATUS.queue_empty shows that both lanes have applied every command, and
+STATUS.cmd_error then shows whether any of them failed.
 
 8 Memory BIST
 =============
 
-A write of 1 to BIST_CONTROL bit 0 starts the BIST, and STATUS.bist_busy is 1
-from then until the run ends. The sequence and its length (20,480 cycles
-after the queue and pipelines drain) are given in the specification,
-section 6. While the BIST is busy, both bubble requests are 1 and new headers
-are dropped (section 3.6).
+A write of 1 to BIST_CONTROL bit 0 starts the BIST. The sequence and its
+length (20,480 cycles after the queue and pipelines drain) are given in the
+specification, section 6. While STATUS.bist_busy is 1, both bubble requests
+are 1 and new headers are dropped (section 3.6). Dropped headers do not hold
+up the drain, so a parser that ignores the bubble request cannot hold the
+BIST off. A command that reaches the head of a lane's queue during the run
+waits until the run ends.
 
 When the run ends, STATUS.bist_busy falls, STATUS.bist_done is set and
 BIST_FAIL holds one fail flag for each macro, all 0 for a passing run. Every
@@ -938,6 +960,10 @@ keeps its state. The effects are listed below.
      - the accesses of section 6.4 complete with SLVERR, and STATUS reads
        complete with bit 16 at 1, bit 4 valid and the other bits 0
 
+A STATUS write during a core reset completes with SLVERR and changes nothing
+if its bit 3 is 1. If its bit 3 is 0, it completes with OKAY, and a 1 in its
+bit 4 clears STATUS.queue_overflow.
+
 A command whose write completed with OKAY but which the core had not queued
 when the reset began is lost, like every queued command. After the reset the
 clear sequence runs for 256 cycles, during which commands and a BIST start
@@ -957,8 +983,9 @@ follows:
   ``s_axi_aresetn`` falls and restarts within 4 ``clk`` cycles after it rises,
 * CMD_KEY, CMD_ACTION, the default action and STATUS.queue_overflow are
   cleared, so headers that miss take the all-zero default action,
-* the register port accepts transfers from the third rising ACLK edge after
-  ACLK restarts.
+* the register port stays in reset at the first two rising ACLK edges after
+  ACLK restarts, its ready signals rise after the third, and the first
+  handshake can complete at the fourth.
 
 9.3 Both resets
 ---------------

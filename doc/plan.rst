@@ -283,6 +283,18 @@ cycle after the filter write of an insert, and a filter write at least one
 cycle after the bucket write of a delete. The second write of a relocation
 within one row is built from the first write's result, not from the row read.
 
+The executor takes each command in the same steps. It registers the command
+and its hashes, reads the filter rows and then the bucket row (a relocation
+reads both bucket rows and no filter row), waits one cycle for the read data
+and checks the command against it. It then makes the writes of the table in
+their order. A command that fails its check writes nothing and ends there.
+The result that a lookup returns while a command is in progress is stated in
+Interface, section 7.2.
+
+While the checks hold, a delete never meets a counter at 0, because the
+insert that stored its key raised both of its counters. The rule that a
+counter at 0 stays at 0 (Interface, section 7.2) is therefore a safeguard.
+
 5.3 Access groups
 -----------------
 
@@ -315,18 +327,17 @@ one macro, and the update is the one that waits.
 ------------------
 
 The executor raises its lane's ``prsL_bubble_req`` while the lane has more than
-one unapplied command, while its oldest unapplied command has waited more
-than 32 cycles at the head of the lane's queue, during the clear sequence and
-while the BIST requests or holds the macros. The request is registered. The
-parser's obligation and the completion bound of 128 cycles are stated in
-Interface, section 5.
+one unapplied command, while its head command has waited more than the age
+limit of 32 cycles, during a core reset and the clear sequence, and while the
+BIST is requested or running. The wait is counted from the first cycle in
+which the command is at the head of that lane's queue. The request is
+registered, and the core reset sets its register.
 
-The bound is derived as follows. A lone command raises the request after at
-most 33 cycles at the head (32 cycles of waiting and one register). A command
-then needs at most five accesses, and each finds its group free within 8
-cycles, since a bubble enters the west ports at least once every 4 cycles and
-reaches the E4 stage within 4 more. This gives 33 + 5 x 8 = 73 cycles, within
-the stated 128. A parser that ignores the request only delays commands.
+The parser's obligation and the completion bound are stated in Interface,
+section 5. The bound is the age limit plus 23 cycles. The 23 cycles are the
+least margin with which the progress model of section 5.6 passes, at age
+limits of 2, 4 and 8 alike. A parser that ignores the request only delays
+commands.
 
 5.5 Clear sequence
 ------------------
@@ -338,22 +349,98 @@ are not cleared, because an action is read only on a hit, and every key that
 can hit was written by an insert, which writes its action first. The
 behaviour at the ports during the sequence is given in Interface, section 3.6.
 
-5.6 Ordering model
-------------------
+5.6 Ordering and progress models
+--------------------------------
 
-The ordering rules above are model-checked in Murphi (rumur) by ``make model``
-before the update RTL is written. The model has both lanes, one filter counter
-shared by two keys, one bucket in each subtable with two ways each and their
-action slots, a lookup in every cycle and a parser that grants a bubble within
-its bound. It runs insert, delete, relocation to the other subtable, within
-one row and to the same slot, and the failing cases of Interface, section 7.2.
-It checks that no lookup misses a live rule or returns a stale or torn action,
-that both copies agree once the queue is empty, and that every command
-completes.
+The rules of this section are checked with two Murphi models, which
+``make model`` runs with rumur outside CI. Both were written before the
+update RTL.
 
-.. ORDERING MODEL RESULTS: what the model found, the decisions its writer had
-   to take, and what it leaves out, with the testbench case for each
-   counterexample. Filled in from the model's run.
+The ordering model follows one lookup through lane 0 cycle by cycle while both
+lanes' executors apply inserts, deletes and relocations to two keys that share
+one filter counter. It holds one bucket in each subtable, with two ways and
+their action slots. It checks that no lookup misses a stored key through the
+filter, that a hit returns that key's own action, that every lookup sees the
+state from before or from after each command, and that both lanes' copies
+agree once the queue is empty.
+
+The progress model covers the queue, the head pointer of each lane, the bubble
+request and the completion bound. Lane 0 is modelled cycle by cycle, with a
+parser that fills every cycle until it is asked for bubbles and then keeps to
+the parser's obligation of Interface, section 5. It checks that every command
+completes within the bound and that the lanes apply the commands in order.
+
+Both models are cut down so that each run ends within five minutes. The
+ordering model leaves out the following:
+
+* the second key type, whose macros are disjoint and whose steps are the same,
+* filter bank B, which is read and written in the same cycles as bank A,
+* the clear sequence and the BIST.
+
+Its queue holds two commands instead of eight, at most three commands are
+written in one run, and the counter saturates at 2 instead of 15. Each key
+has one action value, so a stale action of the same key is not told apart
+from the current one. The progress model leaves out the table contents, which
+the ordering model covers, and reduces each command to its sequence of
+accesses. Its queue holds two commands instead of eight, and its age limit is
+4 cycles instead of 32.
+
+Writing the models settled three rules, which section 5.2, section 5.4 and
+Interface, section 7.2 now state. They are the result that a lookup returns
+while a command is in progress, the steps of the executor, and the cycle from
+which the age of a command counts.
+
+The runs are listed below. The first two check the rules as specified, and
+each of the others seeds one fault into a model. The identifiers are those of
+the design review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - Run
+     - Model
+     - Finding
+     - Result
+   * - rules as specified
+     - ordering
+     -
+     - no error, 17,706,408 states, 180 s on 4 threads
+   * - rules as specified
+     - progress
+     -
+     - no error, 458,332 states, 1 s
+   * - second write of a move within one row built from the first read
+     - ordering
+     - R1, R9
+     - error found
+   * - insert writes the bucket row before the filter rows
+     - ordering
+     -
+     - error found
+   * - delete lowers the counters before it clears the bucket row
+     - ordering
+     -
+     - error found
+   * - relocation clears the old way before it writes the new one
+     - ordering
+     -
+     - error found
+   * - insert writes the action last
+     - ordering
+     -
+     - error found
+   * - delete without its check
+     - ordering
+     - R10
+     - error found
+   * - bubble request without the age term
+     - progress
+     - R3
+     - error found, a single command under a full parser never completes
+
+Every seeded fault was caught. The testbench repeats the cases of R1, R9 and
+R10 in ``+test=commands`` and that of R3 in ``+test=ordering`` (section 12).
 
 6 Memory BIST
 =============
@@ -361,8 +448,12 @@ completes.
 The BIST is started from the register port (Interface, section 8). It first
 raises both bubble requests and drops new headers. It then waits until both
 lanes' pipelines are empty, the queue is empty and both executors are idle, so
-commands queued before the start are applied first. The clear sequence also
-finishes before the BIST takes the macros. Only then does it run.
+commands queued before the start are applied first. A pipeline counts as
+empty when no accepted header is in flight. Headers that arrive after the
+request are dropped and do not count, so a parser that ignores the bubble
+request cannot hold the BIST off. The clear sequence also finishes before the
+BIST takes the macros. Only then does it run, and a command that reaches the
+head of a lane's queue during the run waits until the run ends.
 
 The run is a March C- over all 20 macros in parallel, with a solid background
 (every bit of a word written with the same value). The elements are listed
@@ -943,5 +1034,5 @@ output, cycle by cycle, with a reference model. Its runs are listed below.
 frequency, and must reach 1600. ``latency_cycles`` is the measured latency and
 must be at most 10. Besides the testbench, a four-state reset simulation
 checks that no control output is unknown after both resets, a scan shift
-simulation passes a pattern through every chain, and the ordering model runs
-as in section 5.6.
+simulation passes a pattern through every chain, and the ordering and progress
+models run as in section 5.6.
