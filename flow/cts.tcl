@@ -1,0 +1,198 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, post-tree timing repair and legalization
+# ============================================================================
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+define_corners slow fast
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+}
+read_db $results/5_place.odb
+read_sdc $::env(FLOW_SDC)
+
+source $::env(RC_FILE)
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Tool settings that the later stages keep in the database
+if {[file exists $::env(STAGE_HOOKS)/cts.tcl]} {
+    source $::env(STAGE_HOOKS)/cts.tcl
+}
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set tree_skew      50       ;# routing reserve included, 10 ps kept for repair
+set tree_root      BUFx24_ASAP7_75t_L
+set tree_buffers   {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set hold_buffer    BUFx2_ASAP7_75t_L
+set setup_margin   5
+set hold_margin    10
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+# Each SRAM clock pin sits behind its own clock gate, whose clock pin is a
+# sink of the register tree. The builder balances the gated branch as a
+# whole, so the SRAMs stay on the register tree and need no detaching.
+clock_tree_synthesis \
+    -root_buf  $tree_root \
+    -buf_list  $tree_buffers \
+    -max_skew  $tree_skew
+
+# ----------------------------------------------------------------------------
+# Constraints behind the tree
+# ----------------------------------------------------------------------------
+# The port budgets count from the mean clock arrival at the registers, which
+# the constraints read once the tree stands.
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+report_clock_skew                           > $reports/6_cts_skew.rpt
+report_clock_latency                       >> $reports/6_cts_skew.rpt
+report_worst_slack -max -digits 1           > $reports/6_cts_before_repair.rpt
+report_tns -digits 1                       >> $reports/6_cts_before_repair.rpt
+report_worst_slack -min -digits 1          >> $reports/6_cts_before_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+
+# The lookup legs into cycles 3 and 4 reach the SRAM address and enable pins
+# behind the access select. Those nets are held, so that hold repair pads
+# the executor and BIST legs ahead of the select.
+set sram_pins    {}
+set sram_masters {}
+set held_nets    {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    dict set sram_masters [[$inst getMaster] getName] 1
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match addr_in* $pin] || $pin eq "ce_in"} {
+            lappend sram_pins [$inst getName]/$pin
+            lappend held_nets [[$iterm getNet] getName]
+        }
+    }
+}
+set held_nets [lsort -unique $held_nets]
+set_dont_touch [get_nets $held_nets]
+
+set before_hold [dict create]
+foreach inst [$block getInsts] {
+    dict set before_hold [$inst getName] 1
+}
+repair_timing -hold -hold_margin $hold_margin
+
+# Hold repair does not pad a data pin that hangs on a clock net, such as the
+# scan input behind the ACLK divider. A buffer at each pin still failing
+# gives it a net of its own, and a second round pads that.
+set fallback_cells 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin [$path_end pin]
+    if {[dict exists $sram_masters [get_property [$pin instance] ref_name]]} {
+        continue
+    }
+    insert_buffer -buffer_cell $hold_buffer -load_pins [get_full_name $pin] \
+        -buffer_name hold_fallback -net_name hold_fallback
+    incr fallback_cells
+}
+if {$fallback_cells > 0} {
+    repair_timing -hold -hold_margin $hold_margin
+}
+unset_dont_touch [get_nets $held_nets]
+
+# ----------------------------------------------------------------------------
+# Hold cells on the cycle 3 and 4 lookup legs
+# ----------------------------------------------------------------------------
+# The worst setup path into an SRAM address or enable pin that starts at
+# another SRAM is a lookup leg of cycle 3 or 4, which must carry no cell
+# that hold repair added.
+set hold_cells [dict create]
+foreach inst [$block getInsts] {
+    if {![dict exists $before_hold [$inst getName]]} {
+        dict set hold_cells [$inst getName] 1
+    }
+}
+
+set lookup_leg_cells {}
+set file [open $reports/6_cts_lookup_legs.rpt w]
+foreach path_end [find_timing_paths -to [get_pins $sram_pins] -path_delay max \
+                      -endpoint_path_count 1 -group_path_count [llength $sram_pins]] {
+    set start [get_property $path_end startpoint]
+    if {![dict exists $sram_masters [get_property [$start instance] ref_name]]} {
+        continue
+    }
+    set endpoint [get_full_name [$path_end pin]]
+    puts $file [format "%-72s %8s" $endpoint [sta::format_time [$path_end slack] 1]]
+    foreach pin [[$path_end path] pins] {
+        set cell [get_full_name [$pin instance]]
+        if {[dict exists $hold_cells $cell] && $cell ni $lookup_leg_cells} {
+            puts $file "    hold cell $cell"
+            lappend lookup_leg_cells $cell
+        }
+    }
+}
+close $file
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set summary $reports/6_cts_summary.rpt
+set file [open $summary w]
+puts $file "cells before      $cells_before"
+puts $file "cells after       [llength [$block getInsts]]"
+puts $file "hold cells        [dict size $hold_cells]"
+puts $file "fallback buffers  $fallback_cells"
+puts $file "on lookup legs    [llength $lookup_leg_cells]"
+puts $file "scan_en port load [llength [[[$block findBTerm scan_en] getNet] getITerms]]"
+close $file
+
+report_clock_skew                                        >> $reports/6_cts_skew.rpt
+report_worst_slack -max -digits 1                        >> $summary
+report_tns -digits 1                                     >> $summary
+report_worst_slack -min -digits 1                        >> $summary
+report_checks -path_delay max -group_path_count 20 -unique_paths_to_endpoint \
+    -fields {slew capacitance fanout} -digits 1          > $reports/6_cts_setup.rpt
+report_checks -path_delay min -group_path_count 20 -unique_paths_to_endpoint \
+    -fields {slew capacitance fanout} -digits 1          > $reports/6_cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                         > $reports/6_cts_limits.rpt
+
+puts [read [open $summary]]
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db  $results/6_cts.odb
+write_def $results/6_cts.def

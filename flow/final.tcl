@@ -1,0 +1,123 @@
+# ============================================================================
+# final.tcl
+# Fill, supply connections, final checks and reports
+# ============================================================================
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+define_corners slow fast
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+}
+read_db $results/8_eco.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+source $::env(RC_FILE)
+
+set block [ord::get_db_block]
+
+# ----------------------------------------------------------------------------
+# Fill and supplies
+# ----------------------------------------------------------------------------
+# Rows of each threshold voltage take fillers of their own flavour.
+set fillers {}
+foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+        if {[regexp {^(DECAPx(1|2|4|6|10)|FILLER|FILLERxp5)_ASAP7_75t_} [$master getName]]} {
+            lappend fillers [$master getName]
+        }
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+# ----------------------------------------------------------------------------
+# Layout checks
+# ----------------------------------------------------------------------------
+drt::check_drc -output_file $reports/8_final_drc.rpt
+set antennas [check_antennas -report_file $reports/8_final_antenna.rpt]
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+# Extraction drops the router's patches from the database, so the layout is
+# written before it.
+write_db      $results/final.odb
+write_def     $results/final.def
+write_verilog $results/final.v
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $results/final.spef
+read_spef -corner slow $results/final.spef
+read_spef -corner fast $results/final.spef
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set file [open $reports/8_final_drc.rpt]
+set violations [regexp -all -line {^violation type} [read $file]]
+close $file
+
+set fill_cells 0
+set cells      0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match DECAP* [$master getName]]} {
+        incr fill_cells
+    } elseif {![$master isBlock]} {
+        incr cells
+    }
+}
+
+set summary $reports/8_final_summary.rpt
+set file [open $summary w]
+puts $file "standard cells    $cells"
+puts $file "fill and taps     $fill_cells"
+puts $file "router violations $violations"
+puts $file "antenna nets      $antennas"
+close $file
+
+report_design_area                                       >> $summary
+report_tns -digits 1                                     >> $summary
+foreach corner {slow fast} {
+    set file [open $summary a]
+    puts $file "corner $corner, setup then hold"
+    close $file
+    report_checks -path_delay max -corner $corner -format slack_only -digits 1 \
+                                                         >> $summary
+    report_checks -path_delay min -corner $corner -format slack_only -digits 1 \
+                                                         >> $summary
+    report_checks -path_delay max -corner $corner -group_path_count 20 \
+        -unique_paths_to_endpoint -fields {slew capacitance fanout} -digits 1 \
+                                                         > $reports/8_final_setup_$corner.rpt
+    report_checks -path_delay min -corner $corner -group_path_count 20 \
+        -unique_paths_to_endpoint -fields {slew capacitance fanout} -digits 1 \
+                                                         > $reports/8_final_hold_$corner.rpt
+}
+report_clock_skew                                       >> $summary
+report_clock_latency                                    >> $summary
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                         > $reports/8_final_limits.rpt
+report_power -corner slow                                > $reports/8_final_power.rpt
+report_cell_usage -verbose                               > $reports/8_final_cells.rpt
+
+puts [read [open $summary]]

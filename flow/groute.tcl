@@ -1,0 +1,143 @@
+# ============================================================================
+# groute.tcl
+# Global route, timing repair on routed estimates, antenna check
+# ============================================================================
+
+set results $::env(RESULTS_DIR)
+set reports $::env(REPORTS_DIR)
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+define_corners slow fast
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+    read_lef $lef
+}
+foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner slow $lib
+}
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+    read_liberty -corner fast $lib
+}
+read_db $results/6_cts.odb
+
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+source $::env(RC_FILE)
+set_wire_rc -clock -layer M5
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set cells_before [llength [$block getInsts]]
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+set setup_margin   5
+set hold_margin    10
+set slack_floor    -33.3    ;# 5% of the period, the most left for routing
+
+# M8 and M9 carry the supply straps alone.
+set_routing_layers -signal M2-M7 -clock M4-M7
+
+# Tracks on M2 and M3 are held back for pin access. Above them the die's
+# 2 um margin past the macro rows is the tightest place, so no capacity
+# is held back there.
+#                                    layer   share
+set_global_routing_layer_adjustment  M2      0.20
+set_global_routing_layer_adjustment  M3      0.10
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+global_route \
+    -congestion_iterations  50 \
+    -congestion_report_file $reports/7_groute_congestion.rpt \
+    -allow_congestion \
+    -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1                        > $reports/7_groute_before_repair.rpt
+report_tns -digits 1                                    >> $reports/7_groute_before_repair.rpt
+report_worst_slack -min -digits 1                       >> $reports/7_groute_before_repair.rpt
+
+# ----------------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------------
+# The SRAM address and enable nets stay as they are during hold repair, so
+# that hold cells go on the executor and BIST legs ahead of the select.
+set held_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        if {[string match addr_in* $pin] || $pin eq "ce_in"} {
+            lappend held_nets [[$iterm getNet] getName]
+        }
+    }
+}
+set held_nets [lsort -unique $held_nets]
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+set_dont_touch [get_nets $held_nets]
+repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch [get_nets $held_nets]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_groute_congestion.rpt
+
+check_placement -verbose
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+set antennas [check_antennas -report_file $reports/7_groute_antenna.rpt]
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+set summary $reports/7_groute_summary.rpt
+set file [open $summary w]
+puts $file "cells before      $cells_before"
+puts $file "cells after       [llength [$block getInsts]]"
+puts $file "antenna nets      $antennas"
+close $file
+
+report_worst_slack -max -digits 1                        >> $summary
+report_tns -digits 1                                     >> $summary
+report_worst_slack -min -digits 1                        >> $summary
+report_clock_skew                                        >> $summary
+report_checks -path_delay max -group_path_count 20 -unique_paths_to_endpoint \
+    -fields {slew capacitance fanout} -digits 1          > $reports/7_groute_setup.rpt
+report_checks -path_delay min -group_path_count 20 -unique_paths_to_endpoint \
+    -fields {slew capacitance fanout} -digits 1          > $reports/7_groute_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                         > $reports/7_groute_limits.rpt
+
+puts [read [open $summary]]
+
+# ----------------------------------------------------------------------------
+# Results
+# ----------------------------------------------------------------------------
+write_db $results/7_groute.odb
+
+# ----------------------------------------------------------------------------
+# Gate to detailed routing
+# ----------------------------------------------------------------------------
+# The congestion report lists every gcell that overflows, so an empty one
+# means no overflow.
+set overflow [expr {[file exists $reports/7_groute_congestion.rpt]
+                    && [file size $reports/7_groute_congestion.rpt] > 0}]
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$overflow} {
+    error "global route overflows, see $reports/7_groute_congestion.rpt"
+}
+if {$worst < $slack_floor} {
+    error "setup slack $worst ps is below $slack_floor ps before detailed routing"
+}
