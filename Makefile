@@ -11,6 +11,22 @@ include flow/stages.mk
 .DEFAULT_GOAL := place
 
 # ----------------------------------------------------------------------------
+# Layout checks and pictures
+# ----------------------------------------------------------------------------
+PICTURE_DEF ?= $(lastword $(wildcard $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/final.def))
+PICTURE_PNG ?= $(REPORTS_DIR)/layout.png
+CHECK_DEF   ?= $(lastword $(wildcard $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/final.def))
+
+.PHONY: picture check-floorplan
+
+picture:
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(PICTURE_PNG) \
+	    openroad -no_init -exit scripts/layout_picture.tcl
+
+check-floorplan:
+	CHECK_DEF=$(CHECK_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 .PHONY: versions clean
