@@ -248,18 +248,23 @@ module ttu_lane_update
 
   // A counter at 15 may be shared by more keys than it can count, so it
   // never moves again. A counter at 0 is never decremented.
+  // Rows are merged under a mask, not written through a variable part-select:
+  // the flattened netlist turns such a write into a select at a negative
+  // offset, which Verilator reads wrongly.
   function automatic logic [ROW_BITS-1:0] adjust(input logic [ROW_BITS-1:0] row,
                                                  input logic [4:0] index,
                                                  input logic increment);
-    logic [ROW_BITS-1:0]     result;
+    logic [ROW_BITS-1:0]     mask;
     logic [COUNTER_BITS-1:0] counter;
-    result  = row;
+    logic [COUNTER_BITS-1:0] updated;
+    mask    = ROW_BITS'(COUNTER_FULL) << (COUNTER_BITS*index);
     counter = row[COUNTER_BITS*index +: COUNTER_BITS];
+    updated = counter;
     if (increment & (counter != COUNTER_FULL))
-      result[COUNTER_BITS*index +: COUNTER_BITS] = counter + 1'b1;
+      updated = counter + 1'b1;
     else if (~increment & (counter != COUNTER_FULL) & (counter != '0))
-      result[COUNTER_BITS*index +: COUNTER_BITS] = counter - 1'b1;
-    return result;
+      updated = counter - 1'b1;
+    return (row & ~mask) | ({(ROW_BITS/COUNTER_BITS){updated}} & mask);
   endfunction
 
   assign filter_next_a = adjust(filter_row_a, index_a[4:0], is_insert);
@@ -284,6 +289,8 @@ module ttu_lane_update
   logic [ROW_BITS-1:0] bucket_row [2];
   logic [KEY_BITS-1:0] new_way;
   logic [KEY_BITS-1:0] old_way_key;
+  logic [ROW_BITS-1:0] way_mask;
+  logic [ROW_BITS-1:0] old_way_mask;
 
   assign new_way     = bucket_row[sub][KEY_BITS*way +: KEY_BITS];
   assign old_way_key = bucket_row[old_sub][KEY_BITS*old_way +: KEY_BITS];
@@ -303,6 +310,8 @@ module ttu_lane_update
   logic [KEY_BITS-1:0] new_way_value;
 
   assign new_way_value = is_delete ? '0 : key;
+  assign way_mask      = ROW_BITS'({KEY_BITS{1'b1}}) << (KEY_BITS*way);
+  assign old_way_mask  = ROW_BITS'({KEY_BITS{1'b1}}) << (KEY_BITS*old_way);
 
   // The second write of a relocation is built from the first write's row,
   // so a move within one row keeps the key in its new way.
@@ -313,9 +322,9 @@ module ttu_lane_update
       else if (step == WAIT_DATA)
         bucket_row[s] <= bucket_read_data[ROW_BITS*(2*key_type + s) +: ROW_BITS];
       else if ((step == CHECK) & ~check_failed & (sub == 1'(s)))
-        bucket_row[s][KEY_BITS*way +: KEY_BITS] <= new_way_value;
+        bucket_row[s] <= (bucket_row[s] & ~way_mask) | ({(ROW_BITS/KEY_BITS){new_way_value}} & way_mask);
       else if ((step == WRITE_BUCKET) & bucket_free & is_relocate & (old_sub == 1'(s)))
-        bucket_row[s][KEY_BITS*old_way +: KEY_BITS] <= '0;
+        bucket_row[s] <= bucket_row[s] & ~old_way_mask;
     end
   end
 
