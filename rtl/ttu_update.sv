@@ -51,8 +51,8 @@ module ttu_update
     end
   end
 
-  assign push        = (command_push_toggle ^ push_seen) & ~queue_full;
-  assign error_clear = error_clear_toggle ^ clear_seen;
+  assign push        = (command_push_toggle ^ push_seen) & ~queue_full & ~port_reset;
+  assign error_clear = (error_clear_toggle ^ clear_seen) & ~port_reset;
 
   // --------------------------------------------------------------------------
   // Entries
