@@ -18,7 +18,7 @@ module ttu_tb;
   localparam int LATENCY_LIMIT  = 10;
   localparam int RESET_CYCLES   = 16;
   localparam int CLEAR_CYCLES   = 256;
-  localparam int COMMAND_BOUND  = 128;
+  localparam int COMMAND_BOUND  = 55;
   localparam int BIST_CYCLES    = 20480;
   localparam int FRAME_BITS     = 672;
   localparam int AXI_TIMEOUT    = 64;
@@ -706,7 +706,7 @@ module ttu_tb;
         r_done   = 1'b1;
         data     = r_data;
         response = r_resp;
-        if ($isunknown({r_data, r_resp})) fail($sformatf("read %h: unknown data or response", address));
+        if ($isunknown({r_data, r_resp})) fail($sformatf("read %h: unknown bits in data %h or response %b", address, r_data, r_resp));
       end
       tick++;
       if (tick > AXI_TIMEOUT) begin
@@ -875,8 +875,8 @@ module ttu_tb;
   endfunction
 
   function automatic entry_t random_entry(bit key_type);
-    entry_t entry;
-    bit     subtable;
+    entry_t   entry;
+    bit       subtable;
     bit [1:0] way;
     entry.key_type = key_type;
     do begin
@@ -1122,12 +1122,16 @@ module ttu_tb;
     pool = doubles;
     traffic(100, 1'b0, TRAFFIC_VIRUS);
     wait_cycles(LATENCY + 2);
+
+    // Counts are taken away from the falling edge, where the checker runs
+    @(posedge clk);
     outputs    = seen_lookups[0] + seen_lookups[1];
     hits       = seen_hits[0] + seen_hits[1];
     lanes_busy = valid_cycles[0];
     start      = cycle;
     $display("FIGURE workload_start_ns %0d", longint'($realtime));
     wait_cycles(2400);
+    @(posedge clk);
     $display("FIGURE workload_end_ns %0d", longint'($realtime));
     outputs    = seen_lookups[0] + seen_lookups[1] - outputs;
     hits       = seen_hits[0] + seen_hits[1] - hits;
@@ -1137,7 +1141,7 @@ module ttu_tb;
     if (hits != outputs) fail($sformatf("%0d of %0d headers hit", hits, outputs));
     if (prs_bubble_req[0] !== 1'b0 || prs_bubble_req[1] !== 1'b0) fail("bubble request during the workload");
     gbps = real'(outputs) / real'(start) * FRAME_BITS / period_ns;
-    $display("FIGURE lookup_gbps %0d", longint'(gbps + 0.5));
+    $display("FIGURE lookup_gbps %0d", longint'(gbps));
 
     measure_latency(latency);
     $display("FIGURE latency_cycles %0d", latency);
@@ -1148,10 +1152,10 @@ module ttu_tb;
   // Test: traffic
   // --------------------------------------------------------------------------
   task automatic test_traffic();
-    entry_t   live [$];
-    entry_t   entry;
-    bit       subtable;
-    bit [1:0] way;
+    entry_t    live [$];
+    entry_t    entry;
+    bit        subtable;
+    bit [1:0]  way;
     bit [31:0] status;
 
     bound_check = 1'b1;
@@ -1167,7 +1171,7 @@ module ttu_tb;
     wait_queue_empty();
     check_bound("initial rules");
 
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < 30; round++) begin
       int burst;
       burst = 1 + $urandom_range(5);
       for (int i = 0; i < burst; i++) begin
@@ -1311,8 +1315,8 @@ module ttu_tb;
     clear_error();
     report_case("R10", errors_before);
 
-    // R5: two keys on one counter, one moved and one deleted, in a lane
-    // copy each while both lanes look both up in every cycle
+    // R5: two keys on one counter, one moved and one deleted while both
+    // lanes look both up in every cycle
     errors_before = errors;
     a = random_entry(TYPE_DOUBLE);
     b = sharing_entry(a);
@@ -1339,8 +1343,6 @@ module ttu_tb;
     entry_t    b;
     entry_t    shared [$];
     int        errors_before;
-    longint    start;
-    bit [31:0] status;
     header_t   header;
 
     // R2: lookups of a key in every cycle across its delete
@@ -1455,7 +1457,7 @@ module ttu_tb;
     end
     wait_queue_empty();
 
-    // One and two or three incoming tags from rules, none from the default
+    // Tagged headers take rule actions, untagged ones the default
     for (int op = 0; op < 16; op++) begin
       bit [38:0] action;
       action = edit_action(op / 4, op % 4);
@@ -1494,7 +1496,6 @@ module ttu_tb;
   task automatic test_default();
     int        errors_before;
     bit [38:0] value;
-    bit [31:0] data;
     entry_t    a;
     entry_t    b;
 
@@ -1692,7 +1693,7 @@ module ttu_tb;
     end
     running_until = cycle;
     do begin
-      wait_cycles(500);
+      wait_cycles((cycle - start < BIST_CYCLES - 400) ? 1000 : 40);
       read_status(status);
       if (status[STATUS_BIST_BUSY]) running_until = last_accept_cycle - 4;
     end while (status[STATUS_BIST_BUSY] && cycle - start < BIST_CYCLES + 4000);
@@ -1780,12 +1781,11 @@ module ttu_tb;
     if (seen_drops[0] + seen_unsure[0] < CLEAR_CYCLES / 2) fail("headers in the clear sequence were not dropped");
     report_case("R8", errors_before);
 
-    // Reset in every cycle of a command write; S2 for the response, S1 for
-    // what the core does afterwards
+    // Reset in every cycle of a command write: every accepted transfer is
+    // answered, and a command queued before the reset is lost
     errors_before = errors;
     traffic(50);
     for (int offset = 0; offset < 14; offset++) begin
-      bit       reset_seen;
       longint   reset_cycle;
       longint   release_cycle;
       entry = random_entry(offset % 2);

@@ -7,7 +7,7 @@
 
     NETLIST=build/ttu/final.v python3 tests/scan_shift/scan_shift.py
 
-SIMULATOR, set by the make include in tools/, is the simulator's command
+GATE_SIMULATOR, set by the make include in tools/, is the simulator's command
 line with {files}, {top} and {seed} standing for the file list, the top
 module and the seed.
 """
@@ -171,9 +171,9 @@ def write_models(work_dir):
 def main():
     if not NETLIST.is_file():
         fail(f"netlist {NETLIST} not found")
-    command = os.environ.get("SIMULATOR", "")
+    command = os.environ.get("GATE_SIMULATOR", "")
     if "{files}" not in command or "{top}" not in command:
-        fail("SIMULATOR is not set to a command with {files} and {top}")
+        fail("GATE_SIMULATOR is not set to a command with {files} and {top}")
 
     cells, loads, chains = read_netlist(NETLIST)
     print(f"netlist {NETLIST}, {len(cells)} cells, {chains} chains")

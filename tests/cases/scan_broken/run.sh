@@ -3,7 +3,7 @@
 # run.sh
 # The scan shift test must fail on a cut and on a held flip-flop
 # ============================================================================
-# Run from the project's root on a stitched netlist, with SIMULATOR set.
+# Run from the project's root on a stitched netlist, with GATE_SIMULATOR set.
 good=${NETLIST:-build/ttu/final.v}
 cases=${WORK_DIR:-build/ttu/scan_cases}
 
