@@ -22,6 +22,9 @@ PNR_RUN         = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 # Simulation and equivalence
 # ----------------------------------------------------------------------------
 SIM            := poppy
+SIMULATOR      := $(SIM) sim
+GATE_SIMULATOR := $(SIM) sim -nospecify -f {files} --top {top} --seed {seed}
+export SIMULATOR GATE_SIMULATOR
 EQUIVALENCE    := eqcheck
 
 # ----------------------------------------------------------------------------
