@@ -27,6 +27,19 @@ check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
+# Own checks
+# ----------------------------------------------------------------------------
+SCAN_NETLIST ?= $(lastword $(wildcard $(RESULTS_DIR)/5_place.v $(RESULTS_DIR)/final.v))
+
+.PHONY: reset-check scan-shift
+
+reset-check:
+	tests/reset_xcheck/run.sh 1
+
+scan-shift:
+	NETLIST=$(SCAN_NETLIST) WORK_DIR=$(RESULTS_DIR)/scan_shift python3 tests/scan_shift/scan_shift.py
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 .PHONY: versions clean
