@@ -6,6 +6,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/stages.mk
+include tools/equivalence.mk
 -include model/model.mk
 
 .DEFAULT_GOAL := place

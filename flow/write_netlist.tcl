@@ -1,0 +1,8 @@
+# ============================================================================
+# write_netlist.tcl
+# Netlist of one stage database
+# ============================================================================
+
+read_db $::env(NETLIST_DB)
+
+write_verilog $::env(NETLIST_FILE)
