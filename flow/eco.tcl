@@ -33,6 +33,10 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 read_spef -corner slow $results/7_route.spef
 read_spef -corner fast $results/7_route.spef
 
+# The port budgets count from the mean clock arrival, which the extracted
+# wires have moved, so the constraints are read again.
+read_sdc $::env(FLOW_SDC)
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------

@@ -70,6 +70,10 @@ write_spef $results/final.spef
 read_spef -corner slow $results/final.spef
 read_spef -corner fast $results/final.spef
 
+# The port budgets count from the mean clock arrival of the extracted
+# layout, so the constraints are read again.
+read_sdc $::env(FLOW_SDC)
+
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------

@@ -8,7 +8,12 @@
 # ----------------------------------------------------------------------------
 set core_utilization     0.62     ;# cells, taps and macros over the core
 set core_aspect          1.2      ;# width over height
-set die_margin           2.16     ;# core to die, room for the pins
+
+# The macro rows stand on the north and south core edges, whose margin is
+# then the only place where M2 and M4 run past a row. At 2.16 um the pin
+# wires along the south edge overflowed it at the channel mouths; the core
+# keeps its size.
+set die_margin           4.32     ;# core to die, room for the pins
 set site_width           0.054
 set row_height           0.270
 

@@ -13,4 +13,8 @@ foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
 read_def $::env(LAYOUT_DEF)
 
 set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 800}]
-save_image -width $width $::env(LAYOUT_PNG)
+# The supply straps cover the whole block, so they are left out.
+save_image -width $width \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    $::env(LAYOUT_PNG)
