@@ -1,0 +1,57 @@
+#!/bin/bash
+# ============================================================================
+# ci.sh
+# Landing checks of the ttu level
+# ============================================================================
+
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=""
+
+step() {
+  local name=$1
+  shift
+  local start=$(date +%s)
+  echo "=== $name"
+  if "$@" > build/ci/$name.log 2>&1; then
+    passed=$((passed + 1))
+    echo "=== $name: pass in $(( $(date +%s) - start )) s"
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+    tail -n 40 build/ci/$name.log
+    echo "=== $name: FAIL in $(( $(date +%s) - start )) s"
+  fi
+}
+
+# ----------------------------------------------------------------------------
+# Function
+# ----------------------------------------------------------------------------
+step function  signoff run signoff/ttu.toml --only lock,design,bench,mutants \
+                 -j 8 --out build/signoff/ci_function
+
+# ----------------------------------------------------------------------------
+# Flow at full size
+# ----------------------------------------------------------------------------
+step flow      make route
+step flow_gate scripts/check_flow.sh
+step early     signoff run signoff/ttu.toml --early build/ttu/5_place.def \
+                 --out build/signoff/ci_early
+step equivalence make equivalence
+step floorplan make check-floorplan
+
+# ----------------------------------------------------------------------------
+# Own checks on bad inputs
+# ----------------------------------------------------------------------------
+for case in tests/cases/*/run.sh; do
+  step "case_$(basename $(dirname $case))" sh $case
+done
+
+echo
+if [ -n "$failures" ]; then
+  echo "failed:$failures"
+fi
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
