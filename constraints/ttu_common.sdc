@@ -29,10 +29,12 @@ set_load         4.0                                [all_outputs]
 set_timing_derate -early 0.95 -cell_delay -net_delay
 set_timing_derate -late  1.05 -cell_delay -net_delay
 
-# The SRAMs have only a typical Liberty view, so their arcs and checks carry
-# 10% in place of the 5% that the slow corner's cells get.
+# The SRAMs have only a typical Liberty view, so their arcs carry 10% in
+# place of the 5% that the slow corner's cells get, and their setup checks
+# grow by 10%. Their hold checks keep the full value: an early derate on a
+# check would shrink it.
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_2048x39}]
-set_timing_derate -early 0.90 -cell_delay -cell_check $sram_cells
+set_timing_derate -early 0.90 -cell_delay             $sram_cells
 set_timing_derate -late  1.10 -cell_delay -cell_check $sram_cells
 
 # ----------------------------------------------------------------------------

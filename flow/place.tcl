@@ -30,6 +30,29 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_dont_use *_ASAP7_75t_SL
 
 # ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every input gets a buffer of its own at the port, kept from repair, which
+# would otherwise merge it into the gate behind it.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $inst setDoNotTouch 1
+            incr port_buffers
+        }
+    }
+}
+puts "port buffers kept: $port_buffers"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed
