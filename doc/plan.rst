@@ -13,8 +13,9 @@ AXI4-Lite register port and applied to the tables in the lanes' idle cycles.
 
 The block is implemented flat on ASAP7 at 1.5 GHz and signed off as one level
 named ``ttu``. The top module is ``ttu``, and its one sizing parameter is
-``LANES`` (planned 2, range 1 to 2). One lane holds about 34,000 cells and ten
-SRAM macros, and the planned block about 75,000 cells and 20 macros.
+``LANES`` (planned 2, range 1 to 2). The plan put one lane at about 34,000
+cells and ten SRAM macros, and the block at about 75,000 cells and 20 macros.
+The synthesized block has 33,823 cells and 20 macros (section 9.1).
 
 A 64-byte frame occupies 84 bytes (672 bits) on the line, preamble and
 inter-frame gap included. A 1.6 Tb/s pipe therefore carries 2.38 G frames/s.
@@ -703,10 +704,53 @@ kit's abstracts, as listed below.
      - 20
      - 36,020 um2
 
-With about 12,000 um2 of placed cells (an estimate before the first
-placement), the core area is (36,020 + 12,000) / 0.62 = 77,450 um2. The height
-is then sqrt(77,450 / 1.2) = 254.1 um and the width 304.9 um. The outline is
-fixed from the placed cell area at RTL freeze.
+Synthesis gives 33,823 standard cells besides the macros, 7,827 of them
+registers, and sign-off counts 33,803 logic cells. That is under half of the
+75,000 cells planned. The block holds the whole function at full size, with
+two lanes and 20 macros, and no logic is added to reach a size. By the
+Liberty areas, the cells take about 4,100 um2 besides the 36,020 um2 of
+macros.
+
+The floorplan script sizes the core from the synthesized netlist. It reads
+the cell areas from the LEF abstracts and counts each flip-flop at the area of
+its scan twin, because scan replaces every flip-flop after the floorplan. The
+taps depend on the outline, so the outline is solved twice. The figures of
+the built design are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - cells, LEF areas
+     - 4,693.5 um2
+   * - cells at their scan twins' area
+     - 5,264.1 um2
+   * - taps, as the script counts them (874 rows, 6 a row)
+     - 5,244 x 0.029 = 152.9 um2
+   * - core area at 62%
+     - (5,264.1 + 36,019.6 + 152.9) / 0.62 = 66,833 um2
+   * - core, rounded to 874 rows of 0.27 um and to 0.054 um sites
+     - 283.176 x 235.980 um = 66,824 um2
+   * - margin from core to die
+     - 4.32 um on each side
+   * - die
+     - 291.816 x 244.620 um
+
+The tap count is an upper bound. The tap step and the floorplan script place
+1,130 taps in all, so the core is about 0.3% larger than 62% requires.
+
+The macro rows stand on the north and south core edges, so past a row M2 and
+M4 run only in the margin between core and die. At 2.16 um the wires of the
+south-edge pins overflowed that margin at the pair channels' mouths, so the
+margin was widened to 4.32 um with the core unchanged.
+
+Placement fills 62.9% of the core. Taps, the clock tree and about 6,500 hold
+buffers bring the routed layout to 64.0%.
+
+The outline is frozen on these figures at RTL freeze. A later change of the
+RTL needs a reason from a report, a review or a failing test.
 
 9.2 Macro placement
 -------------------
@@ -750,20 +794,22 @@ in FS, flush with the south edge and with its pins to the west. The address
 pins are at the top of the lane 0 banks and at the bottom of the lane 1 banks,
 next to their own lane's row.
 
-The single-type banks form the western pair and the double-type banks the
-eastern pair. The compare result of the table single pair then runs about
-130 um to its bank's channel, within the 150 um of section 11, where the
-eastern pair would need about 175 um.
+Each action pair holds the banks of one key type. The single-type banks form
+the western pair and the double-type banks the eastern pair. The compare
+result of the table single pair then runs about 130 um to its bank's channel,
+within the 150 um of section 11, where the eastern pair would need about
+175 um.
 
 9.3 Regions and channels
 ------------------------
 
 The regions between and beside the macros are listed below, with the basis of
-each size. Cell areas in this table are estimates before the first synthesis.
+each size. The sizes are those of the built floorplan. The cell areas under
+the basis are planning estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 16 30 32
+   :widths: 22 18 28 32
 
    * - Region
      - Size
@@ -780,101 +826,180 @@ each size. Cell areas in this table are estimates before the first synthesis.
      - pin access of two banks only
      - the action wrappers stand in the bays
    * - bays
-     - 20.3 um x 87.4 um, 4 in all
+     - 20.33 um x 69.4 um, 4 in all
      - action wrappers and action registers
-     - the column under a lane 0 bank and above a lane 1 bank
-   * - west strip
-     - 20 um x 254 um
-     - input registers, keys and hashing of both lanes
-     - a flip-flop must stand within about 25 um of its pin (section 11)
+     - the column under a lane 0 bank and above a lane 1 bank,
+       235.98 - 166.6 = 69.4 um
+   * - band between the rows
+     - 169.76 um x 67.98 um
+     - input registers, keys and hashing of both lanes at its west end;
+       header delay lines, queue, executors, BIST sequencer, register port
+     - 235.98 - 2 x 84 = 67.98 um, west of the action banks
    * - east strip
-     - 15 um x 254 um
+     - 20.10 um x 235.98 um
      - edit output registers of both lanes
-     - 658 output flip-flops and their last select, about 350 um2
-   * - band between rows
-     - 86 um tall
-     - header delay lines, queue, executors, BIST sequencer, register port
-     - 254.1 - 2 x 84 = 86.1 um
+     - the width that the macros leave, for 658 output flip-flops and their
+       last select, about 350 um2
 
 9.4 Stack width
 ---------------
 
-The stack from west to east is 20 + 4 x 42.44 + 2 x 46.66 + 15 = 298.1 um wide,
-where a 256x128 pair is 2 x 16.72 + 9 = 42.44 um and an action pair
-2 x 20.33 + 6 = 46.66 um. This leaves 6.8 um of the planned 304.9 um width, so
-the stack is checked against the first placed cell area before the outline
-is frozen. If it does not fit, the input registers move to the west end of the
-band between the rows, where both lanes' west pins then lie, and the first
-filter pairs stand against the west edge.
+The planned stack from west to east, with a 20 um strip for the input
+registers and a 15 um east strip, is 20 + 4 x 42.44 + 2 x 46.66 + 15 =
+298.08 um wide, where a 256x128 pair is 2 x 16.72 + 9 = 42.44 um and an action
+pair 2 x 20.33 + 6 = 46.66 um. The core is 283.18 um wide, so the stack does
+not fit.
+
+The input registers therefore stand at the west end of the band between the
+rows, where both lanes' west pins lie, and the first filter pairs stand
+against the west edge. The east strip takes the width that remains,
+283.18 - 4 x 42.44 - 2 x 46.66 = 20.10 um. The stack's spans, in core
+coordinates from the west edge, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Span
+     - From
+     - To
+   * - filter single pair
+     - 0.00 um
+     - 42.44 um
+   * - table single pair
+     - 42.44 um
+     - 84.88 um
+   * - filter double pair
+     - 84.88 um
+     - 127.32 um
+   * - table double pair
+     - 127.32 um
+     - 169.76 um
+   * - action pair, single type
+     - 169.76 um
+     - 216.42 um
+   * - action pair, double type
+     - 216.42 um
+     - 263.08 um
+   * - east strip
+     - 263.08 um
+     - 283.18 um
 
 9.5 Taps and blockages
 ----------------------
 
 Rows shorter than 14 um beside a macro get no tap from the stock tap step, and
 every pair channel is such a row. The floorplan script places a tap in every
-channel row, and the floorplan check counts them. Channels get soft
-blockages at their mouths where the placer would crowd them.
+channel row, and the floorplan check counts them. The taps stand at most
+25 um apart, within the kit's 30 um rule. Rows keep 1.08 um from a macro's
+sides and 0.54 um from its top and bottom. Each pair channel's mouth gets a
+soft blockage 6 um deep, reaching 2 um beyond the channel on either side, so
+that the placer does not crowd it.
 
 9.6 Pins
 --------
 
-Pins are placed by script from the port names. Lane 0's ports take the north
-half of the west and east edges and lane 1's the south half, on M4 and M6.
-The south edge carries the register port, test pins, clock and resets on M5
-and M7, with ``clk`` near its centre. Every west port starts with ``prs`` and
-every east port with ``dn``. The parser inputs number 2 x 298 = 596.
+Pins are placed by script from the port names, spread evenly along their span
+of an edge, with the layers taken in turn. The spans are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 18 56
+
+   * - Ports
+     - Layers
+     - Span
+   * - lane 0 parser, ``prs0_*``
+     - M4, M6
+     - west edge, north half of the band between the rows
+   * - lane 1 parser, ``prs1_*``
+     - M4, M6
+     - west edge, south half of the band between the rows
+   * - lane 0 downstream, ``dn0_*``
+     - M4, M6
+     - east edge, from the die's middle to 4 um short of the core's north
+       edge
+   * - lane 1 downstream, ``dn1_*``
+     - M4, M6
+     - east edge, from 4 um above the core's south edge to the die's middle
+   * - register port, ``aclk_out``, ``rst_n``
+     - M5, M7
+     - south edge, west of ``clk``
+   * - ``clk``
+     - M7
+     - south edge, at its middle
+   * - test pins
+     - M5, M7
+     - south edge, east of ``clk``
+
+The west pins lie between the rows, because the input registers stand there
+(section 9.4). The span is 235.98 - 2 x (84 + 0.54) = 66.9 um long and holds
+598 pins, one every 0.11 um, so each of M4 and M6 carries a pin every 0.22 um.
+Every west port starts with ``prs`` and every east port with ``dn``. The
+parser inputs number 2 x 298 = 596.
 
 10 Power and IR drop
 ====================
 
-10.1 Power estimate
--------------------
+10.1 Power
+----------
 
-The peak load is the power-virus workload (section 12). The estimate follows,
-at 0.7 V. Every figure in it is an estimate, and the SRAM figures rest on the
-macros' typical-only models.
+The peak load is the power-virus workload (section 12). The planning estimate
+and the figures of the first full sign-off run, recorded in runs/, are listed
+below, at 0.7 V. Every figure of the estimate is an estimate, and the SRAM
+figures of both columns rest on the macros' typical-only models, so they are
+estimates too.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 52 24 24
 
    * - Load
-     - Power
-     - Current
+     - Estimate
+     - Sign-off run
    * - 16 fakeram_256x128, all read every cycle, at 6 mW
      - 96 mW
-     - 137 mA
+     -
    * - 4 fakeram7_2048x39 at 9 mW (two are read, all are counted)
      - 36 mW
-     - 51 mA
-   * - logic and clock tree at full activity (1.6 uW a cell over 75,000)
-     - 120 mW
-     - 171 mA
-   * - subtotal, the planning figure
-     - 252 mW
-     - 360 mA
+     -
    * - SRAM Liberty power, which sign-off adds (20 x about 2 mW)
      - 40 mW
-     - 57 mA
-   * - total as sign-off counts it
+     -
+   * - SRAMs in all
+     - 172 mW
+     - 198.9 mW
+   * - logic and clock tree at full activity (1.6 uW a cell over 75,000)
+     - 120 mW
+     - 39.9 mW
+   * - total
      - 292 mW
+     - 238.8 mW
+   * - current
      - 417 mA
+     - 341 mA
+   * - current a bump, 15 a rail
+     - 27.8 mA
+     - 22.7 mA
 
-The IR drop budget below uses the total, 417 mA, or 27.8 mA a bump.
+The logic takes a third of the estimate, because the block has under half the
+planned cells. The IR drop budget below keeps the estimate, 27.8 mA a bump,
+which covers the sign-off run's current with 22% to spare.
 
 10.2 Bump map
 -------------
 
 The bumps form one array on a 50 um pitch over the block, with VDD and VSS
 alternating in both directions. Each bump has a 16 um square pad that feeds
-the M9 straps beneath it, and the straps of its own net under the pad are the
-sign-off source points. The array is centred on the core, with as many columns
-and rows as fit with every pad wholly inside the core. The bump in column i
-and row j, counted from the south-west bump, is VDD when i + j is even and VSS
-when it is odd.
+the M9 straps beneath it. The array is centred on the die, which shares its
+centre with the core, with the die's width and height over the pitch, rounded,
+as the number of columns and rows. The bump in column i and row j, counted
+from the south-west bump, is VDD when i + j is even and VSS when it is odd, so
+the south-west bump is VDD.
 
-For the planned core of 304.9 x 254.1 um this gives the positions below,
-relative to the core's lower-left corner.
+The die of 291.816 x 244.620 um gives 6 columns and 5 rows, with every pad
+wholly inside the core. Their centres, in die coordinates as the DEF and
+sign-off give them, are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -883,15 +1008,20 @@ relative to the core's lower-left corner.
    * - Axis
      - Bump centres
    * - x, columns 0 to 5
-     - 27.45, 77.45, 127.45, 177.45, 227.45, 277.45 um
+     - 20.91, 70.91, 120.91, 170.91, 220.91, 270.91 um
    * - y, rows 0 to 4
-     - 27.05, 77.05, 127.05, 177.05, 227.05 um
+     - 22.31, 72.31, 122.31, 172.31, 222.31 um
 
 That is 30 bumps, 15 on each rail. Bumps of the same rail are 70.7 um apart
-on the diagonals. The east corners are about 82 um from the nearest VDD bump
-and the west corners the same distance from the nearest VSS bump, so the IR
-maps are read there first. A reading with each rail on its own 50 um array is
-easier to meet, so a grid that meets this map meets both.
+on the diagonals. The west corner bumps are VDD and the east ones VSS, so the
+east core corners are about 69 um from the nearest VDD bump and the west core
+corners the same distance from the nearest VSS bump. The IR maps are read
+there first. A reading with each rail on its own 50 um array is easier to
+meet, so a grid that meets this map meets both.
+
+The sign-off sources are feed points on the M9 straps of the bump's own net
+under each pad, 4 um apart along each strap. scripts/bump_sources.py
+generates them from the power grid's DEF and the floorplan settings.
 
 10.3 IR drop shares
 -------------------
@@ -912,7 +1042,7 @@ limit is its own. The drop is shared out as listed below.
    * - bump spreading on M9 and M8
      - 1.4%
      - 9.8 mV
-     - each rail's straps cover at least 19% of M9 and of M8
+     - each rail's straps cover at least 17% of M9 and of M8
    * - straps on M7 to M5, vias V5 to V8
      - 0.6%
      - 4.2 mV
@@ -929,25 +1059,34 @@ limit is its own. The drop is shared out as listed below.
 
 The spreading share is the largest, because the whole 27.8 mA of a bump
 passes through the straps near its pad, and bumps of one rail are 70.7 um
-apart. A disc of radius b = 40.5 um (one bump's share of the core) fed at a
-pad of equivalent radius a = 9.0 um drops I x R / (2 pi) x (ln(b/a) - 0.48)
-= 4.5 mA x R, where R is the mesh's resistance per square for one rail. A drop
-of 9.8 mV allows R = 2.16 ohm. M8 and M9 at 0.4 ohm a square meet this with 19%
-of each layer on each rail, for example 1.6 um straps every 8.4 um.
-Both layers carry only power, so the coverage costs no signal tracks.
+apart. A disc of radius b = 37.7 um (one bump's share of the 66,824 um2 core)
+fed at a pad of equivalent radius a = 9.0 um drops
+I x R / (2 pi) x (ln(b/a) - 0.48) = 4.2 mA x R, where R is the mesh's
+resistance per square for one rail. A drop of 9.8 mV allows R = 2.33 ohm, or
+17% of each layer on each rail at 0.4 ohm a square. The grid has 1.6 um straps
+of each rail every 5.44 um on M8 and M9, 29% of each layer, which gives
+1.36 ohm and 5.7 mV. Both layers carry only power, so the coverage costs no
+signal tracks.
 
 The rail share follows from a rail segment of length L between two M5 straps
 of its rail, fed from both ends. At twice the average current density
-(5.8 uA per um of rail), the M1 and M2 rails in parallel (28 ohm/um) drop
-J r L^2 / 8 = 0.6 mV, and the single-cut stack V2 to V4 (46 ohm) drops
-J L R = 1.5 mV, at L = 5.4 um. The strap share covers the short M7 runs
-between M8 straps and the three via levels at each crossing. At 1 mA a
-crossing, 8 cuts of 8.2 to 11.8 ohm drop 1.0 to 1.5 mV a level.
+(6.7 uA per um of rail), the M1 and M2 rails in parallel (28 ohm/um) drop
+J r L^2 / 8, and the single-cut stack V2 to V4 (46 ohm) drops J L R. The grid
+has each rail's M5 straps every 4.32 um, which gives 0.4 mV and 1.3 mV. The
+strap share covers the short M7 runs between M8 straps and the three via
+levels at each crossing. At 1 mA a crossing, 8 cuts of 8.2 to 11.8 ohm drop
+1.0 to 1.5 mV a level.
 
 The hot spots are the SRAM rows, which draw about 1.5 times the average
-density, and the west input strip, where 596 inputs toggle every cycle. They
-are cleared with added straps and vias and by spreading clock buffers,
-without losing timing.
+density, and the west end of the band between the rows, where 596 inputs
+toggle every cycle. They are cleared with added straps and vias and by
+spreading clock buffers, without losing timing.
+
+The first full sign-off run, recorded in runs/, gives a static drop of 1.57%
+(11.0 mV) at the virus power, against the limit of 2.4%. The sign-off check
+reports the drop of the whole grid, not of each share. Its power rests on the
+typical-only SRAM models (section 10.1), so the drop is an estimate to the
+same degree.
 
 11 Timing budgets
 =================
