@@ -41,6 +41,31 @@ scan-shift:
 	NETLIST=$(SCAN_NETLIST) WORK_DIR=$(RESULTS_DIR)/scan_shift python3 tests/scan_shift/scan_shift.py
 
 # ----------------------------------------------------------------------------
+# Sign-off and landing checks
+# ----------------------------------------------------------------------------
+FINAL_DEF  := $(RESULTS_DIR)/final.def
+FINAL_SPEF := $(RESULTS_DIR)/final.spef
+MEASURE     = LAYOUT=$(FINAL_DEF) SPEF=$(FINAL_SPEF) openroad -no_init -exit
+
+.PHONY: ci signoff measure
+
+ci:
+	scripts/ci.sh
+
+measure:
+	$(MEASURE) scripts/check_skew.tcl
+	$(MEASURE) scripts/check_vt.tcl
+	SDC=constraints/ttu_func.sdc  $(MEASURE) scripts/check_clock_slew.tcl
+	SDC=constraints/ttu_shift.sdc $(MEASURE) scripts/check_clock_slew.tcl
+	$(MAKE) check-floorplan CHECK_DEF=$(RESULTS_DIR)/5_place.def
+	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/final.v
+	$(MAKE) reset-check
+
+signoff: gds
+	signoff run signoff/ttu.toml -j 10
+	$(MAKE) measure
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 .PHONY: versions clean
