@@ -4,8 +4,41 @@
 # ============================================================================
 
 import argparse
+import re
 
 import klayout.db as db
+
+# Horizontal M4 spacing of the DRC deck; the technology LEF asks 24 nm
+M4_SPACING = 0.040
+
+
+def supply_pins(path):
+    text = open(path).read()
+    pins = re.findall(r"^\s*PIN\s+(\S+)(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)
+    return {name for name, body in pins if re.search(r"^\s*USE\s+(POWER|GROUND)\s*;", body, re.M)}
+
+
+def clear_supply_bars(cell, supplies):
+    layout = cell.layout()
+    spacing = int(round(M4_SPACING / layout.dbu))
+    for index in layout.layer_indexes():
+        shapes = cell.shapes(index)
+        pins = [shape for shape in shapes.each() if shape.property(1) is not None and not shape.is_text()]
+        signals = [shape.bbox() for shape in pins if shape.property(1) not in supplies]
+        for shape in pins:
+            if shape.property(1) not in supplies or not shape.is_box():
+                continue
+            bar = shape.box
+            for pin in signals:
+                if pin.bottom >= bar.top or bar.bottom >= pin.top:
+                    continue
+                if pin.right <= bar.left and bar.left - pin.right < spacing:
+                    bar = db.Box(pin.right + spacing, bar.bottom, bar.right, bar.top)
+                elif bar.right <= pin.left and pin.left - bar.right < spacing:
+                    bar = db.Box(bar.left, bar.bottom, pin.left - spacing, bar.top)
+            shape.box = bar
+        for shape in shapes.each():
+            shape.prop_id = 0
 
 
 def main():
@@ -37,6 +70,7 @@ def main():
     lef_config = lef_options.lefdef_config
     lef_config.lef_files = args.lef[:1]
     lef_config.macro_resolution_mode = 1
+    lef_config.pin_property_name = 1
     lef_options.lefdef_config = lef_config
     for path in args.lef[1:]:
         layout = db.Layout()
@@ -45,6 +79,13 @@ def main():
             if cell.name in drawn:
                 layout.delete_cell(cell.cell_index())
         if layout.cells() > 0:
+            # The SRAM LEFs start their supply bars 24 nm beside the signal
+            # pins, inside the router's obstruction. Drawn as metal, each such
+            # pair breaks the horizontal M4 spacing, so the bar ends are drawn
+            # back to that spacing. The macro grid's vias sit over 1 um inside.
+            supplies = supply_pins(path)
+            for cell in layout.each_cell():
+                clear_supply_bars(cell, supplies)
             cell_layouts.append(layout)
             drawn.update(cell.name for cell in layout.each_cell())
 
