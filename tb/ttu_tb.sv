@@ -150,16 +150,17 @@ module ttu_tb;
   // --------------------------------------------------------------------------
   // Clock and cycle count
   // --------------------------------------------------------------------------
-  real    period_ns = 0.6667;
-  longint cycle     = 0;
+  real    period_ns       = 0.6667;
+  real    clock_period_ns = 0.6667;
+  longint cycle           = 0;
 
+  // The test mode section runs clk at the scan clock's period
   initial begin
-    real high_ns;
     void'($value$plusargs("period_ns=%f", period_ns));
-    high_ns = period_ns / 2.0;
+    clock_period_ns = period_ns;
     forever begin
-      #(high_ns) clk = 1'b1;
-      #(period_ns - high_ns) clk = 1'b0;
+      #(clock_period_ns / 2.0) clk = 1'b1;
+      #(clock_period_ns / 2.0) clk = 1'b0;
     end
   end
 
@@ -413,12 +414,16 @@ module ttu_tb;
   typedef enum int {
     TRAFFIC_POOL,
     TRAFFIC_UNTAGGED,
-    TRAFFIC_VIRUS
+    TRAFFIC_VIRUS,
+    TRAFFIC_KEY
   } traffic_t;
 
   int       traffic_load   [2] = '{0, 0};
   bit       traffic_honour [2] = '{1'b1, 1'b1};
   traffic_t traffic_kind   [2] = '{TRAFFIC_POOL, TRAFFIC_POOL};
+  entry_t   traffic_key    [2];
+  int       gap_period     [2] = '{0, 0};
+  bit       gap_once       [2] = '{1'b0, 1'b0};
   header_t  directed       [2][$];
   int       directed_probe [2][$];
   entry_t   pool [$];
@@ -492,6 +497,7 @@ module ttu_tb;
   function automatic header_t next_header(int lane);
     case (traffic_kind[lane])
       TRAFFIC_UNTAGGED: return untagged_header();
+      TRAFFIC_KEY:      return header_for(traffic_key[lane]);
       TRAFFIC_VIRUS: begin
         header_t header;
         if (pool.size() == 0) header = random_header();
@@ -513,6 +519,11 @@ module ttu_tb;
     header_t header;
 
     bubble = traffic_honour[lane] && (prs_bubble_req[lane] !== 1'b0) && valid_run[lane] >= 3;
+    if (gap_period[lane] > 0 && cycle % gap_period[lane] == 0) bubble = 1'b1;
+    if (gap_once[lane]) begin
+      bubble         = 1'b1;
+      gap_once[lane] = 1'b0;
+    end
     send   = 1'b0;
     probe  = -1;
     if (directed[lane].size() > 0) begin
@@ -564,7 +575,17 @@ module ttu_tb;
       traffic_load[lane]   = load;
       traffic_honour[lane] = honour;
       traffic_kind[lane]   = kind;
+      gap_period[lane]     = 0;
     end
+  endfunction
+
+  // Every header probes one key, with no idle cycle but every period-th
+  function automatic void key_traffic(int lane, entry_t entry, int period = 0);
+    traffic_key[lane]    = entry;
+    traffic_kind[lane]   = TRAFFIC_KEY;
+    traffic_load[lane]   = 100;
+    traffic_honour[lane] = 1'b0;
+    gap_period[lane]     = period;
   endfunction
 
   task automatic wait_cycles(int count);
@@ -596,18 +617,43 @@ module ttu_tb;
   // --------------------------------------------------------------------------
   // Register port master
   // --------------------------------------------------------------------------
+  // In test mode aclk_out is clk itself
+  bit test_clock_check = 1'b0;
+
+  always @(clk) begin
+    if (test_clock_check) begin
+      #(clock_period_ns / 4.0);
+      if (test_clock_check && aclk_out !== clk) fail($sformatf("aclk_out %b with clk %b in test mode", aclk_out, clk));
+    end
+  end
+
   // Inputs change half a core cycle after an ACLK edge, and outputs are
   // sampled half a core cycle before the next one.
+  // In test mode ACLK is clk itself, so the master waits a quarter period
+  // after each edge of aclk_out instead.
   bit     axi_abort          = 1'b0;
+  bit     axi_test_clock     = 1'b0;
   longint last_bvalid_cycle  = -1;
   longint last_accept_cycle  = -1;
 
   task automatic aclk_high();
-    do @(negedge clk); while (aclk_out !== 1'b1 && !axi_abort);
+    if (axi_test_clock) begin
+      @(posedge aclk_out);
+      #(clock_period_ns / 4.0);
+    end
+    else begin
+      do @(negedge clk); while (aclk_out !== 1'b1 && !axi_abort);
+    end
   endtask
 
   task automatic aclk_low();
-    do @(negedge clk); while (aclk_out !== 1'b0 && !axi_abort);
+    if (axi_test_clock) begin
+      @(negedge aclk_out);
+      #(clock_period_ns / 4.0);
+    end
+    else begin
+      do @(negedge clk); while (aclk_out !== 1'b0 && !axi_abort);
+    end
   endtask
 
   task automatic axi_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
@@ -932,14 +978,26 @@ module ttu_tb;
     return final_image().action[entry.key_type][action_address(subtable, bucket_index(entry.key, subtable), way)];
   endfunction
 
-  // Keys that share filter bank 0's counter with a given key
-  function automatic entry_t sharing_entry(entry_t entry);
+  // Keys that share a filter bank's counter with a given key
+  function automatic entry_t sharing_entry(entry_t entry, bit bank = 1'b0);
     entry_t other;
     other.key_type = entry.key_type;
     do begin
       other.key = {1'b1, 31'($urandom())};
       if (entry.key_type == TYPE_SINGLE) other.key[11:0] = '0;
-    end while (filter_index(other.key, 0) != filter_index(entry.key, 0) || other.key == entry.key);
+    end while (filter_index(other.key, bank) != filter_index(entry.key, bank) || other.key == entry.key);
+    return other;
+  endfunction
+
+  // Keys with another counter in the same row of filter bank 0
+  function automatic entry_t filter_row_entry(entry_t entry);
+    entry_t other;
+    other.key_type = entry.key_type;
+    do begin
+      other.key = {1'b1, 31'($urandom())};
+      if (entry.key_type == TYPE_SINGLE) other.key[11:0] = '0;
+    end while (filter_index(other.key, 0) >> 5 != filter_index(entry.key, 0) >> 5
+               || filter_index(other.key, 0) == filter_index(entry.key, 0));
     return other;
   endfunction
 
@@ -1312,6 +1370,10 @@ module ttu_tb;
     expect_error(1'b1);
     reg_write(ADDRESS_STATUS, 32'h0000_0000);
     expect_error(1'b1);
+
+    // A clear refused with SLVERR has no effect
+    write_expect(ADDRESS_STATUS, 32'h0000_0008, SLVERR, 4'h7);
+    expect_error(1'b1);
     clear_error();
     report_case("R10", errors_before);
 
@@ -1410,6 +1472,23 @@ module ttu_tb;
     pool = '{a};
     wait_cycles(40);
     report_case("counter_saturation", errors_before);
+
+    // Two keys on one bank B counter: the delete of one waits for the few
+    // idle cycles between lookups of the other, which keeps hitting
+    errors_before = errors;
+    drain();
+    a = random_entry(TYPE_DOUBLE);
+    b = sharing_entry(a, 1'b1);
+    pool = '{b};
+    insert(a, random_action());
+    insert(b, random_action());
+    wait_queue_empty();
+    key_traffic(0, b, 12);
+    key_traffic(1, b, 12);
+    remove(a);
+    wait_queue_empty();
+    wait_cycles(40);
+    report_case("shared_counter_delete", errors_before);
 
     drain();
     check_counters();
@@ -1628,6 +1707,35 @@ module ttu_tb;
     read_check(ADDRESS_STATUS, 32'h0000_0021, 32'h0000_0F3F);
     report_case("R7", errors_before);
 
+    // Capture mode: with test_mode at 1 and scan_en at 0, clk at the scan
+    // clock's period runs the register port and leaves on aclk_out
+    errors_before = errors;
+    drain();
+    clock_period_ns = 5.0;
+    test_mode       = 1'b1;
+    wait_cycles(4);
+    axi_test_clock   = 1'b1;
+    test_clock_check = 1'b1;
+    read_check(ADDRESS_ID, 32'h5454_0102);
+    entry = random_entry(TYPE_SINGLE);
+    pool  = '{entry};
+    insert(entry, random_action());
+    set_default(random_action());
+    read_check(ADDRESS_DEFAULT_HI, {25'b0, defaults[defaults.size() - 1][38:32]});
+    wait_queue_empty();
+    traffic(100);
+    wait_cycles(100);
+    drain();
+    read_check(ADDRESS_STATUS, 32'h0000_0021, 32'h0000_0F3F);
+    test_clock_check = 1'b0;
+    wait_cycles(2);
+    test_mode        = 1'b0;
+    clock_period_ns  = period_ns;
+    axi_test_clock   = 1'b0;
+    wait_cycles(8);
+    read_check(ADDRESS_ID, 32'h5454_0102);
+    report_case("test_mode_capture", errors_before);
+
     // Counters
     errors_before = errors;
     wait_cycles(200);
@@ -1639,6 +1747,44 @@ module ttu_tb;
   // --------------------------------------------------------------------------
   // Test: bist
   // --------------------------------------------------------------------------
+  // Relocations leave the filter alone: keys moved many times keep their
+  // counters through inserts into the same filter rows
+  task automatic relocation_filter_rows();
+    entry_t    a;
+    entry_t    c;
+    entry_t    movers [$];
+    bit        subtable;
+    bit [1:0]  way;
+
+    traffic(100);
+    movers.delete();
+    pool.delete();
+    while (movers.size() < 4) begin
+      bit used;
+      a = random_entry(TYPE_DOUBLE);
+      used = 1'b0;
+      foreach (movers[k]) used |= filter_index(movers[k].key, 0) % 32 == filter_index(a.key, 0) % 32;
+      if (!used) begin
+        movers.push_back(a);
+        pool.push_back(a);
+        insert(a, random_action());
+      end
+    end
+    for (int round = 0; round < 16; round++) begin
+      foreach (movers[k]) begin
+        if (free_slot(movers[k], subtable, way)) relocate(movers[k], random_action(), subtable, way);
+      end
+      wait_queue_empty();
+    end
+    foreach (movers[k]) begin
+      c = filter_row_entry(movers[k]);
+      pool.push_back(c);
+      insert(c, random_action());
+    end
+    wait_queue_empty();
+    wait_cycles(100);
+  endtask
+
   task automatic test_bist();
     entry_t    earlier [$];
     entry_t    later   [$];
@@ -1649,6 +1795,8 @@ module ttu_tb;
     longint    running_from;
     longint    running_until;
     longint    done;
+    longint    hits;
+    header_t   header;
 
     errors_before = errors;
     traffic(80);
@@ -1693,9 +1841,23 @@ module ttu_tb;
     end
     running_until = cycle;
     do begin
-      wait_cycles((cycle - start < BIST_CYCLES - 400) ? 1000 : 40);
+      wait_cycles(1000);
       read_status(status);
       if (status[STATUS_BIST_BUSY]) running_until = last_accept_cycle - 4;
+    end while (status[STATUS_BIST_BUSY] && cycle - start < BIST_CYCLES - 1000);
+
+    // Lane 0 looks up the first waiting command's key in every cycle across
+    // the end of the run. With one idle cycle after the first output, the
+    // insert cannot make its five accesses, so the key still misses.
+    hits = seen_hits[0];
+    key_traffic(0, later[0]);
+    while (dn_valid[0] !== 1'b1 && cycle - start < BIST_CYCLES + 4000) @(negedge clk);
+    gap_once[0] = 1'b1;
+    wait_cycles(LATENCY + 24);
+    if (seen_hits[0] != hits) fail("a command written during the BIST run was applied as the run ended");
+    traffic_load[0] = 0;
+    do begin
+      read_status(status);
     end while (status[STATUS_BIST_BUSY] && cycle - start < BIST_CYCLES + 4000);
     done = last_accept_cycle - start;
     if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_BUSY] !== 1'b0) fail($sformatf("BIST did not end, STATUS %h", status));
@@ -1722,6 +1884,21 @@ module ttu_tb;
     read_check(ADDRESS_STATUS, 32'h0000_0025, 32'h0000_0F27);
     check_counters();
     report_case("R6", errors_before);
+
+    // Relocations and inserts after a core reset that follows the run
+    errors_before = errors;
+    traffic(0);
+    drain();
+    header = tagged_header(7'($urandom()), 2, 16'($urandom()), 16'($urandom()));
+    send_directed(0, header);
+    send_directed(1, header);
+    drain();
+    core_reset_pulse();
+    clear_sequence_check();
+    relocation_filter_rows();
+    drain();
+    check_counters();
+    report_case("relocation_filter_row", errors_before);
   endtask
 
   // --------------------------------------------------------------------------
