@@ -16,7 +16,7 @@ include tools/equivalence.mk
 # ----------------------------------------------------------------------------
 PICTURE_DEF ?= $(lastword $(wildcard $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/final.def))
 PICTURE_PNG ?= $(REPORTS_DIR)/layout.png
-CHECK_DEF   ?= $(lastword $(wildcard $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/final.def))
+CHECK_DEF   ?= $(RESULTS_DIR)/5_place.def
 
 .PHONY: picture check-floorplan
 

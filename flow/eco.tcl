@@ -45,6 +45,11 @@ set block [ord::get_db_block]
 set setup_margin   0
 set hold_margin    5
 set hold_buffer    BUFx2_ASAP7_75t_L
+set scan_hold_margin 1
+set scan_pad_buffers {
+  BUFx2_ASAP7_75t_SL  BUFx3_ASAP7_75t_SL  BUFx4f_ASAP7_75t_SL  BUFx6f_ASAP7_75t_SL
+  BUFx3_ASAP7_75t_L   BUFx4f_ASAP7_75t_L
+}
 
 # ----------------------------------------------------------------------------
 # Violations before
@@ -59,6 +64,31 @@ report_worst_slack -min -digits 1                        >> $summary
 
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+# ----------------------------------------------------------------------------
+# Scan output flip-flops
+# ----------------------------------------------------------------------------
+# A scan output leaves 136.7 ps from the mean clock arrival for the last
+# flip-flop and its port buffer, which the low-threshold twin of the same
+# footprint meets. Its wires stay as routed.
+set scan_out_buffers {}
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set buffer [$iterm getInst]
+        }
+    }
+    lappend scan_out_buffers $buffer
+    foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+        set master [[$iterm getInst] getMaster]
+        if {[$iterm isOutputSignal] && [regexp {^(SDFH.*_75t_)L$} [$master getName] -> stem]} {
+            replace_cell [get_cells [[$iterm getInst] getName]] ${stem}SL
+        }
+    }
+}
 
 # ----------------------------------------------------------------------------
 # Repair
@@ -88,6 +118,47 @@ set held_nets [lsort -unique $held_nets]
 
 global_route -start_incremental
 
+# The scan output buffers drive the port from the low-threshold set.
+foreach buffer $scan_out_buffers {
+    replace_cell [get_cells [$buffer getName]] BUFx3_ASAP7_75t_SL
+}
+
+# The clock tree stage padded each scan input for hold on estimated wires,
+# and the routed clock of the first flip-flop differs from that estimate at
+# each corner. The padding is taken out, and hold repair below sets it again
+# on the routed clock.
+# Returns the buffers from a scan input to its first flip-flop and that
+# flip-flop's scan pin.
+proc scan_in_path {block port} {
+    set pads {}
+    set net  [[$block findBTerm $port] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} {
+            error "eco: $port has [llength $loads] loads on [$net getName]"
+        }
+        set iterm [lindex $loads 0]
+        set inst  [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            return [list $pads "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+        lappend pads $inst
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+set scan_in_ports [lmap bterm [$block getBTerms] { expr {[string match scan_in* [$bterm getName]] ? [$bterm getName] : [continue]} }]
+set scan_in_pads  {}
+foreach port $scan_in_ports {
+    foreach inst [lindex [scan_in_path $block $port] 0] {
+        lappend scan_in_pads [get_cells [$inst getName]]
+    }
+}
+if {[llength $scan_in_pads] > 0} {
+    remove_buffers $scan_in_pads
+}
+puts "eco: [llength $scan_in_pads] hold buffers taken off the scan inputs"
+
 if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
@@ -111,6 +182,47 @@ if {$hold_worst < $hold_margin} {
     }
     puts "eco: $fallback_cells hold buffers placed by hand"
 }
+
+# Each scan input is then checked alone at the fast corner, where its hold
+# is decided, and padded further at its first flip-flop while it misses.
+# Every picosecond of pad costs about two against setup at the slow corner,
+# so each pad then takes the fastest buffer that keeps the margin. The
+# routed reading here and the extracted one agree to about 1 ps.
+proc scan_hold_slack {name} {
+    set path_end [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner fast] 0]
+    sta::time_sta_ui [$path_end slack]
+}
+
+set scan_in_cells 0
+set scan_in_pins  {}
+foreach port $scan_in_ports {
+    set name  [lindex [scan_in_path $block $port] 1]
+    set slack [scan_hold_slack $name]
+    for {set round 0} {$round < 6 && $slack < $scan_hold_margin} {incr round} {
+        insert_buffer -buffer_cell $hold_buffer -load_pins $name \
+            -buffer_name scan_hold -net_name scan_hold
+        incr scan_in_cells
+        set slack [scan_hold_slack $name]
+    }
+
+    set pads [lindex [scan_in_path $block $port] 0]
+    foreach inst $pads {
+        set pad    [get_cells [$inst getName]]
+        set choice [[$inst getMaster] getName]
+        foreach master $scan_pad_buffers {
+            replace_cell $pad $master
+            set trial [scan_hold_slack $name]
+            if {$trial >= $scan_hold_margin && $trial < $slack} {
+                set choice $master
+                set slack  $trial
+            }
+        }
+        replace_cell $pad $choice
+    }
+    lappend scan_in_pins $name
+    puts [format "eco: %-12s %2d pads, fast hold %5.1f ps" $port [llength $pads] $slack]
+}
+puts "eco: $scan_in_cells hold buffers added on the scan inputs"
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells
@@ -137,6 +249,10 @@ foreach inst $locked {
 # Incremental route
 # ----------------------------------------------------------------------------
 set touched [dict create]
+foreach name $scan_in_pins {
+    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    dict set touched [$net getName] $net
+}
 foreach inst $changed {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
