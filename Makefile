@@ -47,10 +47,13 @@ FINAL_DEF  := $(RESULTS_DIR)/final.def
 FINAL_SPEF := $(RESULTS_DIR)/final.spef
 MEASURE     = LAYOUT=$(FINAL_DEF) SPEF=$(FINAL_SPEF) openroad -no_init -exit
 
-.PHONY: ci signoff measure
+.PHONY: ci signoff measure run-case
 
 ci:
 	scripts/ci.sh
+
+run-case:
+	sh $(CASE)
 
 measure:
 	$(MEASURE) scripts/check_skew.tcl

@@ -35,7 +35,7 @@ step function  signoff run signoff/ttu.toml --only lock,design,bench,mutants \
 # ----------------------------------------------------------------------------
 # Flow at full size
 # ----------------------------------------------------------------------------
-step flow      make route
+step flow      make gds
 step flow_gate scripts/check_flow.sh
 step early     signoff run signoff/ttu.toml --early build/ttu/5_place.def \
                  --out build/signoff/ci_early
@@ -46,7 +46,7 @@ step floorplan make check-floorplan
 # Own checks on bad inputs
 # ----------------------------------------------------------------------------
 for case in tests/cases/*/run.sh; do
-  step "case_$(basename $(dirname $case))" sh $case
+  step "case_$(basename $(dirname $case))" make -s run-case CASE=$case
 done
 
 echo
