@@ -29,7 +29,7 @@ step() {
 # ----------------------------------------------------------------------------
 # Function
 # ----------------------------------------------------------------------------
-step function  signoff run signoff/ttu.toml --only lock,design,bench,mutants \
+step function  signoff run signoff/ttu.toml --only lock,design,bench,coverage,mutants \
                  -j 8 --out build/signoff/ci_function
 
 # ----------------------------------------------------------------------------
