@@ -1,7 +1,7 @@
 # Almansa-TTU, level ttu: the specification's limits
 kind  = "block"
 kit   = "asap7"
-cells = 150000                       # ceiling: twice the planned 75,000 (two lanes)
+cells = 70000                        # ceiling: twice the 34,000 cells of two lanes as built
 
 [limits]
 ir_drop_pct = 2.4                    # 3% of the supply at 1.25 times the virus power; static drop is linear in current
@@ -105,3 +105,8 @@ min    = 1600
 [[goal]]
 figure = "bench_latency_cycles"      # fixed for every header
 max    = 10
+
+[[goal]]
+figure = "die_area_um2"              # outline at RTL freeze: 62% utilization, width 1.2 x height
+min    = 71300                       # core 283.18 x 235.98 um, 4.32 um to the die edge: 71,384 um2
+max    = 71470
