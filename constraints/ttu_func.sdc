@@ -60,3 +60,9 @@ set_input_delay  {*}$core_clock -max 530 $test_inputs
 set_input_delay  {*}$core_clock -min 0   $test_inputs
 set_output_delay {*}$core_clock -max 530 $test_outputs
 set_output_delay {*}$core_clock -min 0   $test_outputs
+
+# Case analysis holds scan_en at 0, so no scan flip-flop selects SI. The
+# kit's SI pins carry a setup check with no condition beside the conditional
+# ones, which would time each scan input against the 1.5 GHz clock. The shift
+# mode times these paths at the test-pin budget; their hold check stays.
+set_false_path -setup -from [get_ports scan_in*]

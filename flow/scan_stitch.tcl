@@ -1,6 +1,6 @@
 # ============================================================================
 # scan_stitch.tcl
-# Stitches the scan flip-flops into chains by location
+# Stitches the scan flip-flops into chains by location and clock leaf
 # ============================================================================
 
 set block  [ord::get_db_block]
@@ -36,6 +36,35 @@ proc port_centre {block name} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Tells whether a flip-flop's clock comes through the register port's clock
+# mux, following buffers, inverters and clock gates up the tree.
+proc on_port_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 40 && $net ne "NULL"} {incr depth} {
+        set driver "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        if {[string match u_clock_reset.u_aclk_mux* [$driver getName]]} {
+            return 1
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^(BUF|INV|HB)} $master]} {
+            set net [[$driver findITerm A] getNet]
+        } elseif {[string match ICG* $master]} {
+            set net [[$driver findITerm CLK] getNet]
+        } else {
+            return 0
+        }
+    }
+    return 0
+}
+
 # Removes from the pool, and returns, the flip-flop nearest a point,
 # leaving out those named in skip.
 proc take_nearest {pool_name point {skip {}}} {
@@ -58,8 +87,15 @@ proc take_nearest {pool_name point {skip {}}} {
     return $inst
 }
 
+# Once the clock tree stands, the chains are stitched again in the order of
+# the tree's leaves, so that a link joins flip-flops on one leaf where it
+# can and needs no hold cells. The earlier chains' scan inputs are freed.
+set by_leaf [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
 set pool {}
 set first_stages {}
+set port_clocked {}
+set groups [dict create]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match SDF* $master]} {
@@ -68,29 +104,64 @@ foreach inst [$block getInsts] {
     if {![string match SDFH* $master]} {
         error "scan_stitch: [$inst getName] ($master) takes the falling edge, which needs a lockup latch"
     }
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+        $scan_input disconnect
+    }
     set box [$inst getBBox]
-    lappend pool [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf [expr {$by_leaf ? [[[$inst findITerm CLK] getNet] getName] : [$inst getName]}]
+    dict lappend groups $leaf [list $x $y]
+    lappend pool [list $inst $x $y $leaf]
     if {[driving_port [[$inst findITerm D] getNet]] in {rst_n s_axi_aresetn}} {
         lappend first_stages $inst
     }
+    if {[on_port_clock $inst]} {
+        lappend port_clocked $inst
+    }
 }
 set count [llength $pool]
+if {[llength $port_clocked] == 0} {
+    error "scan_stitch: no flip-flop found on the register port clock"
+}
+
+# Each flip-flop is sorted by the centre of its leaf's flip-flops, and by
+# its own place within the leaf.
+set centres [dict create]
+dict for {leaf points} $groups {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        lassign $point x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    dict set centres $leaf [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+set pool [lmap entry $pool {
+    lassign $entry inst x y leaf
+    lassign [dict get $centres $leaf] leaf_x leaf_y
+    list $inst $x $y $leaf $leaf_x $leaf_y
+}]
 
 # ----------------------------------------------------------------------------
 # Chain order
 # ----------------------------------------------------------------------------
-# In the functional mode the scan ports keep the test pins' 530 ps budget, so
-# each chain starts and ends at the flip-flops nearest its pins. A chain never
+# The shift mode gives the scan ports the test pins' 530 ps budget, so each
+# chain starts and ends at the flip-flops nearest its pins. A chain never
 # ends on a synchronizer's first stage, whose output the crossing check would
-# then find at a port.
+# then find at a port. Nor does it start or end on a register port flip-flop:
+# the scan pins count from the core clock, and ACLK arrives about 70 ps
+# later at the fast corner, more than hold padding at one pin can take.
 set heads [dict create]
 set tails [dict create]
 set ports {}
 for {set chain 0} {$chain < $chains} {incr chain} {
     set scan_in  [port_centre $block "scan_in\[$chain\]"]
     set scan_out [port_centre $block "scan_out\[$chain\]"]
-    dict set heads $chain [take_nearest pool $scan_in]
-    dict set tails $chain [take_nearest pool $scan_out $first_stages]
+    dict set heads $chain [take_nearest pool $scan_in $port_clocked]
+    dict set tails $chain [take_nearest pool $scan_out [concat $first_stages $port_clocked]]
     lappend ports [list $chain [lindex $scan_in 0]]
 }
 set ports [lmap entry [lsort -integer -index 1 $ports] { lindex $entry 0 }]
@@ -98,7 +169,10 @@ set ports [lmap entry [lsort -integer -index 1 $ports] { lindex $entry 0 }]
 # The rest are cut by x into one strip a chain with equal counts, and the
 # strips go to the chains in the order of their pins. A chain climbs the
 # west half of its strip and comes down the east half.
-set pool  [lsort -integer -index 1 $pool]
+# Tcl's sort keeps the order of equal keys, so the three sorts nest.
+set pool  [lsort -integer -index 2 $pool]
+set pool  [lsort -dictionary -index 3 $pool]
+set pool  [lsort -integer -index 4 $pool]
 set total [llength $pool]
 set strips [dict create]
 foreach chain $ports position [lsort -integer [dict keys $heads]] {
@@ -106,8 +180,8 @@ foreach chain $ports position [lsort -integer [dict keys $heads]] {
     set last  [expr {($position + 1) * $total / $chains - 1}]
     set strip [lrange $pool $first $last]
     set half  [expr {[llength $strip] / 2}]
-    set up    [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-    set down  [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
+    set up    [lsort -integer -increasing -index 5 [lrange $strip 0 [expr {$half - 1}]]]
+    set down  [lsort -integer -decreasing -index 5 [lrange $strip $half end]]
     dict set strips $chain [lmap entry [concat $up $down] { lindex $entry 0 }]
 }
 
@@ -152,4 +226,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts [format "scan_stitch: chain %2d, %5d flip-flops" $chain [llength $order]]
 }
 
-puts "scan_stitch: $count flip-flops in $chains chains, [llength $first_stages] synchronizer first stages"
+# ----------------------------------------------------------------------------
+# Cells left without loads
+# ----------------------------------------------------------------------------
+# Buffers that repair put on the earlier chains' links now drive nothing.
+set removed 1
+set dead    0
+while {$removed > 0} {
+    set removed 0
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && ([llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1)} {
+            continue
+        }
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+        incr removed
+        incr dead
+    }
+}
+
+puts "scan_stitch: $count flip-flops in $chains chains, [llength $first_stages] synchronizer first stages,\
+      [llength $port_clocked] on the register port clock"
+puts "scan_stitch: [dict size $groups] leaf groups, $dead cells without loads removed"

@@ -21,9 +21,20 @@ set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped     0
 
+# The ACLK divider register is clocked at the clock root, ahead of the
+# balanced tree. On scan_en it would be a port register 275 ps before the
+# mean arrival in shift mode, so it stays a plain flip-flop; the test clock
+# mux takes its output off the register port's clock in test mode.
+set plain_flops {u_clock_reset.aclk_divider$_DFF_P_}
+set kept        0
+
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![regexp {^DFF([HL])QNx([0-9])_(ASAP7_75t_.)$} $master -> edge drive suffix]} {
+        continue
+    }
+    if {[$inst getName] in $plain_flops} {
+        incr kept
         continue
     }
     set scan_master [$db findMaster SDF${edge}x${drive}_$suffix]
@@ -48,7 +59,10 @@ foreach inst [$block getInsts] {
 
 global_connect
 
-puts "scan_swap: $swapped flip-flops replaced by scan flip-flops"
+if {$kept != [llength $plain_flops]} {
+    error "scan_swap: $kept of [llength $plain_flops] plain flip-flops found"
+}
+puts "scan_swap: $swapped flip-flops replaced by scan flip-flops, $kept kept plain"
 
 # ----------------------------------------------------------------------------
 # Results

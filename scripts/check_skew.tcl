@@ -3,9 +3,11 @@
 # Core clock skew over register and SRAM clock pins
 # ============================================================================
 
-# Run from the project's root with LAYOUT (DEF or odb) and, once the layout
-# is routed, SPEF in the environment:
-#   LAYOUT=build/ttu/final.def SPEF=build/ttu/final.spef openroad -no_init -exit scripts/check_skew.tcl
+# Run from the project's root once for each mode's SDC (func by default),
+# with LAYOUT (DEF or odb) and, once the layout is routed, SPEF in the
+# environment:
+#   LAYOUT=build/ttu/final.def SPEF=build/ttu/final.spef SDC=constraints/ttu_shift.sdc \
+#     openroad -no_init -exit scripts/check_skew.tcl
 
 source [file join [file dirname [info script]] measure_session.tcl]
 
@@ -57,6 +59,16 @@ foreach clock [all_clocks] {
     }
     set pins $drivers
   }
+}
+
+# The ACLK divider register is clocked at the root in every mode. In shift
+# mode the test clock mux passes clk to the register port and the divider's
+# output goes unused, so it is left out there too.
+foreach name {u_clock_reset.aclk_divider$_DFF_P_} {
+  if {![dict exists $registers $name]} {
+    fail "the ACLK divider register $name is not in the layout"
+  }
+  dict set dividers $name 1
 }
 
 set sinks      {}

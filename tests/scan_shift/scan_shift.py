@@ -30,6 +30,11 @@ TOP          = "scan_shift_tb"
 BUFFER_CELL  = re.compile(r"(BUF|HB\d)\w*_ASAP7_75t_")
 INVERTER     = re.compile(r"INV\w*_ASAP7_75t_")
 FLIP_FLOP    = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_")
+SCAN_FLOP    = re.compile(r"SDF\w*_ASAP7_75t_")
+
+# The ACLK divider register is clocked at the clock root, ahead of the
+# balanced tree, and stays a plain flip-flop on no chain.
+OFF_CHAIN    = re.compile(r"\\?u_clock_reset\.aclk_divider\b")
 
 
 def fail(reason):
@@ -131,13 +136,59 @@ def trace_chains(cells, loads, chains):
         print(f"chain {chain:2d}  length {length:5d}  inversions {inversion:5d}")
 
     flops = [name for name, (master, _) in cells.items() if FLIP_FLOP.match(master)]
-    missing = [name for name in flops if name not in on_chain]
+    missing = [name for name in flops if name not in on_chain and not OFF_CHAIN.match(name)]
     print(f"flip-flops {len(flops)}, on chains {len(on_chain)}")
     if missing:
         fail(f"{len(missing)} flip-flops on no chain, first {missing[0]}")
     if min(lengths) == 0:
         fail(f"chain {lengths.index(0)} holds no flip-flop")
     return lengths, inverted
+
+
+# ----------------------------------------------------------------------------
+# Scan ports in functional operation
+# ----------------------------------------------------------------------------
+def check_scan_ports(cells, loads, chains):
+    """The functional constraints drop the setup check from scan_in, since
+    with scan_en at 0 no flip-flop selects SI. That holds only if scan_in
+    reaches SI pins alone and every scan flip-flop takes SE from scan_en.
+    Returns the misses found."""
+    misses = []
+    for chain in range(chains):
+        pending = [f"scan_in[{chain}]"]
+        while pending:
+            net = pending.pop()
+            for instance, pin in loads.get(net, []):
+                master, pins = cells[instance]
+                if pin in ("SI", "Y", "Q", "QN"):
+                    continue
+                if pin == "A" and (master == "assign" or BUFFER_CELL.match(master)):
+                    pending.append(pins.get("Y", ""))
+                    continue
+                misses.append(f"scan_in[{chain}] reaches {instance}/{pin}, which is not a scan input")
+
+    enabled = set()
+    inverted = set()
+    pending = [("scan_en", 0)]
+    while pending:
+        net, inversions = pending.pop()
+        for instance, pin in loads.get(net, []):
+            master, pins = cells[instance]
+            if pin == "SE" and SCAN_FLOP.match(master):
+                (inverted if inversions % 2 else enabled).add(instance)
+            elif pin == "A" and (master == "assign" or BUFFER_CELL.match(master)):
+                pending.append((pins.get("Y", ""), inversions))
+            elif pin == "A" and INVERTER.match(master):
+                pending.append((pins.get("Y", ""), inversions + 1))
+    if inverted:
+        misses.append(f"{len(inverted)} scan flip-flops take SE from scan_en inverted, first {min(inverted)}")
+    scan_flops = [name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)]
+    others = [name for name in scan_flops if name not in enabled]
+    if others:
+        misses.append(f"{len(others)} scan flip-flops take SE from elsewhere than scan_en, first {others[0]}")
+    if not misses:
+        print(f"scan_in reaches SI pins alone; scan_en drives SE of all {len(scan_flops)} scan flip-flops")
+    return misses
 
 
 # ----------------------------------------------------------------------------
@@ -178,6 +229,9 @@ def main():
     cells, loads, chains = read_netlist(NETLIST)
     print(f"netlist {NETLIST}, {len(cells)} cells, {chains} chains")
     lengths, inverted = trace_chains(cells, loads, chains)
+    misses = check_scan_ports(cells, loads, chains)
+    for miss in misses:
+        print(f"MISS: {miss}")
 
     WORK_DIR.mkdir(parents=True, exist_ok=True)
     package = WORK_DIR / "scan_chains_pkg.sv"
@@ -202,6 +256,8 @@ def main():
             print(line)
     if result.returncode != 0 or "PASS" not in [line.strip() for line in lines]:
         fail(f"simulation did not pass, see {log}")
+    if misses:
+        fail(f"{len(misses)} scan port misses")
     print("PASS")
 
 
