@@ -56,12 +56,18 @@ clock_tree_synthesis \
     -buf_list  $tree_buffers \
     -max_skew  $tree_skew
 
+set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock leaf
+# ----------------------------------------------------------------------------
+source flow/scan_stitch.tcl
+
 # ----------------------------------------------------------------------------
 # Constraints behind the tree
 # ----------------------------------------------------------------------------
 # The port budgets count from the mean clock arrival at the registers, which
 # the constraints read once the tree stands.
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -77,6 +83,82 @@ report_worst_slack -min -digits 1          >> $reports/6_cts_before_repair.rpt
 # ----------------------------------------------------------------------------
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# ----------------------------------------------------------------------------
+# SRAM clock arrivals
+# ----------------------------------------------------------------------------
+# Each SRAM's clock gate is a sink of the register tree, and the builder
+# leaves the SRAM clock pins up to 90 ps apart. A lookup leg runs from one
+# SRAM's read data to the next SRAM's gate enable, address or enable, so an
+# SRAM clocked early loses that much on its inputs. Where an SRAM's inputs
+# have less slack than its outputs, buffers ahead of its gate's clock pin
+# move both by half the difference.
+set skew_buffer  BUFx4_ASAP7_75t_L
+set skew_step    5.0        ;# ps, least move worth a buffer
+set skew_limit   80.0       ;# ps, most added to one SRAM
+
+proc worst_pin_slack {pins} {
+    set worst Inf
+    foreach pin $pins {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+set skew_buffers 0
+set skew_file [open $reports/6_cts_sram_skew.rpt w]
+puts $skew_file [format "%-58s %8s %8s %8s %8s" sram inputs outputs moved buffers]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set name    [$inst getName]
+    set gate    ""
+    set net     [[$inst findITerm clk] getNet]
+    for {set depth 0} {$depth < 4 && $gate eq ""} {incr depth} {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                continue
+            }
+            set driver [$iterm getInst]
+            if {[string match ICG* [[$driver getMaster] getName]]} {
+                set gate $driver
+            } else {
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+    }
+    if {$gate eq ""} {
+        error "cts: no clock gate found ahead of $name"
+    }
+
+    set inputs  [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set inputs  [concat $inputs [get_pins [$gate getName]/ENA]]
+    set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set clock   [get_pins $name/clk]
+    set input_slack  [worst_pin_slack $inputs]
+    set output_slack [worst_pin_slack $outputs]
+    set wanted [expr {min($skew_limit, ($output_slack - $input_slack) / 2)}]
+    set start  [get_property $clock arrival_max_rise]
+    set moved  0.0
+    set added  0
+    while {$input_slack < 0 && $wanted - $moved >= $skew_step && $added < 8} {
+        insert_buffer -buffer_cell $skew_buffer -load_pins [$gate getName]/CLK \
+            -buffer_name sram_skew -net_name sram_skew
+        estimate_parasitics -placement
+        set moved [expr {[get_property $clock arrival_max_rise] - $start}]
+        incr added
+        incr skew_buffers
+    }
+    puts $skew_file [format "%-58s %8.1f %8.1f %8.1f %8d" $name $input_slack $output_slack $moved $added]
+}
+close $skew_file
+if {$skew_buffers > 0} {
+    repair_timing -setup -setup_margin $setup_margin
+}
 
 # The lookup legs into cycles 3 and 4 reach the SRAM address and enable pins
 # behind the access select. Those nets are held, so that hold repair pads
@@ -174,6 +256,7 @@ puts $file "cells before      $cells_before"
 puts $file "cells after       [llength [$block getInsts]]"
 puts $file "hold cells        [dict size $hold_cells]"
 puts $file "fallback buffers  $fallback_cells"
+puts $file "SRAM skew buffers $skew_buffers"
 puts $file "on lookup legs    [llength $lookup_leg_cells]"
 puts $file "scan_en port load [llength [[[$block findBTerm scan_en] getNet] getITerms]]"
 close $file

@@ -42,11 +42,12 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-set setup_margin   0
-set hold_margin    5
-set hold_buffer    BUFx2_ASAP7_75t_L
-set scan_hold_margin 1
-set scan_pad_buffers {
+set setup_margin      0
+set hold_margin       5
+set hold_buffer       BUFx2_ASAP7_75t_L
+set scan_hold_margin  4
+set shift_sdc         constraints/ttu_shift.sdc
+set scan_pad_buffers  {
   BUFx2_ASAP7_75t_SL  BUFx3_ASAP7_75t_SL  BUFx4f_ASAP7_75t_SL  BUFx6f_ASAP7_75t_SL
   BUFx3_ASAP7_75t_L   BUFx4f_ASAP7_75t_L
 }
@@ -183,14 +184,19 @@ if {$hold_worst < $hold_margin} {
     puts "eco: $fallback_cells hold buffers placed by hand"
 }
 
-# Each scan input is then checked alone at the fast corner, where its hold
-# is decided, and padded further at its first flip-flop while it misses.
-# Every picosecond of pad costs about two against setup at the slow corner,
-# so each pad then takes the fastest buffer that keeps the margin. The
-# routed reading here and the extracted one agree to about 1 ps.
+# Each scan input is then checked alone at both corners and padded further
+# at its first flip-flop while it misses. Its hold was decided at the fast
+# corner in run 05, but with the pad sized there the typical and slow
+# corners missed by under 1 ps, since the input counts from each corner's
+# own mean clock arrival. The pads then take the fastest buffers that keep
+# the margin, which leaves room for the shift mode's setup.
 proc scan_hold_slack {name} {
-    set path_end [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner fast] 0]
-    sta::time_sta_ui [$path_end slack]
+    set worst Inf
+    foreach corner {slow fast} {
+        set path_end [lindex [find_timing_paths -to [get_pins $name] -path_delay min -corner $corner] 0]
+        set worst    [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+    }
+    return $worst
 }
 
 set scan_in_cells 0
@@ -220,9 +226,47 @@ foreach port $scan_in_ports {
         replace_cell $pad $choice
     }
     lappend scan_in_pins $name
-    puts [format "eco: %-12s %2d pads, fast hold %5.1f ps" $port [llength $pads] $slack]
+    puts [format "eco: %-12s %2d pads, hold %5.1f ps" $port [llength $pads] $slack]
 }
 puts "eco: $scan_in_cells hold buffers added on the scan inputs"
+
+# ----------------------------------------------------------------------------
+# Scan links in shift mode
+# ----------------------------------------------------------------------------
+# In shift mode the test clock mux feeds clk to the register port's tree
+# without the divider, so its flip-flops are clocked about 30 ps before the
+# core's at the fast corner, where the repair above saw the divided clock. A
+# chain link from one of them into a core flip-flop is padded at its SI pin
+# while it misses hold under the shift constraints. The functional clocks
+# that stay defined reach no register once test_mode selects clk.
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+
+set shift_pins {}
+foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -corner fast \
+                      -group_path_count 500 -endpoint_path_count 1] {
+    set name [get_full_name [$path_end pin]]
+    if {[string match */SI $name] && [string map {\\ ""} $name] ni [string map {\\ ""} $scan_in_pins]} {
+        lappend shift_pins $name
+    }
+}
+
+set shift_cells 0
+foreach name $shift_pins {
+    set slack [scan_hold_slack $name]
+    for {set round 0} {$round < 4 && $slack < $hold_margin} {incr round} {
+        insert_buffer -buffer_cell $hold_buffer -load_pins $name \
+            -buffer_name shift_hold -net_name shift_hold
+        incr shift_cells
+        set slack [scan_hold_slack $name]
+    }
+    lappend scan_in_pins $name
+    puts [format "eco: %-72s shift hold %5.1f ps" $name $slack]
+}
+puts "eco: $shift_cells hold buffers added on scan links in shift mode"
+
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Legalization of the changed cells

@@ -19,7 +19,7 @@ foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(MACRO_LIB_FI
 foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty -corner fast $lib
 }
-read_db $results/8_eco.odb
+read_db $results/8_vt.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -101,22 +101,6 @@ puts $file "antenna nets      $antennas"
 close $file
 
 report_design_area                                       >> $summary
-report_tns -digits 1                                     >> $summary
-foreach corner {slow fast} {
-    set file [open $summary a]
-    puts $file "corner $corner, setup then hold"
-    close $file
-    report_checks -path_delay max -corner $corner -format slack_only -digits 1 \
-                                                         >> $summary
-    report_checks -path_delay min -corner $corner -format slack_only -digits 1 \
-                                                         >> $summary
-    report_checks -path_delay max -corner $corner -group_path_count 20 \
-        -unique_paths_to_endpoint -fields {slew capacitance fanout} -digits 1 \
-                                                         > $reports/8_final_setup_$corner.rpt
-    report_checks -path_delay min -corner $corner -group_path_count 20 \
-        -unique_paths_to_endpoint -fields {slew capacitance fanout} -digits 1 \
-                                                         > $reports/8_final_hold_$corner.rpt
-}
 report_clock_skew                                       >> $summary
 report_clock_latency                                    >> $summary
 report_check_types -max_slew -max_capacitance -max_fanout -violators \

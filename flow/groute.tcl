@@ -52,8 +52,25 @@ set_global_routing_layer_adjustment  M2      0.05
 # ----------------------------------------------------------------------------
 # Global route
 # ----------------------------------------------------------------------------
-# The router writes the congestion report only when it overflows, so an
-# earlier run's report is removed first.
+# The congestion report lists the gcell edges that the router flagged, with
+# their capacity and usage; an edge overflows where usage exceeds capacity.
+# The router can flag an edge below its capacity, which is not counted.
+proc overflow_edges {report} {
+    set count 0
+    if {[file exists $report]} {
+        set file [open $report]
+        foreach line [split [read $file] "\n"] {
+            if {[regexp {capacity:(\d+) usage:(\d+)} $line -> capacity usage] && $usage > $capacity} {
+                incr count
+            }
+        }
+        close $file
+    }
+    return $count
+}
+
+# The router writes the congestion report only when it flags an edge, so
+# an earlier run's report is removed first.
 file delete -force $reports/7_groute_congestion.rpt
 
 global_route \
@@ -100,6 +117,18 @@ unset_dont_touch [get_nets $held_nets]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_groute_congestion.rpt
 
+# The incremental route runs no congestion iterations, so a few gcell edges
+# that the repaired cells crowd can stay over. The whole design is then
+# routed again from the repaired placement.
+if {[overflow_edges $reports/7_groute_congestion.rpt] > 0} {
+    file delete -force $reports/7_groute_congestion.rpt
+    global_route \
+        -congestion_iterations  100 \
+        -congestion_report_file $reports/7_groute_congestion.rpt \
+        -allow_congestion \
+        -verbose
+}
+
 check_placement -verbose
 estimate_parasitics -global_routing
 
@@ -139,13 +168,10 @@ write_db $results/7_groute.odb
 # ----------------------------------------------------------------------------
 # Gate to detailed routing
 # ----------------------------------------------------------------------------
-# The congestion report lists every gcell that overflows, so an empty one
-# means no overflow.
-set overflow [expr {[file exists $reports/7_groute_congestion.rpt]
-                    && [file size $reports/7_groute_congestion.rpt] > 0}]
+set overflow [overflow_edges $reports/7_groute_congestion.rpt]
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$overflow} {
-    error "global route overflows, see $reports/7_groute_congestion.rpt"
+if {$overflow > 0} {
+    error "global route overflows on $overflow gcell edges, see $reports/7_groute_congestion.rpt"
 }
 
 # Setup below the floor does not stop the flow, because the ECO stage

@@ -32,14 +32,21 @@ set_dont_use *_ASAP7_75t_SL
 # ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
-# Every input gets a buffer of its own at the port, kept from repair, which
-# would otherwise merge it into the gate behind it.
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_L
+# Every input and output gets a buffer of its own at the port, kept from
+# repair, which would otherwise merge it into the gate behind it or drive
+# the pin from logic. The forwarded clock keeps the driver of its own
+# generated clock. The scan outputs keep the buffers from synthesis, which
+# the stitch moves to the chain ends and the routed repair resizes.
+set forwarded_clock [get_nets -of_objects [get_ports aclk_out]]
+set_dont_touch   $forwarded_clock
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_L
+unset_dont_touch $forwarded_clock
 
 set port_buffers 0
 foreach bterm [[ord::get_db_block] getBTerms] {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$bterm getName] eq "clk"} {
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in {clk aclk_out}
+        || [string match scan_out* [$bterm getName]]} {
         continue
     }
     foreach iterm [$net getITerms] {
@@ -53,9 +60,70 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 puts "port buffers kept: $port_buffers"
 
 # ----------------------------------------------------------------------------
+# Port cells at their pins
+# ----------------------------------------------------------------------------
+# Each port buffer is set just inside the core beside its pin and held there
+# through global placement, so that the wire between the two is short and
+# the repair that follows buffers the wire on the core side. A parser input
+# leaves 211 ps from its west-edge pin to its register, too little for a
+# wire across the core, where the placer put some registers that fan out
+# far inside; the registers that such an input feeds directly are held
+# beside its buffer, and their fan-out then has the whole cycle.
+set block     [ord::get_db_block]
+set micron    [$block getDbUnitsPerMicron]
+set core      [$block getCoreArea]
+set row_step  [[[lindex [$block getRows] 0] getSite] getHeight]
+
+# Returns a point inside the core, depth microns in from the pin, on a row.
+proc beside_pin {bterm depth} {
+    global core micron row_step
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x   [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set inset [expr {$depth * $micron}]
+    set x   [expr {max([$core xMin] + $inset, min([$core xMax] - $inset - 2 * $micron, $x))}]
+    set y   [expr {max([$core yMin] + $inset, min([$core yMax] - $inset - $row_step, $y))}]
+    set y   [expr {[$core yMin] + ($y - [$core yMin]) / $row_step * $row_step}]
+    list $x $y
+}
+
+set held {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set buffer [$iterm getInst]
+        if {![$buffer isDoNotTouch] || ![string match BUF* [[$buffer getMaster] getName]]} {
+            continue
+        }
+        $buffer setLocation {*}[beside_pin $bterm 1]
+        $buffer setPlacementStatus FIRM
+        lappend held $buffer
+        if {![string match prs* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+            continue
+        }
+        foreach load [[[$buffer findITerm Y] getNet] getITerms] {
+            set register [$load getInst]
+            if {[[$load getMTerm] getName] eq "D" && [string match SDF* [[$register getMaster] getName]]} {
+                $register setLocation {*}[beside_pin $bterm 3]
+                $register setPlacementStatus FIRM
+                lappend held $register
+            }
+        }
+    }
+}
+puts "port cells held at their pins: [llength $held]"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed
+
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # ----------------------------------------------------------------------------
 # Scan chains

@@ -6,37 +6,56 @@
 # ----------------------------------------------------------------------------
 # Corners and views
 # ----------------------------------------------------------------------------
-# The fast corner uses the same cells as the slow one. The SRAMs have one
-# typical view, which both corners read.
-FAST_LIB_FILES  := $(subst _SS_,_FF_,$(LIB_FILES) $(SLVT_LIB_FILES))
+# The fast and typical corners use the same cells as the slow one. The SRAMs
+# have one typical view, which every corner reads.
+FAST_LIB_FILES    := $(subst _SS_,_FF_,$(LIB_FILES) $(SLVT_LIB_FILES))
+TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES) $(SLVT_LIB_FILES))
 
 STAGE_HOOKS     := tools/hooks
 VIEWS_DIR       := $(RESULTS_DIR)/views
-VIEWS_SDC       := constraints/ttu_func.sdc
+
+# Shift has its own period and port budgets, so it gets views at the two
+# corners that sign-off times.
+VIEWS           := func_slow func_typical func_fast shift_slow shift_fast
+
+# The views are built on the merged layout. A layout copied from another
+# build takes VIEWS_NEEDS empty on make's command line, so that no stage
+# before the views runs again.
+VIEWS_NEEDS     := gds
 
 KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
 CELL_GDS_FILES   = $(foreach lef,$(filter %_1x_220121a.lef,$(LEF_FILES) $(SLVT_LEF_FILES)), \
                      $(PLATFORM_DIR)/gds/$(subst _1x_220121a.lef,_220121a.gds,$(notdir $(lef))))
 PYTHON_EXE      ?= /opt/eda/bin/python
 
-export FAST_LIB_FILES STAGE_HOOKS VIEWS_DIR VIEWS_SDC
+export FAST_LIB_FILES TYPICAL_LIB_FILES STAGE_HOOKS VIEWS_DIR
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-CTS_INPUTS       = $(RESULTS_DIR)/5_place.odb $(SDC_FILES) $(wildcard $(STAGE_HOOKS)/cts.tcl) flow/cts.tcl
+CTS_INPUTS       = $(RESULTS_DIR)/5_place.odb $(SDC_FILES) $(wildcard $(STAGE_HOOKS)/cts.tcl) flow/cts.tcl flow/scan_stitch.tcl
 GROUTE_INPUTS    = $(RESULTS_DIR)/6_cts.odb $(SDC_FILES) flow/groute.tcl
 DROUTE_INPUTS    = $(RESULTS_DIR)/7_groute.odb flow/droute.tcl
 ECO_INPUTS       = $(RESULTS_DIR)/7_route.odb $(SDC_FILES) flow/eco.tcl
-FINAL_INPUTS     = $(RESULTS_DIR)/8_eco.odb flow/final.tcl
-VIEWS_INPUTS     = $(RESULTS_DIR)/final.odb $(SDC_FILES) flow/views.tcl
+VT_INPUTS        = $(RESULTS_DIR)/8_eco.odb $(SDC_FILES) flow/vt_recover.tcl
+FINAL_INPUTS     = $(RESULTS_DIR)/8_vt.odb flow/final.tcl
+TIMING_INPUTS    = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/report_timing.tcl
+VIEWS_INPUTS     = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/views.tcl flow/views_lef.tcl \
+                   flow/views_sdc.tcl
+COPY_INPUTS      = $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/final.gds
+CHECK_INPUTS     = $(foreach view,$(VIEWS),$(VIEWS_DIR)/ttu_$(view).lib) $(VIEWS_DIR)/ttu.lef $(VIEWS_DIR)/ttu.v \
+                   scripts/check_views.tcl
 GDS_INPUTS       = $(RESULTS_DIR)/final.def scripts/gds_merge.py
 
+VIEW_RUN         = $(PNR_RUN) flow/views.tcl
+SDC_RUN          = $(PNR_RUN) flow/views_sdc.tcl
+COPY_RUN         = cp $(RESULTS_DIR)/final.spef $(VIEWS_DIR)/ttu.spef && cp $(RESULTS_DIR)/final.gds $(VIEWS_DIR)/ttu.gds
+CHECK_RUN        = CHECK_REPORT=$(REPORTS_DIR)/9_views_check.rpt $(PNR_RUN) scripts/check_views.tcl
 GDS_RUN          = $(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final.def \
                      --tech $(KLAYOUT_TECH) --top $(DESIGN) --out $(RESULTS_DIR)/final.gds \
                      $(foreach lef,$(LEF_FILES) $(SLVT_LEF_FILES),--lef $(lef)) $(foreach gds,$(CELL_GDS_FILES),--gds $(gds))
 
-.PHONY: cts groute route eco final views gds
+.PHONY: cts groute route eco vt final views gds
 
 cts: place
 	$(call run_stage,6_cts,$(CTS_INPUTS),$(RESULTS_DIR)/6_cts.odb,$(PNR_RUN) flow/cts.tcl)
@@ -50,12 +69,25 @@ route: groute
 eco: route
 	$(call run_stage,8_eco,$(ECO_INPUTS),$(RESULTS_DIR)/8_eco.odb,$(PNR_RUN) flow/eco.tcl)
 
-final: eco
-	$(call run_stage,8_final,$(FINAL_INPUTS),$(RESULTS_DIR)/final.odb,$(PNR_RUN) flow/final.tcl)
+vt: eco
+	$(call run_stage,8_vt,$(VT_INPUTS),$(RESULTS_DIR)/8_vt.odb,$(PNR_RUN) flow/vt_recover.tcl)
 
-views: final
-	$(call run_stage,9_views_slow,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_slow.lib,VIEW_CORNER=slow $(PNR_RUN) flow/views.tcl)
-	$(call run_stage,9_views_fast,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_fast.lib,VIEW_CORNER=fast $(PNR_RUN) flow/views.tcl)
+final: vt
+	$(call run_stage,8_final,$(FINAL_INPUTS),$(RESULTS_DIR)/final.odb,$(PNR_RUN) flow/final.tcl)
+	$(call run_stage,8_timing_slow,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_slow.rpt,REPORT_CORNER=slow $(PNR_RUN) flow/report_timing.tcl)
+	$(call run_stage,8_timing_fast,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_fast.rpt,REPORT_CORNER=fast $(PNR_RUN) flow/report_timing.tcl)
+
+# The extraction rules are the same at every corner, so one SPEF serves all.
+views: $(VIEWS_NEEDS)
+	$(call run_stage,9_views_func_slow,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_func_slow.lib,VIEW_MODE=func VIEW_CORNER=slow $(VIEW_RUN))
+	$(call run_stage,9_views_func_typical,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_func_typical.lib,VIEW_MODE=func VIEW_CORNER=typical $(VIEW_RUN))
+	$(call run_stage,9_views_func_fast,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_func_fast.lib,VIEW_MODE=func VIEW_CORNER=fast $(VIEW_RUN))
+	$(call run_stage,9_views_shift_slow,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_shift_slow.lib,VIEW_MODE=shift VIEW_CORNER=slow $(VIEW_RUN))
+	$(call run_stage,9_views_shift_fast,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_shift_fast.lib,VIEW_MODE=shift VIEW_CORNER=fast $(VIEW_RUN))
+	$(call run_stage,9_views_func_sdc,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_func.sdc,VIEW_MODE=func $(SDC_RUN))
+	$(call run_stage,9_views_shift_sdc,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_shift.sdc,VIEW_MODE=shift $(SDC_RUN))
+	$(call run_stage,9_views_copy,$(COPY_INPUTS),$(VIEWS_DIR)/ttu.gds,$(COPY_RUN))
+	$(call run_stage,9_views_check,$(CHECK_INPUTS),$(REPORTS_DIR)/9_views_check.rpt,$(CHECK_RUN))
 
 gds: final
 	$(call run_stage,9_gds,$(GDS_INPUTS),$(RESULTS_DIR)/final.gds,$(GDS_RUN))

@@ -46,17 +46,20 @@ fi
 # ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
-# Each corner's block holds a setup table, then a hold table, of the worst
-# slack by path group; the least of each table counts.
+# Each corner is timed in a session of its own, whose report holds a setup
+# table, then a hold table, of the worst slack by path group; the least of
+# each table counts.
 worst() {
+  local report=build/ttu/reports/8_final_timing_$1.rpt
+  [ -f $report ] || return
   awk -v corner="corner $1," -v table=$2 '
     index($0, corner) == 1 { inside = 1; tables = 0; next }
-    /^corner / || /^Clock / { inside = 0 }
+    /^corner / || /^tns / { inside = 0 }
     inside && /^Group/ { tables++ }
     inside && tables == table && $NF ~ /^-?[0-9.]+$/ {
       if (found == "" || $NF + 0 < found + 0) found = $NF
     }
-    END { print found }' $summary
+    END { print found }' $report
 }
 
 for corner in slow fast; do
@@ -64,7 +67,7 @@ for corner in slow fast; do
     check=$([ $table = 1 ] && echo setup || echo hold)
     slack=$(worst $corner $table)
     if [ -z "$slack" ]; then
-      echo "FAIL: no $check slack for corner $corner in $summary"
+      echo "FAIL: no $check slack for corner $corner in build/ttu/reports/8_final_timing_$corner.rpt"
       exit 1
     fi
     echo "worst $check slack $corner $slack"
