@@ -14,18 +14,30 @@ include tools/equivalence.mk
 # ----------------------------------------------------------------------------
 # Layout checks and pictures
 # ----------------------------------------------------------------------------
-PICTURE_DEF ?= $(lastword $(wildcard $(RESULTS_DIR)/5_place.def $(RESULTS_DIR)/final.def))
+PICTURE_DEF ?= $(RESULTS_DIR)/final.def
 PICTURE_PNG ?= $(REPORTS_DIR)/layout.png
 CHECK_DEF   ?= $(RESULTS_DIR)/5_place.def
 
 .PHONY: picture check-floorplan
 
 picture:
+	@mkdir -p $(dir $(PICTURE_PNG))
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(PICTURE_PNG) \
 	    openroad -no_init -exit scripts/layout_picture.tcl
 
 check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
+
+# ----------------------------------------------------------------------------
+# IR drop maps
+# ----------------------------------------------------------------------------
+IR_SIGNOFF ?= build/signoff/$(DESIGN)
+IR_DEF     ?= $(RESULTS_DIR)/final.def
+
+.PHONY: ir-maps
+
+ir-maps:
+	python3 scripts/ir_maps.py --signoff $(IR_SIGNOFF) --def $(IR_DEF) --out $(REPORTS_DIR)/ir
 
 # ----------------------------------------------------------------------------
 # Own checks
@@ -41,11 +53,52 @@ scan-shift:
 	NETLIST=$(SCAN_NETLIST) WORK_DIR=$(RESULTS_DIR)/scan_shift python3 tests/scan_shift/scan_shift.py
 
 # ----------------------------------------------------------------------------
-# Sign-off and landing checks
+# Measurements on the final layout
 # ----------------------------------------------------------------------------
+# MODE selects the constraints, func or shift.
+MODE       ?= func
 FINAL_DEF  := $(RESULTS_DIR)/final.def
 FINAL_SPEF := $(RESULTS_DIR)/final.spef
-MEASURE     = LAYOUT=$(FINAL_DEF) SPEF=$(FINAL_SPEF) openroad -no_init -exit
+MEASURE     = LAYOUT=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/ttu_$(MODE).sdc openroad -no_init -exit
+
+.PHONY: check-skew check-vt check-clock-slew
+
+check-skew:
+	$(MEASURE) scripts/check_skew.tcl
+
+check-vt:
+	$(MEASURE) scripts/check_vt.tcl
+
+check-clock-slew:
+	$(MEASURE) scripts/check_clock_slew.tcl
+
+# Worst paths of each mode, setup at the slow corner and hold at the fast.
+PATH_REPORTS = func_SS_setup func_FF_hold shift_SS_setup shift_FF_hold
+
+.PHONY: paths
+
+paths:
+	@mkdir -p $(REPORTS_DIR)/paths
+	@for report in $(PATH_REPORTS); do \
+	    set -- $$(echo $$report | tr _ ' '); \
+	    LAYOUT=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/ttu_$$1.sdc CORNER=$$2 CHECK=$$3 \
+	        openroad -no_init -exit scripts/report_paths.tcl > $(REPORTS_DIR)/paths/$$report.log 2>&1 || exit 1; \
+	    sed -n '/^mode/,$$p' $(REPORTS_DIR)/paths/$$report.log > $(REPORTS_DIR)/paths/$$report.rpt; \
+	    echo "$(REPORTS_DIR)/paths/$$report.rpt"; \
+	done
+
+# ----------------------------------------------------------------------------
+# Sign-off and landing checks
+# ----------------------------------------------------------------------------
+# SIGNOFF_BUILD lists the stages built before the checks. Every check runs
+# even after a failure, with its log in SIGNOFF_LOGS, and the run fails at
+# the end naming each failed check.
+SIGNOFF_BUILD   := views
+SIGNOFF_CORES   ?= 10
+SIGNOFF_OUT     ?= build/signoff/$(DESIGN)
+SIGNOFF_COMMAND ?= signoff run signoff/ttu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+SIGNOFF_LOGS    ?= $(REPORTS_DIR)/signoff
+ALL_CHECKS       = SCAN_NETLIST=$(RESULTS_DIR)/final.v scripts/signoff_all.sh $(SIGNOFF_LOGS)
 
 .PHONY: ci signoff measure run-case
 
@@ -56,17 +109,10 @@ run-case:
 	sh $(CASE)
 
 measure:
-	$(MEASURE) scripts/check_skew.tcl
-	$(MEASURE) scripts/check_vt.tcl
-	SDC=constraints/ttu_func.sdc  $(MEASURE) scripts/check_clock_slew.tcl
-	SDC=constraints/ttu_shift.sdc $(MEASURE) scripts/check_clock_slew.tcl
-	$(MAKE) check-floorplan CHECK_DEF=$(RESULTS_DIR)/5_place.def
-	$(MAKE) scan-shift SCAN_NETLIST=$(RESULTS_DIR)/final.v
-	$(MAKE) reset-check
+	@$(ALL_CHECKS)
 
-signoff: gds
-	signoff run signoff/ttu.toml -j 10
-	$(MAKE) measure
+signoff: $(SIGNOFF_BUILD)
+	@SIGNOFF_COMMAND="$(SIGNOFF_COMMAND)" $(ALL_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Housekeeping

@@ -35,12 +35,12 @@ step function  signoff run signoff/ttu.toml --only lock,design,bench,coverage,mu
 # ----------------------------------------------------------------------------
 # Flow at full size
 # ----------------------------------------------------------------------------
-step flow      make gds
+step flow      make views
 step flow_gate scripts/check_flow.sh
 step early     signoff run signoff/ttu.toml --early build/ttu/5_place.def \
                  --out build/signoff/ci_early
 step equivalence make equivalence
-step floorplan make check-floorplan
+step measure   make measure
 
 # ----------------------------------------------------------------------------
 # Own checks on bad inputs

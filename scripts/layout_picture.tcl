@@ -1,6 +1,6 @@
 # ============================================================================
 # layout_picture.tcl
-# Small PNG of a layout from its DEF
+# Small floorplan picture of a layout from its DEF
 # ============================================================================
 
 # Run from the project's root:
@@ -13,8 +13,26 @@ foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
 read_def $::env(LAYOUT_DEF)
 
 set width [expr {[info exists ::env(LAYOUT_WIDTH)] ? $::env(LAYOUT_WIDTH) : 800}]
-# The supply straps cover the whole block, so they are left out.
-save_image -width $width \
-    -display_option {Nets/Power false} \
-    -display_option {Nets/Ground false} \
-    $::env(LAYOUT_PNG)
+
+# ----------------------------------------------------------------------------
+# What is drawn
+# ----------------------------------------------------------------------------
+# Routing and the supply nets are hidden, so the picture shows the macros,
+# the placed cells, the band between the macro rows and the pins. Hiding the
+# signal nets themselves would hide their pins too. Fillers are hidden, or
+# the free space reads as placed.
+set options {}
+foreach option [list {Nets/Power false} \
+                     {Nets/Ground false} \
+                     {{Shape Types/Routing/Segments} false} \
+                     {{Shape Types/Routing/Vias} false} \
+                     {{Shape Types/Pins} true} \
+                     {{Instances/Physical/Fill cell} false} \
+                     {Misc/Instances/Names false}] {
+  lappend options -display_option $option
+}
+
+# Cells are below one pixel at this size and are drawn only in detailed view.
+lappend options -display_option {{Misc/Detailed view} true}
+
+save_image -width $width {*}$options $::env(LAYOUT_PNG)
