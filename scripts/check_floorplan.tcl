@@ -42,7 +42,34 @@ set core_h   [microns [$core dy]]
 # ----------------------------------------------------------------------------
 # Before the scan swap every flip-flop counts at its scan twin's area, so
 # that each stage is held to the same figure.
-set used 0.0
+#
+# The outline was sized for the cells, taps and macros of the scan stage, so
+# utilization counts the instances of that stage's DEF. The cells that
+# placement and repair add raise the placed figure, which is given beside it.
+set sized_def [file join [file dirname $::env(CHECK_DEF)] 4_scan.def]
+if {[info exists ::env(SIZED_DEF)]} {
+  set sized_def $::env(SIZED_DEF)
+}
+if {![file readable $sized_def]} {
+  puts "FLOORPLAN CHECK FAILED: $sized_def cannot be read"
+  exit 1
+}
+set sized  [dict create]
+set file   [open $sized_def]
+set inside 0
+while {[gets $file line] >= 0} {
+  if {[string match "COMPONENTS *" $line]} {
+    set inside 1
+  } elseif {[string match "END COMPONENTS*" $line]} {
+    break
+  } elseif {$inside && [regexp {^\s*-\s+(\S+)\s} $line -> name]} {
+    dict set sized $name 1
+  }
+}
+close $file
+
+set used  0.0
+set added 0.0
 set macros {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -55,9 +82,16 @@ foreach inst [$block getInsts] {
   if {[dict exists $scan_twins [$master getName]]} {
     set master [$db findMaster [dict get $scan_twins [$master getName]]]
   }
-  set used [expr {$used + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[dict exists $sized [$inst getName]]} {
+    set used [expr {$used + $area}]
+  } else {
+    set added [expr {$added + $area}]
+  }
 }
 set utilization [expr {$used / ($core_w * $core_h)}]
+puts [format "info   placed utilization %.3f, with %.1f um2 of cells added after the scan stage" \
+        [expr {($used + $added) / ($core_w * $core_h)}] $added]
 set aspect      [expr {$core_w / $core_h}]
 set line [format "utilization %.3f against %.2f, core %.3f x %.3f um, aspect %.4f" \
             $utilization $core_utilization $core_w $core_h $aspect]
