@@ -92,11 +92,13 @@ paths:
 # ----------------------------------------------------------------------------
 # SIGNOFF_BUILD lists the stages built before the checks. Every check runs
 # even after a failure, with its log in SIGNOFF_LOGS, and the run fails at
-# the end naming each failed check.
+# the end naming each failed check. A release run takes
+# SIGNOFF_FLAGS=--release.
 SIGNOFF_BUILD   := views
 SIGNOFF_CORES   ?= 10
 SIGNOFF_OUT     ?= build/signoff/$(DESIGN)
-SIGNOFF_COMMAND ?= signoff run signoff/ttu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)
+SIGNOFF_FLAGS   ?=
+SIGNOFF_COMMAND ?= signoff run signoff/ttu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 SIGNOFF_LOGS    ?= $(REPORTS_DIR)/signoff
 ALL_CHECKS       = SCAN_NETLIST=$(RESULTS_DIR)/final.v scripts/signoff_all.sh $(SIGNOFF_LOGS)
 

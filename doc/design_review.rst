@@ -18,8 +18,9 @@ the Interface document state the result.
 
 Each finding is listed below with its severity, the fix or the reason for
 none, and the test or run that covers it. Test names are testbench runs
-(``+test=NAME``), and section numbers refer to the specification unless the
-Interface document is named.
+(``+test=NAME``), run numbers are those of the run records in runs/, and
+section numbers refer to the specification unless the Interface document is
+named.
 
 .. list-table::
    :header-rows: 1
@@ -99,7 +100,8 @@ Interface document is named.
        through a core reset, the divider is held by the AXI reset, and every
        clock gate opens during reset (section 8).
      - four-state reset simulation, ``+test=reset_core``,
-       ``+test=reset_axi``, ``+test=reset_both``
+       ``+test=reset_axi``, ``+test=reset_both``, scan shift simulation of
+       every chain on the final netlist
    * - R9
      - A relocation to the same slot deleted the rule. This is R1, found
        independently.
@@ -131,8 +133,12 @@ Interface document is named.
      - major
      - Hold delay sits on the executor and BIST legs ahead of the select,
        the table pairs are flipped so their enables face the filter's read
-       data, and the budgets include skew and wire (section 11).
-     - placed and routed timing reports
+       data, the tree stage moves an SRAM's clock where its inputs have less
+       slack than its outputs, and the budgets include skew and wire
+       (section 11).
+     - the clock tree stage's report of hold cells on the lookup legs,
+       runs 08 and 09 (SRAM clock lag found and moved in the tree stage,
+       then sign-off setup met in func at SS)
    * - R13
      - Four action banks side by side buried three banks' pins against
        their neighbours, and four pin channels did not fit the outline.
@@ -147,7 +153,8 @@ Interface document is named.
      - major
      - The grid is designed for one alternating array, which also meets the
        looser reading (section 10.2).
-     - IR run
+     - sign-off IR check from run 04 on, with the bump sources of
+       section 10.2, and the IR maps
    * - R15
      - After an idle stretch the lane gate is closed, and ``prsL_valid``
        arrives 435 ps into the cycle with 40 to 80 ps left to open the gate
@@ -155,7 +162,7 @@ Interface document is named.
      - major
      - The input registers and their valid bit are never gated, and the lane
        gate is enabled from registered stage valid bits (section 3.3).
-     - ``+test=ordering``, placed and routed timing reports
+     - ``+test=ordering``, sign-off setup met in func at SS in run 09
    * - S1
      - The core leaves reset before the register port's request registers
        are cleared, and a stale command push or BIST start reaches the core.
@@ -178,7 +185,7 @@ Interface document is named.
      - major
      - The shift mode fixes only ``test_mode`` at 1 and leaves ``scan_en``
        free, so shift and capture are both timed (section 7.3).
-     - sign-off timing in mode shift
+     - sign-off timing in mode shift, from run 04 on
    * - S4
      - A relocation to another slot checked only the old way, and
        overwrote a live rule held in the new way.

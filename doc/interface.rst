@@ -202,18 +202,21 @@ The remaining ports are listed below.
    * - ``scan_en``
      - in
      - 1
-     - 1 while the scan chains shift
+     - 1 while the scan chains shift, 0 in functional operation
    * - ``scan_in``
      - in
      - 16
-     - chain inputs
+     - scan chain inputs, bit i for chain i
    * - ``scan_out``
      - out
      - 16
-     - chain outputs
+     - scan chain outputs, bit i for chain i
 
 The reset inputs pass synchronizers inside the block, and their minimum
 lengths are given in the specification, section 8.2.
+
+Every flip-flop but the ACLK divider register is on a scan chain. The chains
+and their lengths are given in the specification, section 7.4.
 
 2 Port timing
 =============
@@ -255,6 +258,14 @@ In scan shift at 200 MHz the same interfaces are given 65%, 45% and 40% of
 the 5 ns period, and the test pins 530 ps. Every port is driven by a
 BUFx4_ASAP7_75t_L and loaded with 4 fF. The resets are asynchronous and carry
 no external delay.
+
+In the functional mode ``scan_in`` keeps only its hold check. With ``scan_en``
+at 0 no flip-flop selects its scan input, so the setup check from ``scan_in``
+is not applied, and scan shift times these paths at the 530 ps budget
+(specification, section 7.4).
+
+Inside the block each input other than ``clk`` drives a buffer of its own,
+and each output is driven by one (specification, section 9.6).
 
 3 Headers and lookups
 =====================

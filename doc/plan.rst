@@ -26,7 +26,7 @@ which serves an 800 Gb/s pipe.
 
 Ports, registers, the key and action formats and the command rules are
 specified in the Interface document. This document covers the structure,
-clocking, floorplan and budgets.
+clocking, floorplan, budgets, verification and layout flow.
 
 2 Units
 =======
@@ -441,7 +441,7 @@ the design review.
      - error found, a single command under a full parser never completes
 
 Every seeded fault was caught. The testbench repeats the cases of R1, R9 and
-R10 in ``+test=commands`` and that of R3 in ``+test=ordering`` (section 12).
+R10 in ``+test=commands`` and that of R3 in ``+test=ordering`` (section 12.1).
 
 6 Memory BIST
 =============
@@ -598,14 +598,44 @@ low while ``scan_en`` is 1.
 7.4 Scan
 --------
 
-Scan is full. Every flip-flop, the register port's included, is replaced by a
-scan flip-flop after the floorplan. The flip-flops are stitched by location
-after global placement into 16 chains, from ``scan_in[15:0]`` to
-``scan_out[15:0]``, balanced to within one flip-flop. No chain ends on the
-first stage of a synchronizer. At the planned size of about 8,000 flip-flops
-(an estimate) a chain holds about 500, and one load takes 2.5 us at 200 MHz.
-The kit has no scan flip-flop with a reset pin, so every reset in the design
-is synchronous.
+Scan is full except for the ACLK divider register. Every other flip-flop, the
+register port's included, is replaced by a scan flip-flop after the
+floorplan. The divider register starts the ACLK tree and is clocked at the
+root of the clock tree, ahead of the balanced branches. As a scan flip-flop
+it would take ``scan_en`` and become a port register, clocked far ahead of
+the mean clock arrival in shift mode, and in test mode the test clock mux
+takes its output off the register port's clock. It therefore keeps a
+flip-flop without a scan input and is on no chain. The kit has no scan
+flip-flop with a reset pin, so every reset in the design is synchronous.
+
+The 7,826 scan flip-flops form 16 chains, from ``scan_in[15:0]`` to
+``scan_out[15:0]``, balanced to within one flip-flop: 14 chains hold 489 and
+2 hold 490. One load takes 490 cycles, or 2.45 us at 200 MHz. The chains are
+stitched by location after global placement and stitched again once the
+clock tree stands. The second stitch orders the flip-flops by the centre of
+their clock leaf and then by their position within it, so that a link joins
+flip-flops of one leaf where it can and needs no hold cells. Each chain starts
+and ends at the flip-flops nearest its pins. No chain starts or ends on a
+register port flip-flop, because ACLK reaches those later than the core
+clock from which the scan pins are timed, by more than hold padding at one
+pin can take. No chain ends on the first stage of a synchronizer.
+
+In func, case analysis holds ``scan_en`` at 0, so no flip-flop selects its
+scan input. The kit's scan flip-flops still carry a setup check at the scan
+input with no condition, which would time each scan input against the
+1.5 GHz clock. The func constraints therefore drop the setup check from
+``scan_in`` and keep its hold check, and the shift mode times these paths at
+the test pins' 530 ps budget. The exception is true only while ``scan_in``
+reaches scan inputs alone and ``scan_en`` drives the scan enable of every scan
+flip-flop. The scan shift simulation checks both on the final netlist
+(section 12.2).
+
+The routed repair pads each scan input for hold at its first flip-flop and
+checks it at the slow and the fast corner. In shift mode the test clock mux
+feeds ``clk`` to the register port's tree without the divider, so the
+register port's flip-flops are clocked earlier than in func. The routed
+repair therefore also pads each chain link that misses hold under the shift
+constraints.
 
 8 Resets
 ========
@@ -713,9 +743,9 @@ macros.
 
 The floorplan script sizes the core from the synthesized netlist. It reads
 the cell areas from the LEF abstracts and counts each flip-flop at the area of
-its scan twin, because scan replaces every flip-flop after the floorplan. The
-taps depend on the outline, so the outline is solved twice. The figures of
-the built design are listed below.
+its scan twin, because scan replaces all of them but the ACLK divider register
+after the floorplan (section 7.4). The taps depend on the outline, so the
+outline is solved twice. The figures of the built design are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -746,8 +776,9 @@ M4 run only in the margin between core and die. At 2.16 um the wires of the
 south-edge pins overflowed that margin at the pair channels' mouths, so the
 margin was widened to 4.32 um with the core unchanged.
 
-Placement fills 62.9% of the core. Taps, the clock tree and about 6,500 hold
-buffers bring the routed layout to 64.0%.
+Taps, the clock tree and the hold cells raise the routed layout's
+utilization above the placed one. Both figures of each run are given in the
+run table in runs/.
 
 The outline is frozen on these figures at RTL freeze. A later change of the
 RTL needs a reason from a report, a review or a failing test.
@@ -938,13 +969,23 @@ The west pins lie between the rows, because the input registers stand there
 Every west port starts with ``prs`` and every east port with ``dn``. The
 parser inputs number 2 x 298 = 596.
 
+Every input and output has a buffer of its own, which repair keeps, with three
+exceptions: ``clk`` feeds the clock tree, ``aclk_out`` is driven by the clock
+buffer wrapper of the RTL, and each scan output keeps the buffer from synthesis,
+which the stitch connects to the last flip-flop of its chain. Every other port
+buffer is placed just inside the core beside its pin and held there through
+global placement. The registers that a parser input feeds directly are held
+beside its buffer as well, because the input leaves 211 ps from its pin to its
+register (section 11), too little for a wire across the core. Their fan-out
+then has the whole cycle.
+
 10 Power and IR drop
 ====================
 
 10.1 Power
 ----------
 
-The peak load is the power-virus workload (section 12). The planning estimate
+The peak load is the power-virus workload (section 12.1). The planning estimate
 and the figures of the first full sign-off run, recorded in runs/, are listed
 below, at 0.7 V. Every figure of the estimate is an estimate, and the SRAM
 figures of both columns rest on the macros' typical-only models, so they are
@@ -1122,14 +1163,35 @@ estimates that rest on those figures.
        127 ps to spare
 
 Both SRAM paths hold only if no hold buffer sits on their lookup legs and the
-SRAM clocks are balanced to the registers around them. Core clock skew must
-stay within 60 ps over every register and SRAM clock pin. SLVT may be at most
-25% of cells, and LVT is the default flavour. Placed timing at SS, with scan
-flip-flops, clock gates, OCV and uncertainty, must come within 5% of the
-period (33 ps) before routing starts.
+SRAM clocks are balanced to the registers around them. The clock tree stage
+repairs hold with the SRAM address and enable nets held, so the executor and
+BIST legs are padded ahead of the select, and it reports every hold cell that
+lands on a lookup leg into E3 or E4. The same stage moves an SRAM's clock
+where the SRAM's inputs have less setup slack than its outputs. Buffers ahead
+of the clock pin of the SRAM's clock gate then delay the SRAM by half the
+difference.
+
+Core clock skew must stay within 60 ps over every register and SRAM clock
+pin. The ACLK divider register is left out in both modes, because it is
+clocked at the root of the tree on purpose and its output goes unused in
+shift mode (section 7.4).
+
+SLVT may be at most 25% of cells, and LVT is the default flavour. Placement
+frees SLVT only for a second setup repair, on the paths that LVT leaves
+missed, and the later repairs may use it. After the routed repair, a Vt
+recovery stage swaps SLVT cells back to LVT wherever 20 ps of setup slack
+remains. It keeps setup at the slow corner at that margin or no worse than
+before, and hold at the fast corner no worse than before. The SLVT share of
+each run, before and after recovery, is recorded in runs/.
+
+Placed timing at SS, with scan flip-flops, clock gates, OCV and uncertainty,
+must come within 5% of the period (33 ps) before routing starts.
 
 12 Verification
 ===============
+
+12.1 Testbench
+--------------
 
 The self-checking testbench drives only the ports and compares every east-port
 output, cycle by cycle, with a reference model. Its runs are listed below.
@@ -1171,7 +1233,147 @@ output, cycle by cycle, with a reference model. Its runs are listed below.
 
 ``lookup_gbps`` is the delivered lookups per cycle x 672 bits x the clock
 frequency, and must reach 1600. ``latency_cycles`` is the measured latency and
-must be at most 10. Besides the testbench, a four-state reset simulation
-checks that no control output is unknown after both resets, a scan shift
-simulation passes a pattern through every chain, and the ordering and progress
-models run as in section 5.6.
+must be at most 10. The ordering and progress models run as in section 5.6.
+
+12.2 Own checks
+---------------
+
+The sign-off command runs the testbench on the RTL and on the netlists, and
+checks equivalence, crossings, timing in both modes, the power grid, IR drop
+and the layout. The targets that it does not
+measure are checked by the project's own scripts, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Check
+     - Input
+     - Passes when
+   * - core clock skew
+     - final layout, func and shift, SS and FF
+     - the skew over every register and SRAM clock pin, the ACLK divider
+       register aside, is at most 60 ps (section 11)
+   * - clock-pin slew
+     - final layout, func and shift, SS, FF and TT
+     - every pin of the clock trees (buffers, clock gates, the test clock
+       mux, register and SRAM clock pins) is within the constraints'
+       clock-path limit, and every register and SRAM clock pin within 60 ps
+       at TT
+   * - SLVT share
+     - final layout
+     - at most 25% of the standard cells are SLVT
+   * - scan shift
+     - final netlist, simulated
+     - a random pattern passes through every chain, every scan flip-flop is
+       on a chain, ``scan_in`` reaches scan inputs alone and ``scan_en``
+       drives the scan enable of every scan flip-flop (section 7.4)
+   * - four-state reset
+     - RTL, simulated
+     - no control output is unknown after both resets
+   * - floorplan
+     - placed layout
+     - utilization, keep-outs, soft blockages, a tap in every row, macro
+       order, orientation and edge, pin edges and layers, signal routing on
+       M2 to M7 only, and 16 complete chains
+   * - views read-back
+     - hand-off views
+     - every Liberty model and the LEF abstract carry exactly the hand-off
+       netlist's signal ports, with their directions, and the supply pins
+       VDD and VSS
+
+``make signoff`` builds the layout and the hand-off views, runs the sign-off
+command and then every own check, each with its own log. The views stage runs
+the read-back itself. The target fails at the end, naming each check that
+failed, and a check that cannot run counts as failed.
+
+Every own check but the four-state reset simulation has a bad-input case
+under tests/cases, on which it must fail. CI runs them all. They are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Case
+     - Input
+     - Check
+   * - ``clock_slew_tight``
+     - the final layout under a 20 ps clock-path slew limit
+     - clock-pin slew
+   * - ``floorplan_bad``
+     - a broken floorplan
+     - floorplan
+   * - ``scan_broken``
+     - the final netlist with one scan input left open (``si_open``), one
+       scan enable tied low (``se_held``), or ``scan_in[0]`` also driving a
+       logic gate (``si_logic``)
+     - scan shift
+   * - ``skew_late_sram``
+     - the final layout with one SRAM clocked late
+     - core clock skew
+   * - ``views_mismatch``
+     - a Liberty model missing one pin
+     - views read-back
+   * - ``vt_slvt_heavy``
+     - the final layout with a third of the cells in SLVT
+     - SLVT share
+
+13 Layout flow
+==============
+
+The layout is built by one script a stage, each stage starting from the
+previous stage's database. The stages are listed below in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Stage
+     - Work
+   * - synthesis
+     - netlist of LVT cells, in which every flip-flop has a scan twin with
+       the same pins and keeps its register name
+   * - floorplan
+     - outline from the netlist (section 9.1), macros, taps, blockages and
+       pins (section 9)
+   * - power grid
+     - rails, straps and the M8 and M9 grid (section 10)
+   * - scan
+     - every flip-flop but the ACLK divider register replaced by its scan
+       twin (section 7.4)
+   * - placement
+     - port buffers kept and held beside their pins with the parser input
+       registers (section 9.6), global placement, chains stitched by
+       location, repair, a second setup repair with SLVT
+   * - clock tree
+     - clock trees, chains stitched again by clock leaf, constraints read
+       again at the mean clock arrival, setup repair, SRAM clock moves and
+       hold repair with the lookup legs held (section 11)
+   * - global route
+     - signals on M2 to M7, repair on the routed estimates, antenna check,
+       and a stop on any gcell edge over capacity
+   * - detailed route
+     - routing on the global guides
+   * - routed repair
+     - setup and hold repair on the extracted wires, scan input pads checked
+       at both corners, shift-mode pads on chain links (section 7.4),
+       incremental reroute
+   * - Vt recovery
+     - SLVT cells back to LVT where 20 ps of setup slack remains
+       (section 11)
+   * - final
+     - fill, supply connections, layout checks, extraction, and timing of
+       each corner in a session of its own, as the sign-off command times
+       it
+   * - GDS
+     - the final layout merged with the kit's cell layouts
+   * - views
+     - Liberty models of func at SS, TT and FF and of shift at SS and FF,
+       each corner in a session of its own, the LEF abstract with supply
+       pins on the M9 straps, the netlist, one SDC per mode, one SPEF and the
+       GDS, then the read-back check (section 12.2)
+
+One SPEF serves every corner, because the kit has one set of extraction
+rules. The use of the views in a parent design is described in the
+integration notes.

@@ -1,0 +1,173 @@
+=========
+Run table
+=========
+
+1 Runs
+======
+
+Every run of the full design that decided something is listed below, one row
+a run, with its record in this folder. Setup is read at SS, and hold is the
+worst of the corners that the stage reads. A figure marked "not run" was not
+measured in that run, and one marked "not recorded" was measured but not
+kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 15 8 9 8 9 11 17 10
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Worst hold (ps)
+     - Global-route overflow
+     - DRC
+     - Core (um), utilization
+     - Cells
+   * - 01
+     - 6d25ecf
+     - placement
+     - -318.2
+     - -18,954
+     - -10.8
+     - not run
+     - not run
+     - not recorded
+     - 33,380 synthesized
+   * - 02
+     - 3e6f34b
+     - global route, stopped on overflow
+     - -44.8
+     - -934.1
+     - +1.2
+     - 140 gcells
+     - not run
+     - not recorded
+     - 52,608
+   * - 03
+     - 14b28b2
+     - GDS
+     - -38.4
+     - not recorded
+     - -5.6
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, not recorded
+     - 49,230
+   * - 04
+     - 3998617
+     - sign-off of run 03's layout
+     - -45.6
+     - -614.9
+     - -6.7
+     - 0 (run 03)
+     - 924 deck (M4.S.2)
+     - 283.2 x 236.0, not recorded
+     - 49,230
+   * - 05
+     - 55faf3d
+     - sign-off
+     - -35.4
+     - -643.7
+     - -3.2
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, 62.8% placed, 64.0% routed
+     - 49,275
+   * - 06
+     - 861c069 and changes
+     - global route, stopped at the gate
+     - -40.4
+     - -2,064.7
+     - +10.2
+     - 1 edge flagged under capacity
+     - not run
+     - 283.2 x 236.0, not recorded
+     - 50,323
+   * - 07
+     - 861c069 and changes
+     - GDS
+     - -13.6
+     - -173.5
+     - -40.6
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, 63% routed
+     - 44,536
+   * - 08
+     - 861c069 and changes
+     - GDS
+     - -44.7
+     - -1,598.8
+     - +1.1
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, 63% routed
+     - 44,055
+   * - 09
+     - 861c069 and changes
+     - sign-off
+     - +2.4
+     - 0
+     - -4.9
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, not recorded
+     - 47,573
+   * - 10
+     - d7b0864
+     - sign-off, SIGNOFF PASS
+     - +0.3
+     - 0
+     - +5.8
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, 61.7% sized, 63.0% placed, 63.9% routed
+     - 48,637
+   * - 11
+     - d7b0864 and a hold trim stage
+     - GDS, not kept
+     - -4.1
+     - -13.0
+     - +4.8
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, not recorded
+     - 48,110
+
+2 Readings
+==========
+
+The figures of each row come from the stage named in it, so rows of
+different stages do not compare directly.
+
+====  =====================================================================
+Run   Source of the figures
+====  =====================================================================
+01    placement with ideal clocks and the flow's constraints
+02    global route with estimated wires and the flow's constraints
+03    routed and extracted layout under the sign-off constraints, read one
+      corner at a time
+04    the sign-off command, whose TNS sums the missing setup endpoints of
+      the func mode at SS and whose DRC counts the judged deck markers
+05    the sign-off command as in run 04, utilization placed from the
+      floorplan check
+06    global route with estimated wires and the flow's constraints
+07    the flow's final report, both corners in one session
+08    OpenROAD on the flow's SPEF under the func constraints, one corner a
+      session; TNS from the flow's final report
+09    the sign-off command as in run 04
+10    the sign-off command as in run 04; utilization sized and placed from
+      the floorplan check, routed from the sign-off command
+11    the flow's final report, one corner a session
+====  =====================================================================
+
+Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
+committed; commit 0d2439e holds its fix. Runs 06 to 09 ran on the tree of
+commit 861c069 with flow changes that commits 58d7c6f and d4baefa hold in
+their final form, and run 11's stage was not committed. Runs 03 and 04 share one layout,
+and the layout of run 05 also carries the scan chain-end ECO of commit
+320254a. The cell counts are standard cells after the last stage, taps and
+fill aside. The core is 283.176 x 235.980 um from run 03 on, as the
+floorplan sizes it from the synthesized netlist of 33,823 cells.
