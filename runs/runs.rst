@@ -135,6 +135,16 @@ kept.
      - 0 router, deck not run
      - 283.2 x 236.0, not recorded
      - 48,110
+   * - 12
+     - 268e9c8, release 1.0
+     - sign-off from a clean clone, SIGNOFF PASS
+     - +0.3
+     - 0
+     - +5.8
+     - 0
+     - 0 router, 0 deck
+     - as run 10
+     - 48,637
 
 2 Readings
 ==========
@@ -161,6 +171,7 @@ Run   Source of the figures
 10    the sign-off command as in run 04; utilization sized and placed from
       the floorplan check, routed from the sign-off command
 11    the flow's final report, one corner a session
+12    the sign-off command with its release bars, as run 10
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
