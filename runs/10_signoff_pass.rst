@@ -43,7 +43,63 @@ Their registers are clocked 13 to 26 ps before the mean clock arrival of
 182.5 ps), so the hold padding that FF needs takes the setup margin at SS.
 The ten worst hold paths at FF in both modes are scan inputs to their
 chains' first flip-flops and scan links, from +5.8 ps (shift) and +8.3 ps
-(func) up. ``make paths`` lists them with their clock arrivals.
+(func) up. ``make paths`` lists them with the clock arrival at the launching
+and capturing clock pins, as OpenROAD times the flow's SPEF one corner a
+session. Its setup and func hold readings lie within 1 ps of the sign-off
+command's; in shift mode the sign-off command reads the link from
+``L1.u_edit.edit_word[6][29]`` to ``u_regs.write_data[20]/SI`` at +5.8 ps,
+where OpenROAD reads +11.2 ps, and the cause of that difference was not
+found. Below,
+``L0`` and ``L1`` stand for the lanes' instance paths, and the columns are
+slack, launch and capture arrival in ps.
+
+Setup, func, SS:
+
+.. code-block:: text
+
+   slack launch capture
+     -0.4   port  295.0  prs1_window[171] -> L1.u_ingress.window[171]/D
+     -0.2   port  294.2  prs1_window[43] -> L1.u_ingress.window[43]/D
+     -0.2   port  290.3  prs0_window[162] -> L0.u_ingress.window[162]/D
+     -0.2   port  290.6  prs0_window[198] -> L0.u_ingress.window[198]/D
+     -0.1   port  291.3  prs0_window[83] -> L0.u_ingress.window[83]/D
+     -0.1   port  292.4  prs0_window[27] -> L0.u_ingress.window[27]/D
+     -0.1   port  294.5  prs1_window[101] -> L1.u_ingress.window[101]/D
+      0.0   port  292.8  prs0_port[5] -> L0.u_ingress.header_port[5]/D
+      0.0   port  291.4  prs0_window[67] -> L0.u_ingress.window[67]/D
+      0.1   port  294.7  prs1_window[113] -> L1.u_ingress.window[113]/D
+
+Hold, func, FF:
+
+.. code-block:: text
+
+   slack launch capture
+      7.5   port  193.7  scan_in[0] -> L1.g_type[1].u_filter.u_bank_a.check_pending/SI
+      7.8   port  185.1  scan_in[5] -> L1.g_type[1].u_table.u_subtable_1.bist_fail/SI
+      8.7   port  185.2  scan_in[3] -> u_clock_reset.port_reset/SI
+      9.3   port  185.8  scan_in[13] -> L1.u_delay.window_line[678]/SI
+     10.2   port  191.6  scan_in[15] -> L1.u_delay.window_line[934]/SI
+     11.0   port  184.5  scan_in[4] -> u_clock_reset.u_sync_core.first_stage/SI
+     11.4  169.6  194.5  L0.u_delay.window_line[1039]/CLK -> L0.u_delay.window_line[534]/SI
+     12.2  167.1  192.2  L0.u_delay.window_line[450]/CLK -> L0.u_delay.window_line[471]/SI
+     12.2  170.1  194.7  L0.u_edit.edit_word[7][27]/CLK -> L0.u_delay.window_line[1018]/SI
+     12.2  171.9  197.2  L0.u_delay.window_line[444]/CLK -> L0.u_delay.window_line[683]/SI
+
+Hold, shift, FF:
+
+.. code-block:: text
+
+   slack launch capture
+      7.4   port  193.7  scan_in[0] -> L1.g_type[1].u_filter.u_bank_a.check_pending/SI
+      7.6   port  185.1  scan_in[5] -> L1.g_type[1].u_table.u_subtable_1.bist_fail/SI
+      8.6   port  185.2  scan_in[3] -> u_clock_reset.port_reset/SI
+      9.1   port  185.8  scan_in[13] -> L1.u_delay.window_line[678]/SI
+     10.0   port  191.6  scan_in[15] -> L1.u_delay.window_line[934]/SI
+     10.9   port  184.5  scan_in[4] -> u_clock_reset.u_sync_core.first_stage/SI
+     11.0  171.7  197.0  L0.u_counters.lookups[0]/CLK -> u_regs.s_axi_rresp[0]/SI
+     11.2  163.2  196.7  L1.u_edit.edit_word[6][29]/CLK -> u_regs.write_data[20]/SI
+     11.4  169.6  194.5  L0.u_delay.window_line[1039]/CLK -> L0.u_delay.window_line[534]/SI
+     11.9   port  197.0  s_axi_rready -> u_regs.s_axi_rvalid/D
 
 The SRAM paths lie below them. The worst is lane 0's cycle 4 leg from
 single-tag subtable 1 to its action bank's clock gate enable, at +10.9 ps:
