@@ -109,7 +109,29 @@ with ideal clocks in run 03, meets by 12.9 ps, with the subtable clocked at
 342.6 ps and the action bank at 272.4 ps. At SS, 219 endpoints in func have
 less than 5 ps and 464 less than 10 ps.
 
-4 Figures
+4 SLVT recovery
+===============
+
+The Vt recovery stage swapped SLVT cells back to LVT wherever the paths
+through them keep 20 ps of setup slack at SS, which took the share from
+24.9% (12,122 of 48,637 cells) to 8.5% (4,151) with worst setup and hold
+unchanged. The cells that keep SLVT are counted below by the worst setup
+path through them; the rest of the 4,151 lie in classes of under 40 cells.
+
+==============================================  =====
+Class of the worst path through the cell        Cells
+==============================================  =====
+Lane update register to lane update register    2,316
+SRAM read to SRAM input                         690
+SRAM read to clock gate enable                  506
+Parser input to lane ingress register           140
+Update queue register to lane update register   125
+Lane update register to SRAM input              65
+SRAM read to lane filter register               49
+Lane ingress register to lane ingress register  49
+==============================================  =====
+
+5 Figures
 =========
 
 The table compares the routed layouts of run 05 and this run.
@@ -132,7 +154,7 @@ Static drop VDD, VSS                 1.75%, 1.68%   1.66%, 1.43%
 DRC, router and deck                 0, 0           0, 0
 ===================================  =============  ============
 
-5 Not checked
+6 Not checked
 =============
 
 The margin on the parser inputs rests on the sign-off command's own
