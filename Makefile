@@ -34,10 +34,15 @@ check-floorplan:
 IR_SIGNOFF ?= build/signoff/$(DESIGN)
 IR_DEF     ?= $(RESULTS_DIR)/final.def
 
+# The six worst regions of release 1.0, followed from release to release.
+IR_FOLLOW  ?= VDD:107.5,177.5 VDD:72.5,37.5 VDD:67.5,222.5 \
+              VSS:157.5,172.5 VSS:222.5,7.5 VSS:147.5,22.5
+
 .PHONY: ir-maps
 
 ir-maps:
-	python3 scripts/ir_maps.py --signoff $(IR_SIGNOFF) --def $(IR_DEF) --out $(REPORTS_DIR)/ir
+	python3 scripts/ir_maps.py --signoff $(IR_SIGNOFF) --def $(IR_DEF) --out $(REPORTS_DIR)/ir \
+	    --follow $(IR_FOLLOW)
 
 # ----------------------------------------------------------------------------
 # Own checks

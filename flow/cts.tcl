@@ -36,6 +36,16 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 
 # ----------------------------------------------------------------------------
+# Grid at the row ends beside macros
+# ----------------------------------------------------------------------------
+# These straps join the grid once the cells are placed: added with the grid,
+# their via stacks steered the placer away from the SRAM channels, and the
+# SRAM paths and the tree lost margin (run 13).
+source flow/floorplan_settings.tcl
+source flow/row_ends.tcl
+source flow/row_end_straps.tcl
+
+# ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
 set tree_skew      50       ;# routing reserve included, 10 ps kept for repair
@@ -51,12 +61,62 @@ set hold_margin    10
 # Each SRAM clock pin sits behind its own clock gate, whose clock pin is a
 # sink of the register tree. The builder balances the gated branch as a
 # whole, so the SRAMs stay on the register tree and need no detaching.
+set before_tree [dict create]
+foreach inst [$block getInsts] {
+    dict set before_tree [$inst getName] 1
+}
+
 clock_tree_synthesis \
     -root_buf  $tree_root \
     -buf_list  $tree_buffers \
     -max_skew  $tree_skew
 
 set ::clock_tree_built 1
+
+# ----------------------------------------------------------------------------
+# Large clock buffers off the row ends beside macros
+# ----------------------------------------------------------------------------
+# A large clock buffer at a row end beside a macro drew its current along
+# the thin rails and made the worst static drop of each rail. The tree's
+# large buffers move out of a band at those row ends, and padding keeps
+# their neighbours a few sites away, before timing repair sees them.
+set clock_band      2.16     ;# um kept free at row ends beside macros
+set clock_padding   2        ;# sites on each side of a large clock buffer
+set large_buffers   {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+
+set dbu  [$block getDbUnitsPerMicron]
+set band [expr {round($clock_band * $dbu)}]
+set row_ends [macro_row_ends $block $macro_halo_x $macro_halo_y]
+set large_clock_buffers {}
+set moved_clock_buffers 0
+foreach inst [$block getInsts] {
+    if {[dict exists $before_tree [$inst getName]] ||
+        [[$inst getMaster] getName] ni $large_buffers} {
+        continue
+    }
+    lappend large_clock_buffers [$inst getName]
+    set box [$inst getBBox]
+    set x   [$box xMin]
+    set y   [expr {([$box yMin] + [$box yMax]) / 2}]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    foreach entry $row_ends {
+        lassign $entry macro side end into low high
+        if {$y < $low || $y > $high} {
+            continue
+        }
+        if {$into < 0 && $x + $width > $end - $band && $x < $end} {
+            set x [expr {$end - $band - $width}]
+        } elseif {$into > 0 && $x < $end + $band && $x + $width > $end} {
+            set x [expr {$end + $band}]
+        }
+    }
+    if {$x != [$box xMin]} {
+        $inst setLocation $x [$box yMin]
+        incr moved_clock_buffers
+    }
+}
+set_placement_padding -instances [get_cells $large_clock_buffers] \
+    -left $clock_padding -right $clock_padding
 
 # ----------------------------------------------------------------------------
 # Scan chains by clock leaf
@@ -257,6 +317,7 @@ puts $file "cells after       [llength [$block getInsts]]"
 puts $file "hold cells        [dict size $hold_cells]"
 puts $file "fallback buffers  $fallback_cells"
 puts $file "SRAM skew buffers $skew_buffers"
+puts $file "large clock bufs  [llength $large_clock_buffers], $moved_clock_buffers moved off row ends"
 puts $file "on lookup legs    [llength $lookup_leg_cells]"
 puts $file "scan_en port load [llength [[[$block findBTerm scan_en] getNet] getITerms]]"
 close $file

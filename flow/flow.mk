@@ -90,7 +90,7 @@ endef
 # ----------------------------------------------------------------------------
 SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(LIB_FILES) $(MACRO_LIB_FILES)
 FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc $(wildcard flow/floorplan*.tcl)
-PDN_INPUTS       = $(RESULTS_DIR)/2_floorplan.odb flow/pdn.tcl
+PDN_INPUTS       = $(RESULTS_DIR)/2_floorplan.odb flow/floorplan_settings.tcl flow/pdn.tcl
 SCAN_INPUTS      = $(RESULTS_DIR)/3_pdn.odb flow/scan_swap.tcl
 PLACE_INPUTS     = $(RESULTS_DIR)/4_scan.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
 

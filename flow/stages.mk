@@ -33,7 +33,8 @@ export FAST_LIB_FILES TYPICAL_LIB_FILES STAGE_HOOKS VIEWS_DIR
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
-CTS_INPUTS       = $(RESULTS_DIR)/5_place.odb $(SDC_FILES) $(wildcard $(STAGE_HOOKS)/cts.tcl) flow/cts.tcl flow/scan_stitch.tcl
+CTS_INPUTS       = $(RESULTS_DIR)/5_place.odb $(SDC_FILES) $(wildcard $(STAGE_HOOKS)/cts.tcl) flow/cts.tcl flow/scan_stitch.tcl \
+                   flow/floorplan_settings.tcl flow/row_ends.tcl flow/row_end_straps.tcl
 GROUTE_INPUTS    = $(RESULTS_DIR)/6_cts.odb $(SDC_FILES) flow/groute.tcl
 DROUTE_INPUTS    = $(RESULTS_DIR)/7_groute.odb flow/droute.tcl
 ECO_INPUTS       = $(RESULTS_DIR)/7_route.odb $(SDC_FILES) flow/eco.tcl

@@ -172,7 +172,7 @@ def bin_drops(points, supply, ground, die, step, macro_names):
         if instance in macro_names:
             macro_drop[instance] = max(drop, macro_drop.get(instance, drop))
             continue
-        key = (int((x - die[0]) // step), int((y - die[1]) // step))
+        key = bin_key(x, y, die, step)
         entry = bins.setdefault(key, [drop, {}, None, 0.0])
         entry[0] = max(entry[0], drop)
         if not FILLER_PATTERN.match(instance) and (entry[2] is None or drop > entry[3]):
@@ -190,6 +190,22 @@ def distance_to_box(x, y, box):
     return math.hypot(dx, dy)
 
 
+def around(bins, key):
+    """Median drop of the eight bins around a bin, of those that hold cells."""
+    column, row = key
+    drops = sorted(bins[(column + dx, row + dy)][0]
+                   for dx in (-1, 0, 1) for dy in (-1, 0, 1)
+                   if (dx or dy) and (column + dx, row + dy) in bins)
+    if not drops:
+        return None
+    middle = len(drops) // 2
+    return drops[middle] if len(drops) % 2 else (drops[middle - 1] + drops[middle]) / 2
+
+
+def bin_key(x, y, die, step):
+    return (int((x - die[0]) // step), int((y - die[1]) // step))
+
+
 def worst_regions(bins, macro_drop, macros, masters, die, step, spacing, count):
     """The worst bins and macros, each at least spacing from a worse one."""
     boxes = {name: box for name, _, box in macros}
@@ -204,11 +220,12 @@ def worst_regions(bins, macro_drop, macros, masters, die, step, spacing, count):
             what += " of " + short(max(modules, key=modules.get))
         if beside:
             what += ", beside " + " and ".join(short(name) for name in beside)
-        candidates.append((drop, centre, box, what, f"{worst} ({masters.get(worst, 'unplaced')})"))
+        candidates.append((drop, centre, box, what, f"{worst} ({masters.get(worst, 'unplaced')})",
+                           around(bins, (column, row))))
     for name, drop in macro_drop.items():
         box = boxes[name]
         centre = ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2)
-        candidates.append((drop, centre, box, f"{masters[name]} {short(name)}", name))
+        candidates.append((drop, centre, box, f"{masters[name]} {short(name)}", name, None))
 
     candidates.sort(key=lambda candidate: -candidate[0])
     chosen = []
@@ -426,6 +443,26 @@ def draw_map(path, net, word, die, step, bins, macro_drop, macros, bumps, pad,
 # ----------------------------------------------------------------------------
 
 
+def table(rows):
+    widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
+    rule = "  ".join("=" * width for width in widths)
+    lines = [rule]
+    for index, row in enumerate(rows):
+        lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
+        if index == 0:
+            lines.append(rule)
+    return lines + [rule, ""]
+
+
+def followed(text):
+    """A region to follow, written NET:X,Y in um."""
+    match = re.fullmatch(r"(\w+):(-?[\d.]+),(-?[\d.]+)", text)
+    if match is None:
+        raise argparse.ArgumentTypeError(f"{text}: not NET:X,Y")
+    return match.group(1), float(match.group(2)), float(match.group(3))
+
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--signoff", default=os.environ.get("SIGNOFF_DIR", "build/signoff/ttu"),
@@ -439,6 +476,10 @@ def main():
     parser.add_argument("--bin", type=float, default=5.0, help="bin size in um")
     parser.add_argument("--spacing", type=float, default=15.0,
                         help="least distance in um between two listed regions")
+    parser.add_argument("--follow", nargs="*", type=followed, default=[],
+                        help="regions to report by name, NET:X,Y in um")
+    parser.add_argument("--cleared", type=float, default=1.0,
+                        help="a followed bin within this many mV of the median around it is cleared")
     arguments = parser.parse_args()
     if not arguments.def_file or not arguments.out:
         parser.error("--def and --out are required")
@@ -470,9 +511,11 @@ def main():
             sys.exit(f"{arguments.config}: no power sources for {net}")
         voltages[net] = read_voltages(os.path.join(arguments.signoff, "ir", f"{net}.voltage.csv"))
 
+    all_bins = {}
     for net, word in RAILS:
         points = voltages[net]
         bins, macro_drop = bin_drops(points, supply, net == "VSS", die, arguments.bin, macro_names)
+        all_bins[net] = bins
         regions = worst_regions(bins, macro_drop, macros, masters, die, arguments.bin, arguments.spacing, 10)
         bumps = bump_centres(sources[net], pad)
         draw_map(os.path.join(arguments.out, f"{net}.png"), net, word, die, arguments.bin, bins,
@@ -483,22 +526,43 @@ def main():
         lines += [heading, "-" * len(heading), ""]
         lines.append(f"Worst {1000 * worst:.2f} mV, {100 * worst / supply:.2f} % of the supply, "
                      f"{100 * worst / limit_volts:.0f} % of the limit, fed from {len(bumps)} bumps. "
-                     f"The ten worst regions follow.")
+                     f"The ten worst regions follow; Around is the median of the eight bins around "
+                     f"a bin and Above the bin's drop over it, in mV.")
         lines.append("")
-        rows = [("Rank", "X", "Y", "mV", "%", "What lies there", "Worst instance")]
-        for rank, (drop, centre, _, what, worst_instance) in enumerate(regions, start=1):
+        rows = [("Rank", "X", "Y", "mV", "%", "Around", "Above", "What lies there", "Worst instance")]
+        for rank, (drop, centre, _, what, worst_instance, median) in enumerate(regions, start=1):
             rows.append((str(rank), f"{centre[0]:.1f}", f"{centre[1]:.1f}",
-                         f"{1000 * drop:.2f}", f"{100 * drop / supply:.2f}", what, worst_instance))
-        widths = [max(len(row[column]) for row in rows) for column in range(len(rows[0]))]
-        rule = "  ".join("=" * width for width in widths)
-        lines.append(rule)
-        for index, row in enumerate(rows):
-            lines.append("  ".join(cell.ljust(width) for cell, width in zip(row, widths)).rstrip())
-            if index == 0:
-                lines.append(rule)
-        lines += [rule, ""]
+                         f"{1000 * drop:.2f}", f"{100 * drop / supply:.2f}",
+                         "-" if median is None else f"{1000 * median:.2f}",
+                         "-" if median is None else f"{1000 * (drop - median):.2f}",
+                         what, worst_instance))
+        lines += table(rows)
         print(f"{net}: worst {word} {1000 * worst:.2f} mV ({100 * worst / supply:.2f} %), "
               f"at ({regions[0][1][0]:.1f}, {regions[0][1][1]:.1f}) um, {regions[0][3]}, {regions[0][4]}")
+
+    if arguments.follow:
+        heading = "Followed regions"
+        lines += [heading, "-" * len(heading), ""]
+        lines.append(f"Each followed region is one bin. It counts as cleared when its drop lies within "
+                     f"{arguments.cleared:g} mV of the median of the eight bins around it.")
+        lines.append("")
+        rows = [("Rail", "X", "Y", "mV", "Around", "Above", "Cleared")]
+        for net, x, y in arguments.follow:
+            if net not in all_bins:
+                sys.exit(f"{net}: no such rail")
+            key = bin_key(x, y, die, arguments.bin)
+            if key not in all_bins[net]:
+                sys.exit(f"{net} ({x}, {y}): no cells in that bin")
+            drop = all_bins[net][key][0]
+            median = around(all_bins[net], key)
+            if median is None:
+                sys.exit(f"{net} ({x}, {y}): no cells around that bin")
+            above = 1000 * (drop - median)
+            rows.append((net, f"{x:.1f}", f"{y:.1f}", f"{1000 * drop:.2f}", f"{1000 * median:.2f}",
+                         f"{above:.2f}", "yes" if above <= arguments.cleared else "no"))
+            print(f"{net} ({x:.1f}, {y:.1f}): {1000 * drop:.2f} mV, around {1000 * median:.2f} mV, "
+                  f"above {above:.2f} mV, {'cleared' if above <= arguments.cleared else 'not cleared'}")
+        lines += table(rows)
 
     with open(os.path.join(arguments.out, "worst_regions.rst"), "w") as handle:
         handle.write("\n".join(lines))
