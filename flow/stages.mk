@@ -46,12 +46,15 @@ VIEWS_INPUTS     = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILE
 COPY_INPUTS      = $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/final.gds
 CHECK_INPUTS     = $(foreach view,$(VIEWS),$(VIEWS_DIR)/ttu_$(view).lib) $(VIEWS_DIR)/ttu.lef $(VIEWS_DIR)/ttu.v \
                    scripts/check_views.tcl
+SDC_CHECK_INPUTS = $(VIEWS_DIR)/ttu_func.sdc $(VIEWS_DIR)/ttu_shift.sdc $(VIEWS_DIR)/ttu.v $(VIEWS_DIR)/ttu.spef \
+                   constraints/ttu_func.sdc constraints/ttu_shift.sdc scripts/check_sdc.tcl
 GDS_INPUTS       = $(RESULTS_DIR)/final.def scripts/gds_merge.py
 
 VIEW_RUN         = $(PNR_RUN) flow/views.tcl
 SDC_RUN          = $(PNR_RUN) flow/views_sdc.tcl
 COPY_RUN         = cp $(RESULTS_DIR)/final.spef $(VIEWS_DIR)/ttu.spef && cp $(RESULTS_DIR)/final.gds $(VIEWS_DIR)/ttu.gds
 CHECK_RUN        = CHECK_REPORT=$(REPORTS_DIR)/9_views_check.rpt $(PNR_RUN) scripts/check_views.tcl
+SDC_CHECK_RUN    = CHECK_REPORT=$(REPORTS_DIR)/9_views_sdc_check.rpt $(PNR_RUN) scripts/check_sdc.tcl
 GDS_RUN          = $(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final.def \
                      --tech $(KLAYOUT_TECH) --top $(DESIGN) --out $(RESULTS_DIR)/final.gds \
                      $(foreach lef,$(LEF_FILES) $(SLVT_LEF_FILES),--lef $(lef)) $(foreach gds,$(CELL_GDS_FILES),--gds $(gds))
@@ -89,6 +92,7 @@ views: $(VIEWS_NEEDS)
 	$(call run_stage,9_views_shift_sdc,$(VIEWS_INPUTS),$(VIEWS_DIR)/ttu_shift.sdc,VIEW_MODE=shift $(SDC_RUN))
 	$(call run_stage,9_views_copy,$(COPY_INPUTS),$(VIEWS_DIR)/ttu.gds,$(COPY_RUN))
 	$(call run_stage,9_views_check,$(CHECK_INPUTS),$(REPORTS_DIR)/9_views_check.rpt,$(CHECK_RUN))
+	$(call run_stage,9_views_sdc_check,$(SDC_CHECK_INPUTS),$(REPORTS_DIR)/9_views_sdc_check.rpt,$(SDC_CHECK_RUN))
 
 gds: final
 	$(call run_stage,9_gds,$(GDS_INPUTS),$(RESULTS_DIR)/final.gds,$(GDS_RUN))
