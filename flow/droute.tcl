@@ -60,10 +60,5 @@ puts [read [open $summary]]
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-# Extraction drops the router's patches from the database, so the layout is
-# written first and the parasitics after it.
 write_db  $results/7_route.odb
 write_def $results/7_route.def
-
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/7_route.spef

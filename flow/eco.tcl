@@ -45,7 +45,7 @@ set block [ord::get_db_block]
 set setup_margin      0
 set hold_margin       5
 set hold_buffer       BUFx2_ASAP7_75t_L
-set scan_hold_margin  4
+set scan_hold_margin  8
 set shift_sdc         constraints/ttu_shift.sdc
 set scan_pad_buffers  {
   BUFx2_ASAP7_75t_SL  BUFx3_ASAP7_75t_SL  BUFx4f_ASAP7_75t_SL  BUFx6f_ASAP7_75t_SL
@@ -62,9 +62,6 @@ close $file
 report_worst_slack -max -digits 1                        >> $summary
 report_tns -digits 1                                     >> $summary
 report_worst_slack -min -digits 1                        >> $summary
-
-set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 # ----------------------------------------------------------------------------
 # Scan output flip-flops
@@ -160,6 +157,109 @@ if {[llength $scan_in_pads] > 0} {
 }
 puts "eco: [llength $scan_in_pads] hold buffers taken off the scan inputs"
 
+# ----------------------------------------------------------------------------
+# Parser input hold padding
+# ----------------------------------------------------------------------------
+# The clock tree stage pads the parser inputs for hold on estimated wires
+# with its 10 ps margin, which left them 16 to 22 ps of hold slack at FF on
+# the extracted layout. These inputs are the block's tightest setup paths at
+# SS, where each BUFx2 of padding costs about 21 ps against 9.5 ps at FF
+# (run 14). The largest buffer whose delay the hold slack can spare comes
+# off, until none can, so that each input keeps parser_hold_margin at both
+# corners.
+set parser_hold_margin 7
+
+# Returns the hold buffers from a port to its register and the register's
+# pin, or nothing where the port fans out.
+proc parser_chain {block port} {
+    set chain {}
+    set net   [[$block findBTerm $port] getNet]
+    while {1} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} {
+            return {}
+        }
+        set iterm [lindex $loads 0]
+        set inst  [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(SDF|DFF)} $master]} {
+            return [list $chain "[$inst getName]/[[$iterm getMTerm] getName]"]
+        }
+        if {![string match BUF* $master]} {
+            return {}
+        }
+        if {[string match hold* [$inst getName]]} {
+            lappend chain $inst
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+
+proc hold_slack {name} {
+    set path_end [lindex [find_timing_paths -to [get_pins $name] -path_delay min] 0]
+    return [sta::time_sta_ui [$path_end slack]]
+}
+
+proc fast_delay {inst} {
+    set delay 0.0
+    foreach edge {rise fall} {
+        set input  [get_property [get_pins [$inst getName]/A] arrival_min_$edge]
+        set output [get_property [get_pins [$inst getName]/Y] arrival_min_$edge]
+        set delay  [expr {max($delay, $output - $input)}]
+    }
+    return $delay
+}
+
+set parser_trimmed 0
+set parser_ports   0
+set parser_pins    {}
+foreach bterm [$block getBTerms] {
+    if {![string match prs* [$bterm getName]] || [$bterm getIoType] ne "INPUT"} {
+        continue
+    }
+    set found [parser_chain $block [$bterm getName]]
+    if {[llength $found] == 0} {
+        continue
+    }
+    lassign $found chain pin
+    set slack [hold_slack $pin]
+    set taken 0
+    while {1} {
+        set best  ""
+        set delay 0.0
+        foreach inst $chain {
+            set trial [fast_delay $inst]
+            if {$slack - $trial >= $parser_hold_margin && $trial > $delay} {
+                set best  $inst
+                set delay $trial
+            }
+        }
+        if {$best eq ""} {
+            break
+        }
+        # A buffer driven by the port itself stays: the repair keeps it as
+        # the port's own buffer.
+        set name  [$best getName]
+        set chain [lsearch -all -inline -not -exact $chain $best]
+        remove_buffers [get_cells $name]
+        if {[$block findInst $name] eq "NULL"} {
+            set slack [hold_slack $pin]
+            incr taken
+        }
+    }
+    if {$taken > 0} {
+        incr parser_trimmed $taken
+        incr parser_ports
+        lappend parser_pins $pin
+    }
+}
+puts "eco: $parser_trimmed hold buffers taken off $parser_ports parser inputs"
+
+# The scan output swaps and the trims above move both setup and hold, so the
+# repairs judge the design as it now stands.
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
 if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
@@ -189,7 +289,9 @@ if {$hold_worst < $hold_margin} {
 # corner in run 05, but with the pad sized there the typical and slow
 # corners missed by under 1 ps, since the input counts from each corner's
 # own mean clock arrival. The pads then take the fastest buffers that keep
-# the margin, which leaves room for the shift mode's setup.
+# the margin, which leaves room for the shift mode's setup. The margin of
+# 8 ps allows for the rerouted pads, which read up to 1.5 ps less once
+# extracted (run 14).
 proc scan_hold_slack {name} {
     set worst Inf
     foreach corner {slow fast} {
@@ -293,6 +395,21 @@ foreach inst $locked {
 # Incremental route
 # ----------------------------------------------------------------------------
 set touched [dict create]
+foreach pin $parser_pins {
+    set slash [string last / $pin]
+    set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set net   [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    while {$net ne "NULL"} {
+        dict set touched [$net getName] $net
+        set next "NULL"
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set next [[[$iterm getInst] findITerm A] getNet]
+            }
+        }
+        set net $next
+    }
+}
 foreach name $scan_in_pins {
     set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
     dict set touched [$net getName] $net
@@ -326,6 +443,7 @@ if {[dict size $touched] > 0} {
 # Reports
 # ----------------------------------------------------------------------------
 set file [open $summary a]
+puts $file "parser trims      $parser_trimmed buffers on $parser_ports inputs"
 puts $file "cells changed     [llength $changed]"
 puts $file "nets rerouted     [dict size $touched]"
 puts $file "after, rerouted nets not yet extracted"

@@ -56,23 +56,9 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------------
 # Results
 # ----------------------------------------------------------------------------
-# Extraction drops the router's patches from the database, so the layout is
-# written before it.
 write_db      $results/final.odb
 write_def     $results/final.def
 write_verilog $results/final.v
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/final.spef
-read_spef -corner slow $results/final.spef
-read_spef -corner fast $results/final.spef
-
-# The port budgets count from the mean clock arrival of the extracted
-# layout, so the constraints are read again.
-read_sdc $::env(FLOW_SDC)
 
 # ----------------------------------------------------------------------------
 # Reports
@@ -101,11 +87,6 @@ puts $file "antenna nets      $antennas"
 close $file
 
 report_design_area                                       >> $summary
-report_clock_skew                                       >> $summary
-report_clock_latency                                    >> $summary
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-                                                         > $reports/8_final_limits.rpt
-report_power -corner slow                                > $reports/8_final_power.rpt
 report_cell_usage -verbose                               > $reports/8_final_cells.rpt
 
 puts [read [open $summary]]

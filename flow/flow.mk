@@ -37,6 +37,10 @@ SLVT_LIB_FILES  := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
 SLVT_LEF_FILES  := $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
 RC_FILE         := $(PLATFORM_DIR)/setRC.tcl
 
+# Routed layouts are extracted by OpenROAD's own extractor, the one that
+# sign-off runs.
+RCX             := openroad
+
 # Every flip-flop needs a scan twin with the same pins, and scan flip-flops
 # come only from the swap. The fractional drive cells are left out to ease
 # routing congestion, as the kit's own flow does.

@@ -7,9 +7,7 @@ set results $::env(RESULTS_DIR)
 set reports $::env(REPORTS_DIR)
 set corner  $::env(REPORT_CORNER)
 
-# With both corners in one session, the fast corner's hold on the parser
-# inputs read about 30 ps worse than the sign-off command's, so each corner
-# is timed alone, as the sign-off command does.
+# Each corner is timed alone, as the sign-off command times it.
 switch $corner {
     slow { set libraries [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES)] }
     fast { set libraries $::env(FAST_LIB_FILES) }
@@ -46,5 +44,11 @@ report_checks -path_delay max -group_path_count 20 -unique_paths_to_endpoint \
     -fields {slew capacitance fanout} -digits 1             > $reports/8_final_setup_$corner.rpt
 report_checks -path_delay min -group_path_count 20 -unique_paths_to_endpoint \
     -fields {slew capacitance fanout} -digits 1             > $reports/8_final_hold_$corner.rpt
+
+report_clock_skew                                           > $reports/8_final_skew_$corner.rpt
+report_clock_latency                                       >> $reports/8_final_skew_$corner.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+                                                            > $reports/8_final_limits_$corner.rpt
+report_power                                                > $reports/8_final_power_$corner.rpt
 
 puts [read [open $summary]]

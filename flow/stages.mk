@@ -37,8 +37,8 @@ CTS_INPUTS       = $(RESULTS_DIR)/5_place.odb $(SDC_FILES) $(wildcard $(STAGE_HO
                    flow/floorplan_settings.tcl flow/row_ends.tcl flow/row_end_straps.tcl
 GROUTE_INPUTS    = $(RESULTS_DIR)/6_cts.odb $(SDC_FILES) flow/groute.tcl
 DROUTE_INPUTS    = $(RESULTS_DIR)/7_groute.odb flow/droute.tcl
-ECO_INPUTS       = $(RESULTS_DIR)/7_route.odb $(SDC_FILES) flow/eco.tcl
-VT_INPUTS        = $(RESULTS_DIR)/8_eco.odb $(SDC_FILES) flow/vt_recover.tcl
+ECO_INPUTS       = $(RESULTS_DIR)/7_route.odb $(RESULTS_DIR)/7_route.spef $(SDC_FILES) flow/eco.tcl
+VT_INPUTS        = $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco.spef $(SDC_FILES) flow/vt_recover.tcl
 FINAL_INPUTS     = $(RESULTS_DIR)/8_vt.odb flow/final.tcl
 TIMING_INPUTS    = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/report_timing.tcl
 VIEWS_INPUTS     = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/views.tcl flow/views_lef.tcl \
@@ -49,6 +49,11 @@ CHECK_INPUTS     = $(foreach view,$(VIEWS),$(VIEWS_DIR)/ttu_$(view).lib) $(VIEWS
 SDC_CHECK_INPUTS = $(VIEWS_DIR)/ttu_func.sdc $(VIEWS_DIR)/ttu_shift.sdc $(VIEWS_DIR)/ttu.v $(VIEWS_DIR)/ttu.spef \
                    constraints/ttu_func.sdc constraints/ttu_shift.sdc scripts/check_sdc.tcl
 GDS_INPUTS       = $(RESULTS_DIR)/final.def scripts/gds_merge.py
+
+# Extraction of a stage's DEF into its SPEF: $(1) stage, $(2) layout name
+RCX_RUN          = EXTRACT_DEF=$(RESULTS_DIR)/$(2).def EXTRACT_SPEF=$(RESULTS_DIR)/$(2).spef \
+                     $(RCX) -no_init -threads $(THREADS) -exit flow/extract.tcl
+extract          = $(call run_stage,$(1),$(RESULTS_DIR)/$(2).def flow/extract.tcl,$(RESULTS_DIR)/$(2).spef,$(RCX_RUN))
 
 VIEW_RUN         = $(PNR_RUN) flow/views.tcl
 SDC_RUN          = $(PNR_RUN) flow/views_sdc.tcl
@@ -69,15 +74,18 @@ groute: cts
 
 route: groute
 	$(call run_stage,7_droute,$(DROUTE_INPUTS),$(RESULTS_DIR)/7_route.odb,$(PNR_RUN) flow/droute.tcl)
+	$(call extract,7_route_rcx,7_route)
 
 eco: route
 	$(call run_stage,8_eco,$(ECO_INPUTS),$(RESULTS_DIR)/8_eco.odb,$(PNR_RUN) flow/eco.tcl)
+	$(call extract,8_eco_rcx,8_eco)
 
 vt: eco
 	$(call run_stage,8_vt,$(VT_INPUTS),$(RESULTS_DIR)/8_vt.odb,$(PNR_RUN) flow/vt_recover.tcl)
 
 final: vt
 	$(call run_stage,8_final,$(FINAL_INPUTS),$(RESULTS_DIR)/final.odb,$(PNR_RUN) flow/final.tcl)
+	$(call extract,8_final_rcx,final)
 	$(call run_stage,8_timing_slow,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_slow.rpt,REPORT_CORNER=slow $(PNR_RUN) flow/report_timing.tcl)
 	$(call run_stage,8_timing_fast,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_fast.rpt,REPORT_CORNER=fast $(PNR_RUN) flow/report_timing.tcl)
 

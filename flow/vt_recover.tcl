@@ -33,13 +33,10 @@ set db    [ord::get_db]
 # ----------------------------------------------------------------------------
 # Parasitics
 # ----------------------------------------------------------------------------
-# The repair stage rerouted some nets after the routed SPEF was written, so
-# the layout is extracted again. A swap of flavour keeps every wire, and the
-# extraction leaves the router's patches in the database as they are.
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $results/8_vt.spef
-read_spef -corner slow $results/8_vt.spef
-read_spef -corner fast $results/8_vt.spef
+# The repair stage rerouted some nets, so the layout it wrote was extracted
+# again. A swap of flavour keeps every wire.
+read_spef -corner slow $results/8_eco.spef
+read_spef -corner fast $results/8_eco.spef
 
 # The port budgets count from the mean clock arrival of the extracted
 # layout, so the constraints are read again.
