@@ -157,6 +157,35 @@ if {[llength $scan_in_pads] > 0} {
 }
 puts "eco: [llength $scan_in_pads] hold buffers taken off the scan inputs"
 
+# The scan output swaps above move both setup and hold, so the repairs judge
+# the design as it now stands.
+set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+
+if {$setup_worst < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin
+}
+
+if {$hold_worst < $hold_margin} {
+    set_dont_touch [get_nets $held_nets]
+    repair_timing -hold -hold_margin $hold_margin
+    unset_dont_touch [get_nets $held_nets]
+
+    # Endpoints that hold repair leaves get one buffer at the pin each.
+    set fallback_cells 0
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
+                          -group_path_count 200 -endpoint_path_count 1] {
+        set pin [$path_end pin]
+        if {[dict exists $sram_masters [get_property [$pin instance] ref_name]]} {
+            continue
+        }
+        insert_buffer -buffer_cell $hold_buffer -load_pins [get_full_name $pin] \
+            -buffer_name eco_hold -net_name eco_hold
+        incr fallback_cells
+    }
+    puts "eco: $fallback_cells hold buffers placed by hand"
+}
+
 # ----------------------------------------------------------------------------
 # Parser input hold padding
 # ----------------------------------------------------------------------------
@@ -166,7 +195,8 @@ puts "eco: [llength $scan_in_pads] hold buffers taken off the scan inputs"
 # SS, where each BUFx2 of padding costs about 21 ps against 9.5 ps at FF
 # (run 14). The largest buffer whose delay the hold slack can spare comes
 # off, until none can, so that each input keeps parser_hold_margin at both
-# corners.
+# corners. The trim follows the hold repair, which would otherwise pad the
+# trimmed inputs again on the estimated wires of their merged nets (run 15).
 set parser_hold_margin 7
 
 # Returns the hold buffers from a port to its register and the register's
@@ -254,35 +284,6 @@ foreach bterm [$block getBTerms] {
     }
 }
 puts "eco: $parser_trimmed hold buffers taken off $parser_ports parser inputs"
-
-# The scan output swaps and the trims above move both setup and hold, so the
-# repairs judge the design as it now stands.
-set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
-
-if {$setup_worst < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin
-}
-
-if {$hold_worst < $hold_margin} {
-    set_dont_touch [get_nets $held_nets]
-    repair_timing -hold -hold_margin $hold_margin
-    unset_dont_touch [get_nets $held_nets]
-
-    # Endpoints that hold repair leaves get one buffer at the pin each.
-    set fallback_cells 0
-    foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
-                          -group_path_count 200 -endpoint_path_count 1] {
-        set pin [$path_end pin]
-        if {[dict exists $sram_masters [get_property [$pin instance] ref_name]]} {
-            continue
-        }
-        insert_buffer -buffer_cell $hold_buffer -load_pins [get_full_name $pin] \
-            -buffer_name eco_hold -net_name eco_hold
-        incr fallback_cells
-    }
-    puts "eco: $fallback_cells hold buffers placed by hand"
-}
 
 # Each scan input is then checked alone at both corners and padded further
 # at its first flip-flop while it misses. Its hold was decided at the fast
