@@ -116,10 +116,21 @@ set held_nets [lsort -unique $held_nets]
 
 global_route -start_incremental
 
-# The scan output buffers drive the port from the low-threshold set.
+# The scan output buffers drive the port from the low-threshold set, and the
+# repairs leave them so. The flow's timer counts a scan output's budget
+# from another reference pin than sign-off, and reads its hold 7 to 19 ps
+# worse (run 15) and its setup at least 14 ps worse (run 17). Its repairs
+# then resized the buffers down to the regular set, and the scan outputs
+# missed setup in the flow's final report (run 17).
+set scan_out_cells {}
+set scan_out_nets  {}
 foreach buffer $scan_out_buffers {
     replace_cell [get_cells [$buffer getName]] BUFx3_ASAP7_75t_SL
+    lappend scan_out_cells [$buffer getName]
+    lappend scan_out_nets  [[[$buffer findITerm Y] getNet] getName]
 }
+set_dont_touch [get_cells $scan_out_cells]
+set_dont_touch [get_nets  $scan_out_nets]
 
 # The clock tree stage padded each scan input for hold on estimated wires,
 # and the routed clock of the first flip-flop differs from that estimate at
@@ -185,6 +196,8 @@ if {$hold_worst < $hold_margin} {
     }
     puts "eco: $fallback_cells hold buffers placed by hand"
 }
+unset_dont_touch [get_cells $scan_out_cells]
+unset_dont_touch [get_nets  $scan_out_nets]
 
 # ----------------------------------------------------------------------------
 # Parser input hold padding
