@@ -4,19 +4,19 @@ Almansa-TTU integration notes
 
 .. figures of the sign-off run recorded in runs/
 
-.. |signoff_run|          replace:: 10
-.. |virus_power|          replace:: 239.1 mW
-.. |rail_current|         replace:: 342 mA
-.. |bump_current|         replace:: 22.8 mA
-.. |block_drop_pct|       replace:: 1.66%
-.. |block_ir_pct|         replace:: 2.07%
-.. |parent_ir_pct|        replace:: 0.93%
-.. |clk_arrival_slow|     replace:: 308.2 ps
-.. |clk_arrival_typical|  replace:: 228.1 ps
-.. |clk_arrival_fast|     replace:: 182.5 ps
-.. |aclk_arrival_slow|    replace:: 310.9 ps
-.. |aclk_arrival_typical| replace:: 226.3 ps
-.. |aclk_arrival_fast|    replace:: 177.0 ps
+.. |signoff_run|          replace:: 18
+.. |virus_power|          replace:: 238.8 mW
+.. |rail_current|         replace:: 341 mA
+.. |bump_current|         replace:: 22.7 mA
+.. |block_drop_pct|       replace:: 1.21%
+.. |block_ir_pct|         replace:: 1.51%
+.. |parent_ir_pct|        replace:: 1.49%
+.. |clk_arrival_slow|     replace:: 309.0 ps
+.. |clk_arrival_typical|  replace:: 228.8 ps
+.. |clk_arrival_fast|     replace:: 183.1 ps
+.. |aclk_arrival_slow|    replace:: 309.9 ps
+.. |aclk_arrival_typical| replace:: 225.4 ps
+.. |aclk_arrival_fast|    replace:: 176.8 ps
 
 Almansa-TTU, the VLAN tag translation unit, is delivered as one hard block,
 ``ttu``, on ASAP7. It holds two lookup lanes at 1.5 GHz, 20 SRAM macros and an

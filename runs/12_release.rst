@@ -73,8 +73,9 @@ estimate.
 =======================
 
 ``make ir-maps`` drew the static drop of each rail from the sign-off
-command's pin voltages; ``ir_vdd.png`` and ``ir_vss.png`` in this folder are
-its output for this run. The worst regions of each rail are listed below.
+command's pin voltages. The maps in this folder, ``ir_vdd.png`` and
+``ir_vss.png``, now show run 18; those of this run are in the history of
+commit 268e9c8. The worst regions of each rail are listed below.
 
 ====  ====  ==============  =======  =====================================================
 Rail  Rank  Place (um)      Drop     What lies there

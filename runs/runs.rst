@@ -145,6 +145,96 @@ kept.
      - 0 router, 0 deck
      - as run 10
      - 48,637
+   * - 13a
+     - bed548c and changes
+     - sign-off, not kept
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 14,050 deck (M3 Rect Only)
+     - 283.2 x 236.0, not recorded
+     - not recorded
+   * - 13b
+     - bed548c and changes
+     - GDS, not kept
+     - -6.1, -8.8
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, not recorded
+     - not recorded
+   * - 13c
+     - bed548c and changes
+     - GDS, not kept
+     - -14.0
+     - -111.1
+     - not recorded
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, not recorded
+     - not recorded
+   * - 13
+     - bed548c
+     - sign-off, SIGNOFF PASS
+     - +0.05
+     - 0
+     - +5.5
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, not recorded
+     - 48,381
+   * - 14
+     - bed548c and changes
+     - GDS; sign-off cut off
+     - +2.7
+     - 0
+     - +3.5
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, not recorded
+     - not recorded
+   * - 15
+     - 0dd81b4
+     - sign-off, SIGNOFF PASS
+     - +8.8
+     - 0
+     - +6.7
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, not recorded
+     - 48,068
+   * - 16
+     - a99cf79
+     - sign-off, SIGNOFF PASS; flow gate failed
+     - +11.7
+     - 0
+     - +6.6
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, not recorded
+     - 48,030
+   * - 17
+     - a99cf79 and a setup margin
+     - GDS, not kept
+     - -2.5
+     - -10.6
+     - +3.8
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, not recorded
+     - not recorded
+   * - 18
+     - 95ff3d4
+     - sign-off, SIGNOFF PASS
+     - +11.7
+     - 0
+     - +6.6
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, 61.7% sized, 63.0% placed, 63.8% routed
+     - 48,030
 
 2 Readings
 ==========
@@ -172,13 +262,27 @@ Run   Source of the figures
       the floorplan check, routed from the sign-off command
 11    the flow's final report, one corner a session
 12    the sign-off command with its release bars, as run 10
+13a   the sign-off command's DRC deck
+13b   the flow's final report, one corner a session
+13c   the flow's final report, one corner a session
+13    the sign-off command as in run 04
+14    the flow's final report under the flow's constraints, one corner a
+      session
+15    the sign-off command as in run 04
+16    the sign-off command as in run 04
+17    the flow's final report under the flow's constraints, one corner a
+      session
+18    the sign-off command as in run 10
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
 committed; commit 0d2439e holds its fix. Runs 06 to 09 ran on the tree of
 commit 861c069 with flow changes that commits 58d7c6f and d4baefa hold in
-their final form, and run 11's stage was not committed. Runs 03 and 04 share one layout,
-and the layout of run 05 also carries the scan chain-end ECO of commit
+their final form, and run 11's stage was not committed. Forms 13a to 13c
+of run 13 are described in its record and were not committed; run 14 ran on
+the tree of commit bed548c with the changes that commit 8a0677a holds, and
+run 17's margin was not committed. Runs 03 and 04 share one layout, and the
+layout of run 05 also carries the scan chain-end ECO of commit
 320254a. The cell counts are standard cells after the last stage, taps and
 fill aside. The core is 283.176 x 235.980 um from run 03 on, as the
 floorplan sizes it from the synthesized netlist of 33,823 cells.
