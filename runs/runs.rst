@@ -235,6 +235,16 @@ kept.
      - 0 router, 0 deck
      - 283.2 x 236.0, 61.7% sized, 63.0% placed, 63.8% routed
      - 48,030
+   * - 19
+     - 01223a3, release 1.1
+     - sign-off from a clean clone, SIGNOFF PASS
+     - +11.7
+     - 0
+     - +6.6
+     - 0
+     - 0 router, 0 deck
+     - as run 18
+     - 48,030
 
 2 Readings
 ==========
@@ -273,6 +283,7 @@ Run   Source of the figures
 17    the flow's final report under the flow's constraints, one corner a
       session
 18    the sign-off command as in run 10
+19    the sign-off command with its release bars, as run 10
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
