@@ -74,6 +74,61 @@ clock_tree_synthesis \
 set ::clock_tree_built 1
 
 # ----------------------------------------------------------------------------
+# Parser input registers' clock
+# ----------------------------------------------------------------------------
+# The parser inputs count their hold from the mean clock arrival, and the
+# window registers sit on the latest leaves of the tree, 13 ps after the
+# mean at FF on release 1.1, so each input needed about five hold cells.
+# Their leaves hang from a buffer that drives no other leaf, and its wire
+# sets their delay: a larger size gained nothing (run 23). That buffer is
+# moved one level up the tree, onto the input net of the buffer that drove
+# it, which takes one buffer's delay off every window register.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+set window_leaves [dict create]
+foreach inst [$block getInsts] {
+    if {[string match *u_ingress.window* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+        set leaf [net_driver [[$inst findITerm CLK] getNet]]
+        dict set window_leaves [$leaf getName] $leaf
+    }
+}
+set window_heads [dict create]
+dict for {name leaf} $window_leaves {
+    set head [net_driver [[$leaf findITerm A] getNet]]
+    if {$head eq "NULL" || ![string match BUF* [[$head getMaster] getName]]} {
+        continue
+    }
+    set only_window_leaves 1
+    foreach iterm [[[$head findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal] && ![dict exists $window_leaves [[$iterm getInst] getName]]} {
+            set only_window_leaves 0
+        }
+    }
+    if {$only_window_leaves} {
+        dict set window_heads [$head getName] $head
+    }
+}
+set lifted_clock_buffers {}
+dict for {name head} $window_heads {
+    set above [net_driver [[$head findITerm A] getNet]]
+    if {$above eq "NULL" || ![string match BUF* [[$above getMaster] getName]]} {
+        continue
+    }
+    set input [$head findITerm A]
+    $input disconnect
+    $input connect [[$above findITerm A] getNet]
+    lappend lifted_clock_buffers $name
+}
+puts "cts: [llength $lifted_clock_buffers] clock buffers above the window registers moved up one level"
+
+# ----------------------------------------------------------------------------
 # Large clock buffers off the row ends beside macros
 # ----------------------------------------------------------------------------
 # A large clock buffer at a row end beside a macro drew its current along
@@ -246,7 +301,8 @@ set before_hold [dict create]
 foreach inst [$block getInsts] {
     dict set before_hold [$inst getName] 1
 }
-repair_timing -hold -hold_margin $hold_margin
+source flow/hold_repair.tcl
+repair_hold_in_two_passes $block $hold_margin
 
 # Hold repair does not pad a data pin that hangs on a clock net, such as the
 # scan input behind the ACLK divider. A buffer at each pin still failing
@@ -255,7 +311,7 @@ set fallback_cells 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set pin [$path_end pin]
-    if {[dict exists $sram_masters [get_property [$pin instance] ref_name]]} {
+    if {[get_property $pin is_port] || [dict exists $sram_masters [get_property [$pin instance] ref_name]]} {
         continue
     }
     insert_buffer -buffer_cell $hold_buffer -load_pins [get_full_name $pin] \
@@ -263,7 +319,7 @@ foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
     incr fallback_cells
 }
 if {$fallback_cells > 0} {
-    repair_timing -hold -hold_margin $hold_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 }
 unset_dont_touch [get_nets $held_nets]
 
@@ -318,6 +374,7 @@ puts $file "hold cells        [dict size $hold_cells]"
 puts $file "fallback buffers  $fallback_cells"
 puts $file "SRAM skew buffers $skew_buffers"
 puts $file "large clock bufs  [llength $large_clock_buffers], $moved_clock_buffers moved off row ends"
+puts $file "window clock bufs [llength $lifted_clock_buffers] moved up one level"
 puts $file "on lookup legs    [llength $lookup_leg_cells]"
 puts $file "scan_en port load [llength [[[$block findBTerm scan_en] getNet] getITerms]]"
 close $file

@@ -42,8 +42,9 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Settings
 # ----------------------------------------------------------------------------
-set setup_margin      0
-set hold_margin       5
+set setup_margin      12
+set sizing_margin     20
+set hold_margin       7
 set hold_buffer       BUFx2_ASAP7_75t_L
 set scan_hold_margin  8
 set shift_sdc         constraints/ttu_shift.sdc
@@ -148,7 +149,7 @@ proc scan_in_path {block port} {
         }
         set iterm [lindex $loads 0]
         set inst  [$iterm getInst]
-        if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
             return [list $pads "[$inst getName]/[[$iterm getMTerm] getName]"]
         }
         lappend pads $inst
@@ -171,16 +172,58 @@ puts "eco: [llength $scan_in_pads] hold buffers taken off the scan inputs"
 # The scan output swaps above move both setup and hold, so the repairs judge
 # the design as it now stands.
 set setup_worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold_worst  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 
 if {$setup_worst < $setup_margin} {
     repair_timing -setup -setup_margin $setup_margin
 }
 
+# ----------------------------------------------------------------------------
+# Downsizing
+# ----------------------------------------------------------------------------
+# Once setup is repaired, cells larger than their load and slack need take
+# a smaller size, down to the sizing margin, on the extracted wires. The
+# clock network, whose cells set the arrivals that hold was repaired
+# against, and the cells held above stay as built. Hold repair follows.
+proc cell_area {block} {
+    set area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            set area [expr {$area + [$master getWidth] * [$master getHeight]}]
+        }
+    }
+    set dbu [$block getDbUnitsPerMicron]
+    return [expr {$area / $dbu / $dbu}]
+}
+
+set clock_cells {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            lappend clock_cells [$inst getName]
+        }
+    }
+}
+set area_before_sizing [cell_area $block]
+set_dont_touch [get_cells $clock_cells]
+set_dont_touch [get_nets $held_nets]
+repair_timing -recover_power 100 -skip_vt_swap -setup_margin $sizing_margin
+unset_dont_touch [get_cells $clock_cells]
+unset_dont_touch [get_nets $held_nets]
+set area_after_sizing [cell_area $block]
+puts [format "eco: cell area %.1f um2 before downsizing, %.1f um2 after" $area_before_sizing $area_after_sizing]
+
+set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_worst < $hold_margin} {
     set_dont_touch [get_nets $held_nets]
-    repair_timing -hold -hold_margin $hold_margin
+    source flow/hold_repair.tcl
+    repair_hold_in_two_passes $block $hold_margin
     unset_dont_touch [get_nets $held_nets]
+
+    # Hold repair may resize a buffer on a long net into a delay cell, whose
+    # weak drive then breaks the slew limit at SS (run 23).
+    repair_design
 
     # Endpoints that hold repair leaves get one buffer at the pin each.
     set fallback_cells 0
@@ -228,7 +271,7 @@ proc parser_chain {block port} {
         if {[regexp {^(SDF|DFF)} $master]} {
             return [list $chain "[$inst getName]/[[$iterm getMTerm] getName]"]
         }
-        if {![string match BUF* $master]} {
+        if {![regexp {^(BUF|HB)} $master]} {
             return {}
         }
         if {[string match hold* [$inst getName]]} {
@@ -458,6 +501,7 @@ if {[dict size $touched] > 0} {
 # ----------------------------------------------------------------------------
 set file [open $summary a]
 puts $file "parser trims      $parser_trimmed buffers on $parser_ports inputs"
+puts $file [format "cell area         %.1f um2 before downsizing, %.1f um2 after" $area_before_sizing $area_after_sizing]
 puts $file "cells changed     [llength $changed]"
 puts $file "nets rerouted     [dict size $touched]"
 puts $file "after, rerouted nets not yet extracted"

@@ -14,7 +14,7 @@ set spef   $::env(EXTRACT_SPEF)
 # ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
-foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
     read_lef $lef
 }
 read_def $layout

@@ -10,13 +10,13 @@ set reports $::env(REPORTS_DIR)
 # Design
 # ----------------------------------------------------------------------------
 define_corners slow fast
-foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(RVT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(RVT_FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty -corner fast $lib
 }
 read_db $results/8_vt.odb

@@ -35,7 +35,18 @@ SLVT_LIB_FILES  := $(LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
                    $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib \
                    $(LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz
 SLVT_LEF_FILES  := $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+RVT_LIB_FILES   := $(LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+                   $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib \
+                   $(LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz
+RVT_LEF_FILES   := $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 RC_FILE         := $(PLATFORM_DIR)/setRC.tcl
+
+# Hold repair may use the kit's delay cells, which the fractional drive
+# pattern above leaves out: HB4xp67 gives about 34 ps at FF in 0.378 um,
+# where BUFx2 gives 12 ps in 0.270 um (LVT, 1 fF).
+HOLD_CELLS      := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Routed layouts are extracted by OpenROAD's own extractor, the one that
 # sign-off runs.
@@ -60,7 +71,7 @@ FLOW_SDC        := constraints/ttu_flow.sdc
 SDC_FILES       := $(wildcard constraints/*.sdc)
 
 export RESULTS_DIR REPORTS_DIR LOG_DIR PLATFORM_DIR THREADS
-export LIB_FILES MACRO_LIB_FILES LEF_FILES SLVT_LIB_FILES SLVT_LEF_FILES RC_FILE DONT_USE_CELLS RTL_FILES SYNTH_SDC FLOW_SDC
+export LIB_FILES MACRO_LIB_FILES LEF_FILES SLVT_LIB_FILES SLVT_LEF_FILES RVT_LIB_FILES RVT_LEF_FILES RC_FILE DONT_USE_CELLS HOLD_CELLS RTL_FILES SYNTH_SDC FLOW_SDC
 
 # ----------------------------------------------------------------------------
 # Stage runner

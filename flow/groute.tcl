@@ -111,8 +111,13 @@ set held_nets [lsort -unique $held_nets]
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+# The parser inputs keep the padding of the clock tree stage here. On the
+# global routes they read up to 2,256 more hold cells (run 23), of which the
+# routed repair trimmed 638 again on the extracted wires; the routed repair
+# pads and trims them on those wires alone.
 set_dont_touch [get_nets $held_nets]
-repair_timing -hold -hold_margin $hold_margin
+source flow/hold_repair.tcl
+repair_hold_in_two_passes $block $hold_margin 0
 unset_dont_touch [get_nets $held_nets]
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_groute_congestion.rpt

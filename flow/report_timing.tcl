@@ -9,14 +9,14 @@ set corner  $::env(REPORT_CORNER)
 
 # Each corner is timed alone, as the sign-off command times it.
 switch $corner {
-    slow { set libraries [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES)] }
-    fast { set libraries $::env(FAST_LIB_FILES) }
+    slow { set libraries [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(RVT_LIB_FILES)] }
+    fast { set libraries [concat $::env(FAST_LIB_FILES) $::env(RVT_FAST_LIB_FILES)] }
 }
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
     read_lef $lef
 }
 foreach lib [concat $libraries $::env(MACRO_LIB_FILES)] {

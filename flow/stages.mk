@@ -7,9 +7,11 @@
 # Corners and views
 # ----------------------------------------------------------------------------
 # The fast and typical corners use the same cells as the slow one. The SRAMs
-# have one typical view, which every corner reads.
-FAST_LIB_FILES    := $(subst _SS_,_FF_,$(LIB_FILES) $(SLVT_LIB_FILES))
-TYPICAL_LIB_FILES := $(subst _SS_,_TT_,$(LIB_FILES) $(SLVT_LIB_FILES))
+# have one typical view, which every corner reads. RVT cells enter at the
+# flavour stage, so the stages before it read no RVT Liberty.
+FAST_LIB_FILES     := $(subst _SS_,_FF_,$(LIB_FILES) $(SLVT_LIB_FILES))
+RVT_FAST_LIB_FILES := $(subst _SS_,_FF_,$(RVT_LIB_FILES))
+TYPICAL_LIB_FILES  := $(subst _SS_,_TT_,$(LIB_FILES) $(SLVT_LIB_FILES) $(RVT_LIB_FILES))
 
 STAGE_HOOKS     := tools/hooks
 VIEWS_DIR       := $(RESULTS_DIR)/views
@@ -24,20 +26,23 @@ VIEWS           := func_slow func_typical func_fast shift_slow shift_fast
 VIEWS_NEEDS     := gds
 
 KLAYOUT_TECH    := $(PLATFORM_DIR)/KLayout/asap7.lyt
-CELL_GDS_FILES   = $(foreach lef,$(filter %_1x_220121a.lef,$(LEF_FILES) $(SLVT_LEF_FILES)), \
+CELL_GDS_FILES   = $(foreach lef,$(filter %_1x_220121a.lef,$(LEF_FILES) $(SLVT_LEF_FILES) $(RVT_LEF_FILES)), \
                      $(PLATFORM_DIR)/gds/$(subst _1x_220121a.lef,_220121a.gds,$(notdir $(lef))))
 PYTHON_EXE      ?= /opt/eda/bin/python
 
-export FAST_LIB_FILES TYPICAL_LIB_FILES STAGE_HOOKS VIEWS_DIR
+export FAST_LIB_FILES RVT_FAST_LIB_FILES TYPICAL_LIB_FILES STAGE_HOOKS VIEWS_DIR
 
 # ----------------------------------------------------------------------------
 # Stages
 # ----------------------------------------------------------------------------
 CTS_INPUTS       = $(RESULTS_DIR)/5_place.odb $(SDC_FILES) $(wildcard $(STAGE_HOOKS)/cts.tcl) flow/cts.tcl flow/scan_stitch.tcl \
+                   flow/hold_repair.tcl $(wildcard $(STAGE_HOOKS)/hold_repair.tcl) \
                    flow/floorplan_settings.tcl flow/row_ends.tcl flow/row_end_straps.tcl
-GROUTE_INPUTS    = $(RESULTS_DIR)/6_cts.odb $(SDC_FILES) flow/groute.tcl
+GROUTE_INPUTS    = $(RESULTS_DIR)/6_cts.odb $(SDC_FILES) flow/groute.tcl flow/hold_repair.tcl \
+                   $(wildcard $(STAGE_HOOKS)/hold_repair.tcl)
 DROUTE_INPUTS    = $(RESULTS_DIR)/7_groute.odb flow/droute.tcl
-ECO_INPUTS       = $(RESULTS_DIR)/7_route.odb $(RESULTS_DIR)/7_route.spef $(SDC_FILES) flow/eco.tcl
+ECO_INPUTS       = $(RESULTS_DIR)/7_route.odb $(RESULTS_DIR)/7_route.spef $(SDC_FILES) flow/eco.tcl flow/hold_repair.tcl \
+                   $(wildcard $(STAGE_HOOKS)/hold_repair.tcl)
 VT_INPUTS        = $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco.spef $(SDC_FILES) flow/vt_recover.tcl
 FINAL_INPUTS     = $(RESULTS_DIR)/8_vt.odb flow/final.tcl
 TIMING_INPUTS    = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/report_timing.tcl
@@ -62,7 +67,7 @@ CHECK_RUN        = CHECK_REPORT=$(REPORTS_DIR)/9_views_check.rpt $(PNR_RUN) scri
 SDC_CHECK_RUN    = CHECK_REPORT=$(REPORTS_DIR)/9_views_sdc_check.rpt $(PNR_RUN) scripts/check_sdc.tcl
 GDS_RUN          = $(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final.def \
                      --tech $(KLAYOUT_TECH) --top $(DESIGN) --out $(RESULTS_DIR)/final.gds \
-                     $(foreach lef,$(LEF_FILES) $(SLVT_LEF_FILES),--lef $(lef)) $(foreach gds,$(CELL_GDS_FILES),--gds $(gds))
+                     $(foreach lef,$(LEF_FILES) $(SLVT_LEF_FILES) $(RVT_LEF_FILES),--lef $(lef)) $(foreach gds,$(CELL_GDS_FILES),--gds $(gds))
 
 .PHONY: cts groute route eco vt final views gds
 

@@ -12,15 +12,15 @@ set corner  $::env(VIEW_CORNER)
 # clock-to-output and hides hold at the top, so each corner has a session
 # of its own.
 switch $corner {
-    slow    { set libraries [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES)] }
+    slow    { set libraries [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(RVT_LIB_FILES)] }
     typical { set libraries $::env(TYPICAL_LIB_FILES) }
-    fast    { set libraries $::env(FAST_LIB_FILES) }
+    fast    { set libraries [concat $::env(FAST_LIB_FILES) $::env(RVT_FAST_LIB_FILES)] }
 }
 
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
     read_lef $lef
 }
 

@@ -10,10 +10,10 @@ set mode    $::env(VIEW_MODE)
 # ----------------------------------------------------------------------------
 # Design
 # ----------------------------------------------------------------------------
-foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(RVT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty $lib
 }
 read_db $results/final.odb

@@ -1,6 +1,6 @@
 # ============================================================================
 # vt_recover.tcl
-# SLVT cells back to LVT where setup slack allows
+# Cells to slower flavours where slack allows
 # ============================================================================
 
 set results $::env(RESULTS_DIR)
@@ -14,13 +14,18 @@ define_corners slow fast
 foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
     read_lef $lef
 }
-foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+foreach lib [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(RVT_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty -corner slow $lib
 }
-foreach lib [concat $::env(FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
+foreach lib [concat $::env(FAST_LIB_FILES) $::env(RVT_FAST_LIB_FILES) $::env(MACRO_LIB_FILES)] {
     read_liberty -corner fast $lib
 }
 read_db $results/8_eco.odb
+
+# The RVT cells join the database here.
+foreach lef $::env(RVT_LEF_FILES) {
+    read_lef $lef
+}
 
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
@@ -29,6 +34,8 @@ source $::env(RC_FILE)
 
 set block [ord::get_db_block]
 set db    [ord::get_db]
+set flow_sdc  $::env(FLOW_SDC)
+set mode_sdcs [list func constraints/ttu_func.sdc shift constraints/ttu_shift.sdc]
 
 # ----------------------------------------------------------------------------
 # Parasitics
@@ -46,7 +53,9 @@ read_sdc $::env(FLOW_SDC)
 # Settings
 # ----------------------------------------------------------------------------
 # Slack already includes the constraints' uncertainty and derates, so the
-# margin is what later repairs may spend on top of them.
+# margin is what later repairs may spend on top of them. A cell is judged by
+# the flow's constraints, which time the scan paths at the functional clock
+# as well, and the whole design then in each mode.
 set setup_margin 20.0
 set batch_size   100
 set final_rounds 20
@@ -57,13 +66,14 @@ set final_rounds 20
 # Cells as the threshold-voltage check counts them: no macros, fillers,
 # decaps or taps.
 proc count_flavours {block} {
-    set counts [dict create LVT 0 SLVT 0 other 0]
+    set counts [dict create RVT 0 LVT 0 SLVT 0 other 0]
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
         if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} {
             continue
         }
         switch -regexp -- [$master getName] {
+            {_ASAP7_75t_R$}  { dict incr counts RVT }
             {_ASAP7_75t_L$}  { dict incr counts LVT }
             {_ASAP7_75t_SL$} { dict incr counts SLVT }
             default          { dict incr counts other }
@@ -97,11 +107,29 @@ proc cell_slack {name} {
 }
 
 proc flavour_of {master suffix} {
-    return [regsub {_ASAP7_75t_(L|SL)$} $master _ASAP7_75t_$suffix]
+    return [regsub {_ASAP7_75t_(R|L|SL)$} $master _ASAP7_75t_$suffix]
 }
 
-# Swapped cells on the worst paths of one kind go back to SLVT. Returns how
-# many were reverted.
+# Leakage of the whole design at the slow corner, in uW.
+proc leakage {} {
+    return [expr {1e6 * [lindex [sta::design_power [sta::find_scene slow]] 2]}]
+}
+
+# The cells that drive a clock net: tree buffers, clock gates and the clock
+# mux, whose delay is part of the clock arrival that hold was repaired
+# against.
+proc clock_cell {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Swapped cells on the worst paths of one kind go back to their first
+# flavour. Returns how many were reverted.
 proc revert_on_paths {path_delay corner slack_limit swapped_name} {
     upvar $swapped_name swapped
     set reverted 0
@@ -119,119 +147,198 @@ proc revert_on_paths {path_delay corner slack_limit swapped_name} {
     return $reverted
 }
 
+# Cells of one flavour with a twin in the other and the margin of setup
+# slack, the most slack first. Cells that stay are entered in kept.
+proc candidates {block from to kept_name} {
+    upvar $kept_name kept
+    set found {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match *_ASAP7_75t_$from $master]
+            || [[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP}} {
+            continue
+        }
+        set name [$inst getName]
+        if {[clock_cell $inst]} {
+            dict set kept $name "clock network"
+            continue
+        }
+        if {[$inst isDoNotTouch]} {
+            dict set kept $name "fixed cell"
+            continue
+        }
+        if {[[ord::get_db] findMaster [flavour_of $master $to]] eq "NULL"} {
+            dict set kept $name "no twin"
+            continue
+        }
+        set slack [cell_slack $name]
+        if {$slack < $::setup_margin} {
+            dict set kept $name ""
+            continue
+        }
+        lappend found [list $name $master $slack]
+    }
+    return [lsort -real -decreasing -index 2 $found]
+}
+
+# A batch is swapped at once and each of its cells checked afterwards. Cells
+# under the margin go back, which can only raise the slack of the rest, and
+# the batch is checked again until every swap left stands. Swapped cells
+# enter swapped with their first master.
+proc swap_in_batches {candidates to swapped_name kept_name} {
+    upvar $swapped_name swapped
+    upvar $kept_name kept
+    set count 0
+    for {set first 0} {$first < [llength $candidates]} {incr first $::batch_size} {
+        set batch [lrange $candidates $first [expr {$first + $::batch_size - 1}]]
+        set trial [dict create]
+        foreach candidate $batch {
+            lassign $candidate name master
+            replace_cell [get_cells $name] [flavour_of $master $to]
+            dict set trial $name $master
+        }
+
+        while {[dict size $trial] > 0} {
+            set failed {}
+            dict for {name master} $trial {
+                if {[cell_slack $name] < $::setup_margin} {
+                    lappend failed $name
+                }
+            }
+            if {[llength $failed] == 0} {
+                break
+            }
+            foreach name $failed {
+                replace_cell [get_cells $name] [dict get $trial $name]
+                dict unset trial $name
+                dict set kept $name ""
+            }
+        }
+        dict for {name master} $trial {
+            if {![dict exists $swapped $name]} {
+                dict set swapped $name $master
+            }
+            incr count
+        }
+    }
+    return $count
+}
+
 # ----------------------------------------------------------------------------
 # Before
 # ----------------------------------------------------------------------------
-set counts_before [count_flavours $block]
-set setup_before  [worst_slack max slow]
-set hold_before   [worst_slack min fast]
-set tns_before    [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set counts_before  [count_flavours $block]
+set leakage_before [leakage]
+set setup_before   [worst_slack max slow]
+set hold_before    [worst_slack min fast]
+set tns_before     [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 
-# ----------------------------------------------------------------------------
-# Candidates
-# ----------------------------------------------------------------------------
-# Clock gates and the clock mux stay as built, since their delay is part of
-# the clock arrival that hold was repaired against.
-set candidates {}
-set kept       [dict create]
-foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    if {![string match *_ASAP7_75t_SL $master]} {
-        continue
-    }
-    set name [$inst getName]
-
-    set clock_cell 0
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-            set clock_cell 1
-        }
-    }
-    if {$clock_cell} {
-        dict set kept $name "clock network"
-        continue
-    }
-    if {[$inst isDoNotTouch]} {
-        dict set kept $name "fixed cell"
-        continue
-    }
-    if {[$db findMaster [flavour_of $master L]] eq "NULL"} {
-        dict set kept $name "no LVT twin"
-        continue
-    }
-
-    set slack [cell_slack $name]
-    if {$slack < $setup_margin} {
-        dict set kept $name ""
-        continue
-    }
-    lappend candidates [list $name $master $slack]
+set mode_before [dict create]
+foreach {mode sdc} $mode_sdcs {
+    read_sdc $sdc
+    dict set mode_before $mode [list [worst_slack max slow] [worst_slack min fast]]
 }
-set candidates [lsort -real -decreasing -index 2 $candidates]
-puts "vt: [llength $candidates] of [dict get $counts_before SLVT] SLVT cells have $setup_margin ps of setup slack"
+read_sdc $flow_sdc
 
 # ----------------------------------------------------------------------------
-# Swap in batches
+# SLVT to LVT
 # ----------------------------------------------------------------------------
-# A batch is swapped at once and each of its cells checked afterwards. Cells
-# under the margin go back to SLVT, which can only raise the slack of the
-# rest, and the batch is checked again until every swap left stands.
-set swapped [dict create]
-set tried   0
-for {set first 0} {$first < [llength $candidates]} {incr first $batch_size} {
-    set batch [lrange $candidates $first [expr {$first + $batch_size - 1}]]
-    set trial [dict create]
-    foreach candidate $batch {
-        lassign $candidate name master
-        replace_cell [get_cells $name] [flavour_of $master L]
-        dict set trial $name $master
-        incr tried
-    }
-
-    while {[dict size $trial] > 0} {
-        set failed {}
-        dict for {name master} $trial {
-            if {[cell_slack $name] < $setup_margin} {
-                lappend failed $name
-            }
-        }
-        if {[llength $failed] == 0} {
-            break
-        }
-        foreach name $failed {
-            replace_cell [get_cells $name] [dict get $trial $name]
-            dict unset trial $name
-            dict set kept $name ""
-        }
-    }
-    set swapped [dict merge $swapped $trial]
-}
-puts "vt: [dict size $swapped] of $tried cells swapped to LVT"
+set swapped  [dict create]
+set kept     [dict create]
+set slvt_candidates [candidates $block SL L kept]
+set to_lvt [swap_in_batches $slvt_candidates L swapped kept]
+puts "vt: $to_lvt of [llength $slvt_candidates] SLVT cells swapped to LVT"
 
 # ----------------------------------------------------------------------------
-# Whole-design check
+# LVT to RVT
+# ----------------------------------------------------------------------------
+# The cells that SLVT left are judged again as LVT cells. RVT leaks about a
+# seventh of LVT at the slow corner and is some 20% slower.
+set lvt_kept [dict create]
+set lvt_candidates [candidates $block L R lvt_kept]
+set to_rvt [swap_in_batches $lvt_candidates R swapped lvt_kept]
+puts "vt: $to_rvt of [llength $lvt_candidates] LVT cells swapped to RVT"
+
+# ----------------------------------------------------------------------------
+# Whole-design check in each mode
 # ----------------------------------------------------------------------------
 # A swap also changes the input load that a cell puts on its driver, which
-# reaches paths that do not pass the cell. Setup at the slow corner must end
-# at the margin or no worse than it began, and hold at the fast corner no
-# worse than it began.
-set setup_limit [expr {min($setup_before, $setup_margin)}]
-for {set round 0} {$round < $final_rounds} {incr round} {
-    set setup_now [worst_slack max slow]
-    set hold_now  [worst_slack min fast]
-    set reverted  0
-    if {$setup_now < $setup_limit} {
-        incr reverted [revert_on_paths max slow $setup_limit swapped]
+# reaches paths that do not pass the cell. In each mode setup at the slow
+# corner must end at the margin or no worse than it began, and hold at the
+# fast corner no worse than it began.
+foreach {mode sdc} [concat flow $flow_sdc $mode_sdcs] {
+    read_sdc $sdc
+    if {$mode eq "flow"} {
+        set start [list $setup_before $hold_before]
+    } else {
+        set start [dict get $mode_before $mode]
     }
-    if {$hold_now < $hold_before} {
-        incr reverted [revert_on_paths min fast $hold_before swapped]
+    set setup_limit [expr {min([lindex $start 0], $setup_margin)}]
+    set hold_limit  [lindex $start 1]
+    for {set round 0} {$round < $final_rounds} {incr round} {
+        set reverted 0
+        if {[worst_slack max slow] < $setup_limit} {
+            incr reverted [revert_on_paths max slow $setup_limit swapped]
+        }
+        if {[worst_slack min fast] < $hold_limit} {
+            incr reverted [revert_on_paths min fast $hold_limit swapped]
+        }
+        if {$reverted == 0} {
+            break
+        }
+        puts "vt: $mode, $reverted cells reverted on paths under the limits"
+    }
+    dict set mode_after $mode [list [worst_slack max slow] [worst_slack min fast]]
+}
+read_sdc $flow_sdc
+
+# ----------------------------------------------------------------------------
+# Slew and load limits
+# ----------------------------------------------------------------------------
+# An RVT cell drives a slower edge, and a delay cell that hold repair put on
+# a long net can then break the slew limit that the repairs met (run 23).
+# Swapped cells at a pin over its limit, or driving one, go back.
+proc limit_pins {} {
+    sta::with_output_to_variable text {report_check_types -max_slew -max_capacitance -violators}
+    set pins {}
+    foreach line [split $text "\n"] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} {
+            lappend pins $name
+        }
+    }
+    return $pins
+}
+
+set limit_reverted 0
+for {set round 0} {$round < 5} {incr round} {
+    set reverted 0
+    foreach name [limit_pins] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+        if {$pin eq ""} {
+            set pin [get_pins -quiet $name]
+        }
+        if {$pin eq ""} {
+            error "vt: limit report names $name, which is no pin"
+        }
+        set cells [list [get_full_name [$pin instance]]]
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+            lappend cells [get_full_name [$driver instance]]
+        }
+        foreach cell $cells {
+            if {[dict exists $swapped $cell]} {
+                replace_cell [get_cells $cell] [dict get $swapped $cell]
+                dict unset swapped $cell
+                incr reverted
+            }
+        }
     }
     if {$reverted == 0} {
         break
     }
-    puts "vt: $reverted cells reverted on paths under the limits"
+    incr limit_reverted $reverted
 }
+puts "vt: $limit_reverted cells reverted at pins over their slew or load limit"
+set limit_left [llength [limit_pins]]
 
 set counts_after [count_flavours $block]
 set setup_after  [worst_slack max slow]
@@ -279,7 +386,12 @@ proc pin_class {pin side} {
 }
 
 set classes [dict create]
-dict for {name reason} $kept {
+foreach inst [$block getInsts] {
+    if {![string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+        continue
+    }
+    set name   [$inst getName]
+    set reason [expr {[dict exists $kept $name] ? [dict get $kept $name] : ""}]
     if {$reason eq ""} {
         set path_end [lindex [find_timing_paths -through [get_pins $name/*] -path_delay max \
                                   -corner slow -group_path_count 1] 0]
@@ -295,24 +407,41 @@ dict for {name reason} $kept {
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-proc share {counts} {
+proc share {counts flavour} {
     set total [tcl::mathop::+ {*}[dict values $counts]]
-    return [format "%6d of %6d  %5.1f%%" [dict get $counts SLVT] $total \
-                [expr {100.0 * [dict get $counts SLVT] / $total}]]
+    return [format "%6d of %6d  %5.1f%%" [dict get $counts $flavour] $total \
+                [expr {100.0 * [dict get $counts $flavour] / $total}]]
 }
+
+set leakage_after [leakage]
 
 set summary $reports/8_vt_summary.rpt
 set file [open $summary w]
 puts $file "setup margin          $setup_margin ps"
-puts $file "cells tried           $tried"
-puts $file "cells swapped to LVT  [dict size $swapped]"
+puts $file "SLVT cells tried      [llength $slvt_candidates]"
+puts $file "LVT cells tried       [llength $lvt_candidates]"
+puts $file "cells swapped         $to_lvt to LVT, $to_rvt to RVT"
+puts $file "cells kept swapped    [dict size $swapped]"
+puts $file "limit reverts         $limit_reverted, $limit_left pins over a limit left"
 puts $file "run time              [expr {[clock seconds] - $started}] s"
 puts $file ""
+puts $file "Flavours and timing of the flow's constraints:"
 puts $file [format "%-24s %-24s %-24s" "" before after]
-puts $file [format "%-24s %-24s %-24s" "SLVT cells"          [share $counts_before] [share $counts_after]]
+foreach flavour {RVT LVT SLVT} {
+    puts $file [format "%-24s %-24s %-24s" "$flavour cells" [share $counts_before $flavour] [share $counts_after $flavour]]
+}
+puts $file [format "%-24s %24.1f %24.1f" "leakage, slow, uW"     $leakage_before $leakage_after]
 puts $file [format "%-24s %24.1f %24.1f" "worst setup, slow, ps" $setup_before $setup_after]
 puts $file [format "%-24s %24.1f %24.1f" "setup TNS, ps"         $tns_before   $tns_after]
 puts $file [format "%-24s %24.1f %24.1f" "worst hold, fast, ps"  $hold_before  $hold_after]
+puts $file ""
+puts $file "Each mode's constraints:"
+foreach mode [dict keys $mode_before] {
+    lassign [dict get $mode_before $mode] setup hold
+    lassign [dict get $mode_after $mode] setup_now hold_now
+    puts $file [format "%-24s %24.1f %24.1f" "$mode setup, slow, ps" $setup $setup_now]
+    puts $file [format "%-24s %24.1f %24.1f" "$mode hold, fast, ps"  $hold  $hold_now]
+}
 puts $file ""
 puts $file "Cells that keep SLVT, by the worst setup path through them:"
 puts $file [format "%-64s %6s" class cells]

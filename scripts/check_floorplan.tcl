@@ -9,7 +9,7 @@
 
 source flow/floorplan_settings.tcl
 
-foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
   read_lef $lef
 }
 read_def $::env(CHECK_DEF)

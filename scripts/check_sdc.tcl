@@ -90,8 +90,8 @@ if {[info exists ::env(SDC_CHECK_MODE)]} {
     # ------------------------------------------------------------------------
     # Files
     # ------------------------------------------------------------------------
-    set libraries [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(MACRO_LIB_FILES)]
-    set lefs      [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)]
+    set libraries [concat $::env(LIB_FILES) $::env(SLVT_LIB_FILES) $::env(RVT_LIB_FILES) $::env(MACRO_LIB_FILES)]
+    set lefs      [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)]
     set missing   {}
     foreach file [concat $lefs $libraries [list $views/ttu.v $views/ttu.spef $sdc $project]] {
         if {![file readable $file] || [file size $file] == 0} {

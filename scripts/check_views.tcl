@@ -11,7 +11,7 @@ set failed {}
 # ----------------------------------------------------------------------------
 # Netlist
 # ----------------------------------------------------------------------------
-foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
     read_lef $lef
 }
 read_verilog $views/ttu.v

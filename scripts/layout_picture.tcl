@@ -7,7 +7,7 @@
 #   QT_QPA_PLATFORM=offscreen openroad -no_init -exit scripts/layout_picture.tcl
 # with LAYOUT_DEF, LAYOUT_PNG and LEF_FILES in the environment.
 
-foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES)] {
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
   read_lef $lef
 }
 read_def $::env(LAYOUT_DEF)
