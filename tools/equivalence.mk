@@ -7,7 +7,7 @@ EQ_DIR          ?= build/eq
 EQ_THREADS      ?= 4
 EQ_BUDGET_S     ?= 900
 EQ_JOB          := tools/equivalence.yaml
-EQ_LIB_FILES     = $(LIB_FILES) $(SLVT_LIB_FILES) $(MACRO_LIB_FILES)
+EQ_LIB_FILES     = $(LIB_FILES) $(SLVT_LIB_FILES) $(RVT_LIB_FILES) $(MACRO_LIB_FILES)
 
 # The newest of final.v and the stage databases. A database is first written
 # out as a netlist. EQ_SOURCE may name another netlist or database.
