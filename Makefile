@@ -77,6 +77,41 @@ check-vt:
 check-clock-slew:
 	$(MEASURE) scripts/check_clock_slew.tcl
 
+# ----------------------------------------------------------------------------
+# Power by cell group
+# ----------------------------------------------------------------------------
+# power-breakdown reads sign-off's activity of the virus workload by default;
+# POWER_CORNER takes TT or SS. power-typical simulates the traffic test on
+# the final netlist and reads its activity at TT.
+POWER_ACTIVITY ?= $(SIGNOFF_OUT)/activity/activity.tcl
+POWER_CORNER   ?= TT
+POWER_WORK_DIR ?= $(RESULTS_DIR)/power_workload
+
+.PHONY: power-breakdown power-typical
+
+power-breakdown:
+	CORNER=$(POWER_CORNER) ACTIVITY=$(POWER_ACTIVITY) $(MEASURE) scripts/power_breakdown.tcl
+
+power-typical:
+	NETLIST=$(RESULTS_DIR)/final.v LAYOUT=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/ttu_func.sdc \
+	    WORK_DIR=$(POWER_WORK_DIR) scripts/power_workload.sh
+
+# ----------------------------------------------------------------------------
+# Hold cells by cause
+# ----------------------------------------------------------------------------
+# Hold cells of the build by endpoint class and inserting stage, with their
+# hold slack at the fast corner on sign-off's parasitics, in both modes.
+HOLD_SPEF ?= $(SIGNOFF_OUT)/parasitics/FF.spef
+
+.PHONY: hold-cells
+
+hold-cells:
+	@mkdir -p $(REPORTS_DIR)
+	@HOLD_SPEF=$(HOLD_SPEF) openroad -no_init -threads $(THREADS) -exit scripts/hold_cells.tcl \
+	    > $(REPORTS_DIR)/hold_cells.log 2>&1 || { tail -n 5 $(REPORTS_DIR)/hold_cells.log; exit 1; }
+	@sed -n '/^read /,$$p' $(REPORTS_DIR)/hold_cells.log | grep -v '^\[' > $(REPORTS_DIR)/hold_cells.rpt
+	@echo "$(REPORTS_DIR)/hold_cells.rpt"
+
 # Worst paths of each mode, setup at the slow corner and hold at the fast.
 PATH_REPORTS = func_SS_setup func_FF_hold shift_SS_setup shift_FF_hold
 

@@ -86,6 +86,7 @@ check slew_shift    make -s check-clock-slew MODE=shift
 check scan_shift    make -s scan-shift
 check reset         make -s reset-check
 check floorplan     make -s check-floorplan
+check power_typ     make -s power-typical
 
 # ----------------------------------------------------------------------------
 # Verdict
