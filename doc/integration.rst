@@ -4,19 +4,19 @@ Almansa-TTU integration notes
 
 .. figures of the sign-off run recorded in runs/
 
-.. |signoff_run|          replace:: 18
-.. |virus_power|          replace:: 238.8 mW
-.. |rail_current|         replace:: 341 mA
-.. |bump_current|         replace:: 22.7 mA
+.. |signoff_run|          replace:: 26
+.. |virus_power|          replace:: 237.1 mW
+.. |rail_current|         replace:: 339 mA
+.. |bump_current|         replace:: 22.6 mA
 .. |block_drop_pct|       replace:: 1.21%
-.. |block_ir_pct|         replace:: 1.51%
-.. |parent_ir_pct|        replace:: 1.49%
-.. |clk_arrival_slow|     replace:: 309.0 ps
-.. |clk_arrival_typical|  replace:: 228.8 ps
-.. |clk_arrival_fast|     replace:: 183.1 ps
-.. |aclk_arrival_slow|    replace:: 309.9 ps
-.. |aclk_arrival_typical| replace:: 225.4 ps
-.. |aclk_arrival_fast|    replace:: 176.8 ps
+.. |block_ir_pct|         replace:: 1.52%
+.. |parent_ir_pct|        replace:: 1.48%
+.. |clk_arrival_slow|     replace:: 306.5 ps
+.. |clk_arrival_typical|  replace:: 227.0 ps
+.. |clk_arrival_fast|     replace:: 181.7 ps
+.. |aclk_arrival_slow|    replace:: 311.0 ps
+.. |aclk_arrival_typical| replace:: 226.1 ps
+.. |aclk_arrival_fast|    replace:: 177.1 ps
 
 Almansa-TTU, the VLAN tag translation unit, is delivered as one hard block,
 ``ttu``, on ASAP7. It holds two lookup lanes at 1.5 GHz, 20 SRAM macros and an

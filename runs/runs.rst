@@ -245,6 +245,76 @@ kept.
      - 0 router, 0 deck
      - as run 18
      - 48,030
+   * - 20
+     - 01223a3, release 1.1
+     - power and hold cell analysis of run 19's layout
+     - +11.7
+     - 0
+     - +6.6
+     - 0
+     - as run 19
+     - as run 18
+     - 48,030
+   * - 21
+     - 18fcb77 and an RVT step
+     - flavour stage on run 19's routed layout, not signed off
+     - +9.6
+     - 0
+     - +6.7
+     - 0 (run 19)
+     - not run
+     - as run 18
+     - 48,030
+   * - 22
+     - 18fcb77 and delay cells
+     - GDS, forms 22a and 22b, not kept
+     - -4.1 to +5.0
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, not recorded
+     - 48,481 to 48,665
+   * - 23
+     - 18fcb77 and the window clock head
+     - sign-off of form 23b; electrical and record failed
+     - +10.1
+     - 0
+     - +5.4
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, not recorded
+     - 47,345
+   * - 24
+     - 18fcb77 and hold repair of missed ends
+     - GDS, forms 24a to 24d
+     - +13.9
+     - 0
+     - +7.4
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, not recorded
+     - 45,764
+   * - 25
+     - c32d5b6
+     - sign-off from a clean clone with --record, SIGNOFF PASS
+     - +14.0
+     - 0
+     - +7.3
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, 63.5% routed
+     - 45,764
+   * - 26
+     - db8d7a6, release 1.2
+     - sign-off from a clean clone, release bars
+     - +14.0
+     - 0
+     - +7.3
+     - 0
+     - 0 router, 0 deck
+     - as run 25
+     - 45,764
 
 2 Readings
 ==========
@@ -284,6 +354,15 @@ Run   Source of the figures
       session
 18    the sign-off command as in run 10
 19    the sign-off command with its release bars, as run 10
+20    the sign-off command's figures of run 19; hold cells by the own
+      script on the sign-off command's parasitics
+21    the flavour stage's own summary under the flow's constraints
+22    the flow's final report, one corner a session; the range spans the
+      forms of the record
+23    the sign-off command as in run 04
+24    the flow's final report of form 24d, one corner a session
+25    the sign-off command as in run 10
+26    the sign-off command with its release bars, as run 10
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
@@ -296,4 +375,7 @@ run 17's margin was not committed. Runs 03 and 04 share one layout, and the
 layout of run 05 also carries the scan chain-end ECO of commit
 320254a. The cell counts are standard cells after the last stage, taps and
 fill aside. The core is 283.176 x 235.980 um from run 03 on, as the
-floorplan sizes it from the synthesized netlist of 33,823 cells.
+floorplan sizes it from the synthesized netlist of 33,823 cells. Runs 21 to
+24 ran on the tree of commit 18fcb77 with flow changes that commits 4b1ceb9
+and add6aa5 hold in their final form; the forms that were not kept were not
+committed.
