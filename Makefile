@@ -49,10 +49,15 @@ ir-maps:
 # ----------------------------------------------------------------------------
 SCAN_NETLIST ?= $(lastword $(wildcard $(RESULTS_DIR)/5_place.v $(RESULTS_DIR)/final.v))
 
-.PHONY: reset-check scan-shift
+.PHONY: reset-check crossing-order scan-shift
 
 reset-check:
 	tests/reset_xcheck/run.sh 1
+
+# Every bench run with the register port taking clk-domain inputs a delta
+# after ACLK, as in simulation, and before it, as in the hardware.
+crossing-order:
+	tests/crossings/run.sh
 
 scan-shift:
 	NETLIST=$(SCAN_NETLIST) WORK_DIR=$(RESULTS_DIR)/scan_shift python3 tests/scan_shift/scan_shift.py

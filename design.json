@@ -65,7 +65,8 @@
       "+test=bist",
       "+test=reset_core",
       "+test=reset_axi",
-      "+test=reset_both"
+      "+test=reset_both",
+      "+test=bist_reset"
     ]
   },
   "spec": "doc/plan.rst",

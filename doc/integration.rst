@@ -422,12 +422,23 @@ The minimum lengths are listed below (the specification, section 8.2).
      - at power-up, where both must be asserted together
 
 After ``rst_n`` rises, the block clears its tables for 256 cycles and then sets
-STATUS.ready. Headers presented during the clearing are dropped. While
-``s_axi_aresetn`` is low, ACLK and ``aclk_out`` stop low within 8 ``clk``
-cycles of its fall, and they restart within 4 ``clk`` cycles of its rise. The
-first handshake can then complete at the fourth ACLK edge after the restart.
-ACLK keeps running through a core reset alone. What each reset clears is given
-in the Interface document, section 9.
+STATUS.ready. Headers presented during the clearing are dropped. ACLK keeps
+running through a core reset alone. What each reset clears is given in the
+Interface document, section 9.
+
+In an AXI reset the register port's master sees three edges of
+``aclk_out``, the last by the sixth ``clk`` edge after ``s_axi_aresetn``
+falls, and then none until ``aclk_out`` restarts at the fourth ``clk`` edge
+after it rises. At the first two of those three edges, or all three when
+``aclk_out`` rises at the first ``clk`` edge after the fall, the port's ready
+and valid outputs can still show their values from before the reset. From
+the stop on they are 0, and a transfer that met the reset is abandoned
+without a response. The master must drive its VALID outputs low while
+``s_axi_aresetn`` is low, as AXI requires, and a master held in reset by the
+same input ignores the responses at those edges. After the restart the ready
+outputs rise after the third edge of ``aclk_out``, and the first handshake
+completes at the fourth. The edges are listed in the Interface document,
+section 9.2.
 
 7 Test interface
 ================
@@ -462,7 +473,7 @@ The test pins are listed below with their values in each mode.
      - chain outputs
      - 16 chains
 
-Scan is full and shifts at 200 MHz. The 7,826 scan flip-flops are stitched by
+Scan is full and shifts at 200 MHz. The 7,827 scan flip-flops are stitched by
 placement into 16 chains of about equal length, 489 or 490 flip-flops each.
 The exact lengths and order follow each build and are printed by the scan
 shift test of the delivered netlist. The ACLK divider register is the one

@@ -984,19 +984,60 @@ are accepted and wait, and then STATUS.ready is set.
 -------------------
 
 While ``s_axi_aresetn`` is asserted alone, the core keeps running, lookups
-continue and queued commands are applied. The register port is reset, as
-follows:
+continue and queued commands are applied. The register port is reset.
+CMD_KEY, CMD_ACTION, the default action and STATUS.queue_overflow are
+cleared, so headers that miss take the all-zero default action.
 
-* ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and
-  ``s_axi_rvalid`` are 0 from the first ACLK edge in reset, and a transfer in
-  progress is abandoned,
-* ACLK, and ``aclk_out`` with it, stops low within 8 ``clk`` cycles after
-  ``s_axi_aresetn`` falls and restarts within 4 ``clk`` cycles after it rises,
-* CMD_KEY, CMD_ACTION, the default action and STATUS.queue_overflow are
-  cleared, so headers that miss take the all-zero default action,
-* the register port stays in reset at the first two rising ACLK edges after
-  ACLK restarts, its ready signals rise after the third, and the first
-  handshake can complete at the fourth.
+The edges at which the port enters and leaves reset are listed below. They
+are counted from each change of ``s_axi_aresetn``: clk edge 1 is the first
+rising edge of ``clk`` after the change, and ACLK edge 1 the first rising
+edge of ACLK after it. They hold for a reset of at least the minimum length
+(specification, section 8.2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 40 32
+
+   * - Port
+     - ``s_axi_aresetn`` falls
+     - ``s_axi_aresetn`` rises
+   * - ACLK and ``aclk_out``
+     - rises at clk edges 1, 3 and 5 and is low from clk edge 6, or rises
+       at clk edges 2, 4 and 6 and is low from clk edge 7
+     - low until clk edge 4, at which it restarts
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - 0 after ACLK edge 3 when ACLK rises at clk edge 1, else after ACLK
+       edge 2
+     - 0 until ACLK edge 3, 1 after it
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
+     - 0 after the same ACLK edge as the ready outputs
+     - 0 until a response, which comes at ACLK edge 4 at the earliest for a
+       read and 5 for a write
+
+The port's registers take their reset values at the ACLK edge at which the
+ready and valid outputs fall, and every transfer in progress is abandoned
+there without a response. The port is in reset at that edge and at each
+later one up to ACLK edge 2 after the rise.
+
+No transfer is accepted by logic in reset. The ready outputs are gated by a
+register of the port that the reset clears at the same edge as the others, so
+they are 1 at an ACLK edge only if the port was out of reset at the edge
+before. A handshake can therefore meet the reset only at the first edge in
+reset, where the port's registers take their reset values whatever its inputs
+are, so the transfer is dropped with the others in progress. A master that
+drives its VALID outputs low while ``s_axi_aresetn`` is low, as AXI requires,
+completes no handshake there. After the rise the ready outputs are 1 only
+after ACLK edge 3, the first edge at which the port is out of reset, so the
+first handshake completes at ACLK edge 4.
+
+AXI asks a slave to drive ``s_axi_bvalid`` and ``s_axi_rvalid`` low during
+reset. As the master sees it, the block meets that from the stop of ACLK on.
+Between the fall and the stop the master sees three ACLK edges, the last at
+clk edge 5 or 6, and at the first two of them (all three when ACLK rises at
+clk edge 1) the valid outputs can still show a response from before the reset.
+From the stop to the restart ACLK has no edge, and from the restart the master
+sees both valid outputs low at every edge until its first new request is
+answered.
 
 9.3 Both resets
 ---------------

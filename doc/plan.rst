@@ -608,9 +608,9 @@ takes its output off the register port's clock. It therefore keeps a
 flip-flop without a scan input and is on no chain. The kit has no scan
 flip-flop with a reset pin, so every reset in the design is synchronous.
 
-The 7,826 scan flip-flops form 16 chains, from ``scan_in[15:0]`` to
-``scan_out[15:0]``, balanced to within one flip-flop: 14 chains hold 489 and
-2 hold 490. One load takes 490 cycles, or 2.45 us at 200 MHz. The chains are
+The 7,827 scan flip-flops form 16 chains, from ``scan_in[15:0]`` to
+``scan_out[15:0]``, balanced to within one flip-flop: 13 chains hold 489 and
+3 hold 490. One load takes 490 cycles, or 2.45 us at 200 MHz. The chains are
 stitched by location after global placement and stitched again once the
 clock tree stands. The second stitch orders the flip-flops by the centre of
 their clock leaf and then by their position within it, so that a link joins
@@ -651,7 +651,13 @@ registered copy of ``core_reset``.
 
 The register port is reset by ``port_reset``, a ``clk``-domain register set by
 ``axi_reset`` and held for 4 ``clk`` cycles after ``divider_hold`` falls, so it
-is still asserted on the first ACLK edges after ACLK restarts. The register
+is still asserted on the first ACLK edges after ACLK restarts. It changes only
+at ``clk`` edges on which ACLK falls, or while the divider is held, so that the
+register port takes a new value of it at the following ACLK edge. At an edge
+on which ACLK rises the hardware would take its old value, and a zero-delay
+simulation, in which ACLK follows its divider by a delta, its new one.
+``aclk_phase``, a register on the balanced tree that toggles with the divider,
+marks those edges, since the divider's own output is a clock net. The register
 port's registers that carry requests into the core (command push, BIST start,
 error clear) are also reset by ``core_reset``, which they see because ACLK runs
 during a core reset. The core-side registers that detect those requests are
@@ -682,8 +688,9 @@ Each reset input must stay low for at least the length given below, with
    * - ``s_axi_aresetn`` alone
      - 16 ``clk`` cycles
      - 2 synchronizer cycles and 4 shift register cycles before ACLK stops,
-       which give the register port two ACLK edges in reset before the stop,
-       and two more after the restart from ``port_reset``
+       which give the register port one or two ACLK edges in reset before the
+       stop, by the divider's phase, and two more after the restart from
+       ``port_reset``
    * - both, at power-up
      - 16 ``clk`` cycles, together
      - as above, for both domains at once
@@ -1209,10 +1216,11 @@ output, cycle by cycle, with a reference model. Its runs are listed below.
        ``FIGURE lookup_gbps`` and ``FIGURE latency_cycles``.
    * - ``+test=traffic``
      - 80% load with rules inserted, deleted and relocated in the bubbles,
-       and the completion bound
+       the completion bound, and counter reads while headers are counted
    * - ``+test=commands``
      - every command and every failed check, with lookups of the affected
-       keys in every cycle
+       keys in every cycle, and a cmd_error clear swept across a failing
+       command
    * - ``+test=ordering``
      - delete followed by lookups, a single command on a fully loaded lane, a
        header after an idle stretch, counter saturation
@@ -1221,19 +1229,32 @@ output, cycle by cycle, with a reference model. Its runs are listed below.
    * - ``+test=default``
      - default action updates under traffic, tagged misses
    * - ``+test=regs``
-     - register map, error responses, overlapping channels, queue overflow
+     - register map, error responses, overlapping channels, responses held
+       by RREADY and BREADY, queue overflow, pushes as the queue leaves
+       full
    * - ``+test=bist``
      - BIST started under traffic and with commands queued
    * - ``+test=reset_core``
-     - core reset alone, mid-traffic and in each phase of a register write
+     - core reset alone, mid-traffic, in each phase of a register write, and
+       the register port's state through it
    * - ``+test=reset_axi``
-     - AXI reset alone, mid-traffic and in each phase of a register write
+     - AXI reset alone, mid-traffic, in each phase of a register write, and
+       with responses held, in both phases of ACLK
    * - ``+test=reset_both``
      - both resets together at the minimum length
+   * - ``+test=bist_reset``
+     - core reset during a BIST run, BIST start during the clear sequence
 
 ``lookup_gbps`` is the delivered lookups per cycle x 672 bits x the clock
 frequency, and must reach 1600. ``latency_cycles`` is the measured latency and
 must be at most 10. The ordering and progress models run as in section 5.6.
+
+Three checks run beside the cases in every run. From the fourth ``clk`` edge
+of a core reset until 10 edges after it, no ``dnL_valid`` may rise. While the
+register port is out of reset, ACLK must change at every ``clk`` edge. At
+every AXI reset the edges of Interface, section 9.2 are checked one by one,
+and ``+test=reset_axi`` measures the edge at which each of the five ready and
+valid outputs falls, in both phases of ACLK.
 
 12.2 Own checks
 ---------------
@@ -1318,6 +1339,330 @@ below.
    * - ``vt_slvt_heavy``
      - the final layout with a third of the cells in SLVT
      - SLVT share
+
+12.3 Resets and requests that meet
+----------------------------------
+
+Each statement of Interface, sections 9 and 10 is listed below with the run
+that exercises it and the case or check inside the run, by the name that the
+run prints in its ``CASE`` lines. Rows that cite section 9.2 follow its table
+row by row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 44
+
+   * - Statement
+     - Run
+     - Case or check
+   * - 9.1: in a core reset ACLK keeps running and the register port keeps
+       its state
+     - ``reset_core``
+     - the ACLK check in every core reset, ``port_state_in_core_reset``
+   * - 9.1, lookup lanes: headers ignored, ``dnL_valid`` at 0, headers in
+       flight lost
+     - ``reset_core``
+     - ``R8``, and the check that no ``dnL_valid`` rises from the fourth
+       ``clk`` edge of a core reset
+   * - 9.1, command queue and executors: cleared, queued commands lost
+     - ``reset_core``, ``bist_reset``
+     - ``R8``, ``S2``, ``core_reset_in_bist`` (a command written during the
+       run)
+   * - 9.1, BIST: aborted, STATUS.bist_busy and bist_done cleared
+     - ``bist_reset``, ``bist``
+     - ``core_reset_in_bist`` (STATUS read at the edge at which the
+       sequencer leaves its run, BIST_FAIL 0 after the reset),
+       ``bist_start_in_clear`` and ``relocation_filter_row`` (bist_done
+       cleared)
+   * - 9.1, counters and STATUS.cmd_error: cleared
+     - ``reset_core``
+     - ``R8`` (counters against the outputs since the reset),
+       ``port_state_in_core_reset`` (cmd_error)
+   * - 9.1, register port: transfers continue, CMD_KEY, CMD_ACTION, the
+       default action and STATUS.queue_overflow kept
+     - ``reset_core``
+     - ``core_registers_in_reset``, ``S1``, ``port_state_in_core_reset``
+   * - 9.1, core registers: SLVERR, STATUS with bit 16 at 1, bit 4 valid and
+       the other bits 0
+     - ``reset_core``
+     - ``core_registers_in_reset``, ``port_state_in_core_reset`` (reads of
+       BIST_CONTROL, CMD_CONTROL, HITS and DROPS, STATUS with and without
+       queue_overflow)
+   * - 9.1: a STATUS write in a core reset with bit 3 set answers SLVERR and
+       changes nothing, and one without it clears queue_overflow
+     - ``reset_core``
+     - ``port_state_in_core_reset``
+   * - 9.1: a command answered OKAY but not queued when the reset began is
+       lost
+     - ``reset_core``
+     - ``S2``, a reset in each of 14 cycles of a command write
+   * - 9.1: in the clear sequence commands and a BIST start are taken and
+       wait, then STATUS.ready is set
+     - ``reset_core``, ``bist_reset``
+     - ``S2``, ``bist_start_in_clear``, and the clear sequence check after
+       every core reset
+   * - 9.2: the core runs on, lookups continue and queued commands are
+       applied
+     - ``reset_axi``
+     - ``R8``, ``port_registers_and_edges`` (eight commands queued across
+       four resets)
+   * - 9.2: CMD_KEY, CMD_ACTION, the default action and queue_overflow
+       cleared
+     - ``reset_axi``
+     - ``R8``, ``port_registers_and_edges``
+   * - 9.2, ACLK row
+     - ``reset_axi``, ``reset_both``
+     - the AXI reset edge checks (three rises, low from clk edge 6 or 7,
+       restart at clk edge 4)
+   * - 9.2, ready row
+     - ``reset_axi``
+     - the AXI reset edge checks, ``port_registers_and_edges`` (the edge of
+       each fall measured in both phases)
+   * - 9.2, valid row
+     - ``reset_axi``
+     - ``port_registers_and_edges`` (responses held across the reset, first
+       read at ACLK edge 4), ``port_reset_in_transfer`` (first write at 5)
+   * - 9.2: the port's registers reset at that edge, transfers in progress
+       abandoned without a response
+     - ``reset_axi``
+     - ``port_reset_in_transfer``
+   * - 9.2: no transfer accepted by logic in reset
+     - ``reset_axi``
+     - the AXI reset edge checks (ready outputs 0 from the first edge in
+       reset to ACLK edge 3 after the rise)
+   * - 9.2: the master's view of the valid outputs
+     - ``reset_axi``
+     - the AXI reset edge checks with responses held
+   * - 9.3: both resets asserted together at power-up
+     - every run
+     - the power-up of each run and the AXI reset edge checks at its end
+   * - 9.3: asserted together, the effects combine
+     - ``reset_both``
+     - ``R8``
+   * - 9.3: the minimum length of each reset
+     - ``reset_core``, ``reset_axi``, ``reset_both``
+     - every reset pulse is 16 ``clk`` cycles long
+   * - 9.3: STATUS.core_in_reset and STATUS.ready show when the core takes
+       commands and headers
+     - ``reset_core``
+     - ``core_registers_in_reset``, and the clear sequence check
+   * - 10: write and read address in one cycle
+     - ``regs``
+     - ``access_order``
+   * - 10: write data before write address
+     - ``regs``
+     - ``access_order``
+   * - 10: back-to-back CMD_CONTROL writes
+     - ``commands``, ``traffic``
+     - ``R1``, ``R5`` and the traffic rounds, whose outcome depends on the
+       order
+   * - 10: CMD_KEY or CMD_ACTION written after a CMD_CONTROL write
+     - ``commands``, ``traffic``
+     - the same cases, which write the next command's key while the last
+       one waits
+   * - 10: CMD_CONTROL write while the queue is full
+     - ``regs``
+     - ``R7``, ``push_as_queue_leaves_full``
+   * - 10: CMD_CONTROL write during a core reset
+     - ``reset_core``
+     - ``core_registers_in_reset``
+   * - 10: CMD_CONTROL write during the clear sequence or a BIST run
+     - ``reset_core``, ``bist``
+     - ``S2``, ``R6``
+   * - 10: BIST start with commands queued or headers in flight
+     - ``bist``
+     - ``R6``
+   * - 10: BIST start while the BIST is busy
+     - ``bist``
+     - ``R6``, whose second start comes 600 cycles into the run, which must
+       end within 500 cycles of the March test's length
+   * - 10: BIST start during a core reset
+     - ``reset_core``
+     - ``core_registers_in_reset``
+   * - 10: header during the clear sequence or a BIST run
+     - ``reset_core``, ``bist``, ``bist_reset``
+     - ``R8``, ``R6``, ``bist_start_in_clear`` (DROPS read during the run)
+   * - 10: header while ``prsL_bubble_req`` is 1
+     - ``traffic``, ``ordering``
+     - every output against the model, with a parser that sends while the
+       request is 1
+   * - 10: DEFAULT_HI write while headers flow
+     - ``default``
+     - ``R4``
+   * - 10: a cmd_error clear in the cycle in which a command fails
+     - ``commands``
+     - ``error_clear_meets_failure``: the failure moves past the clear one
+       ``clk`` cycle at a time, and no clear written before the failure may
+       remove the bit. The cycle in which the two meet is not visible at the
+       ports.
+   * - 10: counter read while headers are counted
+     - ``traffic``, ``bist_reset``
+     - ``counter_reads`` (LOOKUPS and HITS), ``bist_start_in_clear``
+       (DROPS), each value the count at its edge or the one before
+   * - 10: lookup and rule update on one macro
+     - ``commands``, ``ordering``, ``traffic``
+     - ``R5``, ``shared_counter_delete`` and the traffic rounds
+   * - 10: BIST and lookup or rule update on one macro
+     - ``bist``
+     - ``R6``
+   * - 10: core reset during a BIST run or a command
+     - ``bist_reset``, ``reset_core``
+     - ``core_reset_in_bist``, ``R8``
+   * - 10: AXI reset during a command transfer
+     - ``reset_axi``
+     - ``port_reset_in_transfer``
+   * - 6.1: requests while the master holds a response with RREADY or
+       BREADY at 0
+     - ``regs``
+     - ``responses_held``
+
+12.4 Crossings from clk into ACLK
+---------------------------------
+
+ACLK is made by a ``clk`` register, so in RTL and zero-delay gate simulation
+an ACLK register is clocked a delta after the ``clk`` registers at a shared
+edge. It then takes a ``clk`` register's new value where the hardware, timed
+with the two clocks synchronous, takes the old one. The crossings from
+``clk`` registers into the register port's ACLK registers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Source
+     - ACLK registers
+     - Use
+   * - ``u_clock_reset.port_reset``
+     - every register of ``u_regs``
+     - the port's reset
+   * - ``u_clock_reset.u_sync_core.q`` (``core_reset``)
+     - ``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rdata``,
+       ``command_control``, ``queue_overflow``, the three request toggles
+     - SLVERR for the core registers, STATUS bit 16 and its mask, the
+       toggles' reset
+   * - ``u_update.g_lane[L].g_used.count`` (``queue_full``)
+     - ``s_axi_bresp``, ``command_control``, ``command_push_toggle``,
+       ``queue_overflow``
+     - a CMD_CONTROL write to a full queue refused
+   * - the same (``queue_count``, ``queue_empty``)
+     - ``s_axi_rdata``
+     - STATUS[11:8] and [5]
+   * - ``u_lane_update.step`` of each lane, and ``core_reset`` (``ready``)
+     - ``s_axi_rdata``
+     - STATUS[0]
+   * - ``u_mbist.state`` (``bist_busy``), ``u_mbist.bist_done``
+     - ``s_axi_rdata``
+     - STATUS[1] and [2]
+   * - ``u_update.command_error``
+     - ``s_axi_rdata``
+     - STATUS[3]
+   * - ``bist_fail`` of the 20 SRAM wrappers' collars
+     - ``s_axi_rdata``
+     - BIST_FAIL
+   * - ``lookups``, ``hits`` and ``drops`` of each lane's ``u_counters``
+     - ``s_axi_rdata``
+     - LOOKUPSL, HITSL and DROPSL
+
+tests/crossings/run.sh runs every bench run twice, with the simulator that
+``SIMULATOR`` names: as sign-off simulates it, and with ``u_regs`` replaced by
+tests/crossings/ttu_regs_old_value.sv, which gives the port's ACLK registers a
+copy of each of these inputs that follows it 1 ps late, so that at a shared
+edge they take the value from before the edge, as the hardware does. The
+stand-in replaces an RTL module, so only the RTL runs this way. In both
+orders it counts, for each source, the ACLK edges at which it changed and
+those at which a transfer took it there. Every run must pass in both orders.
+
+The counts printed by one pass of run.sh over the 12 runs (seed 1) are listed
+below, for the zero-delay order and the hardware order. Every run passed in
+both orders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Source
+     - Changed, zero-delay
+     - Changed, hardware
+     - Taken, zero-delay
+     - Taken, hardware
+   * - ``port_reset``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - ``core_reset``
+     - 25
+     - 25
+     - 2
+     - 2
+   * - ``queue_full``
+     - 13
+     - 13
+     - 3
+     - 3
+   * - ``queue_count``, ``queue_empty``
+     - 252
+     - 255
+     - 26
+     - 24
+   * - ``ready``
+     - 28
+     - 28
+     - 13
+     - 13
+   * - ``bist_busy``
+     - 3
+     - 3
+     - 1
+     - 1
+   * - ``bist_done``
+     - 4
+     - 4
+     - 1
+     - 1
+   * - ``command_error``
+     - 11
+     - 12
+     - 3
+     - 3
+   * - ``bist_fail``
+     - 0
+     - 0
+     - 0
+     - 0
+   * - LOOKUPSL
+     - 12715
+     - 12805
+     - 21
+     - 20
+   * - HITSL
+     - 8002
+     - 8088
+     - 9
+     - 5
+   * - DROPSL
+     - 23994
+     - 23965
+     - 14
+     - 14
+
+Every source but ``port_reset`` feeds a value that the specification leaves
+free at the edge at which it changes. A read returns the state at one
+``clk`` edge (Interface, section 10), the start and end of a core reset are
+not fixed to an ACLK edge, and a CMD_CONTROL write that meets the queue's
+first free entry is answered OKAY and queued, or SLVERR with queue_overflow
+set. ``bist_fail`` changes in no run, since no macro fails, and software reads
+BIST_FAIL only after bist_done, which rises 4 ``clk`` cycles after the last
+compare.
+
+``port_reset`` is the one source whose edge the specification fixes
+(Interface, section 9.2). It rises at the third ``clk`` edge after
+``s_axi_aresetn`` falls, at which ACLK rises when it also rises at the first.
+Updated there, a zero-delay simulation would reset the port at ACLK edge 2
+and the hardware at edge 3. Its register therefore changes only on ``clk``
+edges on which ACLK falls, or while the divider is held, so that both orders
+reset the port at edge 3, and run.sh fails if ``port_reset`` changes at an
+ACLK edge.
 
 13 Layout flow
 ==============

@@ -82,11 +82,28 @@ module ttu_clock_reset (
   // --------------------------------------------------------------------------
   // Held for four clk cycles after the divider restarts, so the first two
   // ACLK edges still reset the port.
+  //
+  // port_reset changes only at clk edges on which ACLK falls. At an edge on
+  // which ACLK rises, the hardware's port registers would take its old value
+  // and a simulation's, clocked a delta after the divider, its new one.
+  // aclk_phase follows the divider on the balanced tree, since the divider's
+  // own output is a clock net.
   logic [2:0] release_shift;
+  logic       aclk_phase;
+
+  always_ff @(posedge clk) begin
+    if (divider_hold) begin
+      aclk_phase <= 1'b0;
+    end else begin
+      aclk_phase <= ~aclk_phase;
+    end
+  end
 
   always_ff @(posedge clk) begin
     release_shift <= {release_shift[1:0], divider_hold};
-    port_reset    <= axi_reset | divider_hold | (|release_shift);
+    if (aclk_phase | divider_hold) begin
+      port_reset <= axi_reset | divider_hold | (|release_shift);
+    end
   end
 
 endmodule

@@ -31,6 +31,7 @@ step() {
 # ----------------------------------------------------------------------------
 step function  signoff run signoff/ttu.toml --only lock,design,bench,coverage,mutants \
                  -j 8 --out build/signoff/ci_function
+step crossing_order make crossing-order
 
 # ----------------------------------------------------------------------------
 # Flow at full size

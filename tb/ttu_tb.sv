@@ -291,6 +291,7 @@ module ttu_tb;
   longint  seen_drops   [2] = '{0, 0};
   longint  seen_unsure  [2] = '{0, 0};
   longint  kept_cycles  [2][$];
+  longint  hit_sent     [2][$];
   longint  dropped_cycles [2][$];
 
   result_t probe_result [64];
@@ -377,6 +378,7 @@ module ttu_tb;
     if (!item.uncounted) begin
       seen_lookups[lane]++;
       if (seen.hit) seen_hits[lane]++;
+      if (seen.hit) hit_sent[lane].push_back(item.sent);
     end
 
     if ($isunknown({dn_window[lane], dn_length_delta[lane], dn_hit[lane], dn_drop[lane], dn_mark[lane]})) begin
@@ -555,6 +557,18 @@ module ttu_tb;
                                uncounted: uncounted_window || !rst_n, probe: probe});
   endfunction
 
+  // Headers sent up to each cycle, while a case reads counters under traffic
+  bit     counts_logged = 1'b0;
+  longint sent_at [2][longint];
+
+  typedef struct {
+    int        lane;
+    bit [31:0] value;
+    longint    accepted;
+  } counter_read_t;
+
+  counter_read_t hit_reads [$];
+
   always @(negedge clk) begin
     apply_marks();
     if (check_enable) begin
@@ -563,6 +577,10 @@ module ttu_tb;
     end
     drive_lane(0);
     drive_lane(1);
+    if (counts_logged) begin
+      sent_at[0][cycle] = sent_count[0];
+      sent_at[1][cycle] = sent_count[1];
+    end
     if (prs_valid[0] && prs_valid[1]) valid_cycles[0]++;
     if (cycle > watchdog) begin
       fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
@@ -790,6 +808,246 @@ module ttu_tb;
     reg_read(address, data);
     if ((data & mask) !== (want & mask)) fail($sformatf("read %h = %h, expected %h (mask %h)", address, data, want, mask));
   endtask
+
+  // Port outputs as one vector, awready in bit 0
+  localparam int PORT_OUTPUTS = 5;
+
+  localparam string PORT_OUTPUT_NAME [PORT_OUTPUTS] = '{"awready", "wready", "arready", "bvalid", "rvalid"};
+
+  function automatic logic [PORT_OUTPUTS-1:0] port_outputs();
+    return {s_axi_rvalid, s_axi_bvalid, s_axi_arready, s_axi_wready, s_axi_awready};
+  endfunction
+
+  // Waits for the clk edge before which ACLK is low (phase 1) or high
+  // (phase 0), so that ACLK rises at the first or second clk edge after
+  // a reset input changes at the falling edge.
+  task automatic aclk_phase(int phase);
+    do @(negedge clk); while (aclk_out !== (phase == 1 ? 1'b0 : 1'b1));
+  endtask
+
+  // One ACLK cycle of the master, which reads the outputs before the edge
+  logic [PORT_OUTPUTS-1:0] seen_outputs;
+  logic [1:0]              seen_bresp;
+  logic [31:0]             seen_rdata;
+  logic [1:0]              seen_rresp;
+
+  task automatic master_cycle();
+    aclk_low();
+    seen_outputs = port_outputs();
+    seen_bresp   = s_axi_bresp;
+    seen_rdata   = s_axi_rdata;
+    seen_rresp   = s_axi_rresp;
+    aclk_high();
+  endtask
+
+  // A write whose response the master then holds with BREADY at 0
+  task automatic held_write(bit [11:0] address, bit [31:0] data, bit [3:0] strobe);
+    bit aw_done;
+    bit w_done;
+    int tick;
+
+    aw_done = 1'b0;
+    w_done  = 1'b0;
+    tick    = 0;
+    aclk_high();
+    s_axi_awaddr = address;
+    s_axi_wdata  = data;
+    s_axi_wstrb  = strobe;
+    s_axi_bready = 1'b0;
+    while (!(aw_done && w_done) && tick < AXI_TIMEOUT) begin
+      s_axi_awvalid = !aw_done;
+      s_axi_wvalid  = !w_done;
+      master_cycle();
+      if (s_axi_awvalid && seen_outputs[0] === 1'b1) aw_done = 1'b1;
+      if (s_axi_wvalid && seen_outputs[1] === 1'b1) w_done = 1'b1;
+      tick++;
+    end
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid  = 1'b0;
+    do begin
+      master_cycle();
+      tick++;
+    end while (seen_outputs[3] !== 1'b1 && tick < AXI_TIMEOUT);
+    if (seen_outputs[3] !== 1'b1) fail($sformatf("held write %h: no response", address));
+  endtask
+
+  // A read whose response the master then holds with RREADY at 0
+  task automatic held_read(bit [11:0] address);
+    int tick;
+
+    tick = 0;
+    aclk_high();
+    s_axi_araddr  = address;
+    s_axi_rready  = 1'b0;
+    s_axi_arvalid = 1'b1;
+    do begin
+      master_cycle();
+      tick++;
+    end while (seen_outputs[2] !== 1'b1 && tick < AXI_TIMEOUT);
+    s_axi_arvalid = 1'b0;
+    do begin
+      master_cycle();
+      tick++;
+    end while (seen_outputs[4] !== 1'b1 && tick < AXI_TIMEOUT);
+    if (seen_outputs[4] !== 1'b1) fail($sformatf("held read %h: no response", address));
+  endtask
+
+  task automatic hold_responses(bit [11:0] write_address, bit [31:0] data, bit [11:0] read_address);
+    held_write(write_address, data, 4'hF);
+    held_read(read_address);
+    aclk_high();
+    if (s_axi_bvalid !== 1'b1 || s_axi_rvalid !== 1'b1) fail($sformatf("held responses: bvalid %b rvalid %b", s_axi_bvalid, s_axi_rvalid));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset edges
+  // --------------------------------------------------------------------------
+  // Edges are counted on clk's rising edges and read at the falling edge
+  // after each.
+  bit     port_idle        = 1'b0;
+  int     port_fall_edge   [2][PORT_OUTPUTS];
+  int     aclk_stop_edge   [2] = '{0, 0};
+  int     aclk_fall_rises  [2] = '{0, 0};
+  int     aclk_restart     = 0;
+  int     ready_rise_edge  = 0;
+  int     first_response   = 0;
+  int     first_read_edge  = 0;
+  int     first_write_edge = 0;
+  longint core_low_edges   = 0;
+  longint core_high_edges  = 0;
+  longint axi_high_edges   = 0;
+  longint test_mode_edges  = 0;
+  logic   aclk_last        = 1'b0;
+
+  initial begin
+    foreach (port_fall_edge[phase, i]) port_fall_edge[phase][i] = 0;
+  end
+
+  // Fall: the port's outputs are 0 from the second ACLK edge, or from the
+  // third where ACLK rises at the first clk edge. ACLK rises three times
+  // and then stops low.
+  bit axi_fall_seen = 1'b0;
+
+  task automatic track_axi_fall();
+    logic [PORT_OUTPUTS-1:0] at_fall;
+    logic [PORT_OUTPUTS-1:0] previous;
+    logic [PORT_OUTPUTS-1:0] now;
+    logic                    aclk_before;
+    bit                      idle;
+    int                      rises;
+    int                      phase;
+    int                      expected;
+    int                      stop;
+
+    axi_fall_seen = 1'b1;
+    idle          = port_idle;
+    at_fall       = port_outputs();
+    previous      = at_fall;
+    aclk_before   = aclk_out;
+    rises         = 0;
+    phase         = 0;
+    expected      = 2;
+    stop          = 0;
+    for (int clock_edge = 1; s_axi_aresetn === 1'b0; clock_edge++) begin
+      @(negedge clk);
+      if (aclk_out === 1'b1 && aclk_before === 1'b0) begin
+        rises++;
+        if (rises == 1) phase = (clock_edge == 1);
+        expected = 2 + phase;
+      end
+      if (aclk_out === 1'b0 && aclk_before === 1'b1) stop = clock_edge;
+      if (aclk_out !== 1'b0 && clock_edge > 7) fail($sformatf("ACLK at %b %0d clk edges into the AXI reset", aclk_out, clock_edge));
+      aclk_before = aclk_out;
+      now = port_outputs();
+      for (int i = 0; i < PORT_OUTPUTS; i++) begin
+        if (rises >= expected && now[i] !== 1'b0) begin
+          fail($sformatf("%s at %b after ACLK edge %0d of the AXI reset", PORT_OUTPUT_NAME[i], now[i], rises));
+        end
+        if (idle && rises < expected && now[i] !== at_fall[i]) begin
+          fail($sformatf("%s changed after ACLK edge %0d of the AXI reset, expected at edge %0d", PORT_OUTPUT_NAME[i], rises, expected));
+        end
+        if (rises == expected && previous[i] === 1'b1 && now[i] === 1'b0) port_fall_edge[phase][i] = rises;
+      end
+      previous = now;
+      if (clock_edge == 10) begin
+        if (rises != 3) fail($sformatf("ACLK rose %0d times in the AXI reset, expected 3", rises));
+        if (stop != 7 - phase) fail($sformatf("ACLK stopped at clk edge %0d of the AXI reset, expected %0d", stop, 7 - phase));
+        aclk_fall_rises[phase] = rises;
+        aclk_stop_edge[phase]  = stop;
+      end
+    end
+  endtask
+
+  // Rise: ACLK restarts at the fourth clk edge, the port is in reset at the
+  // first two ACLK edges and its ready outputs rise at the third. At
+  // power-up the port is unknown until the first ACLK edge.
+  task automatic track_axi_rise();
+    logic [PORT_OUTPUTS-1:0] now;
+    logic                    aclk_before;
+    bit                      known;
+    int                      rises;
+    int                      restart;
+    int                      ready_rise;
+
+    known          = axi_fall_seen;
+    axi_fall_seen  = 1'b0;
+    aclk_before    = aclk_out;
+    rises          = 0;
+    restart        = 0;
+    ready_rise     = 0;
+    first_response = 0;
+    for (int clock_edge = 1; clock_edge <= 16 && s_axi_aresetn === 1'b1; clock_edge++) begin
+      @(negedge clk);
+      if (aclk_out === 1'b1 && aclk_before === 1'b0) begin
+        rises++;
+        if (rises == 1) restart = clock_edge;
+      end
+      if (rises == 0 && aclk_out !== 1'b0) fail($sformatf("ACLK at %b before its restart, clk edge %0d after the AXI reset", aclk_out, clock_edge));
+      aclk_before = aclk_out;
+      now = port_outputs();
+      if ((known || rises > 0) && ready_rise == 0 && now !== '0) begin
+        ready_rise = rises;
+        if (now !== 5'b00111) fail($sformatf("port outputs %b after ACLK edge %0d from the AXI reset's end, expected 00111", now, rises));
+      end
+      if (ready_rise > 0 && first_response == 0 && (now[3] === 1'b1 || now[4] === 1'b1)) first_response = rises;
+    end
+    if (restart != 4) fail($sformatf("ACLK restarted at clk edge %0d after the AXI reset, expected 4", restart));
+    if (ready_rise != 3) fail($sformatf("ready outputs rose at ACLK edge %0d after the AXI reset, expected 3", ready_rise));
+    aclk_restart    = restart;
+    ready_rise_edge = ready_rise;
+  endtask
+
+  always @(negedge s_axi_aresetn) begin
+    if (cycle > 0) fork track_axi_fall(); join_none
+  end
+
+  always @(posedge s_axi_aresetn) begin
+    fork track_axi_rise(); join_none
+  end
+
+  // Edge counts since each reset input changed
+  always @(posedge clk) begin
+    core_low_edges  = (rst_n === 1'b0) ? core_low_edges + 1 : 0;
+    core_high_edges = (rst_n === 1'b1) ? core_high_edges + 1 : 0;
+    axi_high_edges  = (s_axi_aresetn === 1'b1) ? axi_high_edges + 1 : 0;
+    test_mode_edges = (test_mode === 1'b0) ? test_mode_edges + 1 : 0;
+  end
+
+  // In a core reset the lanes are silent from the fourth clk edge until
+  // headers presented after it could leave, and ACLK keeps running
+  int core_silent_after = 0;
+
+  always @(negedge clk) begin
+    if (core_low_edges >= 4) core_silent_after = LATENCY + 2;
+    else if (core_high_edges > core_silent_after) core_silent_after = 0;
+    if (core_silent_after > 0 && (dn_valid[0] !== 1'b0 || dn_valid[1] !== 1'b0)) begin
+      fail($sformatf("output during a core reset, %0d clk edges in, %0d out", core_low_edges, core_high_edges));
+    end
+    if (axi_high_edges >= 5 && test_mode === 1'b0 && test_mode_edges >= 8 && aclk_out === aclk_last) begin
+      fail($sformatf("ACLK at %b for two clk edges with the register port out of reset", aclk_out));
+    end
+    aclk_last = aclk_out;
+  end
 
   // --------------------------------------------------------------------------
   // Status and command completion
@@ -1035,6 +1293,7 @@ module ttu_tb;
       seen_hits[lane]    = 0;
       seen_drops[lane]   = 0;
       seen_unsure[lane]  = 0;
+      hit_sent[lane].delete();
     end
   endfunction
 
@@ -1215,6 +1474,7 @@ module ttu_tb;
     bit        subtable;
     bit [1:0]  way;
     bit [31:0] status;
+    int        errors_before;
 
     bound_check = 1'b1;
     traffic(80);
@@ -1263,6 +1523,50 @@ module ttu_tb;
     bound_check = 1'b0;
     drain();
     check_counters();
+
+    // Counter reads while headers are counted: a header presented in cycle
+    // n is counted at the edge that ends cycle n + 1, and a read accepted
+    // at an edge returns the count at that edge or the one before
+    errors_before = errors;
+    counts_logged = 1'b1;
+    traffic(80);
+    wait_cycles(20);
+    for (int i = 0; i < 24; i++) begin
+      int        lane;
+      bit [31:0] value;
+      longint    edge_cycle;
+      lane = i % 2;
+      reg_read(ADDRESS_LOOKUPS + 12'(16 * lane), value);
+      edge_cycle = last_accept_cycle;
+      if (!sent_at[lane].exists(edge_cycle - 3) || !sent_at[lane].exists(edge_cycle - 2)) begin
+        fail($sformatf("LOOKUPS%0d read at cycle %0d outside the logged span", lane, edge_cycle));
+      end
+      else if (value != 32'(sent_at[lane][edge_cycle - 2]) && value != 32'(sent_at[lane][edge_cycle - 3])) begin
+        fail($sformatf("LOOKUPS%0d = %0d read at cycle %0d, counts %0d and %0d at the edges",
+                       lane, value, edge_cycle, sent_at[lane][edge_cycle - 3], sent_at[lane][edge_cycle - 2]));
+      end
+      reg_read(ADDRESS_HITS + 12'(16 * lane), value);
+      hit_reads.push_back('{lane: lane, value: value, accepted: last_accept_cycle});
+    end
+    counts_logged = 1'b0;
+    drain();
+
+    // A hit is counted at the edge that ends cycle n + 5
+    foreach (hit_reads[i]) begin
+      longint before_edge;
+      longint at_edge;
+      before_edge = 0;
+      at_edge     = 0;
+      for (int k = 0; k < hit_sent[hit_reads[i].lane].size(); k++) begin
+        if (hit_sent[hit_reads[i].lane][k] <= hit_reads[i].accepted - 7) before_edge++;
+        if (hit_sent[hit_reads[i].lane][k] <= hit_reads[i].accepted - 6) at_edge++;
+      end
+      if (hit_reads[i].value != 32'(before_edge) && hit_reads[i].value != 32'(at_edge)) begin
+        fail($sformatf("HITS%0d = %0d read at cycle %0d, counts %0d and %0d at the edges",
+                       hit_reads[i].lane, hit_reads[i].value, hit_reads[i].accepted, before_edge, at_edge));
+      end
+    end
+    report_case("counter_reads", errors_before);
   endtask
 
   // --------------------------------------------------------------------------
@@ -1392,6 +1696,54 @@ module ttu_tb;
     relocate(a, random_action(), 1'b0, 2'd1);
     expect_error(1'b0);
     report_case("R5", errors_before);
+
+    // A cmd_error clear that meets a failing command: the executors wait
+    // behind headers that use the filter in every cycle, and the headers
+    // stop one clk cycle later in each round, so the failure moves past
+    // the clear one cycle at a time. The bit stays set unless the clear
+    // comes after the failure.
+    errors_before = errors;
+    begin
+      bit [31:0] status;
+      bit        kept [$];
+      int        first_kept;
+      e = random_entry(TYPE_SINGLE);
+      pool.delete();
+      first_kept = -1;
+      for (int offset = 0; offset < 20; offset++) begin
+        traffic(100, 1'b0, TRAFFIC_VIRUS);
+        wait_cycles(LATENCY);
+        command(make_command(COMMAND_DELETE, e, '0, 1'b0, 2'd0));
+        wait_cycles(8);
+        aclk_high();
+        fork
+          begin
+            wait_cycles(10);
+            reg_write(ADDRESS_STATUS, 32'h0000_0008);
+          end
+          begin
+            wait_cycles(offset);
+            traffic_load[0] = 0;
+            traffic_load[1] = 0;
+          end
+          begin
+            bit [31:0] poll;
+            repeat (6) reg_read(ADDRESS_STATUS, poll);
+          end
+        join
+        wait_queue_empty();
+        read_status(status);
+        kept.push_back(status[STATUS_CMD_ERROR]);
+        if (status[STATUS_CMD_ERROR] && first_kept < 0) first_kept = offset;
+        if (!status[STATUS_CMD_ERROR] && first_kept >= 0) fail($sformatf("offset %0d: cmd_error cleared by a clear written before the failure", offset));
+        error_expected = status[STATUS_CMD_ERROR];
+        if (status[STATUS_CMD_ERROR]) clear_error();
+      end
+      if (kept[0] || !kept[kept.size() - 1]) fail($sformatf("cmd_error after the clear: %p, expected 0 for early failures and 1 for late ones", kept));
+      $display("NOTE cmd_error clear against a failure: kept from offset %0d of 0 to 19", first_kept);
+    end
+    traffic(100);
+    report_case("error_clear_meets_failure", errors_before);
 
     drain();
     check_counters();
@@ -1683,6 +2035,109 @@ module ttu_tb;
     read_check(ADDRESS_DEFAULT_LO, 32'h0);
     report_case("access_order", errors_before);
 
+    // Responses held: while BREADY holds a write response no new write is
+    // taken and reads go on, and while RREADY holds a read response no new
+    // read is taken and writes go on
+    errors_before = errors;
+    reg_write(ADDRESS_CMD_ACTION, 32'h1357_9BDF);
+    held_write(ADDRESS_ID, 32'h0, 4'hF);
+    if (seen_bresp !== SLVERR) fail($sformatf("held write to ID: response %0d", seen_bresp));
+    begin
+      bit read_done;
+      bit aw_done;
+      bit w_done;
+      read_done     = 1'b0;
+      s_axi_awaddr  = ADDRESS_CMD_ACTION;
+      s_axi_wdata   = 32'h2468_ACE0;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_araddr  = ADDRESS_CMD_ACTION;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready  = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        master_cycle();
+        if (seen_outputs[0] !== 1'b0 || seen_outputs[1] !== 1'b0) fail($sformatf("write taken with its response held, ACLK cycle %0d", i));
+        if (seen_outputs[3] !== 1'b1 || seen_bresp !== SLVERR) fail($sformatf("held write response changed to %b %0d", seen_outputs[3], seen_bresp));
+        if (seen_outputs[2] === 1'b1) s_axi_arvalid = 1'b0;
+        if (seen_outputs[4] === 1'b1) begin
+          read_done = 1'b1;
+          if (seen_rdata !== 32'h1357_9BDF || seen_rresp !== OKAY) fail($sformatf("read with a write response held: %h, response %0d", seen_rdata, seen_rresp));
+        end
+      end
+      if (!read_done) fail("no read completed with a write response held");
+      s_axi_arvalid = 1'b0;
+      s_axi_rready  = 1'b0;
+      s_axi_bready  = 1'b1;
+      master_cycle();
+      s_axi_bready = 1'b0;
+      aw_done = 1'b0;
+      w_done  = 1'b0;
+      for (int i = 0; i < 8 && !(aw_done && w_done); i++) begin
+        master_cycle();
+        if (seen_outputs[0] === 1'b1) aw_done = 1'b1;
+        if (seen_outputs[1] === 1'b1) w_done = 1'b1;
+        if (aw_done) s_axi_awvalid = 1'b0;
+        if (w_done) s_axi_wvalid = 1'b0;
+      end
+      if (!(aw_done && w_done)) fail("write not taken after its predecessor's response");
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      s_axi_bready  = 1'b1;
+      for (int i = 0; i < AXI_TIMEOUT && seen_outputs[3] !== 1'b1; i++) master_cycle();
+      if (seen_outputs[3] !== 1'b1 || seen_bresp !== OKAY) fail($sformatf("second write: response %b %0d", seen_outputs[3], seen_bresp));
+      s_axi_bready = 1'b0;
+    end
+    read_check(ADDRESS_CMD_ACTION, 32'h2468_ACE0);
+    action_register = 32'h2468_ACE0;
+
+    reg_write(ADDRESS_CMD_KEY, 32'h8000_1111);
+    held_read(ADDRESS_CMD_KEY);
+    if (seen_rdata !== 32'h8000_1111) fail($sformatf("held read of CMD_KEY: %h", seen_rdata));
+    begin
+      bit write_done;
+      bit aw_done;
+      bit w_done;
+      write_done    = 1'b0;
+      aw_done       = 1'b0;
+      w_done        = 1'b0;
+      s_axi_araddr  = ADDRESS_CMD_ACTION;
+      s_axi_arvalid = 1'b1;
+      s_axi_awaddr  = ADDRESS_CMD_KEY;
+      s_axi_wdata   = 32'h8000_2222;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid  = 1'b1;
+      s_axi_bready  = 1'b1;
+      for (int i = 0; i < 6; i++) begin
+        master_cycle();
+        if (seen_outputs[2] !== 1'b0) fail($sformatf("read taken with its response held, ACLK cycle %0d", i));
+        if (seen_outputs[4] !== 1'b1 || seen_rdata !== 32'h8000_1111 || seen_rresp !== OKAY) begin
+          fail($sformatf("held read response changed to %b %h %0d", seen_outputs[4], seen_rdata, seen_rresp));
+        end
+        if (seen_outputs[0] === 1'b1) aw_done = 1'b1;
+        if (seen_outputs[1] === 1'b1) w_done = 1'b1;
+        if (aw_done) s_axi_awvalid = 1'b0;
+        if (w_done) s_axi_wvalid = 1'b0;
+        if (seen_outputs[3] === 1'b1) begin
+          write_done = 1'b1;
+          if (seen_bresp !== OKAY) fail($sformatf("write with a read response held: response %0d", seen_bresp));
+        end
+      end
+      if (!write_done) fail("no write completed with a read response held");
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid  = 1'b0;
+      s_axi_bready  = 1'b0;
+      s_axi_rready  = 1'b1;
+      master_cycle();
+      master_cycle();
+      for (int i = 0; i < AXI_TIMEOUT && seen_outputs[4] !== 1'b1; i++) master_cycle();
+      if (seen_outputs[4] !== 1'b1 || seen_rdata !== 32'h2468_ACE0) fail($sformatf("read after a held response: %b %h", seen_outputs[4], seen_rdata));
+      s_axi_arvalid = 1'b0;
+      s_axi_rready  = 1'b0;
+    end
+    read_check(ADDRESS_CMD_KEY, 32'h8000_2222);
+    key_register = 32'h8000_2222;
+    report_case("responses_held", errors_before);
+
     // R7: a full queue answers SLVERR at once and keeps the port alive
     errors_before = errors;
     traffic(100, 1'b0, TRAFFIC_VIRUS);
@@ -1706,6 +2161,44 @@ module ttu_tb;
     reg_write(ADDRESS_STATUS, 32'h0000_0010);
     read_check(ADDRESS_STATUS, 32'h0000_0021, 32'h0000_0F3F);
     report_case("R7", errors_before);
+
+    // Pushes as the queue leaves full: a push is refused while the queue
+    // is full and taken once a lane has applied a command, whichever side
+    // of the clk edge at which the count falls the write takes effect
+    errors_before = errors;
+    traffic(100, 1'b0, TRAFFIC_VIRUS);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry = random_entry(i % 2);
+      pool.push_back(entry);
+      insert(entry, random_action());
+    end
+    key_traffic(0, entry, 31);
+    key_traffic(1, entry, 31);
+    begin
+      int refused;
+      refused = 0;
+      for (int i = 0; i < 24; i++) begin
+        bit       subtable;
+        bit [1:0] way;
+        entry = random_entry(i % 2);
+        void'(free_slot(entry, subtable, way));
+        c = make_command(COMMAND_INSERT, entry, random_action(), subtable, way);
+        do begin
+          send_command(c, write_response);
+          if (write_response == SLVERR) refused++;
+          else if (write_response !== OKAY) fail($sformatf("push as the queue leaves full: response %0d", write_response));
+        end while (write_response == SLVERR && refused < 1000);
+        pool.push_back(entry);
+      end
+      if (refused == 0) fail("no push met a full queue");
+      $display("NOTE %0d pushes refused while the queue was full", refused);
+    end
+    traffic(100, 1'b1);
+    wait_queue_empty();
+    read_check(ADDRESS_STATUS, 32'h0000_0031, 32'h0000_0F3F);
+    reg_write(ADDRESS_STATUS, 32'h0000_0010);
+    read_check(ADDRESS_STATUS, 32'h0000_0021, 32'h0000_0F3F);
+    report_case("push_as_queue_leaves_full", errors_before);
 
     // Capture mode: with test_mode at 1 and scan_en at 0, clk at the scan
     // clock's period runs the register port and leaves on aclk_out
@@ -1862,7 +2355,7 @@ module ttu_tb;
     done = last_accept_cycle - start;
     if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_BUSY] !== 1'b0) fail($sformatf("BIST did not end, STATUS %h", status));
     if (done < BIST_CYCLES) fail($sformatf("BIST ended after %0d cycles, shorter than the March test", done));
-    if (done > BIST_CYCLES + 1000) fail($sformatf("BIST took %0d cycles", done));
+    if (done > BIST_CYCLES + 500) fail($sformatf("BIST took %0d cycles, as if the start while busy had restarted it", done));
     $display("NOTE BIST ended within %0d cycles of its start", done);
     read_check(ADDRESS_BIST_FAIL, 32'h0000_0000, 32'h000F_FFFF);
     drop_window_close();
@@ -1895,10 +2388,168 @@ module ttu_tb;
     drain();
     core_reset_pulse();
     clear_sequence_check();
+    read_check(ADDRESS_STATUS, 32'h0000_0021, 32'h0001_0F3F);
     relocation_filter_rows();
     drain();
     check_counters();
     report_case("relocation_filter_row", errors_before);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Test: bist_reset
+  // --------------------------------------------------------------------------
+  // Headers looked up in a span in which they must be dropped
+  task automatic check_dropped(longint first, longint last, string what);
+    for (int lane = 0; lane < 2; lane++) begin
+      for (int i = 0; i < kept_cycles[lane].size(); i++) begin
+        if (kept_cycles[lane][i] >= first && kept_cycles[lane][i] <= last) begin
+          fail($sformatf("lane %0d: header of cycle %0d looked up %s", lane, kept_cycles[lane][i], what));
+        end
+      end
+      kept_cycles[lane].delete();
+    end
+  endtask
+
+  task automatic wait_bist_end(longint start, longint limit, output longint done);
+    bit [31:0] status;
+    wait_cycles(BIST_CYCLES - 1000);
+    do begin
+      read_status(status);
+    end while (status[STATUS_BIST_BUSY] && cycle - start < limit);
+    done = last_accept_cycle - start;
+    if (status[STATUS_BIST_BUSY] !== 1'b0 || status[STATUS_BIST_DONE] !== 1'b1) fail($sformatf("BIST did not end, STATUS %h", status));
+  endtask
+
+  // A core reset whose start meets a STATUS read: the reset begins where
+  // ACLK rises at the first and third clk edges, the BIST sequencer leaves
+  // its state at the third, and the read is accepted there
+  task automatic core_reset_read(output bit [31:0] status);
+    bit [1:0] response;
+    aclk_phase(1);
+    fork
+      core_reset_pulse();
+      begin
+        @(negedge clk);
+        axi_read(ADDRESS_STATUS, status, response, 1'b1);
+      end
+    join
+    if (response !== OKAY) fail($sformatf("STATUS read at a core reset's start: response %0d", response));
+  endtask
+
+  task automatic test_bist_reset();
+    entry_t    entry;
+    int        errors_before;
+    bit [31:0] status;
+    longint    start;
+    longint    done;
+    longint    hits;
+
+    // A core reset in a BIST run aborts it: bist_busy falls, the fail flags
+    // and the tables are cleared, and a command written in the run is lost
+    errors_before = errors;
+    traffic(80);
+    for (int i = 0; i < 6; i++) begin
+      entry = random_entry(i % 2);
+      pool.push_back(entry);
+      insert(entry, random_action());
+    end
+    wait_queue_empty();
+    drop_window[0] = 1'b1;
+    drop_window[1] = 1'b1;
+    reg_write(ADDRESS_BIST_CONTROL, 32'h1);
+    start = last_bvalid_cycle;
+    wait_cycles(3000);
+    read_status(status);
+    if (status[STATUS_BIST_BUSY] !== 1'b1 || status[11:8] != 0) fail($sformatf("STATUS %h in the BIST run", status));
+    entry = random_entry(TYPE_DOUBLE);
+    pool.push_back(entry);
+    insert(entry, random_action());
+    core_reset_read(status);
+    if (status !== 32'h0001_0000) fail($sformatf("STATUS %h read as the core reset took the BIST", status));
+    read_status(status);
+    if (status[STATUS_BIST_BUSY] || status[STATUS_BIST_DONE] || status[STATUS_READY] || status[11:8] != 0) begin
+      fail($sformatf("STATUS %h after a core reset in the BIST run", status));
+    end
+    clear_sequence_check();
+    read_check(ADDRESS_STATUS, 32'h0000_0021, 32'h0001_0F3F);
+    read_check(ADDRESS_BIST_FAIL, 32'h0000_0000);
+    wait_cycles(300);
+    hits = seen_hits[0] + seen_hits[1];
+    if (hits != 0) fail($sformatf("%0d hits on tables that the reset cleared", hits));
+    for (int i = 0; i < 6; i++) begin
+      entry = random_entry(i % 2);
+      pool.push_back(entry);
+      insert(entry, random_action());
+    end
+    wait_queue_empty();
+    wait_cycles(200);
+    drain();
+    if (seen_hits[0] == 0 || seen_hits[1] == 0) fail("no hit on rules inserted after the aborted run");
+    check_counters();
+    report_case("core_reset_in_bist", errors_before);
+
+    // A BIST start in the clear sequence is taken at once and the run
+    // begins when the clear sequence ends
+    errors_before = errors;
+    traffic(100, 1'b0, TRAFFIC_VIRUS);
+    core_reset_pulse();
+    start = cycle;
+    reg_write(ADDRESS_BIST_CONTROL, 32'h1);
+    read_status(status);
+    if (status[STATUS_READY] !== 1'b0 || status[STATUS_BIST_BUSY] !== 1'b1) fail($sformatf("STATUS %h after a BIST start in the clear sequence", status));
+    model_reset();
+
+    // Every header is dropped, so DROPS rises by the headers sent between
+    // two reads, each taken at its edge or the one before
+    wait_cycles(CLEAR_CYCLES);
+    counts_logged = 1'b1;
+    wait_cycles(4);
+    for (int lane = 0; lane < 2; lane++) begin
+      bit [31:0] first;
+      bit [31:0] value;
+      longint    first_edge;
+      reg_read(ADDRESS_DROPS + 12'(16 * lane), first);
+      first_edge = last_accept_cycle;
+      for (int i = 0; i < 6; i++) begin
+        longint low;
+        longint high;
+        reg_read(ADDRESS_DROPS + 12'(16 * lane), value);
+        low  = sent_at[lane][last_accept_cycle - 3] - sent_at[lane][first_edge - 2];
+        high = sent_at[lane][last_accept_cycle - 2] - sent_at[lane][first_edge - 3];
+        if (value - first < low || value - first > high) begin
+          fail($sformatf("DROPS%0d rose by %0d between cycles %0d and %0d, headers sent %0d to %0d", lane, value - first,
+                         first_edge, last_accept_cycle, low, high));
+        end
+      end
+    end
+    counts_logged = 1'b0;
+    wait_bist_end(start, CLEAR_CYCLES + BIST_CYCLES + 2000, done);
+    if (done < CLEAR_CYCLES + BIST_CYCLES - 8) fail($sformatf("BIST ended %0d cycles after a start in the clear sequence", done));
+    if (done > CLEAR_CYCLES + BIST_CYCLES + 500) fail($sformatf("BIST took %0d cycles after a start in the clear sequence", done));
+    $display("NOTE BIST started in the clear sequence ended within %0d cycles of the core reset's end", done + 4);
+    read_check(ADDRESS_STATUS, 32'h0000_0025, 32'h0001_0F27);
+    read_check(ADDRESS_BIST_FAIL, 32'h0000_0000);
+    drop_window_close();
+    traffic(80);
+    check_dropped(start, start + done - 40, "during the clear sequence and the BIST run");
+    pool.delete();
+    for (int i = 0; i < 6; i++) begin
+      entry = random_entry(i % 2);
+      pool.push_back(entry);
+      insert(entry, random_action());
+    end
+    wait_queue_empty();
+    wait_cycles(200);
+    drain();
+    if (seen_drops[0] == 0 || seen_drops[1] == 0) fail("no header dropped during the BIST run");
+    check_counters();
+
+    // bist_done falls in the next core reset
+    core_reset_read(status);
+    if (status !== 32'h0001_0000) fail($sformatf("STATUS %h read as the core reset cleared bist_done", status));
+    clear_sequence_check();
+    read_check(ADDRESS_STATUS, 32'h0000_0021, 32'h0001_0F3F);
+    report_case("bist_start_in_clear", errors_before);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2031,12 +2682,64 @@ module ttu_tb;
     drain();
     check_counters();
     report_case("S1", errors_before);
+
+    // Port state through a core reset: queue_overflow, CMD_ACTION and the
+    // default action are kept and cmd_error is cleared. In the reset STATUS
+    // holds bit 16 and a valid bit 4, the write-only and counter registers
+    // answer SLVERR, and a STATUS write clears queue_overflow only without
+    // bit 3.
+    errors_before = errors;
+    traffic(100);
+    command(make_command(COMMAND_DELETE, random_entry(TYPE_DOUBLE), '0, 1'b0, 2'd0));
+    expect_error(1'b1);
+    read_check(ADDRESS_BIST_CONTROL, 32'h0);
+    read_check(ADDRESS_CMD_CONTROL, 32'h0);
+    traffic(100, 1'b0, TRAFFIC_VIRUS);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry = random_entry(i % 2);
+      pool.push_back(entry);
+      insert(entry, random_action());
+    end
+    c = make_command(COMMAND_INSERT, random_entry(TYPE_DOUBLE), random_action(), 1'b0, 2'd0);
+    send_command(c, response, 1'b0);
+    if (response !== SLVERR) fail($sformatf("push to a full queue: response %0d", response));
+    set_default(random_action());
+    reg_write(ADDRESS_CMD_ACTION, 32'hC0DE_0001);
+    action_register = 32'hC0DE_0001;
+    read_check(ADDRESS_STATUS, 32'h0000_0819, 32'h0001_0F3F);
+    core_reset_begin();
+    read_check(ADDRESS_STATUS, 32'h0001_0010);
+    read_expect(ADDRESS_BIST_CONTROL, status, SLVERR);
+    read_expect(ADDRESS_CMD_CONTROL, status, SLVERR);
+    read_expect(ADDRESS_HITS, status, SLVERR);
+    read_expect(ADDRESS_DROPS + 12'h10, status, SLVERR);
+    write_expect(ADDRESS_STATUS, 32'h0000_0018, SLVERR);
+    read_check(ADDRESS_STATUS, 32'h0001_0010);
+    core_reset_end();
+    traffic(100, 1'b1);
+    clear_sequence_check();
+    read_check(ADDRESS_STATUS, 32'h0000_0031, 32'h0001_0F3F);
+    read_check(ADDRESS_CMD_ACTION, 32'hC0DE_0001);
+    read_check(ADDRESS_CMD_KEY, key_register);
+    read_check(ADDRESS_DEFAULT_LO, defaults[defaults.size() - 1][31:0]);
+    read_check(ADDRESS_DEFAULT_HI, {25'b0, defaults[defaults.size() - 1][38:32]});
+    core_reset_begin();
+    write_expect(ADDRESS_STATUS, 32'h0000_0010, OKAY);
+    read_check(ADDRESS_STATUS, 32'h0001_0000);
+    core_reset_end();
+    clear_sequence_check();
+    read_check(ADDRESS_STATUS, 32'h0000_0021, 32'h0001_0F3F);
+    wait_cycles(100);
+    drain();
+    check_counters();
+    report_case("port_state_in_core_reset", errors_before);
   endtask
 
   // --------------------------------------------------------------------------
   // Test: reset_axi
   // --------------------------------------------------------------------------
-  task automatic axi_reset_pulse();
+  task automatic axi_reset_pulse(bit idle = 1'b0);
+    port_idle     = idle;
     s_axi_aresetn = 1'b0;
     axi_abort     = 1'b1;
     s_axi_awvalid = 1'b0;
@@ -2053,6 +2756,7 @@ module ttu_tb;
     end
     s_axi_aresetn = 1'b1;
     axi_abort     = 1'b0;
+    port_idle     = 1'b0;
     key_register    = '0;
     action_register = '0;
   endtask
@@ -2112,9 +2816,11 @@ module ttu_tb;
       pool.push_back(entry);
       insert(entry, random_action());
     end
-    axi_reset_pulse();
+    axi_reset_pulse(1'b1);
     axi_read(ADDRESS_ID, data, response, 1'b1);
     if (response !== OKAY || data !== 32'h5454_0102) fail($sformatf("first read after the port reset: %h, response %0d", data, response));
+    if (first_response != 4) fail($sformatf("first read after the port reset answered at ACLK edge %0d, expected 4", first_response));
+    first_read_edge = first_response;
     default_settle();
     read_check(ADDRESS_STATUS, 32'h0000_0400, 32'h0000_0F20);
     read_check(ADDRESS_DEFAULT_LO, 32'h0);
@@ -2141,6 +2847,8 @@ module ttu_tb;
       default_settle();
       axi_write(ADDRESS_DEFAULT_LO, 32'h0, 4'hF, response, 0, 0, 0, 1'b1);
       if (response !== OKAY) fail($sformatf("offset %0d: first write after the port reset: response %0d", offset, response));
+      if (first_response != 5) fail($sformatf("offset %0d: first write after the port reset answered at ACLK edge %0d, expected 5", offset, first_response));
+      first_write_edge = first_response;
       resolve_command(c);
       pool.push_back(entry);
       wait_cycles(30);
@@ -2148,6 +2856,55 @@ module ttu_tb;
     drain();
     check_counters();
     report_case("port_reset_in_transfer", errors_before);
+
+    // Port registers and held responses in an AXI reset, in both ACLK
+    // phases: the queue is full, queue_overflow is set and the master holds
+    // a write and a read response when the reset begins
+    errors_before = errors;
+    traffic(100, 1'b0, TRAFFIC_VIRUS);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry = random_entry(i % 2);
+      pool.push_back(entry);
+      insert(entry, random_action());
+    end
+    set_default(random_action());
+    for (int round = 0; round < 4; round++) begin
+      int phase;
+      phase = round % 2;
+      entry = random_entry(TYPE_DOUBLE);
+      c = make_command(COMMAND_INSERT, entry, random_action(), 1'b0, 2'd0);
+      send_command(c, response, 1'b0);
+      if (response !== SLVERR) fail($sformatf("round %0d: push to a full queue: response %0d", round, response));
+      read_check(ADDRESS_STATUS, 32'h0000_0810, 32'h0000_0F30);
+      if (round < 2) hold_responses(ADDRESS_DEFAULT_LO, 32'h5A5A_A5A5, ADDRESS_ID);
+      aclk_phase(phase);
+      axi_reset_pulse(1'b1);
+      axi_read(ADDRESS_STATUS, data, response, 1'b1);
+      if (first_response != 4) fail($sformatf("round %0d: first read after the port reset answered at ACLK edge %0d, expected 4", round, first_response));
+      if (response !== OKAY || (data & 32'h0000_0F30) !== 32'h0000_0800) fail($sformatf("round %0d: STATUS %h after the port reset", round, data));
+      default_settle();
+      read_check(ADDRESS_CMD_KEY, 32'h0);
+      read_check(ADDRESS_CMD_ACTION, 32'h0);
+      read_check(ADDRESS_DEFAULT_LO, 32'h0);
+      read_check(ADDRESS_DEFAULT_HI, 32'h0);
+    end
+    traffic(80, 1'b1);
+    wait_queue_empty();
+    wait_cycles(100);
+    drain();
+    check_counters();
+
+    foreach (port_fall_edge[phase, i]) begin
+      if (port_fall_edge[phase][i] == 0) fail($sformatf("%s not seen to fall in an AXI reset with ACLK in phase %0d", PORT_OUTPUT_NAME[i], phase));
+    end
+    for (int phase = 0; phase < 2; phase++) begin
+      $display("NOTE AXI reset, ACLK rising at clk edge %0d after the fall: awready, wready, arready, bvalid, rvalid fall at ACLK edges %0d %0d %0d %0d %0d, ACLK rises %0d times and stops low at clk edge %0d",
+               2 - phase, port_fall_edge[phase][0], port_fall_edge[phase][1], port_fall_edge[phase][2], port_fall_edge[phase][3], port_fall_edge[phase][4],
+               aclk_fall_rises[phase], aclk_stop_edge[phase]);
+    end
+    $display("NOTE AXI reset end: ACLK restarts at clk edge %0d, the ready outputs rise at ACLK edge %0d, the first read is answered at ACLK edge %0d and the first write at %0d",
+             aclk_restart, ready_rise_edge, first_read_edge, first_write_edge);
+    report_case("port_registers_and_edges", errors_before);
   endtask
 
   // --------------------------------------------------------------------------
@@ -2235,6 +2992,7 @@ module ttu_tb;
       "reset_core": watchdog = 20000;
       "reset_axi":  watchdog = 16000;
       "reset_both": watchdog = 8000;
+      "bist_reset": watchdog = 32000;
       default:      watchdog = 1000;
     endcase
 
@@ -2251,6 +3009,7 @@ module ttu_tb;
       "reset_core": test_reset_core();
       "reset_axi":  test_reset_axi();
       "reset_both": test_reset_both();
+      "bist_reset": test_bist_reset();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
     drain();
