@@ -1,0 +1,54 @@
+// ============================================================================
+// faults.h
+// Stuck-at fault list, collapsing and structural classes
+// ============================================================================
+#pragma once
+
+#include "model.h"
+
+#include <cstdint>
+#include <string>
+#include <vector>
+
+enum class Class : uint8_t { Open, Detected, Chain, Untestable, Sram, OffChain, Aborted };
+
+const char *class_name(Class value);
+
+struct Fault {
+  int       cell;
+  int       pin;            // index into the cell's pins
+  uint8_t   value;          // stuck value
+  int       group;          // representative fault of the equivalence class
+};
+
+struct Target {
+  int       fault;          // representative
+  Class     status = Class::Open;
+  int       pattern = -1;
+  bool      shift = false;  // can change what the chains shift
+  bool      rule = false;   // classed by the clock rule or by structure
+  std::string note;
+};
+
+// Where a fault forces a value in the gate model.
+struct Site {
+  int                  net = -1;   // stem: net forced
+  std::vector<PinUse>  uses;       // branch: gate inputs forced
+  uint8_t              value = 0;
+};
+
+struct FaultList {
+  std::vector<Fault>        faults;        // uncollapsed
+  std::vector<Target>       targets;       // collapsed
+  std::vector<std::string>  unit_names;
+  std::vector<int>          target_unit;
+
+  void build(Model &model);
+  Site site(const Model &model, int target) const;
+  std::string describe(const Model &model, int target) const;
+
+ private:
+  void collapse(const Model &model);
+  void classify_structure(Model &model);
+  void assign_units(Model &model);
+};

@@ -1,0 +1,689 @@
+// ============================================================================
+// main.cpp
+// Stuck-at pattern generator for the scan netlist
+// ============================================================================
+#include "faults.h"
+#include "model.h"
+#include "patterns.h"
+#include "simulate.h"
+#include "solve.h"
+
+#include <glob.h>
+#include <sys/stat.h>
+#include <sys/wait.h>
+#include <unistd.h>
+
+#include <algorithm>
+#include <atomic>
+#include <chrono>
+#include <cstdio>
+#include <cstdlib>
+#include <cstring>
+#include <map>
+#include <mutex>
+#include <stdexcept>
+#include <string>
+#include <vector>
+
+namespace {
+
+struct Options {
+  std::string  netlist     = "/var/cache/ttu-rel12r-build/ttu/final.v";
+  std::string  top         = "ttu";
+  std::string  liberty_dir;
+  std::string  out         = ".";
+  int          threads     = 8;
+  uint64_t     seed        = 1;
+  int          max_patterns = 1 << 30;
+  bool         random_only = false;
+  double       stop_share  = 0.0002;
+  unsigned     conflicts   = 10000;
+  std::string  check;
+  int          shift = 0;
+};
+
+void usage() {
+  std::fprintf(stderr,
+               "usage: ttu_atpg [--netlist FILE] [--top NAME] [--liberty-dir DIR] [--out DIR]\n"
+               "                [--threads N] [--seed N] [--max-patterns N] [--random-only]\n"
+               "                [--stop-share F] [--conflicts N] [--shift N] [--check FILE]\n");
+  std::exit(2);
+}
+
+Options parse(int argc, char **argv) {
+  Options options;
+  const char *flow = std::getenv("FLOW_HOME");
+  options.liberty_dir = std::string(flow ? flow : "/opt/orfs/flow") + "/platforms/asap7/lib/NLDM";
+  for (int i = 1; i < argc; i++) {
+    std::string word = argv[i];
+    auto value = [&]() -> std::string {
+      if (i + 1 >= argc) usage();
+      return argv[++i];
+    };
+    if (word == "--netlist") options.netlist = value();
+    else if (word == "--top") options.top = value();
+    else if (word == "--liberty-dir") options.liberty_dir = value();
+    else if (word == "--out") options.out = value();
+    else if (word == "--threads") options.threads = std::stoi(value());
+    else if (word == "--seed") options.seed = std::stoull(value());
+    else if (word == "--max-patterns") options.max_patterns = std::stoi(value());
+    else if (word == "--random-only") options.random_only = true;
+    else if (word == "--stop-share") options.stop_share = std::stod(value());
+    else if (word == "--conflicts") options.conflicts = (unsigned)std::stoul(value());
+    else if (word == "--check") options.check = value();
+    else if (word == "--shift") options.shift = std::stoi(value());
+    else usage();
+  }
+  if (options.threads < 1) options.threads = 1;
+  return options;
+}
+
+std::vector<std::string> liberty_files(const std::string &dir) {
+  std::vector<std::string> files;
+  for (const char *kind : {"AO", "INVBUF", "OA", "SEQ", "SIMPLE"})
+    for (const char *vt : {"LVT", "RVT", "SLVT"}) {
+      std::string pattern = dir + "/asap7sc7p5t_" + kind + "_" + vt + "_SS_*.lib*";
+      glob_t found;
+      if (glob(pattern.c_str(), 0, nullptr, &found) == 0)
+        for (size_t i = 0; i < found.gl_pathc; i++) files.push_back(found.gl_pathv[i]);
+      globfree(&found);
+      if (files.empty() || files.back().find(std::string(kind) + "_" + vt + "_SS") == std::string::npos)
+        throw std::runtime_error("no Liberty file matches " + pattern);
+    }
+  return files;
+}
+
+uint64_t next_random(uint64_t &state) {
+  state ^= state << 13;
+  state ^= state >> 7;
+  state ^= state << 17;
+  return state;
+}
+
+double seconds_since(std::chrono::steady_clock::time_point start) {
+  return std::chrono::duration<double>(std::chrono::steady_clock::now() - start).count();
+}
+
+int lowest_bit(uint64_t word) { return __builtin_ctzll(word); }
+
+std::map<Class, long> tally(const FaultList &faults) {
+  std::map<Class, long> count;
+  for (const Target &target : faults.targets) count[target.status]++;
+  return count;
+}
+
+void print_tally(const char *step, const FaultList &faults, double seconds) {
+  auto count = tally(faults);
+  std::printf("%-14s open %7ld  detected %7ld  chain %7ld  untestable %6ld  sram %6ld  off_chain %4ld  aborted %5ld"
+              "  %6.1f s\n",
+              step, count[Class::Open], count[Class::Detected], count[Class::Chain], count[Class::Untestable],
+              count[Class::Sram], count[Class::OffChain], count[Class::Aborted], seconds);
+  std::fflush(stdout);
+}
+
+// Patterns [first, first + count) against the listed targets; per target
+// the mask of detecting patterns.
+std::vector<uint64_t> simulate_targets(const Model &model, const FaultList &faults, const std::vector<Pattern> &patterns,
+                                       size_t first, size_t count, const std::vector<int> &targets, int threads,
+                                       bool stop_early, Unknowns unknowns = Unknowns::Held, uint64_t seed = 0,
+                                       bool macro_pins = false) {
+  Frame frame;
+  simulate_good(model, make_batch(model, patterns, first, count), frame, unknowns, seed);
+  uint64_t valid = count == 64 ? ~0ull : ((1ull << count) - 1);
+  std::vector<uint64_t> masks(targets.size(), 0);
+  std::vector<std::unique_ptr<FaultSimulator>> simulators(threads);
+  for (auto &simulator : simulators) simulator.reset(new FaultSimulator(model));
+  parallel_for((int)targets.size(), threads, [&](int i, int thread) {
+    masks[i] = simulators[thread]->detect(frame, faults.site(model, targets[i]), macro_pins, stop_early) & valid;
+  });
+  return masks;
+}
+
+
+// ----------------------------------------------------------------------------
+// SAT workers
+// ----------------------------------------------------------------------------
+struct Solved {
+  int8_t    has_cube = 0;
+  Class     outcome  = Class::Open;
+  TestCube  cube;
+};
+
+Solved solve_one(const Model &model, const FaultList &faults, Solver &solver, int target, bool witness) {
+  const int nearest = 8;
+  Solved result;
+  Site site = faults.site(model, target);
+  ConeFacts facts;
+  Outcome detect = solver.solve(site, Mode::Detect, &result.cube, &facts, nearest);
+  if (detect != Outcome::Satisfied && facts.truncated) detect = solver.solve(site, Mode::Detect, &result.cube, &facts);
+  if (detect == Outcome::Satisfied) {
+    result.has_cube = 1;
+    return result;
+  }
+  Outcome free = Outcome::Satisfied;
+  if (!witness) {
+    ConeFacts near;
+    free = solver.solve(site, Mode::Free, nullptr, &near, nearest);
+    if (free != Outcome::Satisfied && near.truncated) free = solver.solve(site, Mode::Free, nullptr);
+  }
+  if (free == Outcome::Unsatisfied) {
+    result.outcome = Class::Untestable;
+  } else if (free == Outcome::Aborted || detect == Outcome::Aborted) {
+    result.outcome = Class::Aborted;
+  } else if (!facts.off_chain) {
+    result.outcome = Class::Sram;
+  } else {
+    Outcome divider = solver.solve(site, Mode::OffChainFree, nullptr);
+    result.outcome = divider == Outcome::Satisfied ? Class::OffChain
+                     : divider == Outcome::Unsatisfied ? Class::Sram : Class::Aborted;
+  }
+  return result;
+}
+
+void write_all(int fd, const void *data, size_t size) {
+  const char *at = (const char *)data;
+  while (size > 0) {
+    ssize_t done = write(fd, at, size);
+    if (done <= 0) _exit(3);
+    at += done;
+    size -= (size_t)done;
+  }
+}
+
+bool read_all(int fd, void *data, size_t size) {
+  char *at = (char *)data;
+  while (size > 0) {
+    ssize_t done = read(fd, at, size);
+    if (done <= 0) return false;
+    at += done;
+    size -= (size_t)done;
+  }
+  return true;
+}
+
+// Z3 contexts in one process slow each other down through its allocator,
+// so every worker is a process of its own, forked with the model in place.
+std::vector<Solved> solve_in_processes(const Model &model, const FaultList &faults, const std::vector<int> &part,
+                                       const std::vector<char> &witness, int processes, unsigned conflicts,
+                                       SolverStatistics &total) {
+  std::vector<Solved> results(part.size());
+  std::vector<int> readers;
+  std::vector<pid_t> children;
+  std::fflush(stdout);
+  std::fflush(stderr);
+  for (int k = 0; k < processes; k++) {
+    int pipe_ends[2];
+    if (pipe(pipe_ends) != 0) throw std::runtime_error("pipe failed");
+    pid_t child = fork();
+    if (child < 0) throw std::runtime_error("fork failed");
+    if (child == 0) {
+      close(pipe_ends[0]);
+      int out = pipe_ends[1];
+      int32_t status = 0;
+      try {
+        Solver solver(model, conflicts);
+        for (size_t i = k; i < part.size(); i += processes) {
+          Solved r = solve_one(model, faults, solver, part[i], witness[part[i]]);
+          int32_t index = (int32_t)i;
+          int8_t head[2] = {r.has_cube, (int8_t)r.outcome};
+          int32_t sizes[2] = {(int32_t)r.cube.inputs.size(), (int32_t)r.cube.states.size()};
+          write_all(out, &index, sizeof index);
+          write_all(out, head, sizeof head);
+          write_all(out, sizes, sizeof sizes);
+          for (auto &entry : r.cube.inputs) {
+            int32_t pair[2] = {entry.first, entry.second};
+            write_all(out, pair, sizeof pair);
+          }
+          for (auto &entry : r.cube.states) {
+            int32_t pair[2] = {entry.first, entry.second};
+            write_all(out, pair, sizeof pair);
+          }
+        }
+        int32_t end = -1;
+        write_all(out, &end, sizeof end);
+        write_all(out, &solver.statistics, sizeof solver.statistics);
+      } catch (const std::exception &error) {
+        std::fprintf(stderr, "ttu_atpg: worker: %s\n", error.what());
+        status = 1;
+      }
+      close(out);
+      _exit(status);
+    }
+    close(pipe_ends[1]);
+    readers.push_back(pipe_ends[0]);
+    children.push_back(child);
+  }
+  bool failed = false;
+  for (size_t k = 0; k < readers.size(); k++) {
+    int fd = readers[k];
+    for (;;) {
+      int32_t index;
+      if (!read_all(fd, &index, sizeof index)) {
+        failed = true;
+        break;
+      }
+      if (index < 0) {
+        SolverStatistics statistics;
+        if (!read_all(fd, &statistics, sizeof statistics)) failed = true;
+        total.calls += statistics.calls;
+        total.solver_calls += statistics.solver_calls;
+        total.variables += statistics.variables;
+        total.clauses += statistics.clauses;
+        total.encode_seconds += statistics.encode_seconds;
+        total.build_seconds += statistics.build_seconds;
+        total.check_seconds += statistics.check_seconds;
+        total.satisfied += statistics.satisfied;
+        total.unsatisfied += statistics.unsatisfied;
+        total.aborted += statistics.aborted;
+        total.satisfied_seconds += statistics.satisfied_seconds;
+        total.unsatisfied_seconds += statistics.unsatisfied_seconds;
+        total.aborted_seconds += statistics.aborted_seconds;
+        break;
+      }
+      int8_t head[2];
+      int32_t sizes[2];
+      read_all(fd, head, sizeof head);
+      read_all(fd, sizes, sizeof sizes);
+      Solved &r = results[index];
+      r.has_cube = head[0];
+      r.outcome  = (Class)head[1];
+      for (int j = 0; j < sizes[0] + sizes[1]; j++) {
+        int32_t pair[2];
+        read_all(fd, pair, sizeof pair);
+        (j < sizes[0] ? r.cube.inputs : r.cube.states).push_back({pair[0], (int8_t)pair[1]});
+      }
+    }
+    close(fd);
+  }
+  for (pid_t child : children) {
+    int status = 0;
+    waitpid(child, &status, 0);
+    if (!WIFEXITED(status) || WEXITSTATUS(status) != 0) failed = true;
+  }
+  if (failed) throw std::runtime_error("a SAT worker failed");
+  return results;
+}
+}  // namespace
+
+int main(int argc, char **argv) {
+  Options options = parse(argc, argv);
+  auto start = std::chrono::steady_clock::now();
+  std::string command;
+  for (int i = 0; i < argc; i++) command += (i ? " " : "") + std::string(argv[i]);
+  try {
+    // ------------------------------------------------------------------------
+    // Netlist and faults
+    // ------------------------------------------------------------------------
+    Model model;
+    model.build(options.netlist, options.top, liberty_files(options.liberty_dir));
+    // A longer shift than the longest chain pads every load.
+    model.shift = std::max(model.shift, options.shift);
+    long standard = 0;
+    for (const Cell &cell : model.cells)
+      if (!cell.macro && cell.lib) standard++;
+    long scan = 0;
+    for (const Flop &flop : model.flops) scan += flop.scan;
+    std::printf("netlist %s: %ld standard cells, %d fill/decap/tap cells, %zu SRAMs, %ld scan flip-flops, "
+                "%zu others, %zu chains, shift %d\n",
+                options.netlist.c_str(), standard, model.physical, model.macros.size(), scan, model.flops.size() - scan,
+                model.chains.size(), model.shift);
+
+    if (!options.check.empty()) {
+      std::string message;
+      int mismatches = check_patterns(model, options.check, message);
+      std::printf("%s%s: %d mismatches\n", message.c_str(), options.check.c_str(), mismatches);
+      return mismatches ? 1 : 0;
+    }
+
+    FaultList faults;
+    faults.build(model);
+    std::printf("faults: %zu uncollapsed, %zu collapsed\n", faults.faults.size(), faults.targets.size());
+    print_tally("structure", faults, seconds_since(start));
+
+    // ------------------------------------------------------------------------
+    // Chain test
+    // ------------------------------------------------------------------------
+    std::vector<int> candidates;
+    for (size_t t = 0; t < faults.targets.size(); t++)
+      if (faults.targets[t].status == Class::Open && faults.targets[t].shift) candidates.push_back((int)t);
+    std::vector<char> flushed = flush_simulate(model, faults, candidates, options.threads);
+    for (int t : candidates)
+      if (flushed[t]) {
+        faults.targets[t].status  = Class::Chain;
+        faults.targets[t].pattern = 0;
+      }
+    std::printf("chain test: %zu faults can change the shift\n", candidates.size());
+    print_tally("chain test", faults, seconds_since(start));
+
+    // ------------------------------------------------------------------------
+    // Random patterns
+    // ------------------------------------------------------------------------
+    std::vector<Pattern> patterns;
+    uint64_t random = options.seed * 0x9e3779b97f4a7c15ull + 1;
+    auto open_targets = [&]() {
+      std::vector<int> list;
+      for (size_t t = 0; t < faults.targets.size(); t++)
+        if (faults.targets[t].status == Class::Open) list.push_back((int)t);
+      return list;
+    };
+    auto random_fill = [&](Pattern &pattern) {
+      for (int i : model.capture_inputs)
+        if (pattern.inputs[i] < 0) pattern.inputs[i] = next_random(random) & 1;
+      for (size_t f = 0; f < model.flops.size(); f++)
+        if (model.flops[f].scan && pattern.states[f] < 0) pattern.states[f] = next_random(random) & 1;
+    };
+    auto open_pattern = [&]() {
+      Pattern pattern = empty_pattern(model);
+      for (int i : model.capture_inputs) pattern.inputs[i] = -1;
+      for (size_t f = 0; f < model.flops.size(); f++)
+        if (model.flops[f].scan) pattern.states[f] = -1;
+      return pattern;
+    };
+    auto random_batch = [&]() {
+      std::vector<Pattern> batch;
+      for (int k = 0; k < 64; k++) {
+        Pattern pattern = open_pattern();
+        random_fill(pattern);
+        batch.push_back(pattern);
+      }
+      return batch;
+    };
+    // Adds the batch's patterns that detect a new fault first; returns the
+    // number of faults dropped.
+    auto apply_batch = [&](std::vector<Pattern> &batch, const std::vector<int> &open) {
+      std::vector<uint64_t> masks = simulate_targets(model, faults, batch, 0, batch.size(), open, options.threads, true);
+      std::vector<int> credit(batch.size(), 0);
+      std::vector<int> first(open.size(), -1);
+      for (size_t i = 0; i < open.size(); i++)
+        if (masks[i]) {
+          first[i] = lowest_bit(masks[i]);
+          credit[first[i]]++;
+        }
+      std::vector<int> number(batch.size(), -1);
+      for (size_t k = 0; k < batch.size(); k++)
+        if (credit[k] && (int)patterns.size() < options.max_patterns) {
+          number[k] = (int)patterns.size() + 1;
+          patterns.push_back(batch[k]);
+        }
+      int dropped = 0;
+      for (size_t i = 0; i < open.size(); i++)
+        if (first[i] >= 0 && number[first[i]] > 0) {
+          faults.targets[open[i]].status  = Class::Detected;
+          faults.targets[open[i]].pattern = number[first[i]];
+          dropped++;
+        }
+      return dropped;
+    };
+
+    int batches = 0;
+    while ((int)patterns.size() < options.max_patterns) {
+      std::vector<int> open = open_targets();
+      if (open.empty()) break;
+      std::vector<Pattern> batch = random_batch();
+      int dropped = apply_batch(batch, open);
+      batches++;
+      if (dropped < options.stop_share * open.size()) break;
+    }
+    std::printf("random: %d batches of 64, %zu patterns kept\n", batches, patterns.size());
+    print_tally("random", faults, seconds_since(start));
+
+    // ------------------------------------------------------------------------
+    // Deterministic patterns
+    // ------------------------------------------------------------------------
+    long cubes_failed = 0;
+    if (!options.random_only) {
+      // Patterns that detect a fault once the SRAM read data and the divider
+      // are known, or at the SRAM inputs, stand in for a satisfied SAT call.
+      std::vector<char> witness(faults.targets.size(), 0);
+      {
+        std::vector<int> open = open_targets();
+        for (int round = 0; round < 16; round++) {
+          std::vector<Pattern> batch = random_batch();
+          std::vector<uint64_t> masks = simulate_targets(model, faults, batch, 0, 64, open, options.threads, true,
+                                                         Unknowns::AllFree, next_random(random), true);
+          for (size_t i = 0; i < open.size(); i++)
+            if (masks[i]) witness[open[i]] = 1;
+        }
+        long count = 0;
+        for (char w : witness) count += w;
+        std::printf("witness: %ld open faults are detected with the SRAM read data and divider free\n", count);
+      }
+      SolverStatistics total;
+      std::vector<int> open = open_targets();
+      size_t chunk = 64 * (size_t)options.threads;
+      for (size_t begin = 0; begin < open.size(); begin += chunk) {
+        std::vector<int> part;
+        for (size_t i = begin; i < std::min(open.size(), begin + chunk); i++)
+          if (faults.targets[open[i]].status == Class::Open) part.push_back(open[i]);
+        if (part.empty()) continue;
+        std::vector<Solved> solved =
+          solve_in_processes(model, faults, part, witness, options.threads, options.conflicts, total);
+
+        // Merge compatible cubes
+        std::vector<Pattern> merged;
+        for (size_t i = 0; i < part.size(); i++) {
+          Target &target = faults.targets[part[i]];
+          if (!solved[i].has_cube) {
+            target.status = solved[i].outcome;
+            if (target.status == Class::Untestable && target.shift) {
+              target.status = Class::Aborted;
+              target.note   = "only the chain test could show it, and it did not";
+            }
+            continue;
+          }
+          const TestCube &cube = solved[i].cube;
+          bool placed = false;
+          for (size_t m = merged.size() > 64 ? merged.size() - 64 : 0; m < merged.size() && !placed; m++) {
+            Pattern &pattern = merged[m];
+            bool fits = true;
+            for (auto [input, value] : cube.inputs)
+              if (pattern.inputs[input] >= 0 && pattern.inputs[input] != value) fits = false;
+            for (auto [flop, value] : cube.states)
+              if (pattern.states[flop] >= 0 && pattern.states[flop] != value) fits = false;
+            if (!fits) continue;
+            for (auto [input, value] : cube.inputs) pattern.inputs[input] = value;
+            for (auto [flop, value] : cube.states) pattern.states[flop] = value;
+            placed = true;
+          }
+          if (!placed) {
+            Pattern pattern = open_pattern();
+            for (auto [input, value] : cube.inputs) pattern.inputs[input] = value;
+            for (auto [flop, value] : cube.states) pattern.states[flop] = value;
+            merged.push_back(pattern);
+          }
+        }
+        for (Pattern &pattern : merged) random_fill(pattern);
+
+        // Fault simulation of the filled patterns
+        for (size_t first = 0; first < merged.size(); first += 64) {
+          if ((int)patterns.size() >= options.max_patterns) break;
+          std::vector<Pattern> batch(merged.begin() + first, merged.begin() + std::min(merged.size(), first + 64));
+          apply_batch(batch, open_targets());
+        }
+        for (size_t i = 0; i < part.size(); i++)
+          if (solved[i].has_cube && faults.targets[part[i]].status == Class::Open) {
+            if ((int)patterns.size() < options.max_patterns) cubes_failed++;
+            faults.targets[part[i]].status = Class::Aborted;
+            faults.targets[part[i]].note   = "test cube not confirmed by fault simulation";
+          }
+        if ((begin / chunk) % 10 == 9) print_tally("  solving", faults, seconds_since(start));
+      }
+      print_tally("deterministic", faults, seconds_since(start));
+      std::printf("SAT: %ld problems to the solver: %ld satisfied (%.1f s), %ld unsatisfied (%.1f s), %ld at the "
+                  "bound (%.1f s)\n",
+                  total.solver_calls, total.satisfied, total.satisfied_seconds, total.unsatisfied,
+                  total.unsatisfied_seconds, total.aborted, total.aborted_seconds);
+      std::printf("SAT: %ld calls, %.0f variables and %.0f clauses a call, encoding %.1f s, building %.1f s, "
+                  "solving %.1f s over all threads\n",
+                  total.calls, total.calls ? (double)total.variables / total.calls : 0.0,
+                  total.calls ? (double)total.clauses / total.calls : 0.0, total.encode_seconds, total.build_seconds,
+                  total.check_seconds);
+      if (cubes_failed) std::printf("WARNING: %ld test cubes were not confirmed by fault simulation\n", cubes_failed);
+    }
+
+    // ------------------------------------------------------------------------
+    // Compaction
+    // ------------------------------------------------------------------------
+    std::vector<int> detected;
+    for (size_t t = 0; t < faults.targets.size(); t++)
+      if (faults.targets[t].status == Class::Detected) detected.push_back((int)t);
+    std::vector<char> keep(patterns.size(), 0);
+    {
+      std::vector<int> remaining = detected;
+      size_t batches_total = (patterns.size() + 63) / 64;
+      for (size_t b = batches_total; b-- > 0 && !remaining.empty();) {
+        size_t first = b * 64, count = std::min<size_t>(64, patterns.size() - first);
+        std::vector<uint64_t> masks =
+          simulate_targets(model, faults, patterns, first, count, remaining, options.threads, false);
+        std::vector<int> still;
+        for (size_t i = 0; i < remaining.size(); i++) {
+          if (masks[i]) keep[first + 63 - __builtin_clzll(masks[i])] = 1;
+          else still.push_back(remaining[i]);
+        }
+        remaining.swap(still);
+      }
+      if (!remaining.empty())
+        throw std::runtime_error(std::to_string(remaining.size()) + " detected faults lost in compaction");
+    }
+    std::vector<Pattern> kept;
+    for (size_t k = 0; k < patterns.size(); k++)
+      if (keep[k]) kept.push_back(patterns[k]);
+    std::printf("compaction: %zu patterns to %zu\n", patterns.size(), kept.size());
+    patterns.swap(kept);
+
+    // First detecting pattern of every detected fault
+    {
+      std::vector<int> remaining = detected;
+      for (size_t first = 0; first < patterns.size() && !remaining.empty(); first += 64) {
+        size_t count = std::min<size_t>(64, patterns.size() - first);
+        std::vector<uint64_t> masks =
+          simulate_targets(model, faults, patterns, first, count, remaining, options.threads, false);
+        std::vector<int> still;
+        for (size_t i = 0; i < remaining.size(); i++) {
+          if (masks[i]) faults.targets[remaining[i]].pattern = (int)(first + lowest_bit(masks[i])) + 1;
+          else still.push_back(remaining[i]);
+        }
+        remaining.swap(still);
+      }
+      if (!remaining.empty())
+        throw std::runtime_error(std::to_string(remaining.size()) + " detected faults without a pattern");
+    }
+    // Faults of the shift path that the chain test missed, again with the
+    // first capture pattern's load shifting in during its unload
+    if (!patterns.empty()) {
+      std::vector<int> again;
+      for (size_t t = 0; t < faults.targets.size(); t++)
+        if (faults.targets[t].shift && (faults.targets[t].status == Class::Aborted ||
+                                        faults.targets[t].status == Class::Open))
+          again.push_back((int)t);
+      std::vector<std::string> next_load;
+      for (const Chain &chain : model.chains) next_load.push_back(load_string(model, chain, patterns[0]));
+      std::vector<char> found = flush_simulate(model, faults, again, options.threads, &next_load);
+      long count = 0;
+      for (int t : again)
+        if (found[t]) {
+          faults.targets[t].status  = Class::Chain;
+          faults.targets[t].pattern = 0;
+          faults.targets[t].note.clear();
+          count++;
+        }
+      std::printf("chain test with pattern 1 shifting in: %ld of %zu more faults\n", count, again.size());
+    }
+    // The same faults through the shift of the first capture patterns, where
+    // random load data reach them
+    for (size_t n = 1; n <= std::min<size_t>(8, patterns.size()); n++) {
+      std::vector<int> again;
+      for (size_t t = 0; t < faults.targets.size(); t++)
+        if (faults.targets[t].shift && faults.targets[t].status == Class::Aborted &&
+            faults.targets[t].note == "only the chain test could show it, and it did not")
+          again.push_back((int)t);
+      if (again.empty()) break;
+      std::vector<std::string> load, next_load;
+      for (const Chain &chain : model.chains) {
+        load.push_back(load_string(model, chain, patterns[n - 1]));
+        next_load.push_back(n < patterns.size() ? load_string(model, chain, patterns[n])
+                                                : std::string(model.shift, '0'));
+      }
+      std::vector<char> found =
+        pattern_simulate(model, faults, again, options.threads, load, patterns[n - 1].inputs, next_load);
+      long count = 0;
+      for (int t : again)
+        if (found[t]) {
+          faults.targets[t].status  = Class::Detected;
+          faults.targets[t].pattern = (int)n;
+          faults.targets[t].note.clear();
+          count++;
+        }
+      std::printf("shift of pattern %zu: %ld of %zu more faults\n", n, count, again.size());
+    }
+
+    // A bounded run leaves faults untargeted; they count as undetected.
+    for (Target &target : faults.targets)
+      if (target.status == Class::Open) {
+        target.status = Class::Aborted;
+        target.note   = "not targeted in a bounded run";
+      }
+    print_tally("final", faults, seconds_since(start));
+
+    // Where the sram class would be seen: at the SRAM inputs with the read
+    // data unknown, or through known read data alone (random patterns).
+    SramSplit split;
+    {
+      std::vector<int> sram;
+      for (size_t t = 0; t < faults.targets.size(); t++)
+        if (faults.targets[t].status == Class::Sram) sram.push_back((int)t);
+      std::vector<char> at_inputs(faults.targets.size(), 0), by_data(faults.targets.size(), 0);
+      for (int round = 0; round < 16 && !sram.empty(); round++) {
+        std::vector<Pattern> batch = random_batch();
+        std::vector<uint64_t> pins = simulate_targets(model, faults, batch, 0, 64, sram, options.threads, true,
+                                                      Unknowns::Held, 0, true);
+        std::vector<uint64_t> data = simulate_targets(model, faults, batch, 0, 64, sram, options.threads, true,
+                                                      Unknowns::MacroFree, next_random(random), false);
+        for (size_t i = 0; i < sram.size(); i++) {
+          if (pins[i]) at_inputs[sram[i]] = 1;
+          if (data[i]) by_data[sram[i]] = 1;
+        }
+      }
+      for (int t : sram) {
+        split.total++;
+        if (at_inputs[t] && by_data[t]) split.both++;
+        else if (at_inputs[t]) split.inputs_only++;
+        else if (by_data[t]) split.data_only++;
+        else split.neither++;
+      }
+    }
+
+    // ------------------------------------------------------------------------
+    // Files
+    // ------------------------------------------------------------------------
+    mkdir(options.out.c_str(), 0755);
+    std::string pattern_path = options.out + "/ttu.patterns";
+    write_patterns(model, patterns, pattern_path, options.netlist);
+    write_faults(model, faults, options.out + "/faults.txt");
+    RunFacts facts;
+    facts.netlist_path = options.netlist;
+    facts.command      = command;
+    facts.threads      = options.threads;
+    facts.sat_bound    = options.random_only ? std::string("none, random patterns only")
+                                             : std::to_string(options.conflicts) + " conflicts a SAT call";
+    facts.mode         = options.random_only ? "random only" : "random, then SAT on every fault left";
+    if (options.max_patterns < (1 << 30)) facts.mode += ", at most " + std::to_string(options.max_patterns) + " patterns";
+    facts.seconds = seconds_since(start);
+    facts.sram = split;
+    write_coverage(model, faults, (int)patterns.size() + 1, facts, options.out + "/coverage.rpt");
+
+    std::string message;
+    int mismatches = check_patterns(model, pattern_path, message);
+    std::printf("%sread-back of %s: %zu patterns, %d mismatches\n", message.c_str(), pattern_path.c_str(),
+                patterns.size() + 1, mismatches);
+    long flush_only = 0;
+    for (const Target &target : faults.targets)
+      flush_only += target.note == "only the chain test could show it, and it did not";
+    if (flush_only) std::printf("%ld faults only the shift could show are left aborted\n", flush_only);
+    std::printf("run time %.1f s\n", seconds_since(start));
+    return mismatches ? 1 : 0;
+  } catch (const std::exception &error) {
+    std::fprintf(stderr, "ttu_atpg: %s\n", error.what());
+    return 1;
+  }
+}
