@@ -1,0 +1,158 @@
+#!/usr/bin/env python3
+# ============================================================================
+# fault_netlist.py
+# Writes a netlist copy with switchable stuck-at faults
+# ============================================================================
+"""A fault on an input pin replaces that pin's net by a selected constant, and
+one on an output pin does so for the whole net the pin drives. Fault k (from 1)
+is on while bit k-1 of the added input fault_on is 1.
+
+    python3 tests/patterns/fault_netlist.py NETLIST OUTPUT FAULTS.txt
+"""
+
+import re
+import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scan_shift"))
+
+import scan_shift
+
+FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+HEADER  = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+
+
+def cell_pins():
+    """Direction of every pin of every cell model, by cell name without its
+    flavour."""
+    cells = {}
+    paths = sorted(scan_shift.KIT_MODELS.glob("*.v")) + sorted(scan_shift.OWN_MODELS.glob("*.v"))
+    for path in paths:
+        text = re.sub(r"//[^\n]*|/\*.*?\*/", "", path.read_text(), flags=re.S)
+        for name, body in re.findall(r"\bmodule\s+(\w+)(.*?)\bendmodule\b", text, re.S):
+            pins = {}
+            for direction, names in re.findall(
+                    r"\b(input|output|inout)\s+(?:reg\s+|wire\s+)?(?:\[[^\]]*\]\s*)?"
+                    r"(\w+(?:\s*,\s*(?!input\b|output\b|inout\b)\w+)*)", body):
+                pins.update((pin.strip(), direction) for pin in names.split(","))
+            cells[FLAVOUR.sub("", name)] = pins
+    return cells
+
+
+def reference(net):
+    """A net as it must be written in an expression."""
+    return net + " " if net.startswith("\\") else net
+
+
+def pin_connection(statement, pin):
+    """Start, end and net of the connection of a pin within its statement.
+    A bus bit (A[3]) is found in a concatenation, most significant bit first."""
+    bus = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+    if bus is None:
+        match = re.search(r"\.\s*" + re.escape(pin) + r"\s*\(\s*(\\\S+\s|[^()\s]*)\s*\)", statement)
+        return match and (match.start(1), match.end(1), match[1].strip())
+    match = re.search(r"\.\s*" + re.escape(bus[1]) + r"\s*\(\s*\{([^{}]*)\}\s*\)", statement)
+    if match is None:
+        return None
+    elements = list(re.finditer(r"\\\S+\s|[^,\s]+", match[1]))
+    if int(bus[2]) >= len(elements):
+        return None
+    element = elements[len(elements) - 1 - int(bus[2])]
+    return (match.start(1) + element.start(), match.start(1) + element.end(), element[0].strip())
+
+
+def write_fault_netlist(source, target, faults):
+    """faults: (instance, pin, value) in fault order. Returns the faults that
+    could not be placed, by index, with the reason."""
+    text = Path(source).read_text()
+    module = re.search(r"\bmodule\s+ttu\s*\(", text)
+    header_end = text.index(");", module.end()) + 2
+    body_end = text.index("endmodule", header_end)
+    instances = {}
+    for match in HEADER.finditer(text, header_end, body_end):
+        if match[1] not in ("input", "output", "wire", "inout", "assign", "module"):
+            instances[match[2].lstrip("\\")] = (match[1], match.start(), text.index(";", match.end()))
+    models = cell_pins()
+
+    problems = {}
+    sites = {}
+    for index, (instance, pin, value) in enumerate(faults):
+        if instance not in instances:
+            problems[index] = f"no instance {instance}"
+            continue
+        master = FLAVOUR.sub("", instances[instance][0])
+        if master not in models:
+            problems[index] = f"no model of {instances[instance][0]}"
+            continue
+        if re.sub(r"\[\d+\]$", "", pin) not in models[master]:
+            problems[index] = f"no pin {pin} on {instances[instance][0]}"
+            continue
+        sites.setdefault((instance, pin), []).append((index, value))
+
+    edits = []
+    declarations = []
+    assigns = []
+    for number, ((instance, pin), switched) in enumerate(sorted(sites.items())):
+        master, start, end = instances[instance]
+        is_output = models[FLAVOUR.sub("", master)][re.sub(r"\[\d+\]$", "", pin)] == "output"
+        connection = pin_connection(text[start:end], pin)
+        wire = f"fault_pin_{number}"
+        selected = "".join(f"fault_on[{index}] ? 1'b{value} : " for index, value in switched)
+        if connection is None and "[" in pin:
+            for index, _ in switched:
+                problems[index] = f"no bit {pin} on {instance}"
+            continue
+        if is_output and (connection is None or not connection[2]):
+            for index, _ in switched:
+                problems[index] = f"output pin {pin} of {instance} is not connected"
+            continue
+        if connection is None:
+            close = start + text[start:end].rindex(")")
+            edits.append((close, close, f", .{pin}({wire})"))
+            net = "'bz"
+        else:
+            edits.append((start + connection[0], start + connection[1], wire + " "))
+            net = reference(connection[2]) if connection[2] else "'bz"
+        declarations.append(f" wire {wire};")
+        if is_output:
+            assigns.append(f" assign {net}= {selected}{wire};")
+        else:
+            assigns.append(f" assign {wire} = {selected}{net};")
+
+    pieces = []
+    position = 0
+    for begin, finish, replacement in sorted(edits):
+        pieces.append(text[position:begin])
+        pieces.append(replacement)
+        position = finish
+    pieces.append(text[position:])
+    edited = "".join(pieces)
+
+    width = max(1, len(faults))
+    edited = edited.replace(text[module.start():module.end()], "module ttu (fault_on,\n    ", 1)
+    header_end = edited.index(");", module.start()) + 2
+    block = [f" input [{width - 1}:0] fault_on;"] + declarations
+    edited = edited[:header_end] + "\n" + "\n".join(block) + "\n" + edited[header_end:]
+    body_end = edited.index("endmodule", header_end)
+    edited = edited[:body_end] + "\n".join(assigns) + "\n" + edited[body_end:]
+    Path(target).write_text(edited)
+    return problems
+
+
+def main():
+    if len(sys.argv) != 4:
+        print(__doc__)
+        sys.exit(2)
+    faults = []
+    for line in Path(sys.argv[3]).read_text().splitlines():
+        words = line.split()
+        if words and not words[0].startswith("#"):
+            faults.append((words[0], words[1], words[2]))
+    problems = write_fault_netlist(sys.argv[1], sys.argv[2], faults)
+    for index, problem in sorted(problems.items()):
+        print(f"fault {index + 1}: {problem}")
+    sys.exit(1 if problems else 0)
+
+
+if __name__ == "__main__":
+    main()
