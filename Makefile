@@ -133,6 +133,47 @@ paths:
 	done
 
 # ----------------------------------------------------------------------------
+# Scan patterns
+# ----------------------------------------------------------------------------
+# The pattern generator reads the final netlist and writes the hand-off
+# patterns with their fault list and coverage report. patterns-check loads
+# them through the chains in gate-level simulation, injects faults drawn from
+# those claimed detected, and holds the test coverage to PATTERN_BOUND, the
+# figure that the run records state. FIRST and COUNT bound the proof, SAMPLE
+# and CHAIN_SAMPLE the number of injected faults of each class.
+ATPG_SOURCES   := $(wildcard dft/atpg/*.cpp dft/atpg/*.h)
+ATPG           := build/dft/ttu_atpg
+ATPG_BUILD      = mkdir -p $(dir $(ATPG)) && g++ -std=c++17 -O2 -pthread -o $(ATPG) \
+                    $(filter %.cpp,$(ATPG_SOURCES)) -lz3 -lz
+PATTERNS_DIR   := $(RESULTS_DIR)/patterns
+PATTERN_FLAGS  ?=
+PATTERN_RUN     = $(ATPG) --netlist $(RESULTS_DIR)/final.v --liberty-dir $(LIB_DIR) --out $(PATTERNS_DIR) \
+                    --threads $(THREADS) --seed 1 $(PATTERN_FLAGS)
+PATTERN_BOUND  ?= 72.0
+PATTERN_PROOF   = NETLIST=$(RESULTS_DIR)/final.v PATTERNS=$(PATTERNS_DIR)/ttu.patterns \
+                    WORK_DIR=$(RESULTS_DIR)/patterns_check python3 tests/patterns/patterns.py
+FIRST          ?= 0
+COUNT          ?=
+SAMPLE         ?= 500
+CHAIN_SAMPLE   ?= 50
+
+.PHONY: atpg patterns patterns-check patterns-coverage
+
+atpg:
+	$(call run_stage,atpg,$(ATPG_SOURCES),$(ATPG),$(ATPG_BUILD))
+
+patterns: atpg
+	$(call run_stage,patterns,$(RESULTS_DIR)/final.v $(ATPG),$(PATTERNS_DIR)/ttu.patterns,$(PATTERN_RUN))
+
+patterns-coverage:
+	python3 scripts/check_coverage.py $(PATTERNS_DIR)/coverage.rpt $(PATTERN_BOUND)
+
+patterns-check: patterns
+	FIRST=$(FIRST) COUNT=$(COUNT) $(PATTERN_PROOF)
+	FIRST=$(FIRST) COUNT=$(COUNT) FAULTS=$(PATTERNS_DIR)/faults.txt SAMPLE=$(SAMPLE) CHAIN_SAMPLE=$(CHAIN_SAMPLE) SEED=1 $(PATTERN_PROOF)
+	@$(MAKE) -s patterns-coverage
+
+# ----------------------------------------------------------------------------
 # Sign-off and landing checks
 # ----------------------------------------------------------------------------
 # SIGNOFF_BUILD lists the stages built before the checks. Every check runs

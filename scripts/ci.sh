@@ -44,6 +44,12 @@ step equivalence make equivalence
 step measure   make measure
 
 # ----------------------------------------------------------------------------
+# Scan patterns, proof bounded to the first patterns and fewer faults
+# ----------------------------------------------------------------------------
+step patterns  make patterns
+step pattern_proof make patterns-check COUNT=40 SAMPLE=50 CHAIN_SAMPLE=10
+
+# ----------------------------------------------------------------------------
 # Own checks on bad inputs
 # ----------------------------------------------------------------------------
 for case in tests/cases/*/run.sh; do

@@ -88,6 +88,7 @@ check reset         make -s reset-check
 check crossing      make -s crossing-order
 check floorplan     make -s check-floorplan
 check power_typ     make -s power-typical
+check patterns      make -s patterns-check
 
 # ----------------------------------------------------------------------------
 # Verdict
