@@ -1302,15 +1302,28 @@ measure are checked by the project's own scripts, as listed below.
      - every Liberty model and the LEF abstract carry exactly the hand-off
        netlist's signal ports, with their directions, and the supply pins
        VDD and VSS
+   * - crossing order
+     - RTL, simulated
+     - every bench run passes with the register port taking its ``clk``-domain
+       inputs after ACLK, as a zero-delay simulation does, and before it, as
+       the hardware does, and ``port_reset`` changes at no ACLK edge
+       (section 12.4)
+   * - scan patterns
+     - final netlist, simulated
+     - every stuck-at pattern passes through the chains at gate level, 500
+       detected and 50 chain-test faults drawn from the fault list are each
+       caught by the pattern that the list names, and the test coverage is
+       at least the bound that the run records state
 
 ``make signoff`` builds the layout and the hand-off views, runs the sign-off
 command and then every own check, each with its own log. The views stage runs
 the read-back itself. The target fails at the end, naming each check that
 failed, and a check that cannot run counts as failed.
 
-Every own check but the four-state reset simulation has a bad-input case
-under tests/cases, on which it must fail. CI runs them all. They are listed
-below.
+Every own check but the four-state reset simulation and the crossing order
+has a bad-input case under tests/cases, on which it must fail. CI runs them
+all. They are listed below. The crossing order was seen failing on the RTL
+before ``port_reset`` was moved to ACLK's falling edges.
 
 .. list-table::
    :header-rows: 1
@@ -1319,12 +1332,24 @@ below.
    * - Case
      - Input
      - Check
+   * - ``atpg_small``
+     - a hand-written netlist with a redundant fault and detectable ones,
+       and a list of expected classes with one wrong class
+     - pattern generator
    * - ``clock_slew_tight``
      - the final layout under a 20 ps clock-path slew limit
      - clock-pin slew
+   * - ``coverage_low``
+     - a bound above the reached coverage, and a report without its
+       coverage line
+     - scan patterns
    * - ``floorplan_bad``
      - a broken floorplan
      - floorplan
+   * - ``patterns_flipped``
+     - the pattern file with one expected unload bit and one expected
+       output bit flipped
+     - scan patterns
    * - ``scan_broken``
      - the final netlist with one scan input left open (``si_open``), one
        scan enable tied low (``se_held``), or ``scan_in[0]`` also driving a
@@ -1339,6 +1364,7 @@ below.
    * - ``vt_slvt_heavy``
      - the final layout with a third of the cells in SLVT
      - SLVT share
+
 
 12.3 Resets and requests that meet
 ----------------------------------

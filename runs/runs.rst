@@ -315,6 +315,26 @@ kept.
      - 0 router, 0 deck
      - as run 25
      - 45,764
+   * - 27
+     - 00b5cc6
+     - rebuilt layout, sign-off timing and electrical groups
+     - +14.8
+     - 0
+     - +8.7
+     - 0
+     - 0 router, deck not run
+     - not recorded
+     - 46,509
+   * - 28
+     - 997913e
+     - sign-off from a clean clone with --record, SIGNOFF PASS
+     - +14.8
+     - 0
+     - +8.7
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, 63.6% routed
+     - 46,509
 
 2 Readings
 ==========
@@ -363,6 +383,8 @@ Run   Source of the figures
 24    the flow's final report of form 24d, one corner a session
 25    the sign-off command as in run 10
 26    the sign-off command with its release bars, as run 10
+27    the sign-off command's slack and electrical groups
+28    the sign-off command as in run 10
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
@@ -379,3 +401,29 @@ floorplan sizes it from the synthesized netlist of 33,823 cells. Runs 21 to
 24 ran on the tree of commit 18fcb77 with flow changes that commits 4b1ceb9
 and add6aa5 hold in their final form; the forms that were not kept were not
 committed.
+
+3 Pattern runs
+==============
+
+Every run of the stuck-at pattern generator that decided something is listed
+below, with the final netlist it read, its test coverage over collapsed
+faults, the pattern count and the outcome of the gate-level proof and fault
+injection (``make patterns-check``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 14 12 10 48
+
+   * - Run
+     - Commit
+     - Netlist
+     - Test coverage
+     - Patterns
+     - Proof and injection
+   * - 29
+     - e849798
+     - run 27
+     - 74.36%
+     - 1,197
+     - every pattern passes; 52 of 500 injected detected faults missed,
+       a defect of the fault model
