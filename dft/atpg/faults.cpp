@@ -58,8 +58,18 @@ void FaultList::build(Model &model) {
   assign_units(model);
 }
 
+// Whether an input combination can occur: pins on one net take one value.
+static bool consistent(const Cell &cell, const std::vector<int> &pin_of_bit, uint32_t minterm) {
+  for (size_t a = 0; a < pin_of_bit.size(); a++)
+    for (size_t b = a + 1; b < pin_of_bit.size(); b++)
+      if (cell.pins[pin_of_bit[a]].net == cell.pins[pin_of_bit[b]].net &&
+          ((minterm >> a) & 1) != ((minterm >> b) & 1))
+        return false;
+  return true;
+}
+
 // Signature of a cell's behaviour under one of its faults: every output
-// over every input combination.
+// over every input combination that can occur.
 static std::vector<uint8_t> signature(const Cell &cell, int pin, int value) {
   const LibCell &lib = *cell.lib;
   static const CellPin none = {"", false, -1, {}, false};
@@ -69,7 +79,10 @@ static std::vector<uint8_t> signature(const Cell &cell, int pin, int value) {
     int n = (int)lib.inputs.size();
     int forced = (pin < 0 || faulty.output) ? -1 : lib.input_index(faulty.name);
     int stuck_output = (pin >= 0 && faulty.output) ? lib.output_index(faulty.name) : -1;
+    std::vector<int> pin_of_bit;
+    for (int i = 0; i < n; i++) pin_of_bit.push_back(i);
     for (uint32_t m = 0; m < (1u << n); m++) {
+      if (!consistent(cell, pin_of_bit, m)) continue;
       uint32_t minterm = m;
       if (forced >= 0) minterm = value ? (m | (1u << forced)) : (m & ~(1u << forced));
       for (size_t o = 0; o < lib.outputs.size(); o++)
@@ -84,9 +97,14 @@ static std::vector<uint8_t> signature(const Cell &cell, int pin, int value) {
     }
     int n = (int)lib.data_inputs.size();
     int forced = -1;
-    for (int i = 0; i < n; i++)
+    std::vector<int> pin_of_bit;
+    for (int i = 0; i < n; i++) {
       if (lib.data_inputs[i] == faulty.name) forced = i;
+      for (size_t p = 0; p < cell.pins.size(); p++)
+        if (!cell.pins[p].output && cell.pins[p].name == lib.data_inputs[i]) pin_of_bit.push_back((int)p);
+    }
     for (uint32_t m = 0; m < (1u << n); m++) {
+      if (!consistent(cell, pin_of_bit, m)) continue;
       uint32_t minterm = m;
       if (forced >= 0) minterm = value ? (m | (1u << forced)) : (m & ~(1u << forced));
       result.push_back(lib.next_state.table[minterm]);
@@ -102,6 +120,7 @@ static std::vector<uint8_t> signature(const Cell &cell, int pin, int value) {
     if (cell.pins[p].output) output = (int)p;
   }
   for (uint32_t m = 0; m < 8; m++) {
+    if (!consistent(cell, {clock, enable, test}, m)) continue;
     int c = m & 1, e = (m >> 1) & 1, t = (m >> 2) & 1;
     if (pin == clock) c = value;
     if (pin == enable) e = value;

@@ -33,7 +33,9 @@ struct Target {
 // Where a fault forces a value in the gate model.
 struct Site {
   int                  net = -1;   // stem: net forced
+  std::vector<int>     later;      // stem in later capture frames
   std::vector<PinUse>  uses;       // branch: gate inputs forced
+  std::vector<int>     unknown;    // nets the faulty machine leaves unknown
   uint8_t              value = 0;
 };
 

@@ -3,6 +3,7 @@
 // Stuck-at pattern generator for the scan netlist
 // ============================================================================
 #include "faults.h"
+#include "frames.h"
 #include "model.h"
 #include "patterns.h"
 #include "simulate.h"
@@ -38,15 +39,21 @@ struct Options {
   bool         random_only = false;
   double       stop_share  = 0.0002;
   unsigned     conflicts   = 10000;
+  unsigned     frame_conflicts = 1000;
+  size_t       frame_targets = 3072;
+  int          frame_refills = 64;
   std::string  check;
   int          shift = 0;
+  std::string  sram = "write";
 };
 
 void usage() {
   std::fprintf(stderr,
                "usage: ttu_atpg [--netlist FILE] [--top NAME] [--liberty-dir DIR] [--out DIR]\n"
                "                [--threads N] [--seed N] [--max-patterns N] [--random-only]\n"
-               "                [--stop-share F] [--conflicts N] [--shift N] [--check FILE]\n");
+               "                [--stop-share F] [--conflicts N] [--shift N] [--check FILE]\n"
+               "                [--sram unknown|zero|write|zero,write] [--frame-conflicts N]\n"
+               "                [--frame-targets N] [--frame-refills N]\n");
   std::exit(2);
 }
 
@@ -70,10 +77,16 @@ Options parse(int argc, char **argv) {
     else if (word == "--random-only") options.random_only = true;
     else if (word == "--stop-share") options.stop_share = std::stod(value());
     else if (word == "--conflicts") options.conflicts = (unsigned)std::stoul(value());
+    else if (word == "--frame-conflicts") options.frame_conflicts = (unsigned)std::stoul(value());
+    else if (word == "--frame-targets") options.frame_targets = std::stoul(value());
+    else if (word == "--frame-refills") options.frame_refills = std::stoi(value());
     else if (word == "--check") options.check = value();
     else if (word == "--shift") options.shift = std::stoi(value());
+    else if (word == "--sram") options.sram = value();
     else usage();
   }
+  if (options.sram != "unknown" && options.sram != "zero" && options.sram != "write" && options.sram != "zero,write")
+    usage();
   if (options.threads < 1) options.threads = 1;
   return options;
 }
@@ -201,11 +214,31 @@ bool read_all(int fd, void *data, size_t size) {
   return true;
 }
 
+// Several frames: a test cube, or sram.
+Solved solve_frames(const Model &model, const FaultList &faults, const Frames &frames, Solver &solver, int target) {
+  const int nearest = 8;
+  Solved result;
+  Site site = frames.site(model, faults, target);
+  ConeFacts facts;
+  Outcome detect = solver.solve(site, Mode::Detect, &result.cube, &facts, nearest);
+  if (detect != Outcome::Satisfied && facts.truncated) detect = solver.solve(site, Mode::Detect, &result.cube, &facts);
+  result.has_cube = detect == Outcome::Satisfied;
+  result.outcome  = Class::Sram;
+  return result;
+}
+
+// Frame model of a multi-capture step and its held sources
+struct FrameSetting {
+  const Frames               *frames;
+  const std::vector<int8_t>  *inputs;
+  const std::vector<int8_t>  *states;
+};
+
 // Z3 contexts in one process slow each other down through its allocator,
 // so every worker is a process of its own, forked with the model in place.
 std::vector<Solved> solve_in_processes(const Model &model, const FaultList &faults, const std::vector<int> &part,
                                        const std::vector<char> &witness, int processes, unsigned conflicts,
-                                       SolverStatistics &total) {
+                                       SolverStatistics &total, const FrameSetting *setting = nullptr) {
   std::vector<Solved> results(part.size());
   std::vector<int> readers;
   std::vector<pid_t> children;
@@ -221,9 +254,12 @@ std::vector<Solved> solve_in_processes(const Model &model, const FaultList &faul
       int out = pipe_ends[1];
       int32_t status = 0;
       try {
-        Solver solver(model, conflicts);
+        Solver solver(setting ? setting->frames->model : model, conflicts, setting ? setting->inputs : nullptr,
+                      setting ? setting->states : nullptr);
+        if (setting && setting->frames->memory == Memory::Zero) solver.held_zero = setting->frames->write_enables;
         for (size_t i = k; i < part.size(); i += processes) {
-          Solved r = solve_one(model, faults, solver, part[i], witness[part[i]]);
+          Solved r = setting ? solve_frames(model, faults, *setting->frames, solver, part[i])
+                         : solve_one(model, faults, solver, part[i], witness[part[i]]);
           int32_t index = (int32_t)i;
           int8_t head[2] = {r.has_cube, (int8_t)r.outcome};
           int32_t sizes[2] = {(int32_t)r.cube.inputs.size(), (int32_t)r.cube.states.size()};
@@ -330,7 +366,10 @@ int main(int argc, char **argv) {
 
     if (!options.check.empty()) {
       std::string message;
-      int mismatches = check_patterns(model, options.check, message);
+      Frames zero, written;
+      zero.build(model, Memory::Zero);
+      written.build(model, Memory::Written);
+      int mismatches = check_patterns(model, options.check, message, {&zero, &written});
       std::printf("%s%s: %d mismatches\n", message.c_str(), options.check.c_str(), mismatches);
       return mismatches ? 1 : 0;
     }
@@ -568,6 +607,262 @@ int main(int argc, char **argv) {
       if (!remaining.empty())
         throw std::runtime_error(std::to_string(remaining.size()) + " detected faults without a pattern");
     }
+    // ------------------------------------------------------------------------
+    // Several captures with SRAM read data known
+    // ------------------------------------------------------------------------
+    // The memory BIST leaves every word at 0. Two-capture patterns that write
+    // no SRAM keep it so, and they come first in the file. Three-capture
+    // patterns that write a word and read it back follow, then the
+    // one-capture patterns, which may write.
+    std::vector<std::unique_ptr<Frames>> groups;
+    std::vector<std::vector<Pattern>> grouped;
+    if (options.sram == "zero" || options.sram == "zero,write") groups.emplace_back(new Frames), groups.back()->memory = Memory::Zero;
+    if (options.sram == "write" || options.sram == "zero,write") groups.emplace_back(new Frames), groups.back()->memory = Memory::Written;
+    std::vector<int> group_of(faults.targets.size(), -1);
+    for (size_t group = 0; group < groups.size(); group++) {
+      Frames &frames = *groups[group];
+      frames.build(model, frames.memory);
+      grouped.push_back({});
+      std::vector<Pattern> &sequences = grouped.back();
+      const char *name = frames.memory == Memory::Zero ? "two captures" : "three captures";
+      std::vector<int> targets;
+      for (size_t t = 0; t < faults.targets.size(); t++) {
+        const Target &target = faults.targets[t];
+        if (target.status == Class::Sram && !target.shift && !target.rule) targets.push_back((int)t);
+      }
+      const Model &framed = frames.model;
+      std::vector<int8_t> held_inputs(framed.inputs.size(), -1), held_states(framed.flops.size(), -1);
+      for (size_t i = 0; i < framed.inputs.size(); i++) held_inputs[i] = framed.capture_fixed[i];
+      if (frames.memory == Memory::Zero) {
+        if (!idle_in_shift(model)) throw std::runtime_error("an SRAM's ce_in is not held at 0 in shift");
+        if (!no_write_cube(frames, held_inputs, held_states, options.seed))
+          throw std::runtime_error("no input and state cube holds every SRAM write at 0 in two captures");
+      }
+      long held = 0;
+      for (size_t i = 0; i < held_inputs.size(); i++) held += held_inputs[i] >= 0 && framed.capture_fixed[i] < 0;
+      for (int8_t v : held_states) held += v >= 0;
+      std::printf("%s: %zu sram faults targeted, %ld inputs and states held in random patterns\n", name,
+                  targets.size(), held);
+      std::vector<std::unique_ptr<FaultSimulator>> simulators(options.threads);
+      for (auto &simulator : simulators) simulator.reset(new FaultSimulator(frames.model));
+      int rounds = 0;
+      long illegal = 0;
+      std::vector<int> open = targets;
+      while (!open.empty() && (int)(patterns.size() + sequences.size()) < options.max_patterns) {
+        std::vector<Pattern> batch;
+        for (int k = 0; k < 64; k++) {
+          Pattern pattern = empty_pattern(framed);
+          for (size_t i = 0; i < framed.inputs.size(); i++)
+            pattern.inputs[i] = held_inputs[i] >= 0 ? held_inputs[i] : (int8_t)(next_random(random) & 1);
+          for (size_t f = 0; f < framed.flops.size(); f++)
+            if (framed.flops[f].scan) pattern.states[f] = held_states[f] >= 0 ? held_states[f] : (int8_t)(next_random(random) & 1);
+          batch.push_back(pattern);
+        }
+        Frame frame;
+        simulate_good(framed, make_batch(framed, batch, 0, 64), frame);
+        uint64_t legal = frames.legal(frame, 64);
+        if (legal != ~0ull) throw std::runtime_error("a pattern over the no-write cube writes an SRAM");
+        std::vector<uint64_t> masks(open.size(), 0);
+        parallel_for((int)open.size(), options.threads, [&](int i, int thread) {
+          masks[i] = simulators[thread]->detect(frame, frames.site(model, faults, open[i])) & legal;
+        });
+        std::vector<int> credit(64, 0), number(64, -1);
+        for (uint64_t mask : masks)
+          if (mask) credit[lowest_bit(mask)]++;
+        for (int k = 0; k < 64; k++)
+          if (credit[k]) {
+            sequences.push_back(batch[k]);
+            number[k] = (int)sequences.size();
+          }
+        std::vector<int> still;
+        int dropped = 0;
+        for (size_t i = 0; i < open.size(); i++) {
+          if (masks[i]) {
+            Target &target = faults.targets[open[i]];
+            target.status  = Class::Detected;
+            target.pattern = -number[lowest_bit(masks[i])];
+            dropped++;
+          } else {
+            still.push_back(open[i]);
+          }
+        }
+        open.swap(still);
+        rounds++;
+        if (rounds % 10 == 0) print_tally("  multiple", faults, seconds_since(start));
+        if (dropped < options.stop_share * (open.size() + dropped)) break;
+      }
+      std::printf("%s: %d batches of 64, %zu patterns kept\n", name, rounds, sequences.size());
+      print_tally("multi, random", faults, seconds_since(start));
+
+      // SAT on the frames
+      if (!options.random_only && !open.empty()) {
+        SolverStatistics total;
+        // The solver holds every we_in at 0 itself, so the no-write cube of
+        // the random patterns is not imposed here.
+        std::vector<int8_t> free_inputs(framed.inputs.size(), -1), free_states(framed.flops.size(), -1);
+        for (size_t i = 0; i < framed.inputs.size(); i++) free_inputs[i] = framed.capture_fixed[i];
+        FrameSetting setting = {&frames, &free_inputs, &free_states};
+        std::vector<char> no_witness(faults.targets.size(), 0);
+        size_t chunk = 64 * (size_t)options.threads;
+        long satisfied = 0, unconfirmed = 0;
+        std::vector<Pattern> seeds;
+        size_t reached = open.size();
+        for (size_t begin = 0; begin < open.size(); begin += chunk) {
+          if (begin >= options.frame_targets) {
+            reached = begin;
+            break;
+          }
+          std::vector<int> part;
+          for (size_t i = begin; i < std::min(open.size(), begin + chunk); i++)
+            if (faults.targets[open[i]].status == Class::Sram) part.push_back(open[i]);
+          if (part.empty()) continue;
+          std::vector<Solved> solved = solve_in_processes(model, faults, part, no_witness, options.threads,
+                                                          options.frame_conflicts, total, &setting);
+          std::vector<Pattern> merged;
+          std::vector<int> cubed;
+          for (size_t i = 0; i < part.size(); i++) {
+            if (!solved[i].has_cube) continue;
+            satisfied++;
+            cubed.push_back(part[i]);
+            const TestCube &cube = solved[i].cube;
+            bool placed = false;
+            for (size_t m = merged.size() > 64 ? merged.size() - 64 : 0; m < merged.size() && !placed; m++) {
+              Pattern &pattern = merged[m];
+              bool fits = true;
+              for (auto [input, value] : cube.inputs)
+                if (pattern.inputs[input] >= 0 && pattern.inputs[input] != value) fits = false;
+              for (auto [flop, value] : cube.states)
+                if (pattern.states[flop] >= 0 && pattern.states[flop] != value) fits = false;
+              if (!fits) continue;
+              for (auto [input, value] : cube.inputs) pattern.inputs[input] = value;
+              for (auto [flop, value] : cube.states) pattern.states[flop] = value;
+              placed = true;
+            }
+            if (!placed) {
+              Pattern pattern = empty_pattern(framed);
+              for (size_t i2 = 0; i2 < framed.inputs.size(); i2++) pattern.inputs[i2] = free_inputs[i2];
+              for (size_t f = 0; f < framed.flops.size(); f++) pattern.states[f] = -1;
+              for (auto [input, value] : cube.inputs) pattern.inputs[input] = value;
+              for (auto [flop, value] : cube.states) pattern.states[flop] = value;
+              merged.push_back(pattern);
+            }
+          }
+          seeds.insert(seeds.end(), merged.begin(), merged.end());
+          for (Pattern &pattern : merged) {
+            for (size_t i2 = 0; i2 < framed.inputs.size(); i2++)
+              if (pattern.inputs[i2] < 0) pattern.inputs[i2] = (int8_t)(next_random(random) & 1);
+            for (size_t f = 0; f < framed.flops.size(); f++)
+              if (framed.flops[f].scan && pattern.states[f] < 0) pattern.states[f] = (int8_t)(next_random(random) & 1);
+          }
+          for (size_t first = 0; first < merged.size(); first += 64) {
+            size_t count = std::min<size_t>(64, merged.size() - first);
+            std::vector<Pattern> batch(merged.begin() + first, merged.begin() + first + count);
+            std::vector<int> still;
+            for (int t : open)
+              if (faults.targets[t].status == Class::Sram) still.push_back(t);
+            Frame frame;
+            simulate_good(framed, make_batch(framed, batch, 0, count), frame);
+            uint64_t legal = frames.legal(frame, (int)count);
+            illegal += (long)count - __builtin_popcountll(legal);
+            std::vector<uint64_t> masks(still.size(), 0);
+            parallel_for((int)still.size(), options.threads, [&](int i, int thread) {
+              masks[i] = simulators[thread]->detect(frame, frames.site(model, faults, still[i])) & legal;
+            });
+            std::vector<int> credit(count, 0), number(count, -1);
+            for (uint64_t mask : masks)
+              if (mask) credit[lowest_bit(mask)]++;
+            for (size_t k = 0; k < count; k++)
+              if (credit[k]) {
+                sequences.push_back(batch[k]);
+                number[k] = (int)sequences.size();
+              }
+            for (size_t i = 0; i < still.size(); i++)
+              if (masks[i]) {
+                faults.targets[still[i]].status  = Class::Detected;
+                faults.targets[still[i]].pattern = -number[lowest_bit(masks[i])];
+              }
+          }
+          for (int t : cubed)
+            if (faults.targets[t].status == Class::Sram) unconfirmed++;
+          if ((begin / chunk) % 10 == 9) print_tally("  multi, SAT", faults, seconds_since(start));
+        }
+        std::printf("%s, SAT: %ld problems to the solver: %ld satisfied (%.1f s), %ld unsatisfied (%.1f s), "
+                    "%ld at the bound (%.1f s); %ld cubes found, %ld not confirmed by fault simulation\n",
+                    name, total.solver_calls, total.satisfied, total.satisfied_seconds, total.unsatisfied,
+                    total.unsatisfied_seconds, total.aborted, total.aborted_seconds, satisfied, unconfirmed);
+        if (reached < open.size())
+          std::printf("%s, SAT: bound of %zu faults reached after %zu of %zu faults\n", name, options.frame_targets,
+                      reached, open.size());
+
+        // Random fills of the merged cubes, which keep their SRAM conditions
+        int refills = 0;
+        while (!seeds.empty() && refills < options.frame_refills) {
+          std::vector<int> still;
+          for (int t : open)
+            if (faults.targets[t].status == Class::Sram) still.push_back(t);
+          if (still.empty()) break;
+          std::vector<Pattern> batch;
+          for (int k = 0; k < 64; k++) {
+            Pattern pattern = seeds[next_random(random) % seeds.size()];
+            for (size_t i2 = 0; i2 < framed.inputs.size(); i2++)
+              if (pattern.inputs[i2] < 0) pattern.inputs[i2] = (int8_t)(next_random(random) & 1);
+            for (size_t f = 0; f < framed.flops.size(); f++)
+              if (framed.flops[f].scan && pattern.states[f] < 0) pattern.states[f] = (int8_t)(next_random(random) & 1);
+            batch.push_back(pattern);
+          }
+          Frame frame;
+          simulate_good(framed, make_batch(framed, batch, 0, 64), frame);
+          uint64_t legal = frames.legal(frame, 64);
+          illegal += 64 - __builtin_popcountll(legal);
+          std::vector<uint64_t> masks(still.size(), 0);
+          parallel_for((int)still.size(), options.threads, [&](int i, int thread) {
+            masks[i] = simulators[thread]->detect(frame, frames.site(model, faults, still[i])) & legal;
+          });
+          std::vector<int> credit(64, 0), number(64, -1);
+          for (uint64_t mask : masks)
+            if (mask) credit[lowest_bit(mask)]++;
+          for (int k = 0; k < 64; k++)
+            if (credit[k]) {
+              sequences.push_back(batch[k]);
+              number[k] = (int)sequences.size();
+            }
+          long dropped = 0;
+          for (size_t i = 0; i < still.size(); i++)
+            if (masks[i]) {
+              faults.targets[still[i]].status  = Class::Detected;
+              faults.targets[still[i]].pattern = -number[lowest_bit(masks[i])];
+              dropped++;
+            }
+          refills++;
+          if (dropped < options.stop_share * still.size()) break;
+        }
+        std::printf("%s: %d batches of 64 random fills of %zu merged cubes\n", name, refills, seeds.size());
+        std::printf("%s, SAT: %.0f variables and %.0f clauses a call\n", name,
+                    total.calls ? (double)total.variables / total.calls : 0.0,
+                    total.calls ? (double)total.clauses / total.calls : 0.0);
+      }
+      if (illegal) throw std::runtime_error(std::to_string(illegal) + " two-capture patterns wrote an SRAM");
+      std::printf("%s: %zu patterns\n", name, sequences.size());
+      for (size_t t = 0; t < faults.targets.size(); t++)
+        if (faults.targets[t].status == Class::Detected && faults.targets[t].pattern < 0 && group_of[t] < 0)
+          group_of[t] = (int)group;
+      print_tally(frames.memory == Memory::Zero ? "two captures" : "three captures", faults, seconds_since(start));
+    }
+
+    // Multi-capture patterns are numbered from 1, one-capture ones after them.
+    std::vector<int> group_offset;
+    int offset = 0;
+    for (const auto &group : grouped) {
+      group_offset.push_back(offset);
+      offset += (int)group.size();
+    }
+    for (size_t t = 0; t < faults.targets.size(); t++) {
+      Target &target = faults.targets[t];
+      if (target.status != Class::Detected) continue;
+      if (group_of[t] >= 0) target.pattern = group_offset[group_of[t]] - target.pattern;
+      else if (target.pattern > 0) target.pattern += offset;
+    }
+
     // Faults of the shift path that the chain test missed, again with the
     // first capture pattern's load shifting in during its unload
     if (!patterns.empty()) {
@@ -577,7 +872,10 @@ int main(int argc, char **argv) {
                                         faults.targets[t].status == Class::Open))
           again.push_back((int)t);
       std::vector<std::string> next_load;
-      for (const Chain &chain : model.chains) next_load.push_back(load_string(model, chain, patterns[0]));
+      const Pattern *first = &patterns[0];
+      for (auto group = grouped.rbegin(); group != grouped.rend(); ++group)
+        if (!group->empty()) first = &group->front();
+      for (const Chain &chain : model.chains) next_load.push_back(load_string(model, chain, *first));
       std::vector<char> found = flush_simulate(model, faults, again, options.threads, &next_load);
       long count = 0;
       for (int t : again)
@@ -610,11 +908,11 @@ int main(int argc, char **argv) {
       for (int t : again)
         if (found[t]) {
           faults.targets[t].status  = Class::Detected;
-          faults.targets[t].pattern = (int)n;
+          faults.targets[t].pattern = offset + (int)n;
           faults.targets[t].note.clear();
           count++;
         }
-      std::printf("shift of pattern %zu: %ld of %zu more faults\n", n, count, again.size());
+      std::printf("shift of pattern %zu: %ld of %zu more faults\n", offset + n, count, again.size());
     }
 
     // A bounded run leaves faults untargeted; they count as undetected.
@@ -658,7 +956,9 @@ int main(int argc, char **argv) {
     // ------------------------------------------------------------------------
     mkdir(options.out.c_str(), 0755);
     std::string pattern_path = options.out + "/ttu.patterns";
-    write_patterns(model, patterns, pattern_path, options.netlist);
+    std::vector<const Frames *> models;
+    for (const auto &group : groups) models.push_back(group.get());
+    write_patterns(model, patterns, pattern_path, options.netlist, models, grouped);
     write_faults(model, faults, options.out + "/faults.txt");
     RunFacts facts;
     facts.netlist_path = options.netlist;
@@ -666,16 +966,26 @@ int main(int argc, char **argv) {
     facts.threads      = options.threads;
     facts.sat_bound    = options.random_only ? std::string("none, random patterns only")
                                              : std::to_string(options.conflicts) + " conflicts a SAT call";
+    if (!options.random_only && !groups.empty())
+      facts.sat_bound += ", " + std::to_string(options.frame_conflicts) + " on several frames, " +
+                         std::to_string(options.frame_targets) + " faults for each kind";
     facts.mode         = options.random_only ? "random only" : "random, then SAT on every fault left";
     if (options.max_patterns < (1 << 30)) facts.mode += ", at most " + std::to_string(options.max_patterns) + " patterns";
+    for (size_t group = 0; group < groups.size(); group++) {
+      bool zero = groups[group]->memory == Memory::Zero;
+      facts.mode += zero ? ", two captures with SRAM read data 0 after a read (" : ", three captures that write and read a word (";
+      facts.mode += std::to_string(grouped[group].size()) + " patterns)";
+      facts.multiple += (int)grouped[group].size();
+      facts.extra += (long)grouped[group].size() * (groups[group]->count - 1);
+    }
     facts.seconds = seconds_since(start);
     facts.sram = split;
-    write_coverage(model, faults, (int)patterns.size() + 1, facts, options.out + "/coverage.rpt");
+    write_coverage(model, faults, (int)patterns.size() + facts.multiple + 1, facts, options.out + "/coverage.rpt");
 
     std::string message;
-    int mismatches = check_patterns(model, pattern_path, message);
+    int mismatches = check_patterns(model, pattern_path, message, models);
     std::printf("%sread-back of %s: %zu patterns, %d mismatches\n", message.c_str(), pattern_path.c_str(),
-                patterns.size() + 1, mismatches);
+                patterns.size() + facts.multiple + 1, mismatches);
     long flush_only = 0;
     for (const Target &target : faults.targets)
       flush_only += target.note == "only the chain test could show it, and it did not";

@@ -475,16 +475,41 @@ void Model::levelize() {
   for (size_t g = 0; g < gates.size(); g++)
     for (size_t i = 0; i < gates[g].inputs.size(); i++) loads[gates[g].inputs[i]].push_back({(int)g, (int)i});
 
-  // Pin uses
-  for (Cell &cell : cells) {
-    for (CellPin &pin : cell.pins) {
-      pin.uses.clear();
-      if (pin.output) continue;
-      for (const PinUse &use : loads[pin.net]) {
-        const Gate &gate = gates[use.gate];
-        if (gate.cell >= 0 && &cells[gate.cell] == &cell && gate.role != GateRole::Conjunction) pin.uses.push_back(use);
-      }
+  // Pin uses. A fault on one input pin reaches only the gate inputs of that
+  // pin, never another pin of the cell on the same net.
+  for (Cell &cell : cells)
+    for (CellPin &pin : cell.pins) pin.uses.clear();
+  for (size_t g = 0; g < gates.size(); g++) {
+    const Gate &gate = gates[g];
+    if (gate.cell < 0 || gate.role == GateRole::Conjunction) continue;
+    for (size_t i = 0; i < gate.inputs.size(); i++) {
+      int p = input_pin(gate, (int)i);
+      if (p >= 0) cells[gate.cell].pins[p].uses.push_back({(int)g, (int)i});
     }
+  }
+}
+
+// Cell pin of one gate input, -1 for a net inside the cell model.
+int Model::input_pin(const Gate &gate, int input) const {
+  const Cell &cell = cells[gate.cell];
+  auto named = [&](const std::string &name) {
+    for (size_t p = 0; p < cell.pins.size(); p++)
+      if (!cell.pins[p].output && cell.pins[p].name == name) return (int)p;
+    fail(cell_name(gate.cell) + ": no input pin " + name);
+  };
+  if (!cell.lib) return input;
+  const LibCell &lib = *cell.lib;
+  switch (gate.role) {
+    case GateRole::Logic:
+      return input;
+    case GateRole::Next:
+      return input < (int)lib.data_inputs.size() ? named(lib.data_inputs[input]) : -1;
+    case GateRole::Enable:
+      return named(input == 0 ? lib.enable_pin : lib.test_pin);
+    case GateRole::GatedClock:
+      return input == 0 ? named(lib.clock_pin) : -1;
+    default:
+      return -1;
   }
 }
 

@@ -136,6 +136,7 @@ struct Model {
   int  add_net(const std::string &name, Source kind);
   int  add_gate(int type, const std::vector<int> &inputs, int output, int cell, GateRole role);
   std::string cell_name(int cell) const { return netlist.instances[cells[cell].instance].name; }
+  int  input_pin(const Gate &gate, int input) const;
 
  private:
   void make_cells();

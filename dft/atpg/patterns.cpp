@@ -153,11 +153,15 @@ std::string load_string(const Model &model, const Chain &chain, const Pattern &p
 // Pattern file
 // ----------------------------------------------------------------------------
 void write_patterns(const Model &model, const std::vector<Pattern> &patterns, const std::string &path,
-                    const std::string &netlist_path) {
+                    const std::string &netlist_path, const std::vector<const Frames *> &frames,
+                    const std::vector<std::vector<Pattern>> &groups) {
+  size_t multiple = 0;
+  for (const auto &group : groups) multiple += group.size();
   std::ofstream out(path);
   if (!out) throw std::runtime_error("cannot write " + path);
   std::string base = netlist_path.substr(netlist_path.find_last_of('/') + 1);
-  out << "# scan patterns, stuck-at, one capture a pattern after the chain test\n";
+  if (!multiple) out << "# scan patterns, stuck-at, one capture a pattern after the chain test\n";
+  else out << "# scan patterns, stuck-at, several captures with SRAM read data known, then one capture a pattern\n";
   out << keyword("format") << "ttu-scan-patterns 1\n";
   out << keyword("netlist") << base << " " << sha256_of_file(netlist_path) << "\n";
   out << keyword("cycle_ns") << "5.0\n";
@@ -186,12 +190,46 @@ void write_patterns(const Model &model, const std::vector<Pattern> &patterns, co
     out << keyword("unload") << chain.index << " " << chain_test_unload(model, chain) << "\n";
 
   Frame frame;
+  size_t inputs = model.inputs.size(), outputs = model.outputs.size();
+  size_t number = 1;
+  for (size_t group = 0; group < groups.size(); group++) {
+    const std::vector<Pattern> &sequences = groups[group];
+    const Model &framed = frames.at(group)->model;
+    size_t captures = frames[group]->count;
+    for (size_t first = 0; first < sequences.size(); first += 64) {
+      size_t count = std::min<size_t>(64, sequences.size() - first);
+      simulate_good(framed, make_batch(framed, sequences, first, count), frame);
+      if (frames[group]->legal(frame, (int)count) != (count == 64 ? ~0ull : (1ull << count) - 1))
+        throw std::runtime_error("a multi-capture pattern writes an SRAM that its model holds unwritten");
+      for (size_t k = 0; k < count; k++) {
+        const Pattern &pattern = sequences[first + k];
+        out << keyword("pattern") << number++ << " captures " << captures << "\n";
+        for (const Chain &chain : model.chains)
+          out << keyword("load") << chain.index << " " << load_string(model, chain, pattern) << "\n";
+        for (size_t c = 0; c < captures; c++) {
+          out << keyword("force") << c << " ";
+          for (size_t i = 0; i < inputs; i++) out << (pattern.inputs[c * inputs + i] ? '1' : '0');
+          out << "\n";
+        }
+        for (size_t c = 0; c < captures; c++) {
+          out << keyword("measure") << c << " ";
+          for (size_t o = 0; o < outputs; o++) {
+            int net = framed.outputs[c * outputs + o];
+            out << bit_char(frame.one[net], frame.zero[net], (int)k);
+          }
+          out << "\n";
+        }
+        for (const Chain &chain : model.chains)
+          out << keyword("unload") << chain.index << " " << unload_string(framed, chain, frame, (int)k) << "\n";
+      }
+    }
+  }
   for (size_t first = 0; first < patterns.size(); first += 64) {
     size_t count = std::min<size_t>(64, patterns.size() - first);
     simulate_good(model, make_batch(model, patterns, first, count), frame);
     for (size_t k = 0; k < count; k++) {
       const Pattern &pattern = patterns[first + k];
-      out << keyword("pattern") << first + k + 1 << " captures 1\n";
+      out << keyword("pattern") << multiple + first + k + 1 << " captures 1\n";
       for (const Chain &chain : model.chains)
         out << keyword("load") << chain.index << " " << load_string(model, chain, pattern) << "\n";
       out << keyword("force") << "0 ";
@@ -208,7 +246,8 @@ void write_patterns(const Model &model, const std::vector<Pattern> &patterns, co
 // ----------------------------------------------------------------------------
 // Read-back check
 // ----------------------------------------------------------------------------
-int check_patterns(const Model &model, const std::string &path, std::string &message) {
+int check_patterns(const Model &model, const std::string &path, std::string &message,
+                   const std::vector<const Frames *> &frames) {
   std::ifstream in(path);
   if (!in) {
     message = "cannot open " + path;
@@ -280,17 +319,36 @@ int check_patterns(const Model &model, const std::string &path, std::string &mes
         note("pattern 0 unload " + std::to_string(chain.index));
     }
 
-  // Capture patterns, rebuilt from the file
+  // Capture patterns, rebuilt from the file. A pattern whose model holds
+  // every SRAM unwritten must come before every pattern that may write.
   std::vector<Pattern> patterns;
+  std::vector<size_t> single_number;
+  std::vector<std::vector<Pattern>> sequences(frames.size());
+  std::vector<std::vector<size_t>> double_number(frames.size());
+  bool may_write = false;
   for (size_t n = 1; n < read.size(); n++) {
-    Pattern pattern = empty_pattern(model);
-    const std::string &force = read[n].forces[0];
-    if (force.size() != model.inputs.size()) {
-      note("pattern " + std::to_string(n) + " force width");
-    } else {
-      for (size_t i = 0; i < force.size(); i++) pattern.inputs[i] = force[i] == '1';
-      for (size_t i = 0; i < force.size(); i++)
-        if (model.capture_fixed[i] >= 0 && pattern.inputs[i] != model.capture_fixed[i])
+    int captures = read[n].captures;
+    int group = -1;
+    for (size_t g = 0; g < frames.size(); g++)
+      if (frames[g]->count == captures) group = (int)g;
+    if (captures != 1 && group < 0) {
+      note("pattern " + std::to_string(n) + " has " + std::to_string(captures) + " captures, which no model covers");
+      continue;
+    }
+    bool unwritten = group >= 0 && frames[group]->memory == Memory::Zero;
+    if (unwritten && may_write) note("pattern " + std::to_string(n) + " rests on unwritten SRAMs after a write");
+    if (!unwritten) may_write = true;
+    Pattern pattern = empty_pattern(group >= 0 ? frames[group]->model : model);
+    size_t width = model.inputs.size();
+    for (int c = 0; c < captures; c++) {
+      const std::string &force = read[n].forces[c];
+      if (force.size() != width) {
+        note("pattern " + std::to_string(n) + " force width");
+        continue;
+      }
+      for (size_t i = 0; i < width; i++) pattern.inputs[c * width + i] = force[i] == '1';
+      for (size_t i = 0; i < width; i++)
+        if (model.capture_fixed[i] >= 0 && pattern.inputs[c * width + i] != model.capture_fixed[i])
           note("pattern " + std::to_string(n) + " forces " + model.input_names[i] + " to the wrong value");
     }
     for (const Chain &chain : model.chains) {
@@ -305,14 +363,46 @@ int check_patterns(const Model &model, const std::string &path, std::string &mes
         pattern.states[chain.flops[p]] = (int8_t)(flop.qn_inverts ? value : !value);
       }
     }
-    patterns.push_back(pattern);
+    if (group >= 0) {
+      sequences[group].push_back(pattern);
+      double_number[group].push_back(n);
+    } else {
+      patterns.push_back(pattern);
+      single_number.push_back(n);
+    }
   }
   Frame frame;
+  for (size_t group = 0; group < frames.size(); group++) {
+    const Model &framed = frames[group]->model;
+    size_t captures = frames[group]->count;
+    for (size_t first = 0; first < sequences[group].size(); first += 64) {
+      size_t count = std::min<size_t>(64, sequences[group].size() - first);
+      simulate_good(framed, make_batch(framed, sequences[group], first, count), frame);
+      uint64_t legal = frames[group]->legal(frame, (int)count);
+      for (size_t k = 0; k < count; k++) {
+        Read &r = read[double_number[group][first + k]];
+        if (!((legal >> k) & 1)) note("pattern " + std::to_string(r.number) + " writes an SRAM");
+        size_t outputs = model.outputs.size();
+        for (size_t c = 0; c < captures; c++) {
+          std::string measure;
+          for (size_t o = 0; o < outputs; o++) {
+            int net = framed.outputs[c * outputs + o];
+            measure += bit_char(frame.one[net], frame.zero[net], (int)k);
+          }
+          if (measure != r.measures[(int)c])
+            note("pattern " + std::to_string(r.number) + " measure " + std::to_string(c) + " differs");
+        }
+        for (const Chain &chain : model.chains)
+          if (unload_string(framed, chain, frame, (int)k) != r.unloads[chain.index])
+            note("pattern " + std::to_string(r.number) + " unload " + std::to_string(chain.index) + " differs");
+      }
+    }
+  }
   for (size_t first = 0; first < patterns.size(); first += 64) {
     size_t count = std::min<size_t>(64, patterns.size() - first);
     simulate_good(model, make_batch(model, patterns, first, count), frame);
     for (size_t k = 0; k < count; k++) {
-      Read &r = read[first + k + 1];
+      Read &r = read[single_number[first + k]];
       std::string measure;
       for (int net : model.outputs) measure += bit_char(frame.one[net], frame.zero[net], (int)k);
       if (measure != r.measures[0]) note("pattern " + std::to_string(r.number) + " measure differs");
@@ -430,8 +520,13 @@ void write_coverage(const Model &model, const FaultList &faults, int pattern_cou
   long cycles = (long)model.shift;
   cycles += (long)model.shift;  // pattern 0, no capture
   for (int p = 1; p < pattern_count; p++) cycles += model.shift + 1;
+  cycles += facts.extra;
   std::snprintf(line, sizeof line, "\n%-24s %10d\n", "patterns", pattern_count);
   out << line;
+  if (facts.multiple) {
+    std::snprintf(line, sizeof line, "%-24s %10d\n", "multi-capture patterns", facts.multiple);
+    out << line;
+  }
   std::snprintf(line, sizeof line, "%-24s %10ld\n", "tester cycles", cycles);
   out << line;
   std::snprintf(line, sizeof line, "%-24s %10.1f us\n", "tester time at 200 MHz", cycles * 5.0 / 1000.0);

@@ -5,6 +5,7 @@
 #pragma once
 
 #include "faults.h"
+#include "frames.h"
 #include "model.h"
 #include "simulate.h"
 
@@ -33,13 +34,19 @@ struct RunFacts {
   std::string  sat_bound;
   std::string  mode;
   SramSplit    sram;
+  int          multiple = 0;   // patterns of more than one capture
+  long         extra = 0;      // their captures beyond the first
 };
 
-// Pattern 0 is the chain test; patterns[k] is pattern k + 1.
+// Pattern 0 is the chain test, the multi-capture groups follow it in order,
+// each with its frame model, then the one-capture patterns.
 void write_patterns(const Model &model, const std::vector<Pattern> &patterns, const std::string &path,
-                    const std::string &netlist_path);
-// Simulates every pattern of a written file again; returns mismatches.
-int check_patterns(const Model &model, const std::string &path, std::string &message);
+                    const std::string &netlist_path, const std::vector<const Frames *> &frames = {},
+                    const std::vector<std::vector<Pattern>> &groups = {});
+// Simulates every pattern of a written file again; returns mismatches. A
+// pattern of k > 1 captures is simulated on the frame model of k frames.
+int check_patterns(const Model &model, const std::string &path, std::string &message,
+                   const std::vector<const Frames *> &frames = {});
 void write_faults(const Model &model, const FaultList &faults, const std::string &path);
 void write_coverage(const Model &model, const FaultList &faults, int pattern_count, const RunFacts &facts,
                     const std::string &path);

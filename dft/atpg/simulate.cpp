@@ -87,6 +87,8 @@ FaultSimulator::FaultSimulator(const Model &model) : model(model) {
   zero.assign(nets, 0);
   stamp.assign(nets, 0);
   queued.assign(model.gates.size(), 0);
+  pinned.assign(nets, 0);
+  pinned_value.assign(nets, 0);
   int levels = 0;
   for (const Gate &gate : model.gates) levels = std::max(levels, gate.level + 1);
   buckets.assign(levels, {});
@@ -99,6 +101,7 @@ uint64_t FaultSimulator::detect(const Frame &good, const Site &site, bool macro_
   if (++now == 0) {
     std::fill(stamp.begin(), stamp.end(), 0);
     std::fill(queued.begin(), queued.end(), 0);
+    std::fill(pinned.begin(), pinned.end(), 0);
     now = 1;
   }
   uint8_t watched = ObserveOutput | (macro_pins ? ObserveMacro : 0);
@@ -114,18 +117,23 @@ uint64_t FaultSimulator::detect(const Frame &good, const Site &site, bool macro_
   };
   uint64_t forced_one = site.value ? ~0ull : 0, forced_zero = ~forced_one;
 
-  if (site.net >= 0) {
-    int net = site.net;
-    uint64_t difference = (forced_one ^ good.one[net]) | (forced_zero ^ good.zero[net]);
-    if (!difference) return 0;
+  auto pin = [&](int net, uint8_t value) {
+    pinned[net]       = now;
+    pinned_value[net] = value;
+    uint64_t set_one = value == 1 ? ~0ull : 0, set_zero = value == 0 ? ~0ull : 0;
+    uint64_t difference = (set_one ^ good.one[net]) | (set_zero ^ good.zero[net]);
+    if (!difference) return;
     stamp[net] = now;
-    one[net]   = forced_one;
-    zero[net]  = forced_zero;
-    if (observe[net] & watched) found |= (good.one[net] & forced_zero) | (good.zero[net] & forced_one);
+    one[net]   = set_one;
+    zero[net]  = set_zero;
+    if (observe[net] & watched) found |= (good.one[net] & set_zero) | (good.zero[net] & set_one);
     for (const PinUse &use : model.loads[net]) queue(use.gate);
-  } else {
-    for (const PinUse &use : site.uses) queue(use.gate);
-  }
+  };
+  for (int net : site.unknown) pin(net, 2);
+  if (site.net >= 0) pin(site.net, site.value);
+  for (int net : site.later) pin(net, site.value);
+  for (const PinUse &use : site.uses) queue(use.gate);
+  if (low > high) return found;
 
   uint64_t in_one[16], in_zero[16];
   for (int level = low; level <= high; level++) {
@@ -150,8 +158,9 @@ uint64_t FaultSimulator::detect(const Frame &good, const Site &site, bool macro_
             in_zero[use.input] = forced_zero;
           }
       uint64_t out_one, out_zero;
-      evaluate(model.types[gate.type], in_one, in_zero, out_one, out_zero);
       int out = gate.output;
+      if (pinned[out] == now) continue;
+      evaluate(model.types[gate.type], in_one, in_zero, out_one, out_zero);
       uint64_t difference = (out_one ^ good.one[out]) | (out_zero ^ good.zero[out]);
       if (!difference) continue;
       if (gate.role == GateRole::Next || (observe[out] & watched))

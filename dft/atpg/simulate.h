@@ -42,6 +42,8 @@ class FaultSimulator {
   std::vector<uint64_t>            one, zero;
   std::vector<uint32_t>            stamp;
   std::vector<uint32_t>            queued;
+  std::vector<uint32_t>            pinned;          // nets held by the fault: value 0, 1 or 2 (unknown)
+  std::vector<uint8_t>             pinned_value;
   std::vector<std::vector<int>>    buckets;
   std::vector<uint8_t>             observe;
   uint32_t                         now = 0;

@@ -22,7 +22,8 @@ struct Solver::State {
   std::unique_ptr<z3::context>  context;
   int                           problems = 0;
   std::vector<uint32_t>         good_stamp, faulty_stamp, gate_stamp, useful_stamp, chosen_stamp;
-  std::vector<uint32_t>         traced_good, traced_faulty, observed_stamp, reach_stamp;
+  std::vector<uint32_t>         traced_good, traced_faulty, observed_stamp, reach_stamp, pin_stamp;
+  std::vector<uint8_t>          pin_value;         // 0, 1, or 2 for unknown
   std::vector<std::pair<int, int>> good, faulty;
   std::vector<int>              difference;
   std::vector<uint8_t>          faulty_possible;
@@ -33,8 +34,19 @@ struct Solver::State {
   std::vector<std::vector<int>> clauses;
 };
 
-Solver::Solver(const Model &model, unsigned conflicts) : model(model), conflicts(conflicts), state(new State) {
+Solver::Solver(const Model &model, unsigned conflicts, const std::vector<int8_t> *fixed_inputs,
+               const std::vector<int8_t> *fixed_states)
+    : model(model), conflicts(conflicts), state(new State) {
   int nets = (int)model.netlist.net_names.size();
+  fixed.assign(nets, -1);
+  if (fixed_inputs)
+    for (size_t i = 0; i < model.inputs.size(); i++)
+      if (model.capture_fixed[i] < 0) fixed[model.inputs[i]] = (*fixed_inputs)[i];
+  if (fixed_states)
+    for (size_t f = 0; f < model.flops.size(); f++)
+      if (model.flops[f].scan) fixed[model.flops[f].state] = (*fixed_states)[f];
+  state->pin_stamp.assign(nets, 0);
+  state->pin_value.assign(nets, 0);
   state->good_stamp.assign(nets, 0);
   state->faulty_stamp.assign(nets, 0);
   state->good.assign(nets, {0, 0});
@@ -51,7 +63,8 @@ Solver::Solver(const Model &model, unsigned conflicts) : model(model), conflicts
       if (model.driver[net] >= 0) continue;
       int input = model.net_input[net];
       int flop = model.net_flop[net];
-      if (input >= 0) can[net] = model.capture_fixed[input] < 0 ? 3 : model.capture_fixed[input] ? 2 : 1;
+      if (fixed[net] >= 0) can[net] = fixed[net] ? 2 : 1;
+      else if (input >= 0) can[net] = model.capture_fixed[input] < 0 ? 3 : model.capture_fixed[input] ? 2 : 1;
       else if (net == model.clk || net == model.netlist.constant_zero) can[net] = 1;
       else if (net == model.netlist.constant_one) can[net] = 2;
       else if (flop >= 0 && model.flops[flop].scan) can[net] = 3;
@@ -96,6 +109,7 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     std::fill(s.traced_faulty.begin(), s.traced_faulty.end(), 0);
     std::fill(s.observed_stamp.begin(), s.observed_stamp.end(), 0);
     std::fill(s.reach_stamp.begin(), s.reach_stamp.end(), 0);
+    std::fill(s.pin_stamp.begin(), s.pin_stamp.end(), 0);
     s.now = 1;
   }
   const uint32_t now = s.now;
@@ -128,14 +142,28 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     }
     if (mark_faulty(gate.output)) nets.push_back(gate.output);
   };
-  int site_net = site.net;
-  if (site.net >= 0) {
-    mark_faulty(site.net);
-    nets.push_back(site.net);
-  } else {
-    for (const PinUse &use : site.uses) reach_gate(use.gate);
-    site_net = model.gates[site.uses.at(0).gate].inputs[site.uses[0].input];
+  // Nets the fault holds: the stems at the stuck value, and nets it leaves
+  // unknown. A branch site in two frames has its uses in both.
+  auto pinned = [&](int net) { return s.pin_stamp[net] == now; };
+  std::vector<int> stems;
+  if (site.net >= 0) stems.push_back(site.net);
+  stems.insert(stems.end(), site.later.begin(), site.later.end());
+  for (int net : stems) s.pin_stamp[net] = now, s.pin_value[net] = site.value;
+  for (int net : site.unknown)
+    if (!pinned(net)) s.pin_stamp[net] = now, s.pin_value[net] = 2;
+  std::vector<int> site_nets = stems;
+  if (site.net < 0)
+    for (const PinUse &use : site.uses) {
+      int n = model.gates[use.gate].inputs[use.input];
+      if (std::find(site_nets.begin(), site_nets.end(), n) == site_nets.end()) site_nets.push_back(n);
+    }
+  for (int net : stems) {
+    mark_faulty(net);
+    nets.push_back(net);
   }
+  for (int net : site.unknown)
+    if (mark_faulty(net)) nets.push_back(net);
+  for (const PinUse &use : site.uses) reach_gate(use.gate);
   while (!nets.empty()) {
     int net = nets.back();
     nets.pop_back();
@@ -153,7 +181,7 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
       int net = pending.back();
       pending.pop_back();
       int g = model.driver[net];
-      if (g < 0 || s.gate_stamp[g] != now || s.useful_stamp[g] == now) continue;
+      if (g < 0 || s.gate_stamp[g] != now || s.useful_stamp[g] == now || pinned(net)) continue;
       s.useful_stamp[g] = now;
       useful.push_back(g);
       for (int input : model.gates[g].inputs)
@@ -165,10 +193,12 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
   // on which both machines can be known and differ.
   const std::vector<uint8_t> &can = s.possible[(int)mode];
   uint8_t active = site.value ? 1 : 2;
-  if (!(can[site_net] & active)) return Outcome::Unsatisfied;
+  bool activated = false;
+  for (int net : site_nets) activated |= (can[net] & active) != 0;
+  if (!activated) return Outcome::Unsatisfied;
   std::sort(useful.begin(), useful.end());
   auto faulty_can = [&](int net) {
-    if (net == site.net) return site.value ? (uint8_t)2 : (uint8_t)1;
+    if (pinned(net)) return s.pin_value[net] == 2 ? (uint8_t)0 : s.pin_value[net] ? (uint8_t)2 : (uint8_t)1;
     int g = model.driver[net];
     if (s.faulty_stamp[net] == now && g >= 0 && s.useful_stamp[g] == now) return s.faulty_possible[net];
     return can[net];
@@ -199,7 +229,7 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
   {
     std::vector<int> front, reached;
     if (site.net >= 0) {
-      front.push_back(site.net);
+      front = stems;
     } else {
       for (const PinUse &use : site.uses)
         if (s.useful_stamp[use.gate] == now && can_differ(model.gates[use.gate].output))
@@ -234,7 +264,7 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
       int net = pending.back();
       pending.pop_back();
       int g = model.driver[net];
-      if (g < 0 || s.gate_stamp[g] != now || s.chosen_stamp[g] == now || net == site.net) continue;
+      if (g < 0 || s.gate_stamp[g] != now || s.chosen_stamp[g] == now || pinned(net)) continue;
       s.chosen_stamp[g] = now;
       useful.push_back(g);
       for (int input : model.gates[g].inputs)
@@ -246,7 +276,8 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
   // Good machine: fan-in of the observation points and the site
   bool reads_off_chain = false;
   std::vector<int> pending = observed;
-  pending.push_back(site_net);
+  pending.insert(pending.end(), site_nets.begin(), site_nets.end());
+  pending.insert(pending.end(), held_zero.begin(), held_zero.end());
   std::vector<int> good_gates;
   while (!pending.empty()) {
     int net = pending.back();
@@ -268,7 +299,9 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     int input = model.net_input[net];
     int flop = model.net_flop[net];
     bool free = false, known = false, value = false;
-    if (input >= 0) {
+    if (fixed[net] >= 0) {
+      known = true, value = fixed[net] == 1;
+    } else if (input >= 0) {
       if (model.capture_fixed[input] >= 0) known = true, value = model.capture_fixed[input] == 1;
       else free = true;
     } else if (net == model.clk) {
@@ -304,7 +337,9 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     uint8_t f = s.faulty_possible[model.gates[g].output];
     s.faulty[model.gates[g].output] = {(f & 2) ? fresh() : F, (f & 1) ? fresh() : F};
   }
-  if (site.net >= 0) s.faulty[site.net] = site.value ? std::make_pair(T, F) : std::make_pair(F, T);
+  for (int net : stems) s.faulty[net] = site.value ? std::make_pair(T, F) : std::make_pair(F, T);
+  for (int net : site.unknown)
+    if (s.pin_value[net] == 2) s.faulty[net] = {F, F};
 
   // Gate clauses. A side with one prime needs no term variable.
   auto encode = [&](const Gate &gate, const std::vector<std::pair<int, int>> &in, std::pair<int, int> out) {
@@ -348,13 +383,18 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     encode(gate, in, s.faulty[gate.output]);
   }
 
-  // Activation
-  s.clauses.push_back({site.value ? s.good[site_net].second : s.good[site_net].first});
+  for (int net : held_zero) s.clauses.push_back({s.good[net].second});
+
+  // Activation in either frame
+  {
+    std::vector<int> activation;
+    for (int net : site_nets) activation.push_back(site.value ? s.good[net].second : s.good[net].first);
+    s.clauses.push_back(activation);
+  }
 
   // Difference chain from the site to an observation point. Each differing
   // net must hand the difference on to a gate it feeds, unless observed.
-  std::vector<int> difference_nets;
-  if (site.net >= 0) difference_nets.push_back(site.net);
+  std::vector<int> difference_nets = stems;
   for (int g : useful) difference_nets.push_back(model.gates[g].output);
   for (int net : observed) s.observed_stamp[net] = now;
   for (int net : difference_nets) s.difference[net] = fresh();
@@ -375,7 +415,9 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     s.clauses.push_back(onward);
   }
   if (site.net >= 0) {
-    s.clauses.push_back({s.difference[site.net]});
+    std::vector<int> start;
+    for (int net : stems) start.push_back(s.difference[net]);
+    s.clauses.push_back(start);
   } else {
     std::vector<int> start;
     for (const PinUse &use : site.uses)
@@ -446,10 +488,11 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     }
   }
   if (work.empty()) throw std::runtime_error("solver model detects at no observation point");
+  for (int net : held_zero) work.push_back({net, 0, 0});
   while (!work.empty()) {
     auto [net, machine, value] = work.back();
     work.pop_back();
-    if (machine == 1 && net == site.net) continue;
+    if (machine == 1 && pinned(net)) continue;
     if (machine == 1 && (s.faulty_stamp[net] != now || model.driver[net] < 0 ||
                          s.chosen_stamp[model.driver[net]] != now))
       machine = 0;
@@ -460,8 +503,8 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     if (g < 0) {
       int input = model.net_input[net];
       int flop = model.net_flop[net];
-      if (input >= 0 && model.capture_fixed[input] < 0) cube->inputs.push_back({input, (int8_t)value});
-      else if (flop >= 0 && model.flops[flop].scan) cube->states.push_back({flop, (int8_t)value});
+      if (input >= 0 && model.capture_fixed[input] < 0 && fixed[net] < 0) cube->inputs.push_back({input, (int8_t)value});
+      else if (flop >= 0 && model.flops[flop].scan && fixed[net] < 0) cube->states.push_back({flop, (int8_t)value});
       continue;
     }
     const Gate &gate = model.gates[g];

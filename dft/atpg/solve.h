@@ -48,7 +48,12 @@ struct SolverStatistics {
 class Solver {
  public:
   SolverStatistics statistics;
-  Solver(const Model &model, unsigned conflicts);
+  // fixed_inputs and fixed_states, where given, hold sources at a value in
+  // every problem (-1 free).
+  Solver(const Model &model, unsigned conflicts, const std::vector<int8_t> *fixed_inputs = nullptr,
+         const std::vector<int8_t> *fixed_states = nullptr);
+  // Nets that every solution must hold at a known 0 in the good machine.
+  std::vector<int> held_zero;
   ~Solver();
   // With a limit, only that many observation points nearest the site.
   Outcome solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *facts = nullptr, int limit = 0);
@@ -57,5 +62,6 @@ class Solver {
   struct State;
   const Model             &model;
   unsigned                 conflicts;
+  std::vector<int8_t>      fixed;        // per net, -1 free
   std::unique_ptr<State>   state;
 };

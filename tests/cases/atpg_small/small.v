@@ -3,8 +3,9 @@
 // Two scan flip-flops around a function with a consensus term
 // ============================================================================
 // y = a & c | b & !c, with the redundant consensus term a & b added. Its
-// AND gate stuck at 0 therefore changes nothing.
-module atpg_small (clk, test_mode, scan_en, a, b, c, y, scan_in, scan_out);
+// AND gate stuck at 0 therefore changes nothing. z takes a on both A inputs
+// of one AO21, so either of them stuck at 1 changes nothing either.
+module atpg_small (clk, test_mode, scan_en, a, b, c, y, z, scan_in, scan_out);
   input        clk;
   input        test_mode;
   input        scan_en;
@@ -12,6 +13,7 @@ module atpg_small (clk, test_mode, scan_en, a, b, c, y, scan_in, scan_out);
   input        b;
   input        c;
   output       y;
+  output       z;
   input  [0:0] scan_in;
   output [0:0] scan_out;
 
@@ -23,6 +25,7 @@ module atpg_small (clk, test_mode, scan_en, a, b, c, y, scan_in, scan_out);
   AND2x2_ASAP7_75t_R u_consensus (.A(a), .B(b), .Y(term_ab));
   OR3x1_ASAP7_75t_R  u_sum (.A(term_ac), .B(term_bc), .C(term_ab), .Y(sum));
   BUFx2_ASAP7_75t_R  u_output (.A(sum), .Y(y));
+  AO21x1_ASAP7_75t_R u_shared (.A1(a), .A2(a), .B(c), .Y(z));
 
   XOR2xp5_ASAP7_75t_R u_toggle (.A(a), .B(state_1_n), .Y(toggle));
 
