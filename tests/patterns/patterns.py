@@ -8,6 +8,8 @@
     NETLIST=build/ttu/final.v PATTERNS=build/ttu/patterns/ttu.patterns \\
         python3 tests/patterns/patterns.py
 
+Every SRAM word is set to 0 before the first pattern and before each fault
+injection job, in place of the memory BIST that runs before the scan test.
 FIRST and COUNT bound the proof to a range of patterns. FAULTS names the
 generator's faults.txt and turns the run into fault injection: SAMPLE faults
 of class detected (default 500) and CHAIN_SAMPLE of class chain (default 50),
@@ -40,6 +42,7 @@ SEED         = os.environ.get("SEED", "1")
 TESTBENCH    = Path(__file__).with_name("patterns_tb.sv")
 TOP          = "patterns_tb"
 REPORT_LIMIT = 100
+MEMORY_DEPTH = {"fakeram_256x128": 256, "fakeram7_2048x39": 2048}
 
 FORMAT       = "ttu-scan-patterns 1"
 CYCLE_NS     = "5.0"
@@ -387,7 +390,7 @@ def write_data(patterns, selected, jobs, faults, isolated, work_dir):
         "endpackage\n")
 
 
-def write_ports(patterns, ports, faults, work_dir):
+def write_ports(patterns, ports, faults, memories, work_dir):
     lines = []
     for name, (_, bits, span) in ports.items():
         if name in ("clk", "scan_in", "scan_out"):
@@ -406,6 +409,16 @@ def write_ports(patterns, ports, faults, work_dir):
     if faults:
         connections.append(".fault_on (fault_on)")
     lines.append("  ttu dut (\n    " + ",\n    ".join(connections) + "\n  );")
+    lines.append("")
+    lines.append("  // Every SRAM word at 0, as the memory BIST leaves it before the scan test")
+    lines.append("  task automatic clear_memories();")
+    for depth in sorted({depth for _, depth in memories}):
+        lines.append(f"    for (int word = 0; word < {depth}; word++) begin")
+        for instance, size in memories:
+            if size == depth:
+                lines.append(f"      dut.{instance} .memory[word] = '0;")
+        lines.append("    end")
+    lines.append("  endtask")
     (work_dir / "ports.svh").write_text("\n".join(lines) + "\n")
 
 
@@ -518,7 +531,8 @@ def main():
         problems = {}
 
     write_data(patterns, selected, jobs, faults, bool(FAULTS), WORK_DIR)
-    write_ports(patterns, ports, faults, WORK_DIR)
+    memories = [(name, MEMORY_DEPTH[kind]) for name, (kind, _) in cells.items() if kind in MEMORY_DEPTH]
+    write_ports(patterns, ports, faults, memories, WORK_DIR)
     files = scan_shift.write_models(WORK_DIR) + sorted(scan_shift.OWN_MODELS.glob("*.v"))
     files += [netlist, WORK_DIR / "patterns_pkg.sv", TESTBENCH]
     status, lines, seconds = simulate(files, WORK_DIR)

@@ -173,11 +173,13 @@ module patterns_tb;
     aclk_misses     = 0;
     reported        = 0;
     failed_patterns = 0;
+    clear_memories();
     $display("START");
     $fflush();
 
-    // Each isolated job loads its pattern afresh, captures and unloads it
-    // with a load of zeros, with its fault switched on throughout.
+    // Each isolated job starts from zeroed SRAMs, loads its pattern afresh,
+    // captures and unloads it with a load of zeros, with its fault switched
+    // on throughout.
     if (ISOLATED) begin
       for (int job = 0; job < JOBS; job++) begin
         int pattern;
@@ -189,6 +191,7 @@ module patterns_tb;
           fault_on[fault-1] = 1'b1;
         end
         quiet       = fault > 0;
+        clear_memories();
         job_hard    = 0;
         job_unknown = 0;
         shift(pattern, -1, 1'b0);
