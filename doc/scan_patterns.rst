@@ -46,15 +46,43 @@ pins are held as listed below.
      - pattern
      -
 
-A pattern is a load of 490 shift cycles, one capture cycle and the unload,
-which shifts out during the next pattern's load. In the capture cycle the
-outputs are measured before the capture edge. A clock gate passes that edge
-when its enable or test enable, latched while ``clk`` is low, is 1. A scan
-flip-flop then takes its D input, or its scan input if its scan enable is 1;
-behind a closed gate it holds. The SRAMs write when ``ce_in`` and ``we_in``
+A pattern is a load of 490 shift cycles, one to three capture cycles and
+the unload, which shifts out during the next pattern's load. In each capture
+cycle the outputs are measured before the capture edge. A clock gate passes
+that edge when its enable or test enable, latched while ``clk`` is low, is 1.
+A scan flip-flop then takes its D input, or its scan input if its scan
+enable is 1; behind a closed gate it holds. The SRAMs write when ``ce_in`` and ``we_in``
 are 1 and register their read data when ``ce_in`` is 1 and ``we_in`` is 0.
 Their read data are unknown at the start of every pattern, and the ACLK
 divider register is unknown at all times.
+
+The memory BIST runs in functional mode before the scan test, and its last
+March element leaves every word of all 20 macros at 0 (specification,
+section 6). No SRAM is accessed while ``scan_en`` is 1. The patterns are
+therefore applied in the order listed below, so that the two-capture
+patterns find every word still at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Patterns
+     - Captures
+     - SRAM use
+   * - chain test, pattern 0
+     - 0
+     - none
+   * - read patterns
+     - 2
+     - no write in either capture; a read in the first capture makes the
+       read data known 0 in the second
+   * - write-read patterns
+     - 3
+     - a word written in the first capture and read at the same address in
+       the second is known in the third
+   * - single patterns
+     - 1
+     - free; read data unknown
 
 Pattern 0 is the chain test: no capture, a load of ``0011`` repeated, and an
 unload that is the load seen through each chain.
@@ -65,10 +93,17 @@ unload that is the load seen through each chain.
 Every signal pin of every standard cell carries a stuck-at-0 and a stuck-at-1
 fault, inputs and outputs alike, port buffers, tie cells, hold cells, clock
 buffers and clock gates included. SRAM pins carry none, because the memory
-BIST tests the macros. Faults are collapsed by two rules: faults of one cell
-whose faulty functions are equal, and an output fault with the fault of the
-same value at the only load of a net that is no port. A fault whose faulty
-cell function equals the fault-free one is untestable from the start.
+BIST tests the macros. A fault on an input pin changes that pin alone, also
+where another input of the same cell is on the same net, as synthesis leaves
+two inputs of one term tied together in many AO and OA cells.
+
+Faults are collapsed by two rules: faults of one cell whose faulty functions
+are equal, and an output fault with the fault of the same value at the only
+load of a net that is no port. The functions are compared over the input
+combinations that can occur, in which pins on one net carry one value. A
+fault whose faulty cell function equals the fault-free one there is
+untestable from the start, for example A2 stuck at 1 of an AO32 with A2 and
+A3 on one net.
 
 Every collapsed fault ends in one of the classes listed below.
 
@@ -87,7 +122,7 @@ Every collapsed fault ends in one of the classes listed below.
        data and the divider free and the SRAM inputs observed
    * - sram
      - a test exists only with the SRAM read data known or only at the SRAM
-       inputs
+       inputs, and no multi-capture pattern detects it
    * - off_chain
      - the divider register, the cells that lead only into it or into the
        deselected input of the test clock mux, and faults seen only with the
@@ -221,17 +256,81 @@ fault-simulated against every open fault. The pattern set is then simulated
 in reverse order, and a pattern that detects no fault first is dropped. A last
 forward pass gives each detected fault the first pattern that detects it.
 
-3.7 Checks of a run
+3.7 Patterns of several captures
+--------------------------------
+
+The faults of the sram class need known SRAM read data, which one capture
+never has. For patterns of several captures the capture frame is copied once
+per capture. The next states of one frame are the states of the next, each
+capture's force line drives its own copy of the inputs, the outputs are
+measured in every frame, and the last frame's next states are unloaded. A
+fault sits in every frame at once. The read data of the last frame follow
+from the SRAM model of the pattern kind, as listed below, and are unknown in
+every other case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 10 30 44
+
+   * - Kind
+     - Frames
+     - Read data known
+     - Condition
+   * - read
+     - 2
+     - 0, in frame 2
+     - the SRAM's clock enable and ``ce_in`` are 1 and ``we_in`` is 0 in
+       frame 1, and no read pattern writes an SRAM
+   * - write-read
+     - 3
+     - the data written in frame 1, in frame 3
+     - written in frame 1, read in frame 2, with equal addresses in frames 1
+       and 2
+
+Read patterns rest on the words that the BIST leaves at 0. The generator
+checks that ``ce_in`` of every SRAM is 0 in shift whatever the states hold,
+and holds ``we_in`` of every SRAM at a known 0 in both captures of every
+read pattern. The SAT problem carries that condition and the test cube its
+justification, so random fill cannot break it, and every written read
+pattern is simulated again for it. A fault that can change an SRAM's
+``ce_in``, ``we_in`` or clock enable in any frame may have written a word in
+an earlier pattern, so that SRAM's read data stay unknown in the faulty
+machine of such a fault. Write-read patterns rest on no earlier contents, so
+they may write in any capture.
+
+The faults still in the sram class after the single patterns are targeted,
+except those of the shift path and those classed by the clock rule. Random
+patterns come first, for read patterns with every ``we_in`` held at 0 by one
+cube that a backtrace finds. SAT on the frames follows for each fault left,
+with the merging, random fill and fault simulation of section 3.6. Its
+problems stop at 1,000 conflicts and the step after the first 3,072 faults
+in the list, since problems over several frames are large. Both bounds are
+counts, not times, so that a run repeats exactly at a fixed thread count.
+The merged cubes are then filled at random again, 64 patterns at a time,
+until a batch drops fewer than the random-pattern share of section 3.4, or
+after 64 batches. Random patterns almost
+never give two equal addresses, so write-read patterns come from the cubes
+alone. A fault that no multi-capture pattern detects stays sram.
+
+3.8 Checks of a run
 -------------------
 
 The generator reads its own pattern file back, rebuilds every load and force
-line, simulates them and compares every measure and unload string, and exits
-1 on a mismatch. tests/cases/atpg_small holds a hand-written netlist of two
-scan flip-flops with a redundant consensus term; its run.sh passes when every
-listed fault gets its expected class and a second list with one wrong class
-is seen to mismatch.
+line, simulates them on the model of their number of captures and compares
+every measure and unload string. It also checks that no read pattern writes
+an SRAM or follows a pattern that may write, and exits 1 on a mismatch.
+tests/cases/atpg_small holds a hand-written netlist of two scan flip-flops
+with a redundant consensus term and an AO21 with both A inputs on one net;
+its run.sh passes when every listed fault gets its expected class and a
+second list with one wrong class is seen to mismatch.
 
-3.8 Command
+The gate-level pattern bench (tests/patterns) sets every word of every SRAM
+model to 0 from the testbench before the first pattern and before each fault
+injection job. This stands in for the memory BIST that runs before the scan
+test, which the bench does not simulate. The SRAM models themselves are
+unchanged.
+
+3.9 Command
 -----------
 
 The generator is built with ``g++ -std=c++17 -O2 -pthread dft/atpg/*.cpp -lz3
@@ -256,6 +355,16 @@ options are listed below.
      - shift length when longer than the longest chain
    * - ``--check FILE``
      - only reads a pattern file back and compares it with simulation
+   * - ``--sram KIND``
+     - multi-capture patterns for the sram class: ``unknown`` (none),
+       ``zero`` (read patterns), ``write`` (write-read patterns) or
+       ``zero,write`` (both, in that order); ``write`` by default
+   * - ``--frame-conflicts N``
+     - conflict bound of one SAT problem over several frames (1,000)
+   * - ``--frame-targets N``
+     - faults given to the SAT step of each multi-capture kind (3,072)
+   * - ``--frame-refills N``
+     - most batches of 64 random fills of the merged cubes (64)
    * - ``--top``, ``--liberty-dir``, ``--seed``
      - top module, Liberty folder (default from ``FLOW_HOME``), random seed
 
@@ -314,7 +423,8 @@ The lines of one pattern are listed below.
    * - Line
      - Content
    * - ``pattern N captures K``
-     - number from 0, K capture cycles (0 for the chain test)
+     - number from 0, K capture cycles (0 for the chain test, 2 for a read
+       pattern, 3 for a write-read pattern, 1 otherwise)
    * - ``load C BITS``
      - one per chain, 490 characters; character j is ``scan_in`` in shift
        cycle j
@@ -329,8 +439,10 @@ The lines of one pattern are listed below.
 
 For a chain of length L below 490, load characters 0 to 489-L are padding,
 load character 489-p ends in position p, unload character j shows position
-L-1-j through the inversions, and unload characters from L on are X. After
-the last pattern one more load of zeros carries its unload.
+L-1-j through the inversions, and unload characters from L on are X. The
+capture cycles of one pattern follow each other without a shift, and the
+unload shows the states after the last of them. After the last pattern one
+more load of zeros carries its unload.
 
 4.4 Companion files
 -------------------
@@ -346,9 +458,9 @@ and coverages by class and by unit, the pattern count and the tester time.
 5.1 Coverage
 ------------
 
-The figures below come from the run on the release 1.2 final netlist
-(SHA-256 67b7fa5a...de29d06, 45,764 standard cells), with the command of
-section 3.8 on 8 threads. They rest on the behavioural SRAM models.
+The figures below come from the run of the default command of section 3.9
+on the current final netlist (SHA-256 c1d09850...), on 7 threads of a
+machine shared with other jobs. They rest on the behavioural SRAM models.
 
 .. list-table::
    :header-rows: 1
@@ -358,39 +470,39 @@ section 3.8 on 8 threads. They rest on the behavioural SRAM models.
      - Collapsed
      - Uncollapsed
    * - faults
-     - 198,507
-     - 336,954
+     - 192,107
+     - 339,638
    * - detected
-     - 90,546
-     - 176,547
+     - 96,992
+     - 201,369
    * - chain
-     - 55,042
-     - 59,125
+     - 55,572
+     - 61,981
    * - untestable
-     - 1,732
-     - 2,159
+     - 5,169
+     - 11,187
    * - sram
-     - 50,983
-     - 98,913
+     - 33,920
+     - 64,628
    * - off_chain
      - 9
-     - 15
+     - 19
    * - aborted
-     - 195
-     - 195
+     - 445
+     - 454
    * - test coverage
-     - 73.99%
-     - 70.39%
+     - 81.61%
+     - 80.18%
    * - fault coverage
-     - 73.34%
-     - 69.94%
+     - 79.42%
+     - 77.54%
 
-The run took 1,147 patterns including the chain test, 563,666 tester cycles or
-2,818.3 us at 200 MHz, and 353.3 s on 8 threads of a machine shared with
-other jobs. No SAT problem reached the conflict bound. Four capture patterns
-and the chain test were also simulated at gate level with the kit's cell
-models, 41,214 strobes without a mismatch, and two detected faults forced
-there were seen in the unload of the pattern that the fault list names.
+The run took 1,393 patterns including the chain test, 222 of them of three
+captures, 684,896 tester cycles or 3,424.5 us at 200 MHz, and 536.1 s. The
+bench proved every pattern over 684,896 cycles without a mismatch. It caught
+every fault injected: 500 detected and 50 chain faults with seed 1 and again
+with seed 2, and 500 of the 13,843 faults that the three-capture patterns
+detect, with seed 1.
 
 5.2 By unit
 -----------
@@ -414,136 +526,266 @@ reset. The collapsed faults by unit are listed below.
      - Aborted
      - Test coverage
    * - ingress
-     - 7,394
-     - 2,367
-     - 4,999
+     - 7,444
+     - 2,408
+     - 5,008
      - 28
      - 0
      - 0
      - 100.00%
    * - hash
-     - 9,681
-     - 7,422
-     - 1,719
-     - 516
+     - 9,525
+     - 7,135
+     - 1,732
+     - 654
      - 0
-     - 24
-     - 99.74%
-   * - filter
-     - 16,000
-     - 1,106
-     - 495
-     - 6
-     - 14,392
-     - 1
-     - 10.01%
-   * - table
-     - 18,764
-     - 2,520
-     - 2,803
-     - 16
-     - 13,415
-     - 10
-     - 28.39%
-   * - resolve
-     - 1,813
-     - 656
-     - 558
-     - 2
-     - 597
-     - 0
-     - 67.03%
-   * - action
-     - 9,382
-     - 232
-     - 150
-     - 51
-     - 8,949
-     - 0
-     - 4.09%
-   * - delay
-     - 26,260
-     - 8,482
-     - 17,765
-     - 0
-     - 0
-     - 13
+     - 4
      - 99.95%
-   * - edit
-     - 24,888
-     - 15,657
-     - 9,185
-     - 41
+   * - filter
+     - 15,143
+     - 4,583
+     - 517
+     - 58
+     - 9,985
      - 0
-     - 5
+     - 33.81%
+   * - table
+     - 18,718
+     - 8,454
+     - 2,936
+     - 78
+     - 7,244
+     - 6
+     - 61.11%
+   * - resolve
+     - 1,631
+     - 660
+     - 561
+     - 49
+     - 361
+     - 0
+     - 77.18%
+   * - action
+     - 10,820
+     - 822
+     - 144
+     - 419
+     - 9,433
+     - 2
+     - 9.29%
+   * - delay
+     - 26,296
+     - 8,569
+     - 17,716
+     - 0
+     - 0
+     - 11
+     - 99.96%
+   * - edit
+     - 23,455
+     - 13,643
+     - 9,193
+     - 615
+     - 0
+     - 4
      - 99.98%
    * - lane update
-     - 52,180
-     - 34,141
-     - 8,744
-     - 1,024
-     - 8,262
-     - 9
-     - 83.83%
+     - 49,853
+     - 34,677
+     - 9,048
+     - 2,385
+     - 3,737
+     - 6
+     - 92.11%
    * - counters
-     - 5,629
-     - 4,264
+     - 5,534
+     - 4,075
      - 1,362
-     - 3
+     - 96
      - 0
-     - 0
-     - 100.00%
+     - 1
+     - 99.98%
    * - update
-     - 12,329
-     - 7,976
-     - 4,289
-     - 3
+     - 11,531
+     - 6,607
+     - 4,069
+     - 515
      - 0
-     - 61
-     - 99.51%
+     - 340
+     - 96.91%
    * - register port
-     - 6,546
-     - 4,831
-     - 1,664
-     - 3
+     - 6,305
+     - 4,425
+     - 1,665
+     - 167
      - 0
      - 48
-     - 99.27%
+     - 99.22%
    * - MBIST
-     - 980
-     - 767
-     - 206
-     - 7
+     - 979
+     - 750
+     - 204
+     - 25
      - 0
      - 0
      - 100.00%
    * - clock and reset
-     - 6,661
-     - 125
-     - 1,103
-     - 32
-     - 5,368
-     - 24
-     - 18.52%
+     - 4,873
+     - 184
+     - 1,417
+     - 80
+     - 3,160
+     - 23
+     - 33.40%
 
 The 9 off_chain faults are all in clock and reset.
 
-5.3 What limits the coverage
+5.3 Input-pin faults on shared nets
+-----------------------------------
+
+The first generator listed a pin's uses as every gate input of its cell on
+the pin's net, so a fault on A2 of an AO32 with A2 and A3 on one net was
+simulated, solved and collapsed as A2 and A3 stuck together. The pattern
+bench, which forces only the faulty pin, injected 500 detected faults of a
+release 1.2 fault list and missed 39, every one on such a pin. A pin's uses
+are now the gate inputs of that pin alone, and collapsing compares faulty
+functions only over input combinations that can occur (section 2). The runs
+below are on the current netlist (SHA-256 c1d09850...), with the command of
+section 3.9 and ``--sram unknown``, before and after the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Before
+     - After
+   * - collapsed faults
+     - 197,961
+     - 192,107
+   * - untestable, collapsed
+     - 1,373
+     - 5,169
+   * - untestable, uncollapsed
+     - 1,615
+     - 11,187
+   * - detected, collapsed
+     - 90,598
+     - 83,179
+   * - sram, collapsed
+     - 49,988
+     - 47,763
+   * - test coverage, collapsed
+     - 74.36%
+     - 74.23%
+   * - patterns
+     - 1,197
+     - 1,207
+
+The netlist holds 4,151 cells with two inputs on one net, mostly AO32,
+AO332, OA332 and OA331, with 21,950 pin faults on those inputs. Of the 6,487
+of them that both fault lists name, 2,752 went from detected to untestable,
+1,045 from sram to untestable and 24 from detected to sram. The faults that
+turned untestable are redundant: the cell's output does not depend on the
+faulty pin once its twin carries the same value.
+
+With the change, the bench injected 500 detected and 50 chain faults with
+seed 1 and again with seed 2, and a further 500 of the 2,395 detected faults
+on shared-net pins with seed 1. It caught every one of them, and the proof of
+all 1,207 patterns passed with 593,126 cycles and no mismatch.
+
+5.4 Patterns of several captures
+--------------------------------
+
+Each kind of section 3.7 was run on the current netlist with the command of
+section 3.9 and its ``--sram`` value, with the multi-capture SAT step bound
+to 1,000 conflicts a problem and 240 s, before the random fills of the
+merged cubes were added. The figures are listed below beside the run with
+single patterns only. The runs shared the machine with other jobs, so their
+times are not comparable to the first round's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - Single only
+     - Read
+     - Write-read
+   * - sram faults, collapsed
+     - 47,763
+     - 43,708
+     - 34,046
+   * - detected, collapsed
+     - 83,179
+     - 87,215
+     - 96,866
+   * - test coverage, collapsed
+     - 74.23%
+     - 76.40%
+     - 81.54%
+   * - multi-capture patterns
+     - 0
+     - 27
+     - 184
+   * - patterns in all
+     - 1,207
+     - 1,234
+     - 1,355
+   * - tester time at 200 MHz
+     - 2,965.6 us
+     - 3,032.1 us
+     - 3,330.8 us
+   * - run time, threads
+     - 334.9 s, 8
+     - 769.3 s, 8
+     - 788.2 s, 7
+   * - faults that SAT reached in 240 s
+     - 
+     - 25,600 of 47,697
+     - 1,792 of 47,701
+   * - SAT variables a problem
+     - 
+     - 3,541
+     - 51,601
+
+Read patterns gain little. With every word at 0, no fault on an address or
+write data path can show, and the read data carry a constant that exercises
+only one value of the logic behind them. Holding every ``we_in`` at 0 in both
+frames brings the executor's and the BIST's state logic into each problem,
+and 699 of its 2,287 SAT problems reached the conflict bound. The 176 cubes
+found and one batch of random patterns gave 27 patterns, which detect 4,055
+faults.
+
+Write-read patterns make the written data and the address match visible, so
+address, write data and enable faults show through the read data. Their
+problems span three frames and are large, and in 240 s the solver reached
+only 1,792 faults. Its 285 cubes gave 184 patterns, whose fault simulation
+detected 13,717 sram faults, most of them never targeted. Write-read patterns
+are therefore the default, and the default run of section 5.1 adds the
+random fills of their merged cubes.
+
+Both pattern files passed the bench with zeroed SRAMs: the proof of every
+pattern without a mismatch (606,410 and 666,162 cycles), injection of 500
+detected and 50 chain faults with seeds 1 and 2, and injection of 500 faults
+drawn from those that the multi-capture patterns detect (seeds 1 and 2 for
+read patterns, seed 1 for write-read patterns). Every injected fault was
+caught. The proof of the read patterns without
+zeroed SRAMs failed in 23 of their 27 patterns with 3,856 unknown strobes,
+which shows that their expected values rest on the zeroed words.
+
+5.5 What limits the coverage
 ----------------------------
 
-The sram class holds the coverage below the aim of 98%. Random patterns show
-17,957 of its faults at the SRAM inputs with the read data unknown (address,
-write data, enables and the clock gate enables), 11,095 only through read data
-made known, 7 either way and 21,924 in neither alone. Every sram fault has a
-test once the read data are free and the SRAM inputs are observed, so the
-sram class bounds the test coverage at 99.23%.
-
-A multi-capture pattern can make read data known with the SRAM models as they
-are: it writes a word in the first capture, reads it in the second, which
-loads ``rd_out`` at that edge, and observes the logic behind the read data in
-the third. Three captures are needed because a single-port macro cannot write
-and read in one cycle and its read data are registered. The generator does
-not produce such patterns yet.
+The sram class still holds the coverage below the aim of 98%. Random patterns
+of one capture show 10,250 of its faults at the SRAM inputs with the read data
+unknown (address, write data, enables and the clock gate enables), 6,117
+only through read data made known, 0 either way and 17,553 in neither
+alone. Every sram fault has a test once the read data are free and the SRAM
+inputs are observed, so the sram class bounds the test coverage at 99.76%.
+Write-read patterns reach many of them without a design change, but each
+needs a SAT problem over three frames, and within its time bound the default
+run's solver reached 3,136 of the 47,701 faults targeted.
 
 The design changes that would reach the aim are listed below, with estimated
 sizes. None of them has been built or simulated.
@@ -560,20 +802,20 @@ sizes. None of them has been built or simulated.
      - a mux on each of the 2,204 read-data bits that selects the macro's
        write data while ``test_mode`` is 1
      - about 2,250
-     - most of the 11,095 read-data faults and of the 21,924 that need both,
+     - most of the 6,117 read-data faults and of the 17,553 that need both,
        since write-data faults then show through the read-data logic
    * - observation test points
      - one scan flip-flop per SRAM fed by an XOR tree of its address, enable
        and clock gate enable bits (232 bits in all)
      - about 250
-     - most of the 17,957 faults seen at the SRAM inputs
+     - most of the 10,250 faults seen at the SRAM inputs
    * - divider on a chain
      - a scan flip-flop for the ACLK divider
      - 1
      - 9 faults, 0.005%
 
 The bypass adds a mux to the SRAM read paths of pipeline cycles 3 and 4,
-which the specification names as the known timing risk. Of the 195 aborted
-faults, 179 are scan enable pins stuck at 0 that none of the simulated shifts
-showed, and 16 are scan enable pins stuck at 1 of flip-flops that would then
-capture ``scan_in``, which no capture cycle drives.
+which the specification names as the known timing risk. Of the 445 aborted
+faults, 420 are scan enable pins stuck at 0 that none of the simulated shifts
+showed, 16 are scan enable pins stuck at 1 of flip-flops that would then
+capture ``scan_in``, which no capture cycle drives, and 9 are on other pins.
