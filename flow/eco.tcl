@@ -117,6 +117,56 @@ set held_nets [lsort -unique $held_nets]
 
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+# ACLK divider at the clock root
+# ----------------------------------------------------------------------------
+# The divider register starts the ACLK tree, which has levels of its own, so
+# it is clocked from the root buffer's output (specification, section 7.4).
+# The tree builder takes it for an early sink and may give it a leaf of its
+# own further down: on the layout of run 28 it sat three levels down, and
+# ACLK reached the register port 85 ps after the core's mean arrival at SS.
+# Moved in the tree stage, it changed every later repair (run 32), so it is
+# moved here, where the repairs below see the new ACLK arrival.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+set root_loads [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $root_loads] != 1} {
+    error "eco: the clk input drives [llength $root_loads] pins, not the root buffer alone"
+}
+set root_buffer [[lindex $root_loads 0] getInst]
+set root_net    [[$root_buffer findITerm Y] getNet]
+
+set divider       [$block findInst {u_clock_reset.aclk_divider$_DFF_P_}]
+set divider_clock [$divider findITerm CLK]
+set divider_net   [$divider_clock getNet]
+set divider_nets  [list $root_net]
+set removed_clock_buffers {}
+if {$divider_net ne $root_net} {
+    $divider_clock disconnect
+    $divider_clock connect $root_net
+    while {[llength [$divider_net getITerms]] == 1} {
+        set driver [net_driver $divider_net]
+        if {$driver eq "NULL" || $driver eq $root_buffer} {
+            break
+        }
+        set input_net [[$driver findITerm A] getNet]
+        lappend removed_clock_buffers [$driver getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $divider_net
+        set divider_net $input_net
+    }
+    lappend divider_nets $divider_net
+}
+puts "eco: ACLK divider clocked from [$root_buffer getName], clock buffers removed: $removed_clock_buffers"
+read_sdc $::env(FLOW_SDC)
+
 # The scan output buffers drive the port from the low-threshold set, and the
 # repairs leave them so. The flow's timer counts a scan output's budget
 # from another reference pin than sign-off, and reads its hold 7 to 19 ps
@@ -469,6 +519,9 @@ foreach pin $parser_pins {
 }
 foreach name $scan_in_pins {
     set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects [get_pins $name]]]]
+    dict set touched [$net getName] $net
+}
+foreach net $divider_nets {
     dict set touched [$net getName] $net
 }
 foreach inst $changed {
