@@ -117,56 +117,6 @@ set held_nets [lsort -unique $held_nets]
 
 global_route -start_incremental
 
-# ----------------------------------------------------------------------------
-# ACLK divider at the clock root
-# ----------------------------------------------------------------------------
-# The divider register starts the ACLK tree, which has levels of its own, so
-# it is clocked from the root buffer's output (specification, section 7.4).
-# The tree builder takes it for an early sink and may give it a leaf of its
-# own further down: on the layout of run 28 it sat three levels down, and
-# ACLK reached the register port 85 ps after the core's mean arrival at SS.
-# Moved in the tree stage, it changed every later repair (run 32), so it is
-# moved here, where the repairs below see the new ACLK arrival.
-proc net_driver {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            return [$iterm getInst]
-        }
-    }
-    return "NULL"
-}
-
-set root_loads [[[$block findBTerm clk] getNet] getITerms]
-if {[llength $root_loads] != 1} {
-    error "eco: the clk input drives [llength $root_loads] pins, not the root buffer alone"
-}
-set root_buffer [[lindex $root_loads 0] getInst]
-set root_net    [[$root_buffer findITerm Y] getNet]
-
-set divider       [$block findInst {u_clock_reset.aclk_divider$_DFF_P_}]
-set divider_clock [$divider findITerm CLK]
-set divider_net   [$divider_clock getNet]
-set divider_nets  [list $root_net]
-set removed_clock_buffers {}
-if {$divider_net ne $root_net} {
-    $divider_clock disconnect
-    $divider_clock connect $root_net
-    while {[llength [$divider_net getITerms]] == 1} {
-        set driver [net_driver $divider_net]
-        if {$driver eq "NULL" || $driver eq $root_buffer} {
-            break
-        }
-        set input_net [[$driver findITerm A] getNet]
-        lappend removed_clock_buffers [$driver getName]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $divider_net
-        set divider_net $input_net
-    }
-    lappend divider_nets $divider_net
-}
-puts "eco: ACLK divider clocked from [$root_buffer getName], clock buffers removed: $removed_clock_buffers"
-read_sdc $::env(FLOW_SDC)
-
 # The scan output buffers drive the port from the low-threshold set, and the
 # repairs leave them so. The flow's timer counts a scan output's budget
 # from another reference pin than sign-off, and reads its hold 7 to 19 ps
@@ -263,6 +213,58 @@ unset_dont_touch [get_cells $clock_cells]
 unset_dont_touch [get_nets $held_nets]
 set area_after_sizing [cell_area $block]
 puts [format "eco: cell area %.1f um2 before downsizing, %.1f um2 after" $area_before_sizing $area_after_sizing]
+
+# ----------------------------------------------------------------------------
+# ACLK divider at the clock root
+# ----------------------------------------------------------------------------
+# The divider register starts the ACLK tree, which has levels of its own, so
+# it is clocked from the root buffer's output (specification, section 7.4).
+# The tree builder takes it for an early sink and may give it a leaf of its
+# own further down: on the layout of run 28 it sat three levels down, and
+# ACLK reached the register port 85 ps after the core's mean arrival at SS.
+# Moved in the tree stage, it changed every later repair, and moved ahead of
+# the downsizing step, it let that step resize 4,302 cells, whose reroute
+# left 59 router violations (run 32). It is moved after the downsizing, so
+# that hold repair sees the new ACLK arrival.
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return "NULL"
+}
+
+set root_loads [[[$block findBTerm clk] getNet] getITerms]
+if {[llength $root_loads] != 1} {
+    error "eco: the clk input drives [llength $root_loads] pins, not the root buffer alone"
+}
+set root_buffer [[lindex $root_loads 0] getInst]
+set root_net    [[$root_buffer findITerm Y] getNet]
+
+set divider       [$block findInst {u_clock_reset.aclk_divider$_DFF_P_}]
+set divider_clock [$divider findITerm CLK]
+set divider_net   [$divider_clock getNet]
+set divider_nets  [list $root_net]
+set removed_clock_buffers {}
+if {$divider_net ne $root_net} {
+    $divider_clock disconnect
+    $divider_clock connect $root_net
+    while {[llength [$divider_net getITerms]] == 1} {
+        set driver [net_driver $divider_net]
+        if {$driver eq "NULL" || $driver eq $root_buffer} {
+            break
+        }
+        set input_net [[$driver findITerm A] getNet]
+        lappend removed_clock_buffers [$driver getName]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $divider_net
+        set divider_net $input_net
+    }
+    lappend divider_nets $divider_net
+}
+puts "eco: ACLK divider clocked from [$root_buffer getName], clock buffers removed: $removed_clock_buffers"
+read_sdc $::env(FLOW_SDC)
 
 set hold_worst [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$hold_worst < $hold_margin} {
