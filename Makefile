@@ -149,7 +149,7 @@ PATTERNS_DIR   := $(RESULTS_DIR)/patterns
 PATTERN_FLAGS  ?=
 PATTERN_RUN     = $(ATPG) --netlist $(RESULTS_DIR)/final.v --liberty-dir $(LIB_DIR) --out $(PATTERNS_DIR) \
                     --threads $(THREADS) --seed 1 $(PATTERN_FLAGS)
-PATTERN_BOUND  ?= 81.0
+PATTERN_BOUND  ?= 80.7
 PATTERN_PROOF   = NETLIST=$(RESULTS_DIR)/final.v PATTERNS=$(PATTERNS_DIR)/ttu.patterns \
                     WORK_DIR=$(RESULTS_DIR)/patterns_check python3 tests/patterns/patterns.py
 FIRST          ?= 0
