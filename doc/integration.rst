@@ -4,19 +4,27 @@ Almansa-TTU integration notes
 
 .. figures of the sign-off run recorded in runs/
 
-.. |signoff_run|          replace:: 26
-.. |virus_power|          replace:: 237.1 mW
+.. |signoff_run|          replace:: 33
+.. |virus_power|          replace:: 237.6 mW
 .. |rail_current|         replace:: 339 mA
 .. |bump_current|         replace:: 22.6 mA
-.. |block_drop_pct|       replace:: 1.21%
-.. |block_ir_pct|         replace:: 1.52%
-.. |parent_ir_pct|        replace:: 1.48%
-.. |clk_arrival_slow|     replace:: 306.5 ps
-.. |clk_arrival_typical|  replace:: 227.0 ps
-.. |clk_arrival_fast|     replace:: 181.7 ps
-.. |aclk_arrival_slow|    replace:: 311.0 ps
-.. |aclk_arrival_typical| replace:: 226.1 ps
-.. |aclk_arrival_fast|    replace:: 177.1 ps
+.. |block_drop_pct|       replace:: 1.13%
+.. |block_ir_pct|         replace:: 1.41%
+.. |parent_ir_pct|        replace:: 1.59%
+.. |clk_arrival_slow|     replace:: 300.9 ps
+.. |clk_arrival_typical|  replace:: 223.1 ps
+.. |clk_arrival_fast|     replace:: 178.7 ps
+.. |aclk_arrival_slow|    replace:: 300.9 ps
+.. |aclk_arrival_typical| replace:: 219.5 ps
+.. |aclk_arrival_fast|    replace:: 172.4 ps
+.. |pattern_run|          replace:: 34
+.. |pattern_count|        replace:: 1,408
+.. |pattern_multi|        replace:: 231
+.. |pattern_cycles|       replace:: 692,279
+.. |pattern_time|         replace:: 3,461.4 us
+.. |test_coverage|        replace:: 80.75%
+.. |fault_coverage|       replace:: 78.58%
+.. |sram_faults|          replace:: 35,564
 
 Almansa-TTU, the VLAN tag translation unit, is delivered as one hard block,
 ``ttu``, on ASAP7. It holds two lookup lanes at 1.5 GHz, 20 SRAM macros and an
@@ -475,8 +483,8 @@ The test pins are listed below with their values in each mode.
 
 Scan is full and shifts at 200 MHz. The 7,827 scan flip-flops are stitched by
 placement into 16 chains of about equal length, 489 or 490 flip-flops each.
-The exact lengths and order follow each build and are printed by the scan
-shift test of the delivered netlist. The ACLK divider register is the one
+The exact lengths and order follow each build; the pattern file of section
+7.3 gives them for the delivered netlist. The ACLK divider register is the one
 flip-flop on no chain. It is clocked at the root of the tree, and in test mode
 the mux passes ``clk`` around it. The synchronizer stages of both resets are
 scan flip-flops loaded through their chains.
@@ -522,6 +530,56 @@ While bist_busy is 1, both ``prsL_bubble_req`` are 1 and new headers are
 dropped and counted in ``DROPSL``. A start while the BIST is busy completes
 with OKAY and has no effect, a start during a core reset completes with
 SLVERR, and a core reset aborts a run (the Interface document, section 8).
+
+7.3 Scan patterns
+-----------------
+
+The stuck-at patterns are delivered with the netlist as one text file,
+``ttu.patterns``, in the format of the stuck-at scan tests document, section
+4, with a fault list and a coverage report beside it. A tester applies them
+as follows:
+
+1. Power up with both resets asserted together for 16 ``clk`` cycles
+   (section 6), then hold ``rst_n`` and ``s_axi_aresetn`` at 1 and
+   ``test_mode`` at 1 for the whole test.
+2. Run every tester cycle at 5 ns: the inputs change 0.5 ns into the cycle,
+   the outputs are strobed at 4.5 ns, and ``clk`` rises at the end of the
+   cycle and falls 2.5 ns into the next.
+3. For each pattern in order, shift its load in over 490 cycles with
+   ``scan_en`` at 1 and the file's ``shift_pins`` on every other input, while
+   ``scan_out`` is compared with the previous pattern's unload. Then apply
+   its capture cycles with ``scan_en`` at 0, the force line on the inputs and
+   the measure line compared on the outputs, X as don't care.
+4. After the last pattern, shift 490 more cycles of zeros to unload it.
+
+Pattern 0 is the chain test; a failure there points at the chains, the scan
+enable or the clock rather than at the logic. The figures of the patterns
+are listed below (run |pattern_run|).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Value
+   * - chains and lengths
+     - 16, 13 of 489 and 3 of 490 flip-flops
+   * - patterns, of which three-capture
+     - |pattern_count|, |pattern_multi|
+   * - tester cycles and time at 200 MHz
+     - |pattern_cycles|, |pattern_time|
+   * - stuck-at test coverage, collapsed
+     - |test_coverage|
+   * - stuck-at fault coverage, collapsed
+     - |fault_coverage|
+
+The patterns do not test the SRAMs' insides, which the memory BIST of
+section 7.2 covers; transition and path-delay faults; the ACLK divider
+register, which is on no chain; or the |sram_faults| faults of logic that
+only an SRAM's inputs observe or that only known read data reach, beyond
+those that the three-capture patterns (a write, a read of the same word and
+a capture of the logic behind it) detect. The expected values rest on the
+SRAMs' behavioural models and on zero-delay simulation of the netlist.
 
 8 Views
 =======

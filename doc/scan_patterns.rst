@@ -458,9 +458,9 @@ and coverages by class and by unit, the pattern count and the tester time.
 5.1 Coverage
 ------------
 
-The figures below come from the run of the default command of section 3.9
-on the current final netlist (SHA-256 c1d09850...), on 7 threads of a
-machine shared with other jobs. They rest on the behavioural SRAM models.
+The figures below come from run 33, the default command of section 3.9 run
+by ``make patterns`` on 8 threads on the final netlist of that run (46,428
+standard cells). They rest on the behavioural SRAM models.
 
 .. list-table::
    :header-rows: 1
@@ -471,38 +471,40 @@ machine shared with other jobs. They rest on the behavioural SRAM models.
      - Uncollapsed
    * - faults
      - 192,107
-     - 339,638
+     - 339,314
    * - detected
-     - 96,992
-     - 201,369
+     - 95,320
+     - 199,359
    * - chain
-     - 55,572
-     - 61,981
+     - 55,640
+     - 62,062
    * - untestable
      - 5,169
      - 11,187
    * - sram
-     - 33,920
-     - 64,628
+     - 35,564
+     - 66,277
    * - off_chain
      - 9
-     - 19
+     - 15
    * - aborted
-     - 445
-     - 454
+     - 405
+     - 414
    * - test coverage
-     - 81.61%
-     - 80.18%
+     - 80.75%
+     - 79.67%
    * - fault coverage
-     - 79.42%
-     - 77.54%
+     - 78.58%
+     - 77.04%
 
-The run took 1,393 patterns including the chain test, 222 of them of three
-captures, 684,896 tester cycles or 3,424.5 us at 200 MHz, and 536.1 s. The
-bench proved every pattern over 684,896 cycles without a mismatch. It caught
-every fault injected: 500 detected and 50 chain faults with seed 1 and again
-with seed 2, and 500 of the 13,843 faults that the three-capture patterns
-detect, with seed 1.
+The run gave 1,408 patterns including the chain test, 231 of them of three
+captures, in 692,279 tester cycles or 3,461.4 us at 200 MHz. The SAT step of
+the single patterns gave 28,272 problems to the solver, of which 22,540 were
+satisfied, 5,732 unsatisfied and none reached the bound. The three-capture
+step gave 1,923 problems for the first 3,072 of the 47,701 sram faults: 333
+satisfied, 1,536 unsatisfied and 54 at the bound. The bench proved every
+pattern over 692,279 cycles without a mismatch, and caught each of the 500
+detected and 50 chain faults that it injected with seed 1.
 
 5.2 By unit
 -----------
@@ -535,48 +537,48 @@ reset. The collapsed faults by unit are listed below.
      - 100.00%
    * - hash
      - 9,525
-     - 7,135
-     - 1,732
+     - 7,105
+     - 1,762
      - 654
      - 0
      - 4
      - 99.95%
    * - filter
      - 15,143
-     - 4,583
+     - 4,580
      - 517
      - 58
-     - 9,985
+     - 9,988
      - 0
-     - 33.81%
+     - 33.79%
    * - table
      - 18,718
-     - 8,454
+     - 8,466
      - 2,936
      - 78
-     - 7,244
+     - 7,232
      - 6
-     - 61.11%
+     - 61.17%
    * - resolve
      - 1,631
-     - 660
+     - 570
      - 561
      - 49
-     - 361
+     - 451
      - 0
-     - 77.18%
+     - 71.49%
    * - action
      - 10,820
-     - 822
+     - 820
      - 144
      - 419
-     - 9,433
+     - 9,435
      - 2
-     - 9.29%
+     - 9.27%
    * - delay
      - 26,296
-     - 8,569
-     - 17,716
+     - 8,566
+     - 17,719
      - 0
      - 0
      - 11
@@ -591,12 +593,12 @@ reset. The collapsed faults by unit are listed below.
      - 99.98%
    * - lane update
      - 49,853
-     - 34,677
-     - 9,048
+     - 33,084
+     - 9,080
      - 2,385
-     - 3,737
+     - 5,298
      - 6
-     - 92.11%
+     - 88.83%
    * - counters
      - 5,534
      - 4,075
@@ -607,12 +609,12 @@ reset. The collapsed faults by unit are listed below.
      - 99.98%
    * - update
      - 11,531
-     - 6,607
-     - 4,069
+     - 6,645
+     - 4,071
      - 515
      - 0
-     - 340
-     - 96.91%
+     - 300
+     - 97.28%
    * - register port
      - 6,305
      - 4,425
@@ -631,8 +633,8 @@ reset. The collapsed faults by unit are listed below.
      - 100.00%
    * - clock and reset
      - 4,873
-     - 184
-     - 1,417
+     - 183
+     - 1,418
      - 80
      - 3,160
      - 23
@@ -778,14 +780,14 @@ which shows that their expected values rest on the zeroed words.
 ----------------------------
 
 The sram class still holds the coverage below the aim of 98%. Random patterns
-of one capture show 10,250 of its faults at the SRAM inputs with the read data
-unknown (address, write data, enables and the clock gate enables), 6,117
-only through read data made known, 0 either way and 17,553 in neither
+of one capture show 10,252 of its faults at the SRAM inputs with the read data
+unknown (address, write data, enables and the clock gate enables), 7,769
+only through read data made known, 0 either way and 17,543 in neither
 alone. Every sram fault has a test once the read data are free and the SRAM
-inputs are observed, so the sram class bounds the test coverage at 99.76%.
+inputs are observed, so the sram class bounds the test coverage at 99.78%.
 Write-read patterns reach many of them without a design change, but each
-needs a SAT problem over three frames, and within its time bound the default
-run's solver reached 3,136 of the 47,701 faults targeted.
+needs a SAT problem over three frames, and within its bound the default
+run's solver reached the first 3,072 of the 47,701 faults targeted.
 
 The design changes that would reach the aim are listed below, with estimated
 sizes. None of them has been built or simulated.
@@ -802,20 +804,20 @@ sizes. None of them has been built or simulated.
      - a mux on each of the 2,204 read-data bits that selects the macro's
        write data while ``test_mode`` is 1
      - about 2,250
-     - most of the 6,117 read-data faults and of the 17,553 that need both,
+     - most of the 7,769 read-data faults and of the 17,543 that need both,
        since write-data faults then show through the read-data logic
    * - observation test points
      - one scan flip-flop per SRAM fed by an XOR tree of its address, enable
        and clock gate enable bits (232 bits in all)
      - about 250
-     - most of the 10,250 faults seen at the SRAM inputs
+     - most of the 10,252 faults seen at the SRAM inputs
    * - divider on a chain
      - a scan flip-flop for the ACLK divider
      - 1
      - 9 faults, 0.005%
 
 The bypass adds a mux to the SRAM read paths of pipeline cycles 3 and 4,
-which the specification names as the known timing risk. Of the 445 aborted
-faults, 420 are scan enable pins stuck at 0 that none of the simulated shifts
+which the specification names as the known timing risk. Of the 405 aborted
+faults, 380 are scan enable pins stuck at 0 that none of the simulated shifts
 showed, 16 are scan enable pins stuck at 1 of flip-flops that would then
 capture ``scan_in``, which no capture cycle drives, and 9 are on other pins.

@@ -335,6 +335,47 @@ kept.
      - 0 router, 0 deck
      - 283.2 x 236.0, 63.6% routed
      - 46,509
+   * - 31
+     - 08edf4d
+     - sign-off from a clean clone with the release bars, SIGNOFF PASS;
+       not the release
+     - +14.8
+     - 0
+     - +8.7
+     - 0
+     - 0 router, 0 deck
+     - as run 28
+     - 46,509
+   * - 32a
+     - 08edf4d and a tree stage change
+     - GDS, sign-off timing and electrical groups, not kept
+     - -9.9
+     - -18.3
+     - +10.5
+     - 0
+     - 0 router, deck not run
+     - 283.2 x 236.0, not recorded
+     - 45,810
+   * - 32b
+     - 0dbc2d8
+     - sign-off, SIGNOFF FAIL, not kept
+     - +9.3
+     - 0
+     - +8.4
+     - 0
+     - 59 router, 6 deck
+     - 283.2 x 236.0, not recorded
+     - 46,428
+   * - 33
+     - 9fe210a
+     - sign-off in the project's tree with --record, SIGNOFF PASS
+     - +13.5
+     - 0
+     - +8.3
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, 63.6% routed
+     - 46,428
 
 2 Readings
 ==========
@@ -427,3 +468,42 @@ injection (``make patterns-check``).
      - 1,197
      - every pattern passes; 52 of 500 injected detected faults missed,
        a defect of the fault model
+   * - 30a
+     - before c8451f2, single capture
+     - run 27
+     - 74.23%
+     - 1,207
+     - every pattern passes; every injected fault caught (500 detected and
+       50 chain with seeds 1 and 2, 500 on shared-net pins)
+   * - 30b
+     - before c8451f2, read patterns
+     - run 27
+     - 76.40%
+     - 1,234
+     - every pattern passes with zeroed SRAMs, 23 of 27 read patterns fail
+       without; every injected fault caught
+   * - 30c
+     - before c8451f2, write-read patterns
+     - run 27
+     - 81.54%
+     - 1,355
+     - every pattern passes; every injected fault caught
+   * - 31
+     - c8451f2, 08edf4d
+     - run 27
+     - 81.03%
+     - 1,430
+     - every pattern passes; every injected fault caught (500 detected
+       and 50 chain, seed 1), in the clean-clone run of 08edf4d
+   * - 33
+     - 9fe210a
+     - run 33
+     - 80.75%
+     - 1,408
+     - every pattern passes; every injected fault caught (500 detected
+       and 50 chain, seed 1)
+
+Runs 30a to 30c ran on uncommitted forms of the generator that commit
+c8451f2 holds in its final form: the fault-model fix of run 30a, and the
+read and write-read patterns of runs 30b and 30c, whose SAT step was then
+bound by time and is bound by counts in that commit.
