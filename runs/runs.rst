@@ -376,6 +376,16 @@ kept.
      - 0 router, 0 deck
      - 283.2 x 236.0, 63.6% routed
      - 46,428
+   * - 34
+     - 7b0c092, release 1.3
+     - sign-off from a clean clone, SIGNOFF PASS
+     - +13.5
+     - 0
+     - +8.3
+     - 0
+     - 0 router, 0 deck
+     - as run 33
+     - 46,428
 
 2 Readings
 ==========
@@ -502,6 +512,13 @@ injection (``make patterns-check``).
      - 1,408
      - every pattern passes; every injected fault caught (500 detected
        and 50 chain, seed 1)
+   * - 34
+     - 7b0c092
+     - run 33
+     - 80.75%
+     - 1,408
+     - equal to run 33's file; every pattern passes; every injected fault
+       caught (500 detected and 50 chain, seed 1)
 
 Runs 30a to 30c ran on uncommitted forms of the generator that commit
 c8451f2 holds in its final form: the fault-model fix of run 30a, and the
