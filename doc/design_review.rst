@@ -10,8 +10,11 @@ had no part in it and were given only the requirements and the plan. They
 worked concrete cases through it and reported only faults that they could
 show, each with its failing case. Rows R1 to R15 come from the review of the
 first plan, in which R9 repeats R1. Rows S1 to S6 come from the review of the
-revised plan. The plan was fixed after each review, and the specification and
-the Interface document state the result.
+revised plan. Rows R16 to R19 come from the review of the memory test logic
+of release 1.4, made once by a reviewer given the requirements, the plan and
+the built design, who found these four faults and no change to the function
+with ``test_mode`` at 0. The plan was fixed after each review, and the
+specification and the Interface document state the result.
 
 2 Findings
 ==========
@@ -207,3 +210,56 @@ named.
      - It takes the default action with ``dnL_hit`` at 0, selected at the
        action register from the registered hit bit (section 3.2).
      - ``+test=default``
+   * - R16
+     - In func at SS the worst endpoint of release 1.3, lane 1's first action
+       bank address from its table SRAM, has +13.5 ps. The ``rd_out`` delay
+       is flat with load, so the compare gates, the BIST collar and the long
+       branch to the executor's row registers cost only wire. Behind one mux
+       they all load it, and an SLVT AO22 takes 18 to 21 ps at 0.72 fF and
+       28 to 30 ps at 2.9 fF. The cells on these legs are already SLVT, and
+       useful skew cannot help, since the E3 paths end and the E4 paths
+       start at the same table macro clock pins, and skew stands at 50.1 of
+       60 ps.
+     - critical
+     - A kit-cell mux per branch and bit, so that a lookup mux drives only
+       its logic and the collar, each branch budgeted from the kit's SS
+       Liberty, and the collar's compare split into registered groups. A
+       lookup branch keeps its mux only where a trial placement shows E3 and
+       E4 at 0 ps or better at SS (section 7.5.7).
+     - the budget table (section 7.5.7) and the trial placements, runs 35
+       and 36, and sign-off setup at SS of the release run
+   * - R17
+     - The observe XOR trees had no ``test_mode`` input, so func and the
+       layout timed the action address tap into a leaf register about 75 ps
+       after the address settles, through four XOR levels of 20 to 25 ps. The
+       miss of 10 to 30 ps would have been repaired by upsizing the worst net
+       in the design.
+     - major
+     - Each observe register's input is ANDed with ``test_mode``, so case
+       analysis removes the path in func (section 7.5.3).
+     - sign-off timing in func with no observe register among the
+       endpoints, run 37
+   * - R18
+     - One net, ``access``, drives both ``ce_in`` and the clock gate's
+       enable. An XOR of the two taps is 0 and synthesis removes it, which
+       leaves the ``access`` logic and the gate's enable pin unobserved in
+       all 20 wrappers, some 300 to 450 faults.
+     - major
+     - ``access`` is tapped once, into ``observe[2]`` (section 7.5.3).
+     - the faults on ``access`` classed detected in the coverage report
+       (stuck-at scan tests document)
+   * - R19
+     - The plan counted every bypass fault toward the aim of 98%. A bypass
+       bit adds about 8 collapsed faults, about 17,600 for 2,204 bits. Three
+       a bit are blocked by ``test_mode`` and reach only the BIST (6,612),
+       and the select pin stuck at the memory value (2,204) shows only
+       unknown read data in a capture. Counted as undetected, these alone
+       hold the test coverage near 95.7%.
+     - major
+     - A BIST class, counted as detected only where a fault injection into
+       the BIST run on the netlist catches a drawn sample of it, with the
+       coverage given with and without it. The select faults are aimed at by
+       patterns that write a word, read it and bypass another value. The
+       arithmetic is reworked for the 4,252 muxes built (section 7.5.6).
+     - the coverage report by class, and the BIST injection run
+       (``make patterns-check``)

@@ -467,7 +467,8 @@ The test pins are listed below with their values in each mode.
    * - ``test_mode``
      - 0
      - 1
-     - test clock mux select, feeds ``clk`` to the ACLK domain
+     - test clock mux select, feeds ``clk`` to the ACLK domain, and enables
+       the SRAM read bypass and observe registers
    * - ``scan_en``
      - 0
      - 1 to shift, 0 to capture
@@ -494,6 +495,15 @@ inverters between flip-flops) delivers its data inverted at ``scan_out``, and
 the scan shift test reports which chains do. The SRAMs' chip enables are held
 low while ``scan_en`` is 1, so the SRAMs are neither read nor written in
 shift.
+
+Each SRAM wrapper holds a bypass register, observe registers and the
+collar's group registers on the chains (specification, section 7.5). While
+``test_mode`` is 1 and a wrapper's bypass register holds 1, the wrapper's
+read branches take its write data in place of the macro's output. The write
+data come from registers that the scan load sets. The observe registers
+capture the parity of each half of the macro's address, its enable and its
+write enable. With ``test_mode`` at 0 the bypass is off and the observe
+registers load 0, so the function is that of a block without them.
 
 7.2 Memory BIST
 ---------------
@@ -552,6 +562,21 @@ as follows:
    the measure line compared on the outputs, X as don't care.
 4. After the last pattern, shift 490 more cycles of zeros to unload it.
 
+Each pattern's load also sets the bypass register of every SRAM wrapper. A
+wrapper whose bypass register is loaded with 1 gives its read branches the
+write data of the load in place of the macro's output, so the patterns need
+no SRAM contents known in advance, and the memory BIST need not run before
+the scan test for the branches that have a bypass mux (specification,
+section 7.5). Where a branch keeps its read data direct, patterns that rest
+on the words that the BIST leaves at 0 still need the BIST to run first
+(stuck-at scan tests document, section 1). Patterns that write a word and
+read it back write their own words.
+
+With ``test_mode`` at 1, ``scan_en`` at 0 and every bypass register at 0, as
+after a reset before any scan load, the wrappers read the macros as before.
+The block then runs its function on ``clk`` with the register port clocked
+by ``clk`` (section 5.1).
+
 Pattern 0 is the chain test; a failure there points at the chains, the scan
 enable or the clock rather than at the logic. The figures of the patterns
 are listed below (run |pattern_run|).
@@ -573,13 +598,14 @@ are listed below (run |pattern_run|).
    * - stuck-at fault coverage, collapsed
      - |fault_coverage|
 
-The patterns do not test the SRAMs' insides, which the memory BIST of
-section 7.2 covers; transition and path-delay faults; the ACLK divider
-register, which is on no chain; or the |sram_faults| faults of logic that
-only an SRAM's inputs observe or that only known read data reach, beyond
-those that the three-capture patterns (a write, a read of the same word and
-a capture of the logic behind it) detect. The expected values rest on the
-SRAMs' behavioural models and on zero-delay simulation of the netlist.
+The patterns do not test the SRAMs' insides and the bypass mux legs that
+only the March test reaches, which the memory BIST of section 7.2 covers;
+transition and path-delay faults; the ACLK divider register, which is on no
+chain; or the |sram_faults| faults of logic that only an SRAM's inputs
+observe or that only known read data reach, beyond those that the
+three-capture patterns (a write, a read of the same word and a capture of
+the logic behind it) detect. The expected values rest on the SRAMs'
+behavioural models and on zero-delay simulation of the netlist.
 
 8 Views
 =======

@@ -88,7 +88,8 @@ clock mux, clock buffers and synchronizers sit behind wrappers.
      - ACLK divider, test clock mux, reset synchronizers
    * - ``ttu_sram_256x128``, ``ttu_sram_2048x39``
      - 16, 4
-     - SRAM wrapper with clock gate, access select and BIST compare collar
+     - SRAM wrapper with clock gate, access select, read bypass, observe
+       registers and BIST compare collar
    * - ``ttu_clock_gate``, ``ttu_clock_mux``, ``ttu_clock_buffer``, ``ttu_sync``
      - as needed
      - wrappers of the kit's clock cells and the two-stage synchronizer
@@ -495,10 +496,20 @@ below 256.
      - 2048
 
 The run takes 10 x 2048 = 20,480 cycles (13.7 us at 1.5 GHz) after the drain.
-Each read's data is compared in the wrapper's collar one cycle later, and a
-mismatch sets that macro's sticky fail flag. All flags are cleared when a run
-starts. The last element leaves every macro at zero, so the tables are empty
-after a run. A core reset aborts the BIST.
+Each read's data is compared in the wrapper's collar in the next cycle, at the
+outputs of the read bypass muxes (section 7.5.1). A 256x128 wrapper compares
+both of its read branches, the lookup and the update engine's, and a 2048x39
+wrapper its lookup branch. The compare is split into groups of 32 bits (13
+bits in a 2048x39 wrapper), each group's mismatch is registered, and a
+registered mismatch sets that macro's sticky fail flag in the cycle after.
+The BIST signals done four cycles after the last read, so every flag is set
+before done. All flags are cleared when a run starts. The last element leaves
+every macro at zero, so the tables are empty after a run. A core reset aborts
+the BIST.
+
+In func the bypass is off, so the collar sees the macro's data through the
+muxes, and the March test also covers the mux legs that a scan capture cannot
+reach (section 7.5.6).
 
 7 Clocks, modes and test
 ========================
@@ -590,29 +601,38 @@ Two modes are signed off, as listed below. BIST is part of the func mode.
      - ``clk`` at 200 MHz, which the test clock mux also feeds to the ACLK
        domain and ``aclk_out``
 
+In func, case analysis holds ``test_mode`` and ``scan_en`` at 0, and the
+layout's constraints keep ``test_mode`` at 0. The read bypass muxes then pass
+the macros' data and the observe registers load 0, so neither the bypass legs
+nor the observe registers' inputs are timed at 1.5 GHz (section 7.5).
+
 In shift only ``test_mode`` is held by case analysis. ``scan_en`` stays free, so
 both the shift paths and the capture paths are timed at 200 MHz, including
-the paths between the ACLK domain and the core. The SRAMs' chip enables are
-low while ``scan_en`` is 1.
+the paths between the ACLK domain and the core, the bypass legs and the
+observe registers. The SRAMs' chip enables are low while ``scan_en`` is 1.
+Capture mode, in which the block runs its function with ``test_mode`` at 1
+and ``scan_en`` at 0, falls under the shift mode's timing, and reads the
+macros while the bypass registers are 0 (section 7.5.2).
 
 7.4 Scan
 --------
 
 Scan is full except for the ACLK divider register. Every other flip-flop, the
-register port's included, is replaced by a scan flip-flop after the
-floorplan. The divider register starts the ACLK tree and is clocked at the
-root of the clock tree, ahead of the balanced branches. As a scan flip-flop
-it would take ``scan_en`` and become a port register, clocked far ahead of
-the mean clock arrival in shift mode, and in test mode the test clock mux
-takes its output off the register port's clock. It therefore keeps a
-flip-flop without a scan input and is on no chain. The kit has no scan
-flip-flop with a reset pin, so every reset in the design is synchronous.
+register port's and the test logic's of section 7.5 included, is replaced by a
+scan flip-flop after the floorplan. The divider register starts the ACLK tree
+and is clocked at the root of the clock tree, ahead of the balanced branches.
+As a scan flip-flop it would take ``scan_en`` and become a port register,
+clocked far ahead of the mean clock arrival in shift mode, and in test mode
+the test clock mux takes its output off the register port's clock. It
+therefore keeps a flip-flop without a scan input and is on no chain. The kit
+has no scan flip-flop with a reset pin, so every reset in the design is
+synchronous.
 
-The 7,827 scan flip-flops form 16 chains, from ``scan_in[15:0]`` to
-``scan_out[15:0]``, balanced to within one flip-flop: 13 chains hold 489 and
-3 hold 490. One load takes 490 cycles, or 2.45 us at 200 MHz. The chains are
-stitched by location after global placement and stitched again once the
-clock tree stands. The second stitch orders the flip-flops by the centre of
+The scan flip-flops form 16 chains, from ``scan_in[15:0]`` to
+``scan_out[15:0]``, balanced to within one flip-flop. One load takes as many
+5 ns cycles as the longest chain holds flip-flops. The chains are stitched
+by location after global placement and stitched again once the clock tree
+stands. The second stitch orders the flip-flops by the centre of
 their clock leaf and then by their position within it, so that a link joins
 flip-flops of one leaf where it can and needs no hold cells. Each chain starts
 and ends at the flip-flops nearest its pins. No chain starts or ends on a
@@ -636,6 +656,345 @@ feeds ``clk`` to the register port's tree without the divider, so the
 register port's flip-flops are clocked earlier than in func. The routed
 repair therefore also pads each chain link that misses hold under the shift
 constraints.
+
+7.5 Memory test logic
+---------------------
+
+The stuck-at patterns of release 1.3 reach 80.75% test coverage of the
+collapsed faults, against an aim of 98% (stuck-at scan tests document,
+section 5). The faults left lie around the 20 SRAMs. They are in logic that
+only an SRAM's address, enable or write-data pins would show, or in logic
+that only the read data control, and the read data are unknown in a scan
+capture. Each SRAM wrapper therefore holds test logic that acts only while
+``test_mode`` is 1. Its parts are listed below, with their count in each
+wrapper and in the block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Part
+     - Instance or register
+     - 256x128
+     - 2048x39
+     - Block
+   * - bypass register
+     - ``bypass_enable``
+     - 1
+     - 1
+     - 20
+   * - bypass inverter
+     - ``u_bypass_inverter``
+     - 1
+     - 1
+     - 20
+   * - lookup mux
+     - ``g_bit[b].u_lookup_mux``
+     - 128
+     - 39
+     - 2,204
+   * - update mux
+     - ``g_bit[b].u_update_mux``
+     - 128
+     - 0
+     - 2,048
+   * - observe registers
+     - ``observe[3:0]``
+     - 4
+     - 4
+     - 80
+   * - collar group registers
+     - ``group_fail``
+     - 8
+     - 3
+     - 140
+
+The outline, the pins, the macro places and the power grid of sections 9 and
+10 stay as they are, and the layout is rebuilt from synthesis.
+
+7.5.1 Read bypass
+~~~~~~~~~~~~~~~~~
+
+Each branch of a macro's read data has a mux of its own. The branches are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 20 36
+
+   * - Wrapper
+     - Branch
+     - Mux
+     - Loads of the mux output
+   * - 256x128, filter banks
+     - lookup
+     - ``u_lookup_mux``
+     - counter select and pass decision, collar
+   * - 256x128, filter banks
+     - update engine
+     - ``u_update_mux``
+     - executor's filter row registers, collar
+   * - 256x128, table subtables
+     - lookup
+     - ``u_lookup_mux``
+     - compares, collar
+   * - 256x128, table subtables
+     - update engine
+     - ``u_update_mux``
+     - executor's bucket row registers, collar
+   * - 2048x39, action banks
+     - lookup
+     - ``u_lookup_mux``
+     - action select, collar
+
+Every mux is an instance of the kit's AO22x2_ASAP7_75t_L, one a branch and
+bit, whose output is ``Y = A1 & A2 | B1 & B2``, with the pins listed below.
+The two muxes of one bit have the same inputs, so synthesis would join them
+into one and hang both branches on it again. The instances are therefore
+kept through synthesis. Layout may resize them or change their flavour.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Pin
+     - Net
+   * - A1
+     - the macro's ``rd_out`` bit
+   * - A2
+     - ``bypass_n``
+   * - B1
+     - the wrapper's write data bit
+   * - B2
+     - ``bypass``
+   * - Y
+     - the branch's read data bit
+
+With ``bypass`` at 0 the muxes pass the macro's data. With ``bypass`` at 1
+each branch takes the wrapper's write data, which are the update data while
+``update_enable`` is 1 and the BIST data bit otherwise. Both come only from
+registers, so a bypassed read closes no loop through the lookup logic or the
+update engine. The mux of a lookup branch drives only its own logic and the
+collar, and the long wires to the update engine hang on the update mux
+(section 7.5.7).
+
+7.5.2 Bypass register
+~~~~~~~~~~~~~~~~~~~~~
+
+``bypass`` is ``test_mode`` AND the wrapper's bypass register
+``bypass_enable``, and ``bypass_n`` is its complement from
+``u_bypass_inverter``. The bypass register is a plain register on ``clk``.
+The lane's copy of the core reset clears it, and otherwise it holds its
+value, so only a scan load sets it. Synthesis removes registers that are
+constant from reset, so it carries a keep attribute.
+
+``test_mode`` alone cannot select the bypass. In capture mode the block runs
+its function with ``test_mode`` at 1, ``scan_en`` at 0 and ``clk`` at the scan
+period, which the test clock mux also feeds to the register port. The
+testbench's case of it in ``+test=regs`` inserts a rule and expects lookups
+to hit, which needs the macros' data. After a reset and without a scan load
+the bypass registers are 0, so capture mode reads the macros as func does.
+
+7.5.3 Observe registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Four observe registers in each wrapper, on ``clk`` and on the scan chains,
+take the macro's inputs, as listed below. The address is the macro's
+``addr_in`` after the access select.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Register
+     - 256x128
+     - 2048x39
+   * - ``observe[0]``
+     - ``test_mode`` AND the XOR of address[3:0]
+     - ``test_mode`` AND the XOR of address[4:0]
+   * - ``observe[1]``
+     - ``test_mode`` AND the XOR of address[7:4]
+     - ``test_mode`` AND the XOR of address[10:5]
+   * - ``observe[2]``
+     - ``test_mode`` AND ``access``
+     - ``test_mode`` AND ``access``
+   * - ``observe[3]``
+     - ``test_mode`` AND ``write`` (``we_in``)
+     - ``test_mode`` AND ``write`` (``we_in``)
+
+Every input is ANDed with ``test_mode``, so in func each observe register
+loads 0 and no functional path ends at one. The registers drive nothing and
+carry a keep attribute through synthesis.
+
+A fault that flips an even number of one tree's inputs leaves its parity
+unchanged. The address is therefore split into two trees, so that a fault
+that flips one bit in each half is still seen. ``access`` drives both
+``ce_in`` and the clock gate's enable, and is tapped once, because an XOR of
+two taps of one net is 0 and synthesis removes it (design review, R18). The
+write data are not tapped. With the bypass set, each write data bit already
+reaches both of its muxes (the lookup mux alone in a 2048x39 wrapper), and
+through them the logic behind the branches.
+
+7.5.4 BIST collar
+~~~~~~~~~~~~~~~~~
+
+The collar compares the mux outputs with the expected value, both branches
+in a 256x128 wrapper and the lookup branch in a 2048x39 wrapper. Each branch
+is compared in groups, four of 32 bits in a 256x128 wrapper and three of 13
+bits in a 2048x39 wrapper. Each group's mismatch, qualified by the registered
+check request, is registered in ``group_fail``, which the reset clears. The
+sticky ``bist_fail`` is set from the OR of ``group_fail``, one cycle later
+than in release 1.3. The BIST still signals done four cycles after the last
+read, so every flag is set before done (section 6).
+
+The group registers cut the OR of release 1.3, over 128 (39) inputs, to 32
+(13) inputs, so that the fail flag path takes the mux delay (section 7.5.7).
+
+7.5.5 ACLK divider
+~~~~~~~~~~~~~~~~~~
+
+The ACLK divider register stays off the chains, for the reason given in
+section 7.4. Its faults, and those of the logic that leads only into it, stay
+in the off_chain class of the stuck-at scan tests document, section 2.
+
+7.5.6 Fault accounting
+~~~~~~~~~~~~~~~~~~~~~~
+
+Each mux carries 8 collapsed faults of its 10 pin faults, because A1 and A2
+stuck at 0 are one fault, as are B1 and B2 stuck at 0. In a scan capture with
+the bypass set, A2 is 0 and B2 is 1, and the faults of one mux fall into the
+groups listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 30 32
+
+   * - Faults
+     - Count
+     - In a scan capture
+     - Detected by
+   * - A1/0 (= A2/0), A1/1, B2/1
+     - 3
+     - no effect, blocked by the test-mode pin values and the bypass
+     - the March test in func, through the collar (BIST class)
+   * - A2/1
+     - 1
+     - lets the macro's unknown data through
+     - a pattern that writes a word, reads it and then bypasses another
+       value
+   * - B1/0 (= B2/0), B1/1, Y/0, Y/1
+     - 4
+     - testable
+     - patterns of one capture
+
+The block holds 16 x 128 x 2 + 4 x 39 = 4,252 muxes. Their faults are listed
+below, with their share of about 230,000 collapsed faults in the block, which
+is release 1.3's 192,107 with the muxes and the rest of the test logic added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Faults
+     - Count
+     - Share
+   * - every mux fault
+     - 8 x 4,252 = 34,016
+     - 14.8%
+   * - BIST class
+     - 3 x 4,252 = 12,756
+     - 5.5%
+   * - A2/1, select faults
+     - 4,252
+     - 1.8%
+   * - testable in a capture
+     - 4 x 4,252 = 17,008
+     - 7.4%
+
+Counted as undetected, the BIST class and the select faults together (17,008
+faults, 7.4%) would hold the test coverage to about 92.5% at best, and the
+select faults alone take 1.8% of the 2% that the aim leaves. Each group is
+therefore counted by a rule of its own. The BIST class counts as detected only
+where a fault injection into the BIST run on the final netlist catches every
+fault of a sample drawn from it at random, and the coverage report gives the
+test coverage with the class counted as detected and with it counted as
+undetected. A select fault counts as detected only where a pattern that writes
+a word, reads it and bypasses another value detects it. The scan patterns
+check of section 12.2 runs the injection.
+
+7.5.7 Timing budget
+~~~~~~~~~~~~~~~~~~~
+
+The lookup branches of the filter and table macros start the E3 and E4 paths
+of section 11. The macro's ``rd_out`` delay is flat with load, so in release
+1.3 each branch cost only wire. Behind a mux the branch loads the mux, so each
+branch is budgeted on its own, as listed below. The figures are at SS with a
+late derate of 5%. Release 1.3's slack is that of the worst endpoint of each
+branch in the sign-off layout of run 33. The mux delay is that of
+AO22x2_ASAP7_75t_SL in the kit's SS Liberty, pin A1 to Y at a 10 ps input
+slew, times 1.05, and the expected slack is the difference.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 26 11 19 10 20
+
+   * - Branch
+     - Endpoints
+     - Release 1.3 slack
+     - Mux load
+     - Mux delay
+     - Expected slack
+   * - filter, lookup
+     - counter select and pass decision to the bucket enables and their
+       clock gates (E3)
+     - +15.4 ps
+     - 1.44 fF, one logic input and one collar input
+     - 24.4 ps
+     - -9.0 ps
+   * - table, lookup
+     - compares and priority to the action bank address, enable and
+       selected register (E4)
+     - +13.5 ps
+     - 1.44 fF
+     - 24.4 ps
+     - -10.9 ps
+   * - action, lookup
+     - action register in the resolve stage
+     - +136.4 ps
+     - 1.44 fF
+     - 24.4 ps
+     - +112.0 ps
+   * - filter, update engine
+     - filter row registers
+     - +117.2 ps
+     - 11.52 fF, the wire to the update engine (the ``rd_out`` nets
+       carried 9 to 22 fF of wire in run 33)
+     - 45.4 ps
+     - +71.8 ps
+   * - table, update engine
+     - bucket row registers
+     - +20.5 ps
+     - 11.52 fF
+     - 45.4 ps
+     - -24.9 ps
+   * - collar, each SRAM
+     - fail flag, now the group registers
+     - +15.5 to +20.9 ps
+     - 1.44 fF
+     - 24.4 ps
+     - met, since the group registers cut the 128-input (39-input) OR to
+       32 (13) inputs
+
+The figures leave out that a mux placed near the macro takes the branch's
+wire off ``rd_out``, whose own delay is flat with load, and that repair may
+resize the mux. The trial placements decide.
+
+A lookup branch keeps its mux only where a trial placement shows every E3
+and E4 endpoint at 0 ps or better at SS, with the uncertainty, OCV and SRAM
+derate of section 11. Where a branch cannot keep its mux, its read data stay
+direct and patterns of several captures aim at the logic behind it. Timing
+is a target of this specification and the coverage aim is not, so where the
+two meet on a lookup branch, timing holds.
 
 8 Resets
 ========
@@ -1169,6 +1528,9 @@ estimates that rest on those figures.
        skew 30 + uncertainty 20 = 530 ps, 539 ps with 5% OCV on the logic,
        127 ps to spare
 
+The read bypass muxes of section 7.5 start both SRAM paths, and section
+7.5.7 budgets them against the slack of release 1.3.
+
 Both SRAM paths hold only if no hold buffer sits on their lookup legs and the
 SRAM clocks are balanced to the registers around them. The clock tree stage
 repairs hold with the SRAM address and enable nets held, so the executor and
@@ -1312,8 +1674,10 @@ measure are checked by the project's own scripts, as listed below.
      - final netlist, simulated
      - every stuck-at pattern passes through the chains at gate level, 500
        detected and 50 chain-test faults drawn from the fault list are each
-       caught by the pattern that the list names, and the test coverage is
-       at least the bound that the run records state
+       caught by the pattern that the list names, every fault of a sample
+       drawn from the BIST class and injected into a BIST run is caught
+       (section 7.5.6), and the test coverage is at least the bound that the
+       run records state
 
 ``make signoff`` builds the layout and the hand-off views, runs the sign-off
 command and then every own check, each with its own log. The views stage runs
