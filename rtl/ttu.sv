@@ -270,6 +270,7 @@ module ttu
         .clk                (clk),
         .reset              (core_reset),
         .scan_en            (scan_en),
+        .test_mode          (test_mode),
         .prs_valid          (prs_valid[lane]),
         .prs_window         (prs_window[lane]),
         .prs_port           (prs_port[lane]),

@@ -9,6 +9,7 @@ module ttu_action
   input  logic                           clk,
   input  logic                           reset,
   input  logic                           scan_en,
+  input  logic                           test_mode,
 
   input  logic                           lookup_enable,
   input  logic [ACTION_ADDRESS_BITS-1:0] lookup_address,
@@ -36,6 +37,7 @@ module ttu_action
     .clk            (clk),
     .reset          (reset),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .lookup_enable  (lookup_enable),
     .lookup_address (lookup_address),
     .update_enable  (update_enable),

@@ -10,6 +10,7 @@ module ttu_filter
   input  logic                        lane_clock,
   input  logic                        reset,
   input  logic                        scan_en,
+  input  logic                        test_mode,
 
   input  logic                        filter_lookup,
   input  logic [FILTER_HASH_BITS-1:0] filter_a,
@@ -41,49 +42,56 @@ module ttu_filter
 
   localparam int COUNTERS = ROW_BITS / 4;
 
+  logic [ROW_BITS-1:0] lookup_data_a;
+  logic [ROW_BITS-1:0] lookup_data_b;
+
   // --------------------------------------------------------------------------
   // Banks A and B
   // --------------------------------------------------------------------------
   ttu_sram_256x128 u_bank_a (
-    .clk            (clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .lookup_enable  (filter_lookup),
-    .lookup_address (filter_a[FILTER_HASH_BITS-1:5]),
-    .update_enable  (update_enable_a),
-    .update_write   (update_write_a),
-    .update_address (update_address_a),
-    .update_data    (update_data_a),
-    .bist_enable    (bist_enable),
-    .bist_write     (bist_write),
-    .bist_address   (bist_address),
-    .bist_data      (bist_data),
-    .bist_check     (bist_check),
-    .bist_expect    (bist_expect),
-    .bist_clear     (bist_clear),
-    .read_data      (read_data_a),
-    .bist_fail      (bist_fail[0])
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .lookup_enable    (filter_lookup),
+    .lookup_address   (filter_a[FILTER_HASH_BITS-1:5]),
+    .update_enable    (update_enable_a),
+    .update_write     (update_write_a),
+    .update_address   (update_address_a),
+    .update_data      (update_data_a),
+    .bist_enable      (bist_enable),
+    .bist_write       (bist_write),
+    .bist_address     (bist_address),
+    .bist_data        (bist_data),
+    .bist_check       (bist_check),
+    .bist_expect      (bist_expect),
+    .bist_clear       (bist_clear),
+    .read_data        (lookup_data_a),
+    .update_read_data (read_data_a),
+    .bist_fail        (bist_fail[0])
   );
 
   ttu_sram_256x128 u_bank_b (
-    .clk            (clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .lookup_enable  (filter_lookup),
-    .lookup_address (filter_b[FILTER_HASH_BITS-1:5]),
-    .update_enable  (update_enable_b),
-    .update_write   (update_write_b),
-    .update_address (update_address_b),
-    .update_data    (update_data_b),
-    .bist_enable    (bist_enable),
-    .bist_write     (bist_write),
-    .bist_address   (bist_address),
-    .bist_data      (bist_data),
-    .bist_check     (bist_check),
-    .bist_expect    (bist_expect),
-    .bist_clear     (bist_clear),
-    .read_data      (read_data_b),
-    .bist_fail      (bist_fail[1])
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .lookup_enable    (filter_lookup),
+    .lookup_address   (filter_b[FILTER_HASH_BITS-1:5]),
+    .update_enable    (update_enable_b),
+    .update_write     (update_write_b),
+    .update_address   (update_address_b),
+    .update_data      (update_data_b),
+    .bist_enable      (bist_enable),
+    .bist_write       (bist_write),
+    .bist_address     (bist_address),
+    .bist_data        (bist_data),
+    .bist_check       (bist_check),
+    .bist_expect      (bist_expect),
+    .bist_clear       (bist_clear),
+    .read_data        (lookup_data_b),
+    .update_read_data (read_data_b),
+    .bist_fail        (bist_fail[1])
   );
 
   // --------------------------------------------------------------------------
@@ -115,8 +123,8 @@ module ttu_filter
   for (genvar c = 0; c < COUNTERS; c++) begin : g_counter
     assign select_a[c]  = counter_a == 5'(c);
     assign select_b[c]  = counter_b == 5'(c);
-    assign nonzero_a[c] = |read_data_a[4*c +: 4];
-    assign nonzero_b[c] = |read_data_b[4*c +: 4];
+    assign nonzero_a[c] = |lookup_data_a[4*c +: 4];
+    assign nonzero_b[c] = |lookup_data_b[4*c +: 4];
   end
 
   // --------------------------------------------------------------------------

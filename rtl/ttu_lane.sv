@@ -11,6 +11,7 @@ module ttu_lane
   input  logic                           clk,
   input  logic                           reset,
   input  logic                           scan_en,
+  input  logic                           test_mode,
 
   // --------------------------------------------------------------------------
   // Parser
@@ -219,6 +220,7 @@ module ttu_lane
       .lane_clock       (lane_clock),
       .reset            (lane_reset),
       .scan_en          (scan_en),
+      .test_mode        (test_mode),
       .filter_lookup    (filter_lookup[t]),
       .filter_a         (filter_a[t]),
       .filter_b         (filter_b[t]),
@@ -250,6 +252,7 @@ module ttu_lane
       .lane_clock       (lane_clock),
       .reset            (lane_reset),
       .scan_en          (scan_en),
+      .test_mode        (test_mode),
       .pass             (pass[t]),
       .compare_enable   (compare_enable[t]),
       .key              (key[t]),
@@ -281,6 +284,7 @@ module ttu_lane
       .clk            (clk),
       .reset          (lane_reset),
       .scan_en        (scan_en),
+      .test_mode      (test_mode),
       .lookup_enable  (action_enable[t]),
       .lookup_address (action_address[t]),
       .selected       (selected[t]),

@@ -1,12 +1,13 @@
 // ============================================================================
 // ttu_sram_2048x39.sv
-// 2048x39 SRAM with clock gate, access select and BIST collar
+// 2048x39 SRAM with access select, test logic and BIST collar
 // ============================================================================
 
 module ttu_sram_2048x39 (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
+  input  logic         test_mode,
 
   input  logic         lookup_enable,
   input  logic [10:0]  lookup_address,
@@ -67,8 +68,10 @@ module ttu_sram_2048x39 (
     .gated_clock (ram_clock)
   );
 
+  logic [WIDTH-1:0] ram_data;
+
   fakeram7_2048x39 u_ram (
-    .rd_out  (read_data),
+    .rd_out  (ram_data),
     .addr_in (address),
     .we_in   (write),
     .wd_in   (write_data),
@@ -77,11 +80,72 @@ module ttu_sram_2048x39 (
   );
 
   // --------------------------------------------------------------------------
+  // Read bypass
+  // --------------------------------------------------------------------------
+  // With the bypass set, the read data are the write data, since the
+  // macro's output is unknown in a scan capture. The mux is a kit cell, as
+  // in the 256x128 wrapper, so that its form stays that of the budget.
+
+  // The bypass register is cleared by reset and holds its value, so only a
+  // scan load sets it: with test_mode at 1 and no scan load, the capture
+  // mode of the register port still reads the macro.
+  (* keep *) logic bypass_enable;
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      bypass_enable <= 1'b0;
+    else
+      bypass_enable <= bypass_enable;
+  end
+
+  logic bypass;
+  logic bypass_n;
+
+  assign bypass = test_mode & bypass_enable;
+
+  INVx2_ASAP7_75t_L u_bypass_inverter (
+    .A (bypass),
+    .Y (bypass_n)
+  );
+
+  for (genvar b = 0; b < WIDTH; b++) begin : g_bit
+    AO22x2_ASAP7_75t_L u_lookup_mux (
+      .A1 (ram_data[b]),
+      .A2 (bypass_n),
+      .B1 (write_data[b]),
+      .B2 (bypass),
+      .Y  (read_data[b])
+    );
+  end
+
+  // --------------------------------------------------------------------------
+  // Observation
+  // --------------------------------------------------------------------------
+  // The macro's inputs are seen in scan through these registers. Each is
+  // held at 0 outside test mode, so that none is a functional endpoint.
+  // access is tapped once: it drives ce_in and the clock gate alike.
+  localparam int HALF_ADDRESS = ADDRESS_WIDTH / 2;
+
+  (* keep *) logic [3:0] observe;
+
+  always_ff @(posedge clk) begin
+    observe[0] <= test_mode & ^address[HALF_ADDRESS-1:0];
+    observe[1] <= test_mode & ^address[ADDRESS_WIDTH-1:HALF_ADDRESS];
+    observe[2] <= test_mode & access;
+    observe[3] <= test_mode & write;
+  end
+
+  // --------------------------------------------------------------------------
   // BIST collar
   // --------------------------------------------------------------------------
+  // The read data are compared in three groups of 13 bits that are
+  // registered before the fail flag, so that the bypass mux fits the cycle.
+  // A mismatch reaches the flag one cycle later than the read.
+  localparam int GROUPS     = 3;
+  localparam int GROUP_BITS = WIDTH / GROUPS;
+
   logic check_pending;
   logic expect_value;
-  logic mismatch;
 
   always_ff @(posedge clk) begin
     if (reset)
@@ -91,12 +155,24 @@ module ttu_sram_2048x39 (
     expect_value <= bist_expect;
   end
 
-  assign mismatch = |(read_data ^ {WIDTH{expect_value}});
+  logic [GROUPS-1:0] mismatch;
+  logic [GROUPS-1:0] group_fail;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    assign mismatch[g] = |(read_data[GROUP_BITS*g +: GROUP_BITS] ^ {GROUP_BITS{expect_value}});
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset)
+      group_fail <= '0;
+    else
+      group_fail <= mismatch & {GROUPS{check_pending}};
+  end
 
   always_ff @(posedge clk) begin
     if (reset | bist_clear)
       bist_fail <= 1'b0;
-    else if (check_pending & mismatch)
+    else if (|group_fail)
       bist_fail <= 1'b1;
   end
 

@@ -10,6 +10,7 @@ module ttu_table
   input  logic                           lane_clock,
   input  logic                           reset,
   input  logic                           scan_en,
+  input  logic                           test_mode,
 
   input  logic                           pass,
   input  logic                           compare_enable,
@@ -42,6 +43,9 @@ module ttu_table
 
   localparam int WAYS = ROW_BITS / KEY_BITS;
 
+  logic [ROW_BITS-1:0] lookup_data_0;
+  logic [ROW_BITS-1:0] lookup_data_1;
+
   // --------------------------------------------------------------------------
   // Bucket registers
   // --------------------------------------------------------------------------
@@ -59,45 +63,49 @@ module ttu_table
   // Subtables 0 and 1
   // --------------------------------------------------------------------------
   ttu_sram_256x128 u_subtable_0 (
-    .clk            (clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .lookup_enable  (pass),
-    .lookup_address (bucket_row_0),
-    .update_enable  (update_enable_0),
-    .update_write   (update_write_0),
-    .update_address (update_address_0),
-    .update_data    (update_data_0),
-    .bist_enable    (bist_enable),
-    .bist_write     (bist_write),
-    .bist_address   (bist_address),
-    .bist_data      (bist_data),
-    .bist_check     (bist_check),
-    .bist_expect    (bist_expect),
-    .bist_clear     (bist_clear),
-    .read_data      (read_data_0),
-    .bist_fail      (bist_fail[0])
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .lookup_enable    (pass),
+    .lookup_address   (bucket_row_0),
+    .update_enable    (update_enable_0),
+    .update_write     (update_write_0),
+    .update_address   (update_address_0),
+    .update_data      (update_data_0),
+    .bist_enable      (bist_enable),
+    .bist_write       (bist_write),
+    .bist_address     (bist_address),
+    .bist_data        (bist_data),
+    .bist_check       (bist_check),
+    .bist_expect      (bist_expect),
+    .bist_clear       (bist_clear),
+    .read_data        (lookup_data_0),
+    .update_read_data (read_data_0),
+    .bist_fail        (bist_fail[0])
   );
 
   ttu_sram_256x128 u_subtable_1 (
-    .clk            (clk),
-    .reset          (reset),
-    .scan_en        (scan_en),
-    .lookup_enable  (pass),
-    .lookup_address (bucket_row_1),
-    .update_enable  (update_enable_1),
-    .update_write   (update_write_1),
-    .update_address (update_address_1),
-    .update_data    (update_data_1),
-    .bist_enable    (bist_enable),
-    .bist_write     (bist_write),
-    .bist_address   (bist_address),
-    .bist_data      (bist_data),
-    .bist_check     (bist_check),
-    .bist_expect    (bist_expect),
-    .bist_clear     (bist_clear),
-    .read_data      (read_data_1),
-    .bist_fail      (bist_fail[1])
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (scan_en),
+    .test_mode        (test_mode),
+    .lookup_enable    (pass),
+    .lookup_address   (bucket_row_1),
+    .update_enable    (update_enable_1),
+    .update_write     (update_write_1),
+    .update_address   (update_address_1),
+    .update_data      (update_data_1),
+    .bist_enable      (bist_enable),
+    .bist_write       (bist_write),
+    .bist_address     (bist_address),
+    .bist_data        (bist_data),
+    .bist_check       (bist_check),
+    .bist_expect      (bist_expect),
+    .bist_clear       (bist_clear),
+    .read_data        (lookup_data_1),
+    .update_read_data (read_data_1),
+    .bist_fail        (bist_fail[1])
   );
 
   // --------------------------------------------------------------------------
@@ -121,8 +129,8 @@ module ttu_table
   logic [2*WAYS-1:0] match;
 
   for (genvar w = 0; w < WAYS; w++) begin : g_way
-    assign match[w]        = compare_enable & (read_data_0[KEY_BITS*w +: KEY_BITS] == compare_key);
-    assign match[WAYS + w] = compare_enable & (read_data_1[KEY_BITS*w +: KEY_BITS] == compare_key);
+    assign match[w]        = compare_enable & (lookup_data_0[KEY_BITS*w +: KEY_BITS] == compare_key);
+    assign match[WAYS + w] = compare_enable & (lookup_data_1[KEY_BITS*w +: KEY_BITS] == compare_key);
   end
 
   // --------------------------------------------------------------------------
