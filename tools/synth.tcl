@@ -39,6 +39,9 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # pins that they name.
 set_dont_touch [get_cells -hierarchical {*.u_icg *.u_buffer *.u_mux *.u_select_inverter}]
 
+# The read bypass muxes stay one to a branch, which synthesis would join.
+set_dont_touch [get_cells -hierarchical {*.u_lookup_mux *.u_update_mux *.u_bypass_inverter}]
+
 # The scan stitch moves each scan output's port buffer from its tie cell to
 # the end of a chain.
 set_port_buffer BUFx2_ASAP7_75t_L
