@@ -44,7 +44,7 @@ DROUTE_INPUTS    = $(RESULTS_DIR)/7_groute.odb flow/droute.tcl
 ECO_INPUTS       = $(RESULTS_DIR)/7_route.odb $(RESULTS_DIR)/7_route.spef $(SDC_FILES) flow/eco.tcl flow/hold_repair.tcl \
                    $(wildcard $(STAGE_HOOKS)/hold_repair.tcl)
 VT_INPUTS        = $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco.spef $(SDC_FILES) flow/vt_recover.tcl
-FINAL_INPUTS     = $(RESULTS_DIR)/8_vt.odb flow/final.tcl
+FINAL_INPUTS     = $(RESULTS_DIR)/8_vt.odb flow/final.tcl scripts/check_route.tcl
 TIMING_INPUTS    = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/report_timing.tcl
 VIEWS_INPUTS     = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/views.tcl flow/views_lef.tcl \
                    flow/views_sdc.tcl
@@ -59,6 +59,12 @@ GDS_INPUTS       = $(RESULTS_DIR)/final.def scripts/gds_merge.py
 RCX_RUN          = EXTRACT_DEF=$(RESULTS_DIR)/$(2).def EXTRACT_SPEF=$(RESULTS_DIR)/$(2).spef \
                      $(RCX) -no_init -threads $(THREADS) -exit flow/extract.tcl
 extract          = $(call run_stage,$(1),$(RESULTS_DIR)/$(2).def flow/extract.tcl,$(RESULTS_DIR)/$(2).spef,$(RCX_RUN))
+
+# The final stage fails on any router violation in the final layout. Its DRC
+# report is removed first, so that a report left by an earlier run is never
+# read.
+FINAL_DRC        = $(REPORTS_DIR)/8_final_drc.rpt
+FINAL_RUN        = { rm -f $(FINAL_DRC) && $(PNR_RUN) flow/final.tcl && tclsh scripts/check_route.tcl $(FINAL_DRC); }
 
 VIEW_RUN         = $(PNR_RUN) flow/views.tcl
 SDC_RUN          = $(PNR_RUN) flow/views_sdc.tcl
@@ -89,7 +95,7 @@ vt: eco
 	$(call run_stage,8_vt,$(VT_INPUTS),$(RESULTS_DIR)/8_vt.odb,$(PNR_RUN) flow/vt_recover.tcl)
 
 final: vt
-	$(call run_stage,8_final,$(FINAL_INPUTS),$(RESULTS_DIR)/final.odb,$(PNR_RUN) flow/final.tcl)
+	$(call run_stage,8_final,$(FINAL_INPUTS),$(RESULTS_DIR)/final.odb,$(FINAL_RUN))
 	$(call extract,8_final_rcx,final)
 	$(call run_stage,8_timing_slow,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_slow.rpt,REPORT_CORNER=slow $(PNR_RUN) flow/report_timing.tcl)
 	$(call run_stage,8_timing_fast,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_fast.rpt,REPORT_CORNER=fast $(PNR_RUN) flow/report_timing.tcl)

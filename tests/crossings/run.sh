@@ -3,11 +3,22 @@
 # run.sh
 # Bench runs in both orders of clk into ACLK
 # ============================================================================
-# Usage: run.sh [RUN...]  (from any folder; SIMULATOR names the simulator)
+# Usage: run.sh [--replace FILE]... [RUN...]  (from any folder; SIMULATOR
+# names the simulator). FILE stands in for the design file of its name.
 
 set -euo pipefail
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
+
+replacements=()
+while [ $# -gt 0 ] && [ "$1" = --replace ]; do
+  if [ ! -f "${2:-}" ]; then
+    echo "crossings: replacement '${2:-}' is not a file" >&2
+    exit 2
+  fi
+  replacements+=("$(cd "$(dirname "$2")" && pwd)/$(basename "$2")")
+  shift 2
+done
 
 if [ -z "${SIMULATOR:-}" ]; then
   echo "crossings: SIMULATOR is not set" >&2
@@ -19,13 +30,25 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 # Design and bench files, with the register port behind its stand-in
-sed 's/^module ttu_regs\b/module ttu_regs_core/' rtl/ttu_regs.sv > "$work/ttu_regs_core.sv"
-python3 - "$work" > "$work/files.f" <<'EOF'
+python3 - "$work" "${replacements[@]}" > "$work/files.f" <<'EOF'
 import json
+import os
+import re
 import sys
+work = sys.argv[1]
 design = json.load(open("design.json"))
-files = [f for f in design["files"] if f != "rtl/ttu_regs.sv"]
-files += [sys.argv[1] + "/ttu_regs_core.sv", "tests/crossings/ttu_regs_old_value.sv"]
+files = list(design["files"])
+for replacement in sys.argv[2:]:
+    names = [os.path.basename(f) for f in files]
+    if os.path.basename(replacement) not in names:
+        print(f"crossings: {replacement} replaces no design file", file=sys.stderr)
+        sys.exit(2)
+    files[names.index(os.path.basename(replacement))] = replacement
+regs = next(f for f in files if os.path.basename(f) == "ttu_regs.sv")
+with open(regs) as source, open(work + "/ttu_regs_core.sv", "w") as core:
+    core.write(re.sub(r"^module ttu_regs\b", "module ttu_regs_core", source.read(), flags=re.M))
+files.remove(regs)
+files += [work + "/ttu_regs_core.sv", "tests/crossings/ttu_regs_old_value.sv"]
 files += ["tb/models/" + m for m in ("AO22x2_ASAP7_75t_L.v", "BUFx4_ASAP7_75t_L.v", "ICGx2_ASAP7_75t_L.v",
                                      "INVx2_ASAP7_75t_L.v", "fakeram7_2048x39.v", "fakeram_256x128.v")]
 files += design["bench"]["files"]
@@ -60,10 +83,12 @@ for run in "${runs[@]}"; do
       failures=$((failures + 1))
     fi
     printf '%-22s %-6s %s\n' "$name" "$order" "$verdict"
+    # A run without bench errors, such as one that did not compile, shows its
+    # last lines instead.
     if [ "$verdict" = FAIL ]; then
-      grep -E '^ERROR' "$log" | head -n 5 | sed 's/^/    /'
+      { grep -m 5 -E '^ERROR' "$log" || tail -n 5 "$log"; } | sed 's/^/    /'
     fi
-    grep -E '^CROSSING [a-z_]+ +changed' "$log" | sed "s/^CROSSING /$order /" >> "$work/crossings.txt"
+    { grep -E '^CROSSING [a-z_]+ +changed' "$log" || true; } | sed "s/^CROSSING /$order /" >> "$work/crossings.txt"
   done
 done
 
