@@ -52,6 +52,12 @@ HOLD_CELLS      := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L H
 # sign-off runs.
 RCX             := openroad
 
+# The final layout is timed by OpenROAD's timer, the one that sign-off runs.
+# The place-and-route tool's own timer takes another register as the mean
+# clock arrival for the port budgets, 42 ps earlier at SS in run 35, and
+# read the scan outputs 35 ps worse than sign-off.
+TIMER           := openroad
+
 # Every flip-flop needs a scan twin with the same pins, and scan flip-flops
 # come only from the swap. The fractional drive cells are left out to ease
 # routing congestion, as the kit's own flow does.

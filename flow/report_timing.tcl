@@ -22,7 +22,7 @@ foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILE
 foreach lib [concat $libraries $::env(MACRO_LIB_FILES)] {
     read_liberty $lib
 }
-read_db $results/final.odb
+read_def $results/final.def
 read_spef $results/final.spef
 
 set ::clock_tree_built 1

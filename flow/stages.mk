@@ -45,7 +45,7 @@ ECO_INPUTS       = $(RESULTS_DIR)/7_route.odb $(RESULTS_DIR)/7_route.spef $(SDC_
                    $(wildcard $(STAGE_HOOKS)/hold_repair.tcl)
 VT_INPUTS        = $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco.spef $(SDC_FILES) flow/vt_recover.tcl
 FINAL_INPUTS     = $(RESULTS_DIR)/8_vt.odb flow/final.tcl scripts/check_route.tcl
-TIMING_INPUTS    = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/report_timing.tcl
+TIMING_INPUTS    = $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/report_timing.tcl
 VIEWS_INPUTS     = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/views.tcl flow/views_lef.tcl \
                    flow/views_sdc.tcl
 COPY_INPUTS      = $(RESULTS_DIR)/final.spef $(RESULTS_DIR)/final.gds
@@ -66,6 +66,7 @@ extract          = $(call run_stage,$(1),$(RESULTS_DIR)/$(2).def flow/extract.tc
 FINAL_DRC        = $(REPORTS_DIR)/8_final_drc.rpt
 FINAL_RUN        = { rm -f $(FINAL_DRC) && $(PNR_RUN) flow/final.tcl && tclsh scripts/check_route.tcl $(FINAL_DRC); }
 
+TIMER_RUN        = $(TIMER) -no_init -threads $(THREADS) -exit
 VIEW_RUN         = $(PNR_RUN) flow/views.tcl
 SDC_RUN          = $(PNR_RUN) flow/views_sdc.tcl
 COPY_RUN         = cp $(RESULTS_DIR)/final.spef $(VIEWS_DIR)/ttu.spef && cp $(RESULTS_DIR)/final.gds $(VIEWS_DIR)/ttu.gds
@@ -97,8 +98,8 @@ vt: eco
 final: vt
 	$(call run_stage,8_final,$(FINAL_INPUTS),$(RESULTS_DIR)/final.odb,$(FINAL_RUN))
 	$(call extract,8_final_rcx,final)
-	$(call run_stage,8_timing_slow,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_slow.rpt,REPORT_CORNER=slow $(PNR_RUN) flow/report_timing.tcl)
-	$(call run_stage,8_timing_fast,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_fast.rpt,REPORT_CORNER=fast $(PNR_RUN) flow/report_timing.tcl)
+	$(call run_stage,8_timing_slow,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_slow.rpt,REPORT_CORNER=slow $(TIMER_RUN) flow/report_timing.tcl)
+	$(call run_stage,8_timing_fast,$(TIMING_INPUTS),$(REPORTS_DIR)/8_final_timing_fast.rpt,REPORT_CORNER=fast $(TIMER_RUN) flow/report_timing.tcl)
 
 # The extraction rules are the same at every corner, so one SPEF serves all.
 views: $(VIEWS_NEEDS)
