@@ -3,7 +3,9 @@
 // 256x128 SRAM with access select, test logic and BIST collar
 // ============================================================================
 
-module ttu_sram_256x128 (
+module ttu_sram_256x128 #(
+  parameter bit LOOKUP_BYPASS = 1'b1
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         scan_en,
@@ -88,6 +90,8 @@ module ttu_sram_256x128 (
   // update branches have a mux each, so that the lookup mux drives only the
   // lookup logic and the collar, not the long wires to the update engine.
   // The muxes are kit cells because synthesis joins equal logic into one.
+  // A table subtable's lookup branch has no mux: its compares reach the
+  // action bank's address in cycle 4, which the mux's delay would miss.
 
   // The bypass register is cleared by reset and holds its value, so only a
   // scan load sets it: with test_mode at 1 and no scan load, the capture
@@ -112,13 +116,17 @@ module ttu_sram_256x128 (
   );
 
   for (genvar b = 0; b < WIDTH; b++) begin : g_bit
-    AO22x2_ASAP7_75t_L u_lookup_mux (
-      .A1 (ram_data[b]),
-      .A2 (bypass_n),
-      .B1 (write_data[b]),
-      .B2 (bypass),
-      .Y  (read_data[b])
-    );
+    if (LOOKUP_BYPASS) begin : g_lookup
+      AO22x2_ASAP7_75t_L u_lookup_mux (
+        .A1 (ram_data[b]),
+        .A2 (bypass_n),
+        .B1 (write_data[b]),
+        .B2 (bypass),
+        .Y  (read_data[b])
+      );
+    end else begin : g_direct
+      assign read_data[b] = ram_data[b];
+    end
 
     AO22x2_ASAP7_75t_L u_update_mux (
       .A1 (ram_data[b]),

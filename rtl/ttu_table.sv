@@ -62,7 +62,9 @@ module ttu_table
   // --------------------------------------------------------------------------
   // Subtables 0 and 1
   // --------------------------------------------------------------------------
-  ttu_sram_256x128 u_subtable_0 (
+  ttu_sram_256x128 #(
+    .LOOKUP_BYPASS (1'b0)
+  ) u_subtable_0 (
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
@@ -85,7 +87,9 @@ module ttu_table
     .bist_fail        (bist_fail[0])
   );
 
-  ttu_sram_256x128 u_subtable_1 (
+  ttu_sram_256x128 #(
+    .LOOKUP_BYPASS (1'b0)
+  ) u_subtable_1 (
     .clk              (clk),
     .reset            (reset),
     .scan_en          (scan_en),
