@@ -207,10 +207,28 @@ repair_timing -setup -setup_margin $setup_margin
 # SRAM's read data to the next SRAM's gate enable, address or enable, so an
 # SRAM clocked early loses that much on its inputs. Where an SRAM's inputs
 # have less slack than its outputs, buffers ahead of its gate's clock pin
-# move both by half the difference.
+# move both by half the difference. No SRAM clock pin moves later than the
+# earliest sink of the tree plus the tree's own skew target less 5 ps, so
+# that the moves stay inside the 60 ps skew limit: in run 35 they took the
+# action banks 56 ps later and the routed skew to 75.7 ps.
 set skew_buffer  BUFx4_ASAP7_75t_L
 set skew_step    5.0        ;# ps, least move worth a buffer
 set skew_limit   80.0       ;# ps, most added to one SRAM
+set skew_window  [expr {$tree_skew - 5.0}]
+
+# The ACLK divider register, clocked at the root, is no sink of the tree.
+set earliest_sink Inf
+foreach pin [all_registers -clock_pins] {
+    if {[string match *aclk_divider* [get_full_name [$pin instance]]]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne "" && $arrival < $earliest_sink} {
+        set earliest_sink $arrival
+    }
+}
+set latest_allowed [expr {$earliest_sink + $skew_window}]
+puts "cts: earliest clock sink [format %.1f $earliest_sink] ps, SRAM clock pins held to [format %.1f $latest_allowed] ps"
 
 proc worst_pin_slack {pins} {
     set worst Inf
@@ -256,8 +274,8 @@ foreach inst [$block getInsts] {
     set clock   [get_pins $name/clk]
     set input_slack  [worst_pin_slack $inputs]
     set output_slack [worst_pin_slack $outputs]
-    set wanted [expr {min($skew_limit, ($output_slack - $input_slack) / 2)}]
     set start  [get_property $clock arrival_max_rise]
+    set wanted [expr {min($skew_limit, ($output_slack - $input_slack) / 2, $latest_allowed - $start)}]
     set moved  0.0
     set added  0
     while {$input_slack < 0 && $wanted - $moved >= $skew_step && $added < 8} {
@@ -267,6 +285,22 @@ foreach inst [$block getInsts] {
         set moved [expr {[get_property $clock arrival_max_rise] - $start}]
         incr added
         incr skew_buffers
+    }
+
+    # A buffer that took the pin past the window comes out again.
+    if {$added > 0 && [get_property $clock arrival_max_rise] > $latest_allowed} {
+        set gate_pin  [$gate findITerm CLK]
+        set late_net  [$gate_pin getNet]
+        set buffer    [[$late_net getFirstOutput] getInst]
+        set early_net [[$buffer findITerm A] getNet]
+        $gate_pin disconnect
+        $gate_pin connect $early_net
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $late_net
+        estimate_parasitics -placement
+        set moved [expr {[get_property $clock arrival_max_rise] - $start}]
+        incr added -1
+        incr skew_buffers -1
     }
     puts $skew_file [format "%-58s %8.1f %8.1f %8.1f %8d" $name $input_slack $output_slack $moved $added]
 }
