@@ -23,7 +23,7 @@ proc master_area {master} {
 }
 
 # ----------------------------------------------------------------------------
-# Outline from the netlist's area
+# Netlist's area in the frozen outline
 # ----------------------------------------------------------------------------
 set db           [ord::get_db]
 set cell_area    0.0
@@ -46,22 +46,16 @@ foreach inst [$block getInsts] {
   set scan_area [expr {$scan_area + $area}]
 }
 
-# Taps depend on the outline, so the outline is solved twice.
 set tap_area  [master_area [$db findMaster $tap_master]]
-set taps      0
-for {set pass 0} {$pass < 2} {incr pass} {
-  set total       [expr {$scan_area + $macro_area + $taps * $tap_area}]
-  set core_height [expr {sqrt($total / $core_utilization / $core_aspect)}]
-  set core_height [expr {round($core_height / $row_height) * $row_height}]
-  set core_width  [expr {round($core_aspect * $core_height / $site_width) * $site_width}]
-  set rows        [expr {round($core_height / $row_height)}]
-  set taps        [expr {$rows * (int($core_width / $tap_distance / 2) + 1)}]
-}
+set rows      [expr {round($core_height / $row_height)}]
+set taps      [expr {$rows * (int($core_width / $tap_distance / 2) + 1)}]
+set total     [expr {$scan_area + $macro_area + $taps * $tap_area}]
 
 puts [format "Synthesized cell area   %10.1f um2" $cell_area]
 puts [format "Cell area after scan    %10.1f um2" $scan_area]
 puts [format "Macro area              %10.1f um2 (%d macros)" $macro_area [llength $macros]]
 puts [format "Core                    %10.3f x %.3f um" $core_width $core_height]
+puts [format "Utilization             %10.3f (%.2f at RTL freeze)" [expr {$total / ($core_width * $core_height)}] $core_utilization]
 
 set core_x0 $die_margin
 set core_y0 $die_margin

@@ -9,6 +9,12 @@
 set core_utilization     0.62     ;# cells, taps and macros over the core
 set core_aspect          1.2      ;# width over height
 
+# The outline was sized at RTL freeze from the scan netlist's area at 62%
+# utilization and is kept since: the memory test logic of release 1.4 adds
+# its cells inside it, and the utilization follows (specification, 9.1).
+set core_width           283.176
+set core_height          235.98
+
 # The macro rows stand on the north and south core edges, whose margin is
 # then the only place where M2 and M4 run past a row. At 2.16 um the pin
 # wires along the south edge overflowed it at the channel mouths; the core
@@ -100,7 +106,6 @@ set grid_cut_pitch {
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-set utilization_tolerance  0.01
 set aspect_tolerance       0.01
 set signal_layers          {M1 M2 M3 M4 M5 M6 M7}
 set scan_chains            16

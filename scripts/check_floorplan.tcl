@@ -93,9 +93,12 @@ set utilization [expr {$used / ($core_w * $core_h)}]
 puts [format "info   placed utilization %.3f, with %.1f um2 of cells added after the scan stage" \
         [expr {($used + $added) / ($core_w * $core_h)}] $added]
 set aspect      [expr {$core_w / $core_h}]
-set line [format "utilization %.3f against %.2f, core %.3f x %.3f um, aspect %.4f" \
-            $utilization $core_utilization $core_w $core_h $aspect]
-if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+# The outline is the one fixed at RTL freeze, to within a site and a row.
+# Logic added since then raises the utilization above the 62% at which the
+# outline was sized, so the utilization is reported, not held.
+set line [format "core %.3f x %.3f um against %.3f x %.3f, aspect %.4f, utilization %.3f (%.2f at RTL freeze)" \
+            $core_w $core_h $core_width $core_height $aspect $utilization $core_utilization]
+if {abs($core_w - $core_width) > $site_width || abs($core_h - $core_height) > $row_height} {
   miss $line
 } elseif {abs($aspect / $core_aspect - 1.0) > $aspect_tolerance} {
   miss $line
