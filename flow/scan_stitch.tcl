@@ -87,6 +87,37 @@ proc take_nearest {pool_name point {skip {}}} {
     return $inst
 }
 
+# Removes from the pool, and returns, the flip-flop among the count nearest
+# a point whose clock arrival lies nearest the given one, leaving out those
+# named in skip.
+proc take_nearest_on_time {pool_name point arrival count {skip {}}} {
+    upvar $pool_name pool
+    lassign $point px py
+    set ranked {}
+    set index  0
+    foreach entry $pool {
+        lassign $entry inst x y
+        if {$inst ni $skip} {
+            lappend ranked [list $index [expr {abs($x - $px) + abs($y - $py)}]]
+        }
+        incr index
+    }
+    set best   -1
+    set offset Inf
+    foreach candidate [lrange [lsort -real -index 1 $ranked] 0 [expr {$count - 1}]] {
+        set index [lindex $candidate 0]
+        set pin   [get_pins [[lindex $pool $index 0] getName]/CLK]
+        set gap   [expr {abs([get_property $pin arrival_max_rise] - $arrival)}]
+        if {$gap < $offset} {
+            set best   $index
+            set offset $gap
+        }
+    }
+    set inst [lindex $pool $best 0]
+    set pool [lreplace $pool $best $best]
+    return $inst
+}
+
 # Once the clock tree stands, the chains are stitched again in the order of
 # the tree's leaves, so that a link joins flip-flops on one leaf where it
 # can and needs no hold cells. The earlier chains' scan inputs are freed.
@@ -154,6 +185,22 @@ set pool [lmap entry $pool {
 # then find at a port. Nor does it start or end on a register port flip-flop:
 # the scan pins count from the core clock, and ACLK arrives about 70 ps
 # later at the fast corner, more than hold padding at one pin can take.
+#
+# Once the tree stands, each chain ends on the flip-flop, of the eight nearest
+# its scan output, whose clock arrives nearest the mean of all flip-flops,
+# because the output budget counts from the mean arrival. In run 38 the
+# nearest one was clocked 40 ps after it and missed setup at the pin.
+if {$by_leaf} {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+    set arrival_sum 0.0
+    foreach entry $pool {
+        set arrival_sum [expr {$arrival_sum + [get_property [get_pins [[lindex $entry 0] getName]/CLK] arrival_max_rise]}]
+    }
+    set mean_arrival [expr {$arrival_sum / [llength $pool]}]
+    puts [format "scan_stitch: mean clock arrival %.1f ps over %d flip-flops" $mean_arrival [llength $pool]]
+}
+
 set heads [dict create]
 set tails [dict create]
 set ports {}
@@ -161,7 +208,11 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     set scan_in  [port_centre $block "scan_in\[$chain\]"]
     set scan_out [port_centre $block "scan_out\[$chain\]"]
     dict set heads $chain [take_nearest pool $scan_in $port_clocked]
-    dict set tails $chain [take_nearest pool $scan_out [concat $first_stages $port_clocked]]
+    if {$by_leaf} {
+        dict set tails $chain [take_nearest_on_time pool $scan_out $mean_arrival 8 [concat $first_stages $port_clocked]]
+    } else {
+        dict set tails $chain [take_nearest pool $scan_out [concat $first_stages $port_clocked]]
+    }
     lappend ports [list $chain [lindex $scan_in 0]]
 }
 set ports [lmap entry [lsort -integer -index 1 $ports] { lindex $entry 0 }]
