@@ -393,6 +393,50 @@ foreach bterm [$block getBTerms] {
 }
 puts "eco: $parser_trimmed hold buffers taken off $parser_ports parser inputs"
 
+# ----------------------------------------------------------------------------
+# Hold padding on setup paths
+# ----------------------------------------------------------------------------
+# The tree stage pads hold on estimated wires and clocks, and a later repair
+# can hang a setup path on the padded net. In run 38 five BUFx2 that padded a
+# bucket row register's write data into an SRAM kept 58 ps of hold at FF and
+# cost its filter row paths 110 ps at SS, which missed by 8 ps. Each hold
+# buffer on a path that misses setup comes off, largest delay first, while
+# every path through it keeps the hold margin at both corners.
+proc through_hold_slack {name} {
+    set worst Inf
+    foreach corner {slow fast} {
+        set path_end [lindex [find_timing_paths -through [get_pins $name/Y] -path_delay min -corner $corner] 0]
+        if {$path_end ne ""} {
+            set worst [expr {min($worst, [sta::time_sta_ui [$path_end slack]])}]
+        }
+    }
+    return $worst
+}
+
+set setup_pads [dict create]
+foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+    foreach pin [[$path_end path] pins] {
+        set name [get_full_name [$pin instance]]
+        if {[string match hold* $name] && [get_property $pin direction] eq "output"} {
+            dict set setup_pads $name 1
+        }
+    }
+}
+set setup_pads_taken 0
+foreach name [lsort -command {apply {{a b} {
+        expr {[fast_delay [[ord::get_db_block] findInst $b]] < [fast_delay [[ord::get_db_block] findInst $a]] ? -1 : 1}}}} \
+        [dict keys $setup_pads]] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    if {[through_hold_slack $name] - [fast_delay $inst] >= $hold_margin} {
+        remove_buffers [get_cells $name]
+        incr setup_pads_taken
+    }
+}
+puts "eco: $setup_pads_taken of [dict size $setup_pads] hold buffers taken off paths that miss setup"
+
 # Each scan input is then checked alone at both corners and padded further
 # at its first flip-flop while it misses. Its hold was decided at the fast
 # corner in run 05, but with the pad sized there the typical and slow
