@@ -260,6 +260,66 @@ set to_rvt [swap_in_batches $lvt_candidates R swapped lvt_kept]
 puts "vt: $to_rvt of [llength $lvt_candidates] LVT cells swapped to RVT"
 
 # ----------------------------------------------------------------------------
+# Setup floor on register and SRAM paths
+# ----------------------------------------------------------------------------
+# The repair stage may leave a path between registers or SRAMs a little
+# under 0 ps, as it did into a filter bank's address in run 38 (-1.6 ps
+# after the repair, -0.1 ps at the end). The cells of each such path, worst
+# first, take their SLVT twin, whose footprint and pins are the same, so
+# every wire stays. Paths from or to a port are left out: their budgets count
+# from a mean clock arrival that this timer places 42 ps earlier than
+# sign-off does (run 35). Swaps enter swapped, so that the check below can
+# take them back for hold.
+set setup_floor 5.0
+set floor_swaps 0
+set floor_ends  [dict create]
+for {set round 0} {$round < 100} {incr round} {
+    set target ""
+    foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_floor \
+                          -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
+        set points [get_property $path_end points]
+        set end    [get_property [lindex $points end] pin]
+        set start  [get_property [lindex $points 0] pin]
+        if {[get_property $end is_port] || [get_property $start is_port]
+            || [dict exists $floor_ends [get_full_name $end]]} {
+            continue
+        }
+        set target $path_end
+        break
+    }
+    if {$target eq ""} {
+        break
+    }
+    set end_name [get_full_name [get_property [lindex [get_property $target points] end] pin]]
+    set swaps 0
+    foreach point [get_property $target points] {
+        set cell [get_full_name [[get_property $point pin] instance]]
+        set inst [$block findInst $cell]
+        if {$inst eq "NULL" || [clock_cell $inst] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set master [[$inst getMaster] getName]
+        if {![regexp {_ASAP7_75t_(R|L)$} $master]} {
+            continue
+        }
+        set twin [flavour_of $master SL]
+        if {[$db findMaster $twin] eq "NULL"} {
+            continue
+        }
+        replace_cell [get_cells $cell] $twin
+        if {![dict exists $swapped $cell]} {
+            dict set swapped $cell $master
+        }
+        incr swaps
+    }
+    incr floor_swaps $swaps
+    if {$swaps == 0} {
+        dict set floor_ends $end_name 1
+    }
+}
+puts "vt: $floor_swaps cells swapped to SLVT on paths under $setup_floor ps, [dict size $floor_ends] paths left with none to swap"
+
+# ----------------------------------------------------------------------------
 # Whole-design check in each mode
 # ----------------------------------------------------------------------------
 # A swap also changes the input load that a cell puts on its driver, which
