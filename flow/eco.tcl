@@ -117,6 +117,45 @@ set held_nets [lsort -unique $held_nets]
 
 global_route -start_incremental
 
+# The read bypass nets fan out to a hundred mux pins or more. This timer
+# read one at 262 ps of slew where sign-off read 320.7 ps against the
+# 320 ps limit (run 38), so repair never saw it. Each net that drives the
+# select pins of the bypass muxes takes a buffer for every group of
+# bypass_group pins, taken in order up the wrapper's column of muxes.
+set bypass_group  24
+set bypass_buffer BUFx4f_ASAP7_75t_L
+set bypass_nets   [dict create]
+foreach inst [$block getInsts] {
+    if {![string match {*g_bit*.u_*_mux} [$inst getName]]} {
+        continue
+    }
+    foreach pin {A2 B2} {
+        set net [[$inst findITerm $pin] getNet]
+        dict set bypass_nets [$net getName] $net
+    }
+}
+set bypass_buffers 0
+dict for {name net} $bypass_nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
+        }
+    }
+    if {[llength $loads] <= $bypass_group} {
+        continue
+    }
+    set loads [lsort -integer -index 2 [lsort -integer -index 1 $loads]]
+    for {set first 0} {$first < [llength $loads]} {incr first $bypass_group} {
+        set group [lmap load [lrange $loads $first [expr {$first + $bypass_group - 1}]] {lindex $load 0}]
+        insert_buffer -buffer_cell $bypass_buffer -load_pins $group \
+            -buffer_name bypass_fanout -net_name bypass_fanout
+        incr bypass_buffers
+    }
+}
+puts "eco: $bypass_buffers buffers on [dict size $bypass_nets] read bypass select nets"
+
 # The scan output buffers drive the port from the low-threshold set, and the
 # repairs leave them so. The flow's timer counts a scan output's budget
 # from another reference pin than sign-off, and reads its hold 7 to 19 ps

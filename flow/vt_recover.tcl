@@ -369,34 +369,45 @@ proc limit_pins {} {
     return $pins
 }
 
+# The limits are read in the flow's constraints and again in shift mode,
+# where test_mode is 1 and the read bypass nets carry their slew. Slew is
+# judged at 95% of the kit's 320 ps, because this timer read a bypass net
+# that an RVT buffer drove under the limit where sign-off read 320.7 ps
+# (run 38).
+set slew_check_limit 304
 set limit_reverted 0
-for {set round 0} {$round < 5} {incr round} {
-    set reverted 0
-    foreach name [limit_pins] {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
-        if {$pin eq ""} {
-            set pin [get_pins -quiet $name]
-        }
-        if {$pin eq ""} {
-            error "vt: limit report names $name, which is no pin"
-        }
-        set cells [list [get_full_name [$pin instance]]]
-        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-            lappend cells [get_full_name [$driver instance]]
-        }
-        foreach cell $cells {
-            if {[dict exists $swapped $cell]} {
-                replace_cell [get_cells $cell] [dict get $swapped $cell]
-                dict unset swapped $cell
-                incr reverted
+foreach limit_sdc [list $flow_sdc constraints/ttu_shift.sdc] {
+    read_sdc $limit_sdc
+    set_max_transition $slew_check_limit [current_design]
+    for {set round 0} {$round < 5} {incr round} {
+        set reverted 0
+        foreach name [limit_pins] {
+            set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+            if {$pin eq ""} {
+                set pin [get_pins -quiet $name]
+            }
+            if {$pin eq ""} {
+                error "vt: limit report names $name, which is no pin"
+            }
+            set cells [list [get_full_name [$pin instance]]]
+            foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+                lappend cells [get_full_name [$driver instance]]
+            }
+            foreach cell $cells {
+                if {[dict exists $swapped $cell]} {
+                    replace_cell [get_cells $cell] [dict get $swapped $cell]
+                    dict unset swapped $cell
+                    incr reverted
+                }
             }
         }
+        if {$reverted == 0} {
+            break
+        }
+        incr limit_reverted $reverted
     }
-    if {$reverted == 0} {
-        break
-    }
-    incr limit_reverted $reverted
 }
+read_sdc $flow_sdc
 puts "vt: $limit_reverted cells reverted at pins over their slew or load limit"
 set limit_left [llength [limit_pins]]
 
