@@ -115,6 +115,58 @@ foreach inst [$block getInsts] {
 }
 set held_nets [lsort -unique $held_nets]
 
+# Sign-off holds every port register's clock within 5% of the period of the
+# mean arrival. The tree builder hung seven parser input registers with a
+# filter bank's collar registers on a leaf 33.4 ps ahead of the mean at SS
+# in run 38. A leaf buffer that clocks an input port's register more than
+# early_port_limit ahead of the mean gets a buffer ahead of it, as the tree
+# stage delays an SRAM's clock.
+set early_port_limit 28.0
+set early_buffer     BUFx4_ASAP7_75t_L
+set arrival_sum   0.0
+set arrival_count 0
+foreach pin [all_registers -clock_pins] {
+    if {[string match *aclk_divider* [get_full_name [$pin instance]]]} {
+        continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+        set arrival_sum [expr {$arrival_sum + $arrival}]
+        incr arrival_count
+    }
+}
+set mean_arrival [expr {$arrival_sum / $arrival_count}]
+
+set early_leaves [dict create]
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in {clk rst_n s_axi_aresetn}} {
+        continue
+    }
+    set net [$bterm getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        set loads [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
+        if {[llength $loads] != 1} {
+            break
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {[string match SDF* [[$inst getMaster] getName]]} {
+            set clock_pin [get_pins [$inst getName]/CLK]
+            if {[get_property $clock_pin arrival_max_rise] < $mean_arrival - $early_port_limit} {
+                set leaf [[[$inst findITerm CLK] getNet] getFirstOutput]
+                dict set early_leaves [[$leaf getInst] getName] [$leaf getInst]
+            }
+            break
+        }
+        set net [[$inst findITerm Y] getNet]
+    }
+}
+dict for {name leaf} $early_leaves {
+    insert_buffer -buffer_cell $early_buffer -load_pins $name/A \
+        -buffer_name port_clock -net_name port_clock
+}
+puts [format "eco: mean clock arrival %.1f ps, %d early port register leaves delayed" \
+          $mean_arrival [dict size $early_leaves]]
+
 global_route -start_incremental
 
 # The read bypass nets fan out to a hundred mux pins or more. This timer
