@@ -225,9 +225,11 @@ named.
        its logic and the collar, each branch budgeted from the kit's SS
        Liberty, and the collar's compare split into registered groups. A
        lookup branch keeps its mux only where a trial placement shows E3 and
-       E4 at 0 ps or better at SS (section 7.5.7).
-     - the budget table (section 7.5.7) and the trial placements, runs 35
-       and 36, and sign-off setup at SS of the release run
+       E4 at 0 ps or better at SS (section 7.5.7). The table subtables'
+       lookup branches failed E4 in three forms and stay direct (section
+       7.5.8).
+     - the budget table (section 7.5.7), the trial layouts of runs 35 to 38,
+       and sign-off setup at SS of runs 38 and 40
    * - R17
      - The observe XOR trees had no ``test_mode`` input, so func and the
        layout timed the action address tap into a leaf register about 75 ps
@@ -237,8 +239,8 @@ named.
      - major
      - Each observe register's input is ANDed with ``test_mode``, so case
        analysis removes the path in func (section 7.5.3).
-     - sign-off timing in func with no observe register among the
-       endpoints, run 37
+     - sign-off timing in func, in which none of the 80 observe registers'
+       inputs is a timed endpoint, run 38
    * - R18
      - One net, ``access``, drives both ``ce_in`` and the clock gate's
        enable. An XOR of the two taps is 0 and synthesis removes it, which
@@ -260,6 +262,6 @@ named.
        the BIST run on the netlist catches a drawn sample of it, with the
        coverage given with and without it. The select faults are aimed at by
        patterns that write a word, read it and bypass another value. The
-       arithmetic is reworked for the 4,252 muxes built (section 7.5.6).
+       arithmetic is reworked for the 3,228 muxes built (section 7.5.6).
      - the coverage report by class, and the BIST injection run
-       (``make patterns-check``)
+       (``make patterns-check``), run 39

@@ -565,12 +565,11 @@ as follows:
 Each pattern's load also sets the bypass register of every SRAM wrapper. A
 wrapper whose bypass register is loaded with 1 gives its read branches the
 write data of the load in place of the macro's output, so the patterns need
-no SRAM contents known in advance, and the memory BIST need not run before
-the scan test for the branches that have a bypass mux (specification,
-section 7.5). Where a branch keeps its read data direct, patterns that rest
-on the words that the BIST leaves at 0 still need the BIST to run first
-(stuck-at scan tests document, section 1). Patterns that write a word and
-read it back write their own words.
+no SRAM contents known in advance (specification, section 7.5). The table
+subtables' lookup branches keep their read data direct, and the patterns
+that reach the logic behind them write a word and read it back, so they
+write their own words too. The memory BIST therefore need not run before
+the scan test.
 
 With ``test_mode`` at 1, ``scan_en`` at 0 and every bypass register at 0, as
 after a reset before any scan load, the wrappers read the macros as before.

@@ -689,10 +689,10 @@ wrapper and in the block.
      - 1
      - 20
    * - lookup mux
-     - ``g_bit[b].u_lookup_mux``
-     - 128
+     - ``g_bit[b].g_lookup.u_lookup_mux``
+     - 128 (filter banks), 0 (table subtables)
      - 39
-     - 2,204
+     - 1,180
    * - update mux
      - ``g_bit[b].u_update_mux``
      - 128
@@ -736,8 +736,8 @@ listed below.
      - executor's filter row registers, collar
    * - 256x128, table subtables
      - lookup
-     - ``u_lookup_mux``
-     - compares, collar
+     - none (section 7.5.8)
+     - compares, collar, from the macro's ``rd_out``
    * - 256x128, table subtables
      - update engine
      - ``u_update_mux``
@@ -887,9 +887,11 @@ groups listed below.
      - testable
      - patterns of one capture
 
-The block holds 16 x 128 x 2 + 4 x 39 = 4,252 muxes. Their faults are listed
-below, with their share of about 230,000 collapsed faults in the block, which
-is release 1.3's 192,107 with the muxes and the rest of the test logic added.
+The block holds 8 x 128 lookup muxes in the filter banks, 4 x 39 in the
+action banks and 16 x 128 update muxes, 3,228 in all, since the table
+subtables' lookup branches have none (section 7.5.8). Their faults are listed
+below, with their share of the collapsed faults of the final netlist, whose
+count the stuck-at scan tests document gives.
 
 .. list-table::
    :header-rows: 1
@@ -897,30 +899,30 @@ is release 1.3's 192,107 with the muxes and the rest of the test logic added.
 
    * - Faults
      - Count
-     - Share
+     - Share of 215,000
    * - every mux fault
-     - 8 x 4,252 = 34,016
-     - 14.8%
+     - 8 x 3,228 = 25,824
+     - 12.0%
    * - BIST class
-     - 3 x 4,252 = 12,756
-     - 5.5%
+     - 3 x 3,228 = 9,684
+     - 4.5%
    * - A2/1, select faults
-     - 4,252
-     - 1.8%
+     - 3,228
+     - 1.5%
    * - testable in a capture
-     - 4 x 4,252 = 17,008
-     - 7.4%
+     - 4 x 3,228 = 12,912
+     - 6.0%
 
-Counted as undetected, the BIST class and the select faults together (17,008
-faults, 7.4%) would hold the test coverage to about 92.5% at best, and the
-select faults alone take 1.8% of the 2% that the aim leaves. Each group is
-therefore counted by a rule of its own. The BIST class counts as detected only
-where a fault injection into the BIST run on the final netlist catches every
-fault of a sample drawn from it at random, and the coverage report gives the
-test coverage with the class counted as detected and with it counted as
-undetected. A select fault counts as detected only where a pattern that writes
-a word, reads it and bypasses another value detects it. The scan patterns
-check of section 12.2 runs the injection.
+Counted as undetected, the BIST class and the select faults together (12,912
+faults, 6.0%) would hold the test coverage to about 94% at best, and the
+select faults alone take three quarters of the 2% that the aim leaves. Each
+group is therefore counted by a rule of its own. The BIST class counts as
+detected only where a fault injection into the BIST run on the final netlist
+catches every fault of a sample drawn from it at random, and the coverage
+report gives the test coverage with the class counted as detected and with it
+counted as undetected. A select fault counts as detected only where a pattern
+that writes a word, reads it and bypasses another value detects it. The
+scan patterns check of section 12.2 runs the injection.
 
 7.5.7 Timing budget
 ~~~~~~~~~~~~~~~~~~~
@@ -995,6 +997,43 @@ derate of section 11. Where a branch cannot keep its mux, its read data stay
 direct and patterns of several captures aim at the logic behind it. Timing
 is a target of this specification and the coverage aim is not, so where the
 two meet on a lookup branch, timing holds.
+
+7.5.8 Trial layouts
+~~~~~~~~~~~~~~~~~~~
+
+The muxes were judged on trial layouts built from synthesis, as listed below
+(run records 35 to 38). Figures are the worst setup slack at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 40 26 26
+
+   * - Run
+     - Form
+     - Table lookup, cycle 4
+     - Outcome
+   * - 35
+     - kit-cell AO22 on every branch
+     - -29.2 ps placed, -13.8 ps after the tree, +6.7 ps routed
+     - met only with the action banks clocked 57 ps late, skew 75.7 ps
+   * - 36
+     - lookup mux written as ``?:``, form chosen by synthesis
+     - -24.8 ps after the tree (filter lookup -29.8 ps)
+     - not kept
+   * - 37
+     - run 35 with SRAM clock moves held inside the skew window
+     - -14.9 ps routed
+     - not kept
+   * - 38
+     - kit-cell AO22 on every branch but the table lookup
+     - section 11's margin of release 1.3
+     - kept
+
+The filter lookup, action lookup and both update-engine branches met with
+their muxes in every routed trial. The table subtables' lookup branches
+therefore stay direct. Their compares, the in-table priority and the logic
+behind them see the macro's data, and are reached only by patterns that
+write a word and read it back (stuck-at scan tests document, section 3.7).
 
 8 Resets
 ========

@@ -386,6 +386,46 @@ kept.
      - 0 router, 0 deck
      - as run 33
      - 46,428
+   * - 35
+     - 1552595
+     - sign-off, SIGNOFF FAIL (goals: die area; record)
+     - +6.7
+     - 0
+     - +9.7
+     - 0
+     - 0 router, 0 deck
+     - 287.1 x 239.2, sized from the netlist
+     - 52,034
+   * - 36
+     - 1552595 and changes
+     - clock tree, not kept
+     - -33.0
+     - -696.6
+     - +1.6
+     - not run
+     - not run
+     - as run 35
+     - 43,633 synthesized
+   * - 37
+     - 6ebb004 on 1552595's RTL
+     - final, not kept
+     - -14.9
+     - -181.3
+     - +28.5
+     - 0
+     - 0 router
+     - as run 35
+     - 52,162
+   * - 38
+     - 47da530 to 455b7b7
+     - sign-off in the project's tree with --record
+     - +3.0
+     - 0
+     - +6.4
+     - 0
+     - 0 router, 0 deck
+     - 283.2 x 236.0, 63.3% placed
+     - 49,579
 
 2 Readings
 ==========
@@ -436,6 +476,10 @@ Run   Source of the figures
 26    the sign-off command with its release bars, as run 10
 27    the sign-off command's slack and electrical groups
 28    the sign-off command as in run 10
+35    the sign-off command as in run 10
+36    the clock tree stage's estimate from placement
+37    the flow's final report in OpenROAD's timer, one corner a session
+38    the sign-off command as in run 10, on the layout of the last pass
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
