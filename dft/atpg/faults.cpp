@@ -16,7 +16,9 @@ const char *class_name(Class value) {
     case Class::Open:       return "open";
     case Class::Detected:   return "detected";
     case Class::Chain:      return "chain";
-    case Class::Untestable: return "untestable";
+    case Class::Bist:       return "bist";
+    case Class::Redundant:  return "redundant";
+    case Class::Blocked:    return "blocked";
     case Class::Sram:       return "sram";
     case Class::OffChain:   return "off_chain";
     case Class::Aborted:    return "aborted";
@@ -56,6 +58,7 @@ void FaultList::build(Model &model) {
   collapse(model);
   classify_structure(model);
   assign_units(model);
+  mark_mux_faults(model);
 }
 
 // Whether an input combination can occur: pins on one net take one value.
@@ -198,7 +201,7 @@ void FaultList::collapse(const Model &model) {
   for (size_t f = 0; f < faults.size(); f++)
     if (no_effect[f]) {
       Target &target = targets[faults[f].group];
-      target.status = Class::Untestable;
+      target.status = Class::Redundant;
       target.rule   = true;
       target.note   = "faulty cell function equals the fault-free one";
     }
@@ -345,7 +348,7 @@ void FaultList::classify_structure(Model &model) {
         target.status = Class::OffChain;
         target.note   = "deselected input of the test clock mux";
       } else {
-        target.status = Class::Untestable;
+        target.status = Class::Blocked;
         target.note   = "no effect on the clock while test_mode is 1";
       }
     } else if (effect == 1) {
@@ -405,7 +408,14 @@ void FaultList::classify_structure(Model &model) {
     }
   }
 
-  // Faults that can change what the chains shift
+  // Faults that can change what the chains shift. The test enable of an
+  // SRAM's clock gate is left out: an SRAM clocked in shift has ce_in at 0,
+  // and its words and read data are unknown at every load anyway.
+  auto gates_scan_clock = [&](int cell) {
+    for (const CellPin &pin : model.cells[cell].pins)
+      if (pin.output && (sinks_of(pin.net) & ScanSink)) return true;
+    return false;
+  };
   std::vector<char> shift_net(nets, 0);
   std::vector<int> pending;
   auto mark = [&](int net) {
@@ -421,7 +431,7 @@ void FaultList::classify_structure(Model &model) {
     }
   for (const Chain &chain : model.chains) mark(chain.scan_out);
   for (const Gate &gate : model.gates)
-    if (gate.role == GateRole::Enable) mark(gate.inputs[1]);
+    if (gate.role == GateRole::Enable && gates_scan_clock(gate.cell)) mark(gate.inputs[1]);
   while (!pending.empty()) {
     int net = pending.back();
     pending.pop_back();
@@ -438,7 +448,7 @@ void FaultList::classify_structure(Model &model) {
         const Flop &flop = model.flops[model.cells[gate.cell].flop];
         touches |= use.input == flop.si || use.input == flop.se;
       } else if (gate.role == GateRole::Enable) {
-        touches |= use.input == 1;
+        touches |= use.input == 1 && gates_scan_clock(gate.cell);
       } else if (gate.role == GateRole::Logic) {
         touches |= (bool)shift_net[gate.output];
       }
@@ -451,32 +461,39 @@ void FaultList::classify_structure(Model &model) {
 // Units
 // ----------------------------------------------------------------------------
 // A register or SRAM takes its unit from its name, a clock gate is clock
-// and reset. A
-// combinational cell takes the unit of the nearest register, port or SRAM
-// pin that it feeds, counted in cells; the clock network is clock and reset.
+// and reset. A combinational cell takes the unit of the nearest register,
+// port or SRAM pin that it feeds, counted in cells; the clock network is
+// clock and reset. The memory test logic is a unit of its own: the bypass
+// muxes, bypass inverters and registers, observe and group fail registers,
+// and every combinational cell that feeds only these.
 void FaultList::assign_units(Model &model) {
-  const int unassigned = 14;
   unit_names = {"ingress", "hash", "filter", "table", "resolve", "action", "delay", "edit",
-                "lane update", "counters", "update", "register port", "MBIST", "clock and reset",
-                "other"};
+                "lane update", "counters", "update", "register port", "MBIST", "memory test",
+                "clock and reset", "other"};
+  auto unit = [&](const std::string &name) {
+    return (int)(std::find(unit_names.begin(), unit_names.end(), name) - unit_names.begin());
+  };
+  const int clock_unit  = unit("clock and reset");
+  const int memory_unit = unit("memory test");
+  const int unassigned  = unit("other");
   const std::vector<std::pair<std::regex, int>> rules = {
-    {std::regex("\\.u_ingress\\.(filter_a|filter_b|bucket_[0-9]+)[\\[$]"), 1},
-    {std::regex("\\.u_lane_update\\.(index_a|index_b|bucket_0|bucket_1)[\\[$]"), 1},
-    {std::regex("\\.u_ingress\\."), 0},
-    {std::regex("\\.u_filter\\."), 2},
-    {std::regex("\\.u_table\\."), 3},
-    {std::regex("\\.u_resolve\\."), 4},
-    {std::regex("\\.u_action\\."), 5},
-    {std::regex("\\.u_lane\\.action_lookup"), 5},
-    {std::regex("\\.u_delay\\."), 6},
-    {std::regex("\\.u_edit\\."), 7},
-    {std::regex("\\.u_lane_update\\."), 8},
-    {std::regex("\\.u_counters\\."), 9},
-    {std::regex("^u_update\\."), 10},
-    {std::regex("^u_regs\\."), 11},
-    {std::regex("^u_mbist\\."), 12},
-    {std::regex("^u_clock_reset\\."), 13},
-    {std::regex("\\.u_lane\\.lane_reset"), 13},
+    {std::regex("\\.u_ingress\\.(filter_a|filter_b|bucket_[0-9]+)[\\[$]"), unit("hash")},
+    {std::regex("\\.u_lane_update\\.(index_a|index_b|bucket_0|bucket_1)[\\[$]"), unit("hash")},
+    {std::regex("\\.u_ingress\\."), unit("ingress")},
+    {std::regex("\\.u_filter\\."), unit("filter")},
+    {std::regex("\\.u_table\\."), unit("table")},
+    {std::regex("\\.u_resolve\\."), unit("resolve")},
+    {std::regex("\\.u_action\\."), unit("action")},
+    {std::regex("\\.u_lane\\.action_lookup"), unit("action")},
+    {std::regex("\\.u_delay\\."), unit("delay")},
+    {std::regex("\\.u_edit\\."), unit("edit")},
+    {std::regex("\\.u_lane_update\\."), unit("lane update")},
+    {std::regex("\\.u_counters\\."), unit("counters")},
+    {std::regex("^u_update\\."), unit("update")},
+    {std::regex("^u_regs\\."), unit("register port")},
+    {std::regex("^u_mbist\\."), unit("MBIST")},
+    {std::regex("^u_clock_reset\\."), clock_unit},
+    {std::regex("\\.u_lane\\.lane_reset"), clock_unit},
   };
   auto unit_of_name = [&](const std::string &name) {
     for (const auto &rule : rules)
@@ -484,20 +501,20 @@ void FaultList::assign_units(Model &model) {
     return -1;
   };
   auto unit_of_port = [&](const std::string &name) {
-    if (name.rfind("dn", 0) == 0) return 7;
-    if (name.find("bubble_req") != std::string::npos) return 8;
-    if (name.rfind("s_axi", 0) == 0) return 11;
-    if (name.rfind("aclk", 0) == 0) return 13;
+    if (name.rfind("dn", 0) == 0) return unit("edit");
+    if (name.find("bubble_req") != std::string::npos) return unit("lane update");
+    if (name.rfind("s_axi", 0) == 0) return unit("register port");
+    if (name.rfind("aclk", 0) == 0) return clock_unit;
     return unassigned;
   };
 
   int nets = (int)model.netlist.net_names.size();
-  std::vector<int> distance(nets, -1), unit(nets, -1);
+  std::vector<int> distance(nets, -1), net_unit(nets, -1);
   std::vector<int> layer;
   auto seed = [&](int net, int u) {
     if (u < 0 || distance[net] == 0) return;
     distance[net] = 0;
-    unit[net] = u;
+    net_unit[net] = u;
     layer.push_back(net);
   };
   for (size_t c = 0; c < model.cells.size(); c++) {
@@ -505,7 +522,7 @@ void FaultList::assign_units(Model &model) {
     bool endpoint = cell.macro || (cell.lib && cell.lib->kind != CellKind::Combinational);
     if (!endpoint) continue;
     cell.unit = unit_of_name(model.cell_name((int)c));
-    if (!cell.macro && cell.lib->kind == CellKind::ClockGate) cell.unit = 13;
+    if (!cell.macro && cell.lib->kind == CellKind::ClockGate) cell.unit = clock_unit;
     if (cell.unit < 0) cell.unit = unassigned;
     for (const CellPin &pin : cell.pins)
       if (!pin.output && !pin.clock) seed(pin.net, cell.unit);
@@ -525,7 +542,7 @@ void FaultList::assign_units(Model &model) {
       for (int input : model.gates[g].inputs)
         if (distance[input] < 0) {
           distance[input] = d + 1;
-          unit[input] = unit[net];
+          net_unit[input] = net_unit[net];
           next.push_back(input);
         }
     }
@@ -539,13 +556,84 @@ void FaultList::assign_units(Model &model) {
     for (const CellPin &pin : cell.pins) {
       clock |= pin.clock;
       if (pin.output && distance[pin.net] >= 0 && distance[pin.net] < best_distance) {
-        best = unit[pin.net];
+        best = net_unit[pin.net];
         best_distance = distance[pin.net];
       }
     }
-    cell.unit = clock ? 13 : best;
+    cell.unit = clock ? clock_unit : best;
     if (cell.unit < 0) cell.unit = unit_of_name(model.cell_name((int)c));
     if (cell.unit < 0) cell.unit = unassigned;
   }
+
+  // Memory test logic by name, then the cells that feed only it
+  static const std::regex memory_cell(
+    "\\.(u_lookup_mux|u_update_mux|u_bypass_inverter|(bypass_enable|observe\\[[0-9]+\\]|group_fail\\[[0-9]+\\])\\$.*)$");
+  std::vector<char> memory(model.cells.size(), 0);
+  for (size_t c = 0; c < model.cells.size(); c++)
+    if (!model.cells[c].macro && model.cells[c].lib && std::regex_search(model.cell_name((int)c), memory_cell))
+      memory[c] = 1;
+  std::vector<std::vector<int>> load_cells(nets);
+  for (size_t c = 0; c < model.cells.size(); c++)
+    for (const CellPin &pin : model.cells[c].pins)
+      if (!pin.output) load_cells[pin.net].push_back((int)c);
+  std::vector<char> port(nets, 0);
+  for (const Port &p : model.netlist.ports) port[p.net] = 1;
+  for (int pass = 0; pass < 2; pass++)
+    for (int g = (int)model.gates.size() - 1; g >= 0; g--) {
+      int c = model.gates[g].cell;
+      if (c < 0 || memory[c] || !model.cells[c].lib || model.cells[c].lib->kind != CellKind::Combinational) continue;
+      bool only = true;
+      for (const CellPin &pin : model.cells[c].pins) {
+        if (!pin.output) continue;
+        if (port[pin.net] || load_cells[pin.net].empty() || pin.clock) only = false;
+        for (int load : load_cells[pin.net]) only &= memory[load] != 0;
+      }
+      memory[c] = only;
+    }
+  for (size_t c = 0; c < model.cells.size(); c++)
+    if (memory[c]) model.cells[c].unit = memory_unit;
   for (const Target &target : targets) target_unit.push_back(model.cells[faults[target.fault].cell].unit);
+}
+
+// ----------------------------------------------------------------------------
+// Bypass mux faults
+// ----------------------------------------------------------------------------
+// Each mux is an AO22 with the macro's read data on A1, the inverted bypass
+// on A2, the write data on B1 and the bypass on B2. A1 stuck at 0 or 1, A2
+// stuck at 0 and B2 stuck at 1 lie on the memory leg; A2 stuck at 1 lets the
+// macro data through while the bypass is set.
+void FaultList::mark_mux_faults(const Model &model) {
+  static const std::regex mux_cell("\\.g_bit\\[[0-9]+\\]\\.(g_lookup\\.)?u_(lookup|update)_mux$");
+  const std::vector<uint8_t> ao22 = make_function(4, {0, 0, 0, 1, 0, 0, 0, 1, 0, 0, 0, 1, 1, 1, 1, 1}).table;
+  // A1 must carry the macro's read data, through buffers or inverters at most.
+  auto from_macro = [&](int net) {
+    for (;;) {
+      int g = model.driver[net];
+      if (g < 0) return model.source[net] == Source::Unknown && model.net_flop[net] < 0;
+      const Gate &gate = model.gates[g];
+      Fast fast = model.types[gate.type].fast;
+      if (gate.inputs.size() != 1 || (fast != Fast::Buffer && fast != Fast::Inverter)) return false;
+      net = gate.inputs[0];
+    }
+  };
+  std::vector<char> checked(model.cells.size(), 0);
+  for (const Fault &fault : faults) {
+    const Cell &cell = model.cells[fault.cell];
+    if (!checked[fault.cell]) {
+      checked[fault.cell] = std::regex_search(model.cell_name(fault.cell), mux_cell) ? 1 : 2;
+      if (checked[fault.cell] == 1) {
+        const LibCell &lib = *cell.lib;
+        if (lib.kind != CellKind::Combinational || lib.inputs != std::vector<std::string>{"A1", "A2", "B1", "B2"} ||
+            lib.outputs.size() != 1 || lib.functions[0].table != ao22)
+          throw std::runtime_error("bypass mux " + model.cell_name(fault.cell) + " is no AO22 (" + lib.name + ")");
+      }
+    }
+    if (checked[fault.cell] != 1) continue;
+    const std::string &pin = cell.pins[fault.pin].name;
+    if (!from_macro(cell.pins[0].net)) continue;
+    MuxFault kind = MuxFault::None;
+    if (pin == "A1" || (pin == "A2" && fault.value == 0) || (pin == "B2" && fault.value == 1)) kind = MuxFault::MemoryLeg;
+    if (pin == "A2" && fault.value == 1) kind = MuxFault::Select;
+    if (kind != MuxFault::None) targets[fault.group].mux = kind;
+  }
 }

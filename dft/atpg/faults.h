@@ -10,7 +10,11 @@
 #include <string>
 #include <vector>
 
-enum class Class : uint8_t { Open, Detected, Chain, Untestable, Sram, OffChain, Aborted };
+enum class Class : uint8_t { Open, Detected, Chain, Bist, Redundant, Blocked, Sram, OffChain, Aborted };
+
+// Bypass mux faults: the memory leg (tested by the March run in functional
+// mode) and the select stuck at the memory value.
+enum class MuxFault : uint8_t { None, MemoryLeg, Select };
 
 const char *class_name(Class value);
 
@@ -27,6 +31,7 @@ struct Target {
   int       pattern = -1;
   bool      shift = false;  // can change what the chains shift
   bool      rule = false;   // classed by the clock rule or by structure
+  MuxFault  mux = MuxFault::None;
   std::string note;
 };
 
@@ -53,4 +58,5 @@ struct FaultList {
   void collapse(const Model &model);
   void classify_structure(Model &model);
   void assign_units(Model &model);
+  void mark_mux_faults(const Model &model);
 };

@@ -421,6 +421,40 @@ void Model::trace_clocks() {
 }
 
 // ----------------------------------------------------------------------------
+// SRAM pins as observation points
+// ----------------------------------------------------------------------------
+// An SRAM acts on a clock edge only with ce_in at 1, and on its write data
+// only with we_in at 1 as well. Each input is therefore observed through the
+// AND of these conditions, so that a fault seen only at an idle SRAM is not
+// taken for testable.
+void Model::qualify_macro_pins() {
+  Function both = parse_function("A * B", {"A", "B"});
+  int type = add_type(both);
+  for (const Macro &macro : macros) {
+    const Cell &cell = cells[macro.cell];
+    std::string name = cell_name(macro.cell);
+    auto pin = [&](const std::string &pin_name) {
+      for (const CellPin &p : cell.pins)
+        if (p.name == pin_name) return p.net;
+      fail(name + ": no pin " + pin_name);
+    };
+    auto observed = [&](const std::string &label, int a, int b) {
+      int net = add_net(name + "/observe_" + label, Source::Floating);
+      add_gate(type, {a, b}, net, -1, GateRole::Conjunction);
+      observe_macro.push_back(net);
+      return net;
+    };
+    int access = observed("access", macro.clock_enable, pin("ce_in"));
+    int write  = observed("write", access, pin("we_in"));
+    for (const CellPin &p : cell.pins) {
+      if (p.output) continue;
+      if (p.name.rfind("addr_in", 0) == 0) observed(p.name, access, p.net);
+      if (p.name.rfind("wd_in", 0) == 0) observed(p.name, write, p.net);
+    }
+  }
+}
+
+// ----------------------------------------------------------------------------
 // Levels
 // ----------------------------------------------------------------------------
 void Model::levelize() {
@@ -624,6 +658,7 @@ void Model::build(const std::string &netlist_path, const std::string &top, const
   if (clk < 0 || test_mode < 0 || scan_en < 0) fail("netlist lacks clk, test_mode or scan_en");
 
   trace_clocks();
+  qualify_macro_pins();
   levelize();
   trace_chains();
 
@@ -652,10 +687,6 @@ void Model::build(const std::string &netlist_path, const std::string &top, const
       outputs.push_back(port.net);
       output_names.push_back(port.name);
     }
-  }
-  for (const Macro &macro : macros) {
-    for (int n : macro.inputs) observe_macro.push_back(n);
-    observe_macro.push_back(macro.clock_enable);
   }
   std::sort(observe_macro.begin(), observe_macro.end());
   observe_macro.erase(std::unique(observe_macro.begin(), observe_macro.end()), observe_macro.end());

@@ -124,12 +124,12 @@ struct Model {
   std::vector<int>                macro_sources;
   std::vector<int>                off_chain_sources;
   std::vector<int>                scan_ins;       // capture-frame X, except in shift
-  std::vector<int>                observe_macro;  // SRAM input pins and clock enables
+  std::vector<int>                observe_macro;  // SRAM inputs, each ANDed with its access condition
   int                             shift = 0;
   std::vector<int>                net_input;      // entry of inputs, -1 elsewhere
   std::vector<int>                net_flop;       // flop of a state net, -1 elsewhere
   std::vector<char>               net_output;     // measured output
-  std::vector<char>               net_macro;      // SRAM input pin or clock enable
+  std::vector<char>               net_macro;      // SRAM observation point
 
   void build(const std::string &netlist_path, const std::string &top, const std::vector<std::string> &liberty);
   int  add_type(const Function &function);
@@ -141,6 +141,7 @@ struct Model {
  private:
   void make_cells();
   void trace_clocks();
+  void qualify_macro_pins();
   void levelize();
   void trace_chains();
 };

@@ -441,8 +441,8 @@ void write_faults(const Model &model, const FaultList &faults, const std::string
 
 void write_coverage(const Model &model, const FaultList &faults, int pattern_count, const RunFacts &facts,
                     const std::string &path) {
-  const Class classes[] = {Class::Detected, Class::Chain, Class::Untestable, Class::Sram,
-                           Class::OffChain, Class::Aborted, Class::Open};
+  const Class classes[] = {Class::Detected, Class::Chain,    Class::Bist,    Class::Redundant, Class::Blocked,
+                           Class::Sram,     Class::OffChain, Class::Aborted, Class::Open};
   size_t units = faults.unit_names.size();
   std::vector<std::map<Class, long>> by_unit(units);
   std::map<Class, long> collapsed, uncollapsed;
@@ -451,17 +451,20 @@ void write_coverage(const Model &model, const FaultList &faults, int pattern_cou
     by_unit[faults.target_unit[t]][faults.targets[t].status]++;
   }
   for (const Fault &fault : faults.faults) uncollapsed[faults.targets[fault.group].status]++;
-  auto coverage = [](std::map<Class, long> &count, bool test) {
+  // Detected and chain faults, with bist ones if asked, over all faults but
+  // the redundant ones and, unless asked, the blocked ones.
+  auto coverage = [](std::map<Class, long> &count, bool with_bist, bool test, bool blocked_untested) {
     long total = 0;
     for (auto &entry : count) total += entry.second;
-    long found = count[Class::Detected] + count[Class::Chain];
-    long base = test ? total - count[Class::Untestable] : total;
+    long found = count[Class::Detected] + count[Class::Chain] + (with_bist ? count[Class::Bist] : 0);
+    long base  = total;
+    if (test) base -= count[Class::Redundant] + (blocked_untested ? 0 : count[Class::Blocked]);
     return base > 0 ? 100.0 * found / base : 0.0;
   };
 
   std::ofstream out(path);
   if (!out) throw std::runtime_error("cannot write " + path);
-  char line[256];
+  char line[320];
   out << "Stuck-at coverage of " << facts.netlist_path << "\n\n";
   long cells = 0;
   for (const Cell &cell : model.cells)
@@ -473,36 +476,92 @@ void write_coverage(const Model &model, const FaultList &faults, int pattern_cou
   std::snprintf(line, sizeof line, "%-24s %10zu\n\n", "faults, collapsed", faults.targets.size());
   out << line;
 
-  std::snprintf(line, sizeof line, "%-24s %12s %12s\n", "class", "collapsed", "uncollapsed");
+  std::snprintf(line, sizeof line, "%-42s %12s %12s\n", "class", "collapsed", "uncollapsed");
   out << line;
   for (Class c : classes) {
     if (c == Class::Open && !collapsed[c]) continue;
-    std::snprintf(line, sizeof line, "%-24s %12ld %12ld\n", class_name(c), collapsed[c], uncollapsed[c]);
+    std::snprintf(line, sizeof line, "%-42s %12ld %12ld\n", class_name(c), collapsed[c], uncollapsed[c]);
     out << line;
   }
-  std::snprintf(line, sizeof line, "%-24s %11.2f%% %11.2f%%\n", "test coverage", coverage(collapsed, true),
-                coverage(uncollapsed, true));
-  out << "\n" << line;
-  std::snprintf(line, sizeof line, "%-24s %11.2f%% %11.2f%%\n\n", "fault coverage", coverage(collapsed, false),
-                coverage(uncollapsed, false));
-  out << line;
+  out << "\n";
+  struct Figure {
+    const char *name;
+    bool        with_bist, test, blocked_untested;
+  };
+  const Figure figures[] = {
+    {"test coverage", false, true, false},
+    {"test coverage with bist", true, true, false},
+    {"test coverage, blocked untested", false, true, true},
+    {"test coverage with bist, blocked untested", true, true, true},
+    {"fault coverage", false, false, false},
+    {"fault coverage with bist", true, false, false},
+  };
+  for (const Figure &figure : figures) {
+    std::snprintf(line, sizeof line, "%-42s %11.2f%% %11.2f%%\n", figure.name,
+                  coverage(collapsed, figure.with_bist, figure.test, figure.blocked_untested),
+                  coverage(uncollapsed, figure.with_bist, figure.test, figure.blocked_untested));
+    out << line;
+  }
+  out << "\nTest coverage counts detected and chain faults over all faults but the\n"
+         "redundant and blocked ones. With bist, the bist class counts as detected;\n"
+         "with blocked untested, the blocked class stays in the count of faults.\n\n";
 
   out << "By unit, collapsed faults. A combinational cell belongs to the unit of the\n"
          "nearest register, port or SRAM pin that it feeds, counted in cells; the\n"
-         "clock network belongs to clock and reset.\n\n";
-  std::snprintf(line, sizeof line, "%-16s %8s %8s %8s %8s %8s %8s %8s %8s\n", "unit", "faults", "detected", "chain",
-                "untest", "sram", "off_chain", "aborted", "test cov");
+         "clock network belongs to clock and reset, and the memory test logic with\n"
+         "the cells that feed only it to memory test.\n\n";
+  std::snprintf(line, sizeof line, "%-16s %7s %8s %7s %6s %9s %7s %6s %9s %7s %8s %9s\n", "unit", "faults",
+                "detected", "chain", "bist", "redundant", "blocked", "sram", "off_chain", "aborted", "test cov",
+                "with bist");
   out << line;
   for (size_t u = 0; u < units; u++) {
     long total = 0;
     for (auto &entry : by_unit[u]) total += entry.second;
     if (total == 0) continue;
-    std::snprintf(line, sizeof line, "%-16s %8ld %8ld %8ld %8ld %8ld %8ld %8ld %7.2f%%\n", faults.unit_names[u].c_str(),
-                  total, by_unit[u][Class::Detected], by_unit[u][Class::Chain], by_unit[u][Class::Untestable],
-                  by_unit[u][Class::Sram], by_unit[u][Class::OffChain],
-                  by_unit[u][Class::Aborted] + by_unit[u][Class::Open], coverage(by_unit[u], true));
+    std::map<Class, long> &count = by_unit[u];
+    std::snprintf(line, sizeof line, "%-16s %7ld %8ld %7ld %6ld %9ld %7ld %6ld %9ld %7ld %7.2f%% %8.2f%%\n",
+                  faults.unit_names[u].c_str(), total, count[Class::Detected], count[Class::Chain],
+                  count[Class::Bist], count[Class::Redundant], count[Class::Blocked], count[Class::Sram],
+                  count[Class::OffChain], count[Class::Aborted] + count[Class::Open],
+                  coverage(count, false, true, false), coverage(count, true, true, false));
     out << line;
   }
+
+  // Bypass mux faults by kind
+  std::map<Class, long> legs, selects;
+  for (const Target &target : faults.targets) {
+    if (target.mux == MuxFault::MemoryLeg) legs[target.status]++;
+    if (target.mux == MuxFault::Select) selects[target.status]++;
+  }
+  out << "\nBypass mux faults, collapsed: the memory leg (A1 stuck at 0 or 1, A2 stuck\n"
+         "at 0, B2 stuck at 1) and the select stuck at the memory value (A2 stuck at 1).\n\n";
+  std::snprintf(line, sizeof line, "%-16s %7s %8s %6s %9s %7s %6s %7s\n", "kind", "faults", "detected", "bist",
+                "redundant", "blocked", "sram", "aborted");
+  out << line;
+  for (auto *kind : {&legs, &selects}) {
+    long total = 0;
+    for (auto &entry : *kind) total += entry.second;
+    std::snprintf(line, sizeof line, "%-16s %7ld %8ld %6ld %9ld %7ld %6ld %7ld\n",
+                  kind == &legs ? "memory leg" : "select", total, (*kind)[Class::Detected] + (*kind)[Class::Chain],
+                  (*kind)[Class::Bist], (*kind)[Class::Redundant], (*kind)[Class::Blocked], (*kind)[Class::Sram],
+                  (*kind)[Class::Aborted] + (*kind)[Class::OffChain]);
+    out << line;
+  }
+
+  // Causes of the untested classes
+  std::map<std::pair<Class, std::string>, long> causes;
+  for (const Target &target : faults.targets)
+    if (target.status != Class::Detected && target.status != Class::Chain)
+      causes[{target.status, target.note.empty() ? std::string("none recorded") : target.note}]++;
+  out << "\nFaults left untested by class and cause, collapsed.\n\n";
+  std::snprintf(line, sizeof line, "%-10s %7s  %s\n", "class", "faults", "cause");
+  out << line;
+  for (Class c : classes)
+    for (auto &entry : causes)
+      if (entry.first.first == c) {
+        std::snprintf(line, sizeof line, "%-10s %7ld  %s\n", class_name(c), entry.second, entry.first.second.c_str());
+        out << line;
+      }
 
   if (facts.sram.total) {
     out << "\nThe sram class by where 1,024 random patterns show it: at the SRAM inputs\n"

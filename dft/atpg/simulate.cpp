@@ -45,7 +45,7 @@ void simulate_good(const Model &model, const Batch &batch, Frame &frame, Unknown
   for (size_t i = 0; i < model.inputs.size(); i++) {
     int net = model.inputs[i];
     uint64_t word = batch.inputs[i];
-    if (model.capture_fixed[i] >= 0) word = model.capture_fixed[i] ? ~0ull : 0;
+    if (model.capture_fixed[i] >= 0 && unknowns != Unknowns::Unbound) word = model.capture_fixed[i] ? ~0ull : 0;
     frame.one[net]  = word;
     frame.zero[net] = ~word;
   }
@@ -65,8 +65,10 @@ void simulate_good(const Model &model, const Batch &batch, Frame &frame, Unknown
       frame.zero[net] = ~word;
     }
   };
-  if (unknowns == Unknowns::MacroFree || unknowns == Unknowns::AllFree) fill(model.macro_sources);
-  if (unknowns == Unknowns::OffChainFree || unknowns == Unknowns::AllFree) fill(model.off_chain_sources);
+  bool all = unknowns == Unknowns::AllFree || unknowns == Unknowns::Unbound;
+  if (unknowns == Unknowns::MacroFree || all) fill(model.macro_sources);
+  if (unknowns == Unknowns::OffChainFree || all) fill(model.off_chain_sources);
+  if (unknowns == Unknowns::Unbound) fill(model.scan_ins);
 
   uint64_t in_one[16], in_zero[16];
   for (const Gate &gate : model.gates) {
@@ -226,7 +228,7 @@ Reach reach_of(const Model &model, const Site &site) {
 }  // namespace
 
 std::vector<char> flush_simulate(const Model &model, const FaultList &faults, const std::vector<int> &candidates,
-                                 int threads, const std::vector<std::string> *next_load) {
+                                 int threads, const std::vector<std::string> *next_load, int split) {
   std::vector<char> detected(faults.targets.size(), 0);
   int nets = (int)model.netlist.net_names.size();
   int shift = model.shift;
@@ -340,6 +342,11 @@ std::vector<char> flush_simulate(const Model &model, const FaultList &faults, co
     std::vector<char> simulated_flop(model.flops.size(), 0);
     for (int f : simulated) simulated_flop[f] = 1;
     std::vector<uint64_t> state_one(model.flops.size(), 0), state_zero(model.flops.size(), 0);
+    if (split >= 0)
+      for (size_t b = 0; b < word.size(); b++) {
+        int flop = model.cells[faults.faults[faults.targets[candidates[word[b]]].fault].cell].flop;
+        if (flop >= 0 && simulated_flop[flop]) (split ? state_one : state_zero)[flop] |= 1ull << b;
+      }
     uint64_t found = 0;
 
     for (int cycle = 0; cycle < 2 * shift; cycle++) {

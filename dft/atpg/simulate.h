@@ -23,7 +23,8 @@ struct Frame {
   std::vector<uint64_t> one, zero;
 };
 
-enum class Unknowns { Held, MacroFree, OffChainFree, AllFree };
+// Unbound frees test_mode, scan_en and scan_in on top of AllFree.
+enum class Unknowns { Held, MacroFree, OffChainFree, AllFree, Unbound };
 
 // Observation points beyond the measured outputs and the captured states.
 enum Observe : uint8_t { ObserveOutput = 1, ObserveMacro = 2 };
@@ -55,8 +56,10 @@ void parallel_for(int count, int threads, const std::function<void(int, int)> &w
 // what the chains shift; returns the detected targets. The next load, one
 // string per chain, is shifted in while the chain test unloads; without it
 // scan_in is unknown then.
+// With split at 0 or 1, the faulty flip-flop of each fault on a flip-flop
+// pin starts at that state instead of unknown.
 std::vector<char> flush_simulate(const Model &model, const FaultList &faults, const std::vector<int> &candidates,
-                                 int threads, const std::vector<std::string> *next_load = nullptr);
+                                 int threads, const std::vector<std::string> *next_load = nullptr, int split = -1);
 
 // Load, capture and unload of one capture pattern for faults of the shift
 // path; returns the targets that its measure or unload shows.

@@ -27,7 +27,7 @@ struct Solver::State {
   std::vector<std::pair<int, int>> good, faulty;
   std::vector<int>              difference;
   std::vector<uint8_t>          faulty_possible;
-  std::vector<uint8_t>          possible[3];      // per mode: bit 0 the net can be known 0, bit 1 known 1
+  std::vector<uint8_t>          possible[4];      // per mode: bit 0 the net can be known 0, bit 1 known 1
   uint32_t                      now = 0;
   int                           variables = 0;
   int                           truth = 0;
@@ -55,8 +55,11 @@ Solver::Solver(const Model &model, unsigned conflicts, const std::vector<int8_t>
   state->faulty_possible.assign(nets, 0);
 
   // Values each net can take known, ignoring correlation
-  for (int m = 0; m < 3; m++) {
+  std::vector<char> scan_in(nets, 0);
+  for (int net : model.scan_ins) scan_in[net] = 1;
+  for (int m = 0; m < 4; m++) {
     Mode mode = (Mode)m;
+    bool unbound = mode == Mode::Unbound;
     std::vector<uint8_t> &can = state->possible[m];
     can.assign(nets, 0);
     for (int net = 0; net < nets; net++) {
@@ -64,13 +67,15 @@ Solver::Solver(const Model &model, unsigned conflicts, const std::vector<int8_t>
       int input = model.net_input[net];
       int flop = model.net_flop[net];
       if (fixed[net] >= 0) can[net] = fixed[net] ? 2 : 1;
+      else if (input >= 0 && unbound) can[net] = 3;
       else if (input >= 0) can[net] = model.capture_fixed[input] < 0 ? 3 : model.capture_fixed[input] ? 2 : 1;
+      else if (scan_in[net] && unbound) can[net] = 3;
       else if (net == model.clk || net == model.netlist.constant_zero) can[net] = 1;
       else if (net == model.netlist.constant_one) can[net] = 2;
       else if (flop >= 0 && model.flops[flop].scan) can[net] = 3;
       else if (model.source[net] == Source::Unknown) {
         bool off_chain = flop >= 0;
-        can[net] = (mode == Mode::Free || (mode == Mode::OffChainFree && off_chain)) ? 3 : 0;
+        can[net] = (mode == Mode::Free || unbound || (mode == Mode::OffChainFree && off_chain)) ? 3 : 0;
       }
     }
     for (const Gate &gate : model.gates) {
@@ -115,7 +120,8 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
   const uint32_t now = s.now;
   auto started = std::chrono::steady_clock::now();
   statistics.calls++;
-  bool macro_pins = mode == Mode::Free;
+  bool macro_pins = mode == Mode::Free || mode == Mode::Unbound;
+  bool unbound = mode == Mode::Unbound;
   s.variables = 0;
   s.clauses.clear();
   auto fresh = [&]() { return ++s.variables; };
@@ -302,8 +308,10 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     if (fixed[net] >= 0) {
       known = true, value = fixed[net] == 1;
     } else if (input >= 0) {
-      if (model.capture_fixed[input] >= 0) known = true, value = model.capture_fixed[input] == 1;
+      if (model.capture_fixed[input] >= 0 && !unbound) known = true, value = model.capture_fixed[input] == 1;
       else free = true;
+    } else if (unbound && model.source[net] == Source::Input && net != model.clk) {
+      free = true;
     } else if (net == model.clk) {
       known = true;
     } else if (flop >= 0 && model.flops[flop].scan) {
@@ -315,7 +323,7 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
     } else if (model.source[net] == Source::Unknown) {
       bool off_chain = flop >= 0;
       reads_off_chain |= off_chain;
-      free = mode == Mode::Free || (mode == Mode::OffChainFree && off_chain);
+      free = mode == Mode::Free || unbound || (mode == Mode::OffChainFree && off_chain);
     }
     if (free) {
       int v = fresh();
@@ -430,7 +438,7 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
   statistics.variables += s.variables;
   statistics.clauses += (long)s.clauses.size();
   started = std::chrono::steady_clock::now();
-  if (!s.context || s.problems++ > 400) {
+  if (!s.context || fresh_context || s.problems++ > 100) {
     s.context.reset(new z3::context());
     s.problems = 0;
   }
@@ -443,7 +451,8 @@ Outcome Solver::solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *fa
   std::vector<z3::expr> variables;
   variables.reserve(s.variables + 1);
   variables.push_back(c.bool_val(true));
-  for (int v = 1; v <= s.variables; v++) variables.push_back(c.bool_const(("v" + std::to_string(v)).c_str()));
+  z3::sort boolean = c.bool_sort();
+  for (int v = 1; v <= s.variables; v++) variables.push_back(c.constant(c.int_symbol(v), boolean));
   for (const auto &clause : s.clauses) {
     z3::expr_vector terms(c);
     for (int literal : clause) terms.push_back(literal > 0 ? variables[literal] : !variables[-literal]);

@@ -18,6 +18,7 @@ enum class Mode {
   Detect,        // SRAM read data and divider unknown, scan-out and outputs observed
   Free,          // every unknown two-valued and free, SRAM inputs observed as well
   OffChainFree,  // divider free, SRAM read data unknown
+  Unbound,       // Free, with test_mode, scan_en and scan_in free as well
 };
 
 // Input assignments that detect the fault for every value of the rest.
@@ -54,6 +55,8 @@ class Solver {
          const std::vector<int8_t> *fixed_states = nullptr);
   // Nets that every solution must hold at a known 0 in the good machine.
   std::vector<int> held_zero;
+  // A new Z3 context for every problem, which then has no history.
+  bool fresh_context = false;
   ~Solver();
   // With a limit, only that many observation points nearest the site.
   Outcome solve(const Site &site, Mode mode, TestCube *cube, ConeFacts *facts = nullptr, int limit = 0);
