@@ -137,41 +137,64 @@ paths:
 # ----------------------------------------------------------------------------
 # The pattern generator reads the final netlist and writes the hand-off
 # patterns with their fault list and coverage report. patterns-check loads
-# them through the chains in gate-level simulation, injects faults drawn from
-# those claimed detected, and holds the test coverage to PATTERN_BOUND, the
-# figure that the run records state. FIRST and COUNT bound the proof, SAMPLE
-# and CHAIN_SAMPLE the number of injected faults of each class.
-ATPG_SOURCES   := $(wildcard dft/atpg/*.cpp dft/atpg/*.h)
-ATPG           := build/dft/ttu_atpg
-ATPG_BUILD      = mkdir -p $(dir $(ATPG)) && g++ -std=c++17 -O2 -pthread -o $(ATPG) \
-                    $(filter %.cpp,$(ATPG_SOURCES)) -lz3 -lz
-PATTERNS_DIR   := $(RESULTS_DIR)/patterns
-PATTERN_FLAGS  ?=
-PATTERN_RUN     = $(ATPG) --netlist $(RESULTS_DIR)/final.v --liberty-dir $(LIB_DIR) --out $(PATTERNS_DIR) \
-                    --threads $(THREADS) --seed 1 $(PATTERN_FLAGS)
-PATTERN_BOUND  ?= 80.7
-PATTERN_PROOF   = NETLIST=$(RESULTS_DIR)/final.v PATTERNS=$(PATTERNS_DIR)/ttu.patterns \
-                    WORK_DIR=$(RESULTS_DIR)/patterns_check python3 tests/patterns/patterns.py
-FIRST          ?= 0
-COUNT          ?=
-SAMPLE         ?= 500
-CHAIN_SAMPLE   ?= 50
+# them through the chains in gate-level simulation with every SRAM word
+# unknown, injects faults drawn from those of class detected and chain and
+# from those in the memory test logic, injects BIST_SAMPLE faults of the bist
+# class into the testbench's BIST run (BIST_JOBS runs at a time), and holds
+# the test coverage to PATTERN_BOUND, the figure that the run records state.
+# The bist class counts as detected there only where that injection caught
+# every fault. FIRST and COUNT bound the proof, SAMPLE, CHAIN_SAMPLE and
+# TEST_LOGIC_SAMPLE the injected faults of each kind. bist-faults runs the
+# BIST injection alone, and patterns-mutants runs the patterns on mutants of
+# the test logic.
+ATPG_SOURCES      := $(wildcard dft/atpg/*.cpp dft/atpg/*.h)
+ATPG              := build/dft/ttu_atpg
+ATPG_BUILD         = mkdir -p $(dir $(ATPG)) && g++ -std=c++17 -O2 -pthread -o $(ATPG) \
+                       $(filter %.cpp,$(ATPG_SOURCES)) -lz3 -lz
+PATTERN_NETLIST   ?= $(RESULTS_DIR)/final.v
+PATTERNS_DIR      := $(RESULTS_DIR)/patterns
+PATTERN_FLAGS     ?=
+PATTERN_RUN        = $(ATPG) --netlist $(PATTERN_NETLIST) --liberty-dir $(LIB_DIR) --out $(PATTERNS_DIR) \
+                       --threads $(THREADS) --seed 1 $(PATTERN_FLAGS)
+PATTERN_BOUND     ?= 98.0
+PATTERN_BENCH      = NETLIST=$(PATTERN_NETLIST) PATTERNS=$(PATTERNS_DIR)/ttu.patterns FIRST=$(FIRST) COUNT=$(COUNT)
+PATTERN_PROOF      = $(PATTERN_BENCH) WORK_DIR=$(RESULTS_DIR)/patterns_check python3 tests/patterns/patterns.py
+PATTERN_MUTANTS    = $(PATTERN_BENCH) WORK_DIR=$(RESULTS_DIR)/patterns_mutants python3 tests/patterns/mutants.py
+FIRST             ?= 0
+COUNT             ?=
+SAMPLE            ?= 500
+CHAIN_SAMPLE      ?= 50
+TEST_LOGIC_SAMPLE ?= 200
+BIST_SAMPLE       ?= 40
+BIST_JOBS         ?= 4
+BIST_REPORT       := $(RESULTS_DIR)/bist_faults/bist_injection.rpt
+BIST_RUN           = NETLIST=$(PATTERN_NETLIST) FAULTS=$(PATTERNS_DIR)/faults.txt SAMPLE=$(BIST_SAMPLE) SEED=1 \
+                       JOBS=$(BIST_JOBS) WORK_DIR=$(dir $(BIST_REPORT)) REPORT=$(BIST_REPORT) \
+                       python3 tests/bist_faults/bist_faults.py
 
-.PHONY: atpg patterns patterns-check patterns-coverage
+.PHONY: atpg patterns patterns-check patterns-coverage patterns-mutants bist-faults
 
 atpg:
 	$(call run_stage,atpg,$(ATPG_SOURCES),$(ATPG),$(ATPG_BUILD))
 
 patterns: atpg
-	$(call run_stage,patterns,$(RESULTS_DIR)/final.v $(ATPG),$(PATTERNS_DIR)/ttu.patterns,$(PATTERN_RUN))
+	$(call run_stage,patterns,$(PATTERN_NETLIST) $(ATPG),$(PATTERNS_DIR)/ttu.patterns,$(PATTERN_RUN))
 
 patterns-coverage:
-	python3 scripts/check_coverage.py $(PATTERNS_DIR)/coverage.rpt $(PATTERN_BOUND)
+	python3 scripts/check_coverage.py $(PATTERNS_DIR)/coverage.rpt $(PATTERN_BOUND) $(BIST_REPORT)
 
 patterns-check: patterns
-	FIRST=$(FIRST) COUNT=$(COUNT) $(PATTERN_PROOF)
-	FIRST=$(FIRST) COUNT=$(COUNT) FAULTS=$(PATTERNS_DIR)/faults.txt SAMPLE=$(SAMPLE) CHAIN_SAMPLE=$(CHAIN_SAMPLE) SEED=1 $(PATTERN_PROOF)
+	$(PATTERN_PROOF)
+	FAULTS=$(PATTERNS_DIR)/faults.txt SAMPLE=$(SAMPLE) CHAIN_SAMPLE=$(CHAIN_SAMPLE) \
+	    TEST_LOGIC_SAMPLE=$(TEST_LOGIC_SAMPLE) SEED=1 $(PATTERN_PROOF)
+	$(BIST_RUN)
 	@$(MAKE) -s patterns-coverage
+
+patterns-mutants: patterns
+	$(PATTERN_MUTANTS)
+
+bist-faults: patterns
+	$(BIST_RUN)
 
 # ----------------------------------------------------------------------------
 # Sign-off and landing checks

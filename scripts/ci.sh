@@ -47,7 +47,8 @@ step measure   make measure
 # Scan patterns, proof bounded to the first patterns and fewer faults
 # ----------------------------------------------------------------------------
 step patterns  make patterns
-step pattern_proof make patterns-check COUNT=40 SAMPLE=50 CHAIN_SAMPLE=10
+step pattern_proof make patterns-check COUNT=40 SAMPLE=50 CHAIN_SAMPLE=10 TEST_LOGIC_SAMPLE=20
+step pattern_mutants make patterns-mutants
 
 # ----------------------------------------------------------------------------
 # Own checks on bad inputs

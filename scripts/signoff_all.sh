@@ -89,6 +89,7 @@ check crossing      make -s crossing-order
 check floorplan     make -s check-floorplan
 check power_typ     make -s power-typical
 check patterns      make -s patterns-check
+check mutants_scan  make -s patterns-mutants
 
 # ----------------------------------------------------------------------------
 # Verdict

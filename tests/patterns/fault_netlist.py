@@ -5,7 +5,9 @@
 # ============================================================================
 """A fault on an input pin replaces that pin's net by a selected constant, and
 one on an output pin does so for the whole net the pin drives. Fault k (from 1)
-is on while bit k-1 of the added input fault_on is 1.
+is on while bit k-1 of the added input fault_on is 1. A fault may edit several
+pins at once, and an input pin may take the net of another pin of its cell
+(value @PIN), which is how the mutants of the test logic are written.
 
     python3 tests/patterns/fault_netlist.py NETLIST OUTPUT FAULTS.txt
 """
@@ -62,8 +64,9 @@ def pin_connection(statement, pin):
 
 
 def write_fault_netlist(source, target, faults):
-    """faults: (instance, pin, value) in fault order. Returns the faults that
-    could not be placed, by index, with the reason."""
+    """faults: in fault order, each a list of pin edits (instance, pin, value),
+    value 0, 1 or @PIN. Returns the faults that could not be placed, by
+    index, with the reason."""
     text = Path(source).read_text()
     module = re.search(r"\bmodule\s+ttu\s*\(", text)
     header_end = text.index(");", module.end()) + 2
@@ -74,30 +77,45 @@ def write_fault_netlist(source, target, faults):
             instances[match[2].lstrip("\\")] = (match[1], match.start(), text.index(";", match.end()))
     models = cell_pins()
 
+    def direction(instance, pin):
+        return models[FLAVOUR.sub("", instances[instance][0])][re.sub(r"\[\d+\]$", "", pin)]
+
     problems = {}
     sites = {}
-    for index, (instance, pin, value) in enumerate(faults):
-        if instance not in instances:
-            problems[index] = f"no instance {instance}"
+    for index, edits in enumerate(faults):
+        for instance, pin, value in edits:
+            if instance not in instances:
+                problems[index] = f"no instance {instance}"
+            elif FLAVOUR.sub("", instances[instance][0]) not in models:
+                problems[index] = f"no model of {instances[instance][0]}"
+            else:
+                pins = models[FLAVOUR.sub("", instances[instance][0])]
+                named = [pin] + ([value[1:]] if value.startswith("@") else [])
+                missing = [name for name in named if re.sub(r"\[\d+\]$", "", name) not in pins]
+                if missing:
+                    problems[index] = f"no pin {missing[0]} on {instances[instance][0]}"
+                elif value.startswith("@") and direction(instance, pin) == "output":
+                    problems[index] = f"output pin {pin} of {instance} cannot take another net"
+                elif value not in ("0", "1") and not value.startswith("@"):
+                    problems[index] = f"value {value} is not 0, 1 or @PIN"
+        if index in problems:
             continue
-        master = FLAVOUR.sub("", instances[instance][0])
-        if master not in models:
-            problems[index] = f"no model of {instances[instance][0]}"
-            continue
-        if re.sub(r"\[\d+\]$", "", pin) not in models[master]:
-            problems[index] = f"no pin {pin} on {instances[instance][0]}"
-            continue
-        sites.setdefault((instance, pin), []).append((index, value))
+        for instance, pin, value in edits:
+            sites.setdefault((instance, pin), []).append((index, value))
+
+    def source_net(instance, pin):
+        master, start, end = instances[instance]
+        connection = pin_connection(text[start:end], pin)
+        return reference(connection[2]) if connection and connection[2] else None
 
     edits = []
     declarations = []
     assigns = []
     for number, ((instance, pin), switched) in enumerate(sorted(sites.items())):
         master, start, end = instances[instance]
-        is_output = models[FLAVOUR.sub("", master)][re.sub(r"\[\d+\]$", "", pin)] == "output"
+        is_output = direction(instance, pin) == "output"
         connection = pin_connection(text[start:end], pin)
         wire = f"fault_pin_{number}"
-        selected = "".join(f"fault_on[{index}] ? 1'b{value} : " for index, value in switched)
         if connection is None and "[" in pin:
             for index, _ in switched:
                 problems[index] = f"no bit {pin} on {instance}"
@@ -106,6 +124,17 @@ def write_fault_netlist(source, target, faults):
             for index, _ in switched:
                 problems[index] = f"output pin {pin} of {instance} is not connected"
             continue
+        choices = []
+        for index, value in switched:
+            if value.startswith("@"):
+                other = source_net(instance, value[1:])
+                if other is None:
+                    problems[index] = f"pin {value[1:]} of {instance} is not connected"
+                    continue
+                choices.append(f"fault_on[{index}] ? {other}: ")
+            else:
+                choices.append(f"fault_on[{index}] ? 1'b{value} : ")
+        selected = "".join(choices)
         if connection is None:
             close = start + text[start:end].rindex(")")
             edits.append((close, close, f", .{pin}({wire})"))
@@ -147,7 +176,7 @@ def main():
     for line in Path(sys.argv[3]).read_text().splitlines():
         words = line.split()
         if words and not words[0].startswith("#"):
-            faults.append((words[0], words[1], words[2]))
+            faults.append([(words[0], words[1], words[2])])
     problems = write_fault_netlist(sys.argv[1], sys.argv[2], faults)
     for index, problem in sorted(problems.items()):
         print(f"fault {index + 1}: {problem}")

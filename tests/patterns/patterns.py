@@ -8,12 +8,15 @@
     NETLIST=build/ttu/final.v PATTERNS=build/ttu/patterns/ttu.patterns \\
         python3 tests/patterns/patterns.py
 
-Every SRAM word is set to 0 before the first pattern and before each fault
-injection job, in place of the memory BIST that runs before the scan test.
-FIRST and COUNT bound the proof to a range of patterns. FAULTS names the
-generator's faults.txt and turns the run into fault injection: SAMPLE faults
-of class detected (default 500) and CHAIN_SAMPLE of class chain (default 50),
-drawn with SEED. GATE_SIMULATOR is set by the make include in tools/.
+Every SRAM word and read register is unknown before the first pattern and
+before each fault injection job, so a pattern passes only on the words that
+it writes itself. MEMORY_FILL=random draws them from SEED instead, for a
+simulator of two states. FIRST and COUNT bound the proof to a range of
+patterns. FAULTS names the generator's faults.txt and turns the run into fault
+injection: SAMPLE faults of class detected (default 500), CHAIN_SAMPLE of
+class chain (default 50) and TEST_LOGIC_SAMPLE (default 200) of either class
+in the memory test logic, drawn with SEED. GATE_SIMULATOR is set by the make
+include in tools/.
 """
 
 import hashlib
@@ -38,17 +41,25 @@ COUNT        = os.environ.get("COUNT", "")
 FAULTS       = os.environ.get("FAULTS", "")
 SAMPLE       = int(os.environ.get("SAMPLE", "500"))
 CHAIN_SAMPLE = int(os.environ.get("CHAIN_SAMPLE", "50"))
+LOGIC_SAMPLE = int(os.environ.get("TEST_LOGIC_SAMPLE", "200"))
+LOGIC_UNIT   = os.environ.get("TEST_LOGIC_UNIT", "memory_test")
+MEMORY_FILL  = os.environ.get("MEMORY_FILL", "x")
 SEED         = os.environ.get("SEED", "1")
 TESTBENCH    = Path(__file__).with_name("patterns_tb.sv")
 TOP          = "patterns_tb"
 REPORT_LIMIT = 100
-MEMORY_DEPTH = {"fakeram_256x128": 256, "fakeram7_2048x39": 2048}
+MEMORY_SHAPE = {"fakeram_256x128": (256, 128), "fakeram7_2048x39": (2048, 39)}
 
 FORMAT       = "ttu-scan-patterns 1"
 CYCLE_NS     = "5.0"
 SHIFT_HELD   = {"test_mode": "1", "scan_en": "1", "rst_n": "1", "s_axi_aresetn": "1"}
 ONES         = str.maketrans("X", "0")
 KNOWN        = str.maketrans("01X", "110")
+
+# Cells of the memory test logic by name, for a fault list without its unit.
+# The trees that feed the observe registers have no names of their own.
+TEST_LOGIC   = re.compile(r"\.(g_bit\[\d+\]\.(g_lookup\.)?u_(lookup|update)_mux|u_bypass_inverter)$"
+                          r"|\.(bypass_enable|observe\[\d+\]|group_fail\[\d+\])\$")
 
 
 def fail(reason):
@@ -339,7 +350,7 @@ def vector(string, known):
     return int(string[::-1].translate(ONES if known == "1" else KNOWN), 2)
 
 
-def write_data(patterns, selected, jobs, faults, isolated, work_dir):
+def write_data(patterns, selected, jobs, faults, mode, work_dir):
     chains   = len(patterns.chains)
     shift    = patterns.shift
     digits   = (chains + 3) // 4
@@ -368,7 +379,7 @@ def write_data(patterns, selected, jobs, faults, isolated, work_dir):
     write("measure_value.hex", measure_value, (len(patterns.outputs) + 3) // 4)
     write("measure_care.hex", measure_care, (len(patterns.outputs) + 3) // 4)
     write("patterns.hex", table, 8)
-    write("jobs.hex", [word for job in jobs for word in job], 8)
+    write("jobs.hex", [word & 0xFFFFFFFF for job in jobs for word in job], 8)
 
     names = ", ".join(f'"{name}"' for name in patterns.outputs)
     (work_dir / "patterns_pkg.sv").write_text(
@@ -381,7 +392,9 @@ def write_data(patterns, selected, jobs, faults, isolated, work_dir):
         f"  localparam int    CAPTURE_ROWS  = {max(1, len(force))};\n"
         f"  localparam int    JOBS          = {len(jobs)};\n"
         f"  localparam int    FAULT_BITS    = {max(1, faults)};\n"
-        f"  localparam bit    ISOLATED      = {int(isolated)};\n"
+        f"  localparam bit    ISOLATED      = {int(mode == 'inject')};\n"
+        f"  localparam bit    MUTANTS       = {int(mode == 'mutants')};\n"
+        f"  localparam bit    RANDOM_WORDS  = {int(MEMORY_FILL == 'random')};\n"
         f"  localparam int    REPORT_LIMIT  = {REPORT_LIMIT};\n"
         f"  localparam string DATA_DIR      = \"{work_dir.resolve()}\";\n"
         f"  localparam logic [INPUTS-1:0] SHIFT_PINS = {len(patterns.inputs)}'h"
@@ -410,14 +423,15 @@ def write_ports(patterns, ports, faults, memories, work_dir):
         connections.append(".fault_on (fault_on)")
     lines.append("  ttu dut (\n    " + ",\n    ".join(connections) + "\n  );")
     lines.append("")
-    lines.append("  // Every SRAM word at 0, as the memory BIST leaves it before the scan test")
-    lines.append("  task automatic clear_memories();")
-    for depth in sorted({depth for _, depth in memories}):
+    lines.append("  task automatic set_memories();")
+    for depth in sorted({depth for _, depth, _ in memories}):
         lines.append(f"    for (int word = 0; word < {depth}; word++) begin")
-        for instance, size in memories:
+        for instance, size, width in memories:
             if size == depth:
-                lines.append(f"      dut.{instance} .memory[word] = '0;")
+                lines.append(f"      dut.{instance} .memory[word] = {width}'(memory_word());")
         lines.append("    end")
+    for instance, _, width in memories:
+        lines.append(f"    dut.{instance} .rd_out = {width}'(memory_word());")
     lines.append("  endtask")
     (work_dir / "ports.svh").write_text("\n".join(lines) + "\n")
 
@@ -425,8 +439,9 @@ def write_ports(patterns, ports, faults, memories, work_dir):
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
-def draw_faults(path, count, chain_count):
-    detected, chain = [], []
+def read_faults(path):
+    """Every fault of a fault list as its six words."""
+    faults = []
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             words = line.split()
@@ -434,15 +449,33 @@ def draw_faults(path, count, chain_count):
                 continue
             if len(words) != 6 or words[2] not in ("0", "1"):
                 fail(f"{path} line {number}: not 'instance pin 0|1 class pattern unit'")
-            if words[3] == "detected":
-                detected.append(words)
-            elif words[3] == "chain":
-                chain.append(words)
+            faults.append(words)
+    return faults
+
+
+def draw_faults(path):
+    """The drawn faults as (kind, words). A fault of the test logic drawn in
+    the first two kinds is not drawn again."""
+    faults = read_faults(path)
+    detected = [words for words in faults if words[3] == "detected"]
+    chain = [words for words in faults if words[3] == "chain"]
+    logic = [words for words in faults if words[3] in ("detected", "chain")
+             and (words[5] == LOGIC_UNIT or TEST_LOGIC.search(words[0]))]
+    print(f"faults: {len(detected)} detected, {len(chain)} chain, {len(logic)} of them in the test logic "
+          f"({sum(words[5] == LOGIC_UNIT for words in faults)} in unit {LOGIC_UNIT}) in {path}")
+
     draw = random.Random(int(SEED))
-    picked = draw.sample(detected, min(count, len(detected)))
-    picked += draw.sample(chain, min(chain_count, len(chain)))
-    print(f"faults: {len(detected)} detected, {len(chain)} chain in {path}; "
-          f"injecting {min(count, len(detected))} and {min(chain_count, len(chain))}")
+    picked = []
+    for kind, population, count in (("detected", detected, SAMPLE), ("chain", chain, CHAIN_SAMPLE)):
+        if len(population) < count:
+            fail(f"{len(population)} faults of class {kind}, fewer than the {count} asked for")
+        picked += [(kind, words) for words in draw.sample(population, count)]
+    taken = {tuple(words[:3]) for _, words in picked}
+    logic = [words for words in logic if tuple(words[:3]) not in taken]
+    if len(logic) < LOGIC_SAMPLE:
+        fail(f"{len(logic)} faults of the test logic left, fewer than the {LOGIC_SAMPLE} asked for")
+    picked += [("test logic", words) for words in draw.sample(logic, LOGIC_SAMPLE)]
+    print(f"injecting {SAMPLE} detected, {CHAIN_SAMPLE} chain and {LOGIC_SAMPLE} test logic faults, seed {SEED}")
     return picked
 
 
@@ -480,58 +513,35 @@ def simulate(files, work_dir):
     return process.returncode, lines, ended - begun
 
 
-def main():
-    if not NETLIST.is_file():
-        fail(f"netlist {NETLIST} not found")
-    if not PATTERNS.is_file():
-        fail(f"pattern file {PATTERNS} not found")
+def load(netlist, patterns_path):
+    """The pattern file and the netlist's ports and cells, once every line
+    of the file that names the netlist matches it."""
+    if not netlist.is_file():
+        fail(f"netlist {netlist} not found")
+    if not patterns_path.is_file():
+        fail(f"pattern file {patterns_path} not found")
     WORK_DIR.mkdir(parents=True, exist_ok=True)
 
-    patterns = PatternFile(PATTERNS)
-    print(f"pattern file {PATTERNS}, sha256 {hashlib.sha256(PATTERNS.read_bytes()).hexdigest()}, "
+    patterns = PatternFile(patterns_path)
+    print(f"pattern file {patterns_path}, sha256 {hashlib.sha256(patterns_path.read_bytes()).hexdigest()}, "
           f"{len(patterns.patterns)} patterns, "
           f"{sum(p['captures'] for p in patterns.patterns)} captures")
 
-    text = NETLIST.read_bytes()
+    text = netlist.read_bytes()
     sha = hashlib.sha256(text).hexdigest()
     ports = read_ports(text.decode())
-    cells, loads, chains = scan_shift.read_netlist(NETLIST)
+    cells, loads, chains = scan_shift.read_netlist(netlist)
     traced = trace_cells(cells, loads, chains)
     check_against_netlist(patterns, ports, traced, sha)
-    print(f"netlist {NETLIST}, sha256 {sha}, {chains} chains match the file")
+    print(f"netlist {netlist}, sha256 {sha}, {chains} chains match the file")
+    return patterns, ports, cells, loads
 
-    netlist = NETLIST
-    if FAULTS:
-        picked = draw_faults(FAULTS, SAMPLE, CHAIN_SAMPLE)
-        if not picked:
-            fail(f"no fault of class detected or chain in {FAULTS}")
-        for words in picked:
-            if words[3] == "chain" and words[4] != "0":
-                print(f"NOTE chain fault {' '.join(words)} names pattern {words[4]}; it runs with pattern 0")
-                words[4] = "0"
-            if not words[4].isdigit() or int(words[4]) >= len(patterns.patterns):
-                fail(f"fault {' '.join(words)} names no pattern of the file")
-        netlist = WORK_DIR / "fault_netlist.v"
-        problems = write_fault_netlist(NETLIST, netlist, [(w[0], w[1], w[2]) for w in picked])
-        for index, problem in sorted(problems.items()):
-            print(f"NOT INJECTED fault {index + 1}: {' '.join(picked[index])}: {problem}")
-        numbers = sorted({int(words[4]) for words in picked})
-        selected = [patterns.patterns[number] for number in numbers]
-        local = {number: index for index, number in enumerate(numbers)}
-        jobs = [(local[number], 0) for number in numbers]
-        jobs += [(local[int(words[4])], index + 1) for index, words in enumerate(picked) if index not in problems]
-        faults = len(picked)
-    else:
-        count = int(COUNT) if COUNT else len(patterns.patterns) - FIRST
-        if FIRST < 0 or count <= 0 or FIRST + count > len(patterns.patterns):
-            fail(f"FIRST={FIRST} COUNT={count} is not a range of the {len(patterns.patterns)} patterns")
-        selected = patterns.patterns[FIRST:FIRST + count]
-        jobs = [(index, 0) for index in range(len(selected))]
-        faults = 0
-        problems = {}
 
-    write_data(patterns, selected, jobs, faults, bool(FAULTS), WORK_DIR)
-    memories = [(name, MEMORY_DEPTH[kind]) for name, (kind, _) in cells.items() if kind in MEMORY_DEPTH]
+def run_bench(patterns, ports, cells, selected, jobs, faults, mode, netlist):
+    """Simulates the bench on a netlist; returns its exit status and its
+    output lines."""
+    write_data(patterns, selected, jobs, faults, mode, WORK_DIR)
+    memories = [(name, *MEMORY_SHAPE[kind]) for name, (kind, _) in cells.items() if kind in MEMORY_SHAPE]
     write_ports(patterns, ports, faults, memories, WORK_DIR)
     files = scan_shift.write_models(WORK_DIR) + sorted(scan_shift.OWN_MODELS.glob("*.v"))
     files += [netlist, WORK_DIR / "patterns_pkg.sv", TESTBENCH]
@@ -541,13 +551,45 @@ def main():
     if summary is None:
         fail(f"the simulation gave no summary, see {WORK_DIR / 'patterns.log'}")
     cycles = int(re.search(r"cycles (\d+)", summary)[1])
-    print(f"{cycles} cycles in {seconds:.1f} s, {cycles / seconds:.0f} cycles/s")
+    print(f"{cycles} cycles in {seconds:.1f} s, {cycles / seconds:.0f} cycles/s, SRAM words {MEMORY_FILL}")
+    return status, lines
 
-    if not FAULTS:
-        if status != 0 or "PASS" not in lines:
-            fail(f"patterns {FIRST} to {FIRST + len(selected) - 1} do not pass, see {WORK_DIR / 'patterns.log'}")
-        print("PASS")
-        return
+
+def prove(patterns, ports, cells):
+    count = int(COUNT) if COUNT else len(patterns.patterns) - FIRST
+    if FIRST < 0 or count <= 0 or FIRST + count > len(patterns.patterns):
+        fail(f"FIRST={FIRST} COUNT={count} is not a range of the {len(patterns.patterns)} patterns")
+    selected = patterns.patterns[FIRST:FIRST + count]
+    jobs = [(index, 0, -1) for index in range(len(selected))]
+    status, lines = run_bench(patterns, ports, cells, selected, jobs, 0, "proof", NETLIST)
+    if status != 0 or "PASS" not in lines:
+        fail(f"patterns {FIRST} to {FIRST + len(selected) - 1} do not pass, see {WORK_DIR / 'patterns.log'}")
+    print("PASS")
+
+
+def inject(patterns, ports, cells):
+    picked = draw_faults(FAULTS)
+    if not picked:
+        fail(f"no fault drawn from {FAULTS}")
+    for _, words in picked:
+        if words[3] == "chain" and words[4] != "0":
+            print(f"NOTE chain fault {' '.join(words)} names pattern {words[4]}; it runs with pattern 0")
+            words[4] = "0"
+        if not words[4].isdigit() or int(words[4]) >= len(patterns.patterns):
+            fail(f"fault {' '.join(words)} names no pattern of the file")
+    netlist = WORK_DIR / "fault_netlist.v"
+    problems = write_fault_netlist(NETLIST, netlist, [[(w[0], w[1], w[2])] for _, w in picked])
+    for index, problem in sorted(problems.items()):
+        print(f"NOT INJECTED fault {index + 1}: {' '.join(picked[index][1])}: {problem}")
+    named = sorted({int(words[4]) for _, words in picked})
+    numbers = sorted(set(named) | {number + 1 for number in named if number + 1 < len(patterns.patterns)})
+    selected = [patterns.patterns[number] for number in numbers]
+    local = {number: index for index, number in enumerate(numbers)}
+    local[len(patterns.patterns)] = -1
+    jobs = [(local[number], 0, local[number + 1]) for number in named]
+    jobs += [(local[int(words[4])], index + 1, local[int(words[4]) + 1])
+             for index, (_, words) in enumerate(picked) if index not in problems]
+    status, lines = run_bench(patterns, ports, cells, selected, jobs, len(picked), "inject", netlist)
 
     results = {}
     good_runs = []
@@ -559,32 +601,43 @@ def main():
             results[int(match[1])] = (int(match[3]), int(match[4]))
     good_bad = [line for line in good_runs if not line.endswith("hard 0 unknown 0")]
     caught, missed = [], []
-    for index, words in enumerate(picked):
+    for index, (kind, words) in enumerate(picked):
         hard, unknown = results.get(index + 1, (0, 0))
         if index in problems:
-            missed.append((words, problems[index]))
+            missed.append((kind, words, problems[index]))
         elif index + 1 not in results:
-            missed.append((words, "not run"))
+            missed.append((kind, words, "not run"))
         elif hard > 0:
-            caught.append(words)
+            caught.append(kind)
         elif unknown > 0:
-            missed.append((words, f"only unknown values, at {unknown} strobes"))
+            missed.append((kind, words, f"only unknown values, at {unknown} strobes"))
         else:
-            missed.append((words, "no mismatch"))
-    print(f"fault-free runs: {len(good_runs)} patterns, {len(good_bad)} with mismatches")
+            missed.append((kind, words, "no mismatch"))
+    print(f"fault-free runs: {len(good_runs)} patterns, each unloaded with the next pattern's load, "
+          f"{len(good_bad)} with mismatches")
     for line in good_bad:
         print(f"  {line}")
-    for kind in ("detected", "chain"):
-        drawn = [words for words in picked if words[3] == kind]
-        hit = [words for words in caught if words[3] == kind]
-        print(f"class {kind:8s}  injected {len(drawn):4d}  caught {len(hit):4d}  missed {len(drawn) - len(hit):4d}")
-    listing = "".join(f"{' '.join(words)}: {reason}\n" for words, reason in missed)
+    for kind in ("detected", "chain", "test logic"):
+        drawn = sum(1 for drawn_kind, _ in picked if drawn_kind == kind)
+        hit = caught.count(kind)
+        print(f"{kind:10s}  injected {drawn:4d}  caught {hit:4d}  missed {drawn - hit:4d}")
+    listing = "".join(f"{kind}: {' '.join(words)}: {reason}\n" for kind, words, reason in missed)
     (WORK_DIR / "missed.txt").write_text(listing)
     for line in listing.splitlines():
         print(f"MISSED {line}")
-    if status != 0 or "DONE" not in lines or good_bad or missed or len(good_runs) != len(selected):
+    if status != 0 or "DONE" not in lines or good_bad or missed or len(good_runs) != len(named):
         fail("fault injection found misses or fault-free mismatches")
     print("PASS")
+
+
+def main():
+    if MEMORY_FILL not in ("x", "random"):
+        fail(f"MEMORY_FILL is {MEMORY_FILL}, not x or random")
+    patterns, ports, cells, _ = load(NETLIST, PATTERNS)
+    if FAULTS:
+        inject(patterns, ports, cells)
+    else:
+        prove(patterns, ports, cells)
 
 
 if __name__ == "__main__":

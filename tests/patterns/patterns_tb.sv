@@ -32,7 +32,7 @@ module patterns_tb;
   logic [OUTPUTS-1:0] measure_value [CAPTURE_ROWS];
   logic [OUTPUTS-1:0] measure_care  [CAPTURE_ROWS];
   logic [31:0]        pattern_table [LOADED*3];
-  logic [31:0]        job_table     [JOBS*2];
+  logic [31:0]        job_table     [JOBS*3];
 
   longint cycles;
   longint compares;
@@ -62,6 +62,14 @@ module patterns_tb;
     end
     $fdisplay(mismatch_file, "pattern %0d %s expected %b seen %b", pattern, where, expected, seen);
     reported++;
+  endfunction
+
+  // A word for an SRAM, unknown or drawn at random
+  function automatic logic [127:0] memory_word();
+    if (RANDOM_WORDS) begin
+      return {$urandom(), $urandom(), $urandom(), $urandom()};
+    end
+    return 'x;
   endfunction
 
   function automatic void check_aclk(int cycle);
@@ -173,32 +181,85 @@ module patterns_tb;
     aclk_misses     = 0;
     reported        = 0;
     failed_patterns = 0;
-    clear_memories();
+    set_memories();
     $display("START");
     $fflush();
 
-    // Each isolated job starts from zeroed SRAMs, loads its pattern afresh,
-    // captures and unloads it with a load of zeros, with its fault switched
-    // on throughout.
+    // Each isolated job starts from unknown SRAM words, loads its pattern
+    // afresh and captures it, with its fault switched on throughout. The
+    // unload shifts in the load of the pattern that follows in the file, as
+    // on the tester, since a fault of the shift path can show only with it.
     if (ISOLATED) begin
       for (int job = 0; job < JOBS; job++) begin
         int pattern;
         int fault;
-        pattern  = int'(job_table[2*job]);
-        fault    = int'(job_table[2*job + 1]);
+        int next;
+        pattern  = int'(job_table[3*job]);
+        fault    = int'(job_table[3*job + 1]);
+        next     = int'(job_table[3*job + 2]);
         fault_on = '0;
         if (fault > 0) begin
           fault_on[fault-1] = 1'b1;
         end
         quiet       = fault > 0;
-        clear_memories();
+        set_memories();
         job_hard    = 0;
         job_unknown = 0;
         shift(pattern, -1, 1'b0);
         capture(pattern);
-        shift(-1, pattern, fault > 0);
+        shift(next, pattern, fault > 0);
         $display("JOB %0d fault %0d pattern %0d hard %0d unknown %0d", job, fault,
                  pattern_table[3*pattern], job_hard, job_unknown);
+        $fflush();
+      end
+      fault_on = '0;
+      quiet    = 1'b0;
+
+    // Each mutant runs the patterns in order from unknown SRAM words and
+    // stops after the first pattern with a known mismatch. Patterns before
+    // it that show only unknown values are counted.
+    end else if (MUTANTS) begin
+      quiet = 1'b1;
+      for (int mutant = 1; mutant <= FAULT_BITS; mutant++) begin
+        int previous;
+        int caught_in;
+        int unknown_patterns;
+        int first_unknown;
+        fault_on           = '0;
+        fault_on[mutant-1] = 1'b1;
+        previous           = -1;
+        caught_in          = -1;
+        unknown_patterns   = 0;
+        first_unknown      = -1;
+        job_hard           = 0;
+        job_unknown        = 0;
+        set_memories();
+        for (int pattern = 0; pattern <= LOADED && caught_in < 0; pattern++) begin
+          shift(pattern < LOADED ? pattern : -1, previous, 1'b0);
+          if (previous >= 0 && job_hard > 0) begin
+            caught_in = previous;
+          end else begin
+            if (previous >= 0 && job_unknown > 0) begin
+              unknown_patterns++;
+              if (first_unknown < 0) begin
+                first_unknown = int'(pattern_table[3*previous]);
+              end
+            end
+            job_hard    = 0;
+            job_unknown = 0;
+            if (pattern < LOADED) begin
+              capture(pattern);
+            end
+            previous = pattern;
+          end
+        end
+        if (caught_in >= 0) begin
+          $display("MUTANT %0d caught pattern %0d hard %0d unknown %0d unknown_only %0d first_unknown %0d", mutant,
+                   pattern_table[3*caught_in], job_hard, job_unknown, unknown_patterns, first_unknown);
+        end else begin
+          $display("MUTANT %0d survived pattern -1 hard 0 unknown 0 unknown_only %0d first_unknown %0d", mutant,
+                   unknown_patterns, first_unknown);
+        end
         $fflush();
       end
       fault_on = '0;
@@ -209,7 +270,7 @@ module patterns_tb;
       quiet    = 1'b0;
       for (int job = 0; job < JOBS; job++) begin
         int pattern;
-        pattern = int'(job_table[2*job]);
+        pattern = int'(job_table[3*job]);
         shift(pattern, previous, 1'b0);
         if (previous >= 0 && job_hard + job_unknown > 0) begin
           failed_patterns++;
@@ -233,7 +294,7 @@ module patterns_tb;
     $fclose(mismatch_file);
     $display("SUMMARY cycles %0d compares %0d mismatches %0d known %0d unknown %0d patterns_failing %0d aclk_misses %0d",
              cycles, compares, hard + unknown, hard, unknown, failed_patterns, aclk_misses);
-    if (ISOLATED) begin
+    if (ISOLATED || MUTANTS) begin
       $display("DONE");
     end else if (hard + unknown + aclk_misses > 0) begin
       $error("FAIL: %0d mismatches, %0d aclk_out misses", hard + unknown, aclk_misses);

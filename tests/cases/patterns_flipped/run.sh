@@ -10,7 +10,7 @@ cases=${WORK_DIR:-build/ttu/pattern_cases}
 
 first=$(PATTERNS=$good WORK_DIR=$cases python3 tests/cases/patterns_flipped/make_cases.py) || exit 2
 
-if ! NETLIST=$netlist PATTERNS=$good FIRST=$first COUNT=1 WORK_DIR=$cases/good \
+if ! NETLIST=$netlist PATTERNS=$good FAULTS= FIRST=$first COUNT=1 WORK_DIR=$cases/good \
     python3 tests/patterns/patterns.py > $cases/good.log 2>&1; then
   echo "patterns_flipped: the bench fails the good file at pattern $first, see $cases/good.log"
   exit 2
@@ -18,7 +18,7 @@ fi
 
 status=0
 for name in unload_flipped measure_flipped; do
-  if NETLIST=$netlist PATTERNS=$cases/$name.patterns FIRST=$first COUNT=1 WORK_DIR=$cases/$name \
+  if NETLIST=$netlist PATTERNS=$cases/$name.patterns FAULTS= FIRST=$first COUNT=1 WORK_DIR=$cases/$name \
       python3 tests/patterns/patterns.py > $cases/$name.log 2>&1; then
     echo "patterns_flipped: the bench passed $name"
     status=1
