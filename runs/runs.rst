@@ -563,6 +563,14 @@ injection (``make patterns-check``).
      - 1,408
      - equal to run 33's file; every pattern passes; every injected fault
        caught (500 detected and 50 chain, seed 1)
+   * - 39
+     - c2b4554, 41d5526
+     - run 38
+     - 97.60%, 98.06% with the bist class
+     - 4,687
+     - every pattern passes with SRAM words unknown; every injected fault
+       caught (500 detected, 50 chain, 200 test logic, seed 1); 40 of 40
+       bist faults caught in the BIST run; 9 of 9 mutants caught
 
 Runs 30a to 30c ran on uncommitted forms of the generator that commit
 c8451f2 holds in its final form: the fault-model fix of run 30a, and the
