@@ -4,27 +4,27 @@ Almansa-TTU integration notes
 
 .. figures of the sign-off run recorded in runs/
 
-.. |signoff_run|          replace:: 33
-.. |virus_power|          replace:: 237.6 mW
-.. |rail_current|         replace:: 339 mA
-.. |bump_current|         replace:: 22.6 mA
-.. |block_drop_pct|       replace:: 1.13%
-.. |block_ir_pct|         replace:: 1.41%
-.. |parent_ir_pct|        replace:: 1.59%
-.. |clk_arrival_slow|     replace:: 300.9 ps
-.. |clk_arrival_typical|  replace:: 223.1 ps
-.. |clk_arrival_fast|     replace:: 178.7 ps
-.. |aclk_arrival_slow|    replace:: 300.9 ps
-.. |aclk_arrival_typical| replace:: 219.5 ps
-.. |aclk_arrival_fast|    replace:: 172.4 ps
-.. |pattern_run|          replace:: 34
-.. |pattern_count|        replace:: 1,408
-.. |pattern_multi|        replace:: 231
-.. |pattern_cycles|       replace:: 692,279
-.. |pattern_time|         replace:: 3,461.4 us
-.. |test_coverage|        replace:: 80.75%
-.. |fault_coverage|       replace:: 78.58%
-.. |sram_faults|          replace:: 35,564
+.. |signoff_run|          replace:: 38
+.. |virus_power|          replace:: 239.2 mW
+.. |rail_current|         replace:: 342 mA
+.. |bump_current|         replace:: 22.8 mA
+.. |block_drop_pct|       replace:: 1.29%
+.. |block_ir_pct|         replace:: 1.61%
+.. |parent_ir_pct|        replace:: 1.39%
+.. |clk_arrival_slow|     replace:: 301.4 ps
+.. |clk_arrival_typical|  replace:: 228.5 ps
+.. |clk_arrival_fast|     replace:: 186.6 ps
+.. |aclk_arrival_slow|    replace:: 294.1 ps
+.. |aclk_arrival_typical| replace:: 217.9 ps
+.. |aclk_arrival_fast|    replace:: 173.8 ps
+.. |pattern_run|          replace:: 39
+.. |pattern_count|        replace:: 4,687
+.. |pattern_multi|        replace:: 496
+.. |pattern_cycles|       replace:: 2,373,118
+.. |pattern_time|         replace:: 11,865.6 us
+.. |test_coverage|        replace:: 98.06% with the bist class, 97.60% without
+.. |fault_coverage|       replace:: 95.37%
+.. |sram_faults|          replace:: 4,176
 
 Almansa-TTU, the VLAN tag translation unit, is delivered as one hard block,
 ``ttu``, on ASAP7. It holds two lookup lanes at 1.5 GHz, 20 SRAM macros and an
@@ -482,8 +482,8 @@ The test pins are listed below with their values in each mode.
      - chain outputs
      - 16 chains
 
-Scan is full and shifts at 200 MHz. The 7,827 scan flip-flops are stitched by
-placement into 16 chains of about equal length, 489 or 490 flip-flops each.
+Scan is full and shifts at 200 MHz. The 8,067 scan flip-flops are stitched by
+placement into 16 chains of about equal length, 504 or 505 flip-flops each.
 The exact lengths and order follow each build; the pattern file of section
 7.3 gives them for the delivered netlist. The ACLK divider register is the one
 flip-flop on no chain. It is clocked at the root of the tree, and in test mode
@@ -555,12 +555,12 @@ as follows:
 2. Run every tester cycle at 5 ns: the inputs change 0.5 ns into the cycle,
    the outputs are strobed at 4.5 ns, and ``clk`` rises at the end of the
    cycle and falls 2.5 ns into the next.
-3. For each pattern in order, shift its load in over 490 cycles with
+3. For each pattern in order, shift its load in over 505 cycles with
    ``scan_en`` at 1 and the file's ``shift_pins`` on every other input, while
    ``scan_out`` is compared with the previous pattern's unload. Then apply
    its capture cycles with ``scan_en`` at 0, the force line on the inputs and
    the measure line compared on the outputs, X as don't care.
-4. After the last pattern, shift 490 more cycles of zeros to unload it.
+4. After the last pattern, shift 505 more cycles of zeros to unload it.
 
 Each pattern's load also sets the bypass register of every SRAM wrapper. A
 wrapper whose bypass register is loaded with 1 gives its read branches the
@@ -587,7 +587,7 @@ are listed below (run |pattern_run|).
    * - Figure
      - Value
    * - chains and lengths
-     - 16, 13 of 489 and 3 of 490 flip-flops
+     - 16, 13 of 504 and 3 of 505 flip-flops
    * - patterns, of which three-capture
      - |pattern_count|, |pattern_multi|
    * - tester cycles and time at 200 MHz

@@ -628,9 +628,10 @@ therefore keeps a flip-flop without a scan input and is on no chain. The kit
 has no scan flip-flop with a reset pin, so every reset in the design is
 synchronous.
 
-The scan flip-flops form 16 chains, from ``scan_in[15:0]`` to
-``scan_out[15:0]``, balanced to within one flip-flop. One load takes as many
-5 ns cycles as the longest chain holds flip-flops. The chains are stitched
+The 8,067 scan flip-flops form 16 chains, from ``scan_in[15:0]`` to
+``scan_out[15:0]``, balanced to within one flip-flop: 13 chains hold 504 and
+3 hold 505. One load takes 505 cycles, or 2.525 us at 200 MHz. The chains
+are stitched
 by location after global placement and stitched again once the clock tree
 stands. The second stitch orders the flip-flops by the centre of
 their clock leaf and then by their position within it, so that a link joins
@@ -899,23 +900,23 @@ count the stuck-at scan tests document gives.
 
    * - Faults
      - Count
-     - Share of 215,000
+     - Share of 224,655
    * - every mux fault
      - 8 x 3,228 = 25,824
-     - 12.0%
+     - 11.5%
    * - BIST class
      - 3 x 3,228 = 9,684
-     - 4.5%
+     - 4.3%
    * - A2/1, select faults
      - 3,228
-     - 1.5%
+     - 1.4%
    * - testable in a capture
      - 4 x 3,228 = 12,912
-     - 6.0%
+     - 5.7%
 
 Counted as undetected, the BIST class and the select faults together (12,912
-faults, 6.0%) would hold the test coverage to about 94% at best, and the
-select faults alone take three quarters of the 2% that the aim leaves. Each
+faults, 5.7%) would hold the test coverage to about 94% at best, and the
+select faults alone take 70% of the 2% that the aim leaves. Each
 group is therefore counted by a rule of its own. The BIST class counts as
 detected only where a fault injection into the BIST run on the final netlist
 catches every fault of a sample drawn from it at random, and the coverage
@@ -1026,7 +1027,7 @@ The muxes were judged on trial layouts built from synthesis, as listed below
      - not kept
    * - 38
      - kit-cell AO22 on every branch but the table lookup
-     - section 11's margin of release 1.3
+     - +16.0 ps routed (no mux)
      - kept
 
 The filter lookup, action lookup and both update-engine branches met with
