@@ -1740,6 +1740,22 @@ before ``port_reset`` was moved to ACLK's falling edges.
      - a hand-written netlist with a redundant fault and detectable ones,
        and a list of expected classes with one wrong class
      - pattern generator
+   * - ``atpg_bypass``
+     - a hand-written netlist of one SRAM with two bypass muxes, one of
+       which never has a 1 written, and a list of expected classes with one
+       wrong class
+     - pattern generator
+   * - ``bist_injection_blind``
+     - a stuck-at on an observe register's input, given as a bist fault
+     - BIST injection
+   * - ``bist_missed``
+     - a report whose bound is met only with the bist class, with one
+       sampled fault missed and with none injected
+     - scan patterns
+   * - ``bist_report_missing``
+     - no BIST injection report, a cut one, and one whose counts do not add
+       up
+     - scan patterns
    * - ``clock_slew_tight``
      - the final layout under a 20 ps clock-path slew limit
      - clock-pin slew
@@ -1750,10 +1766,24 @@ before ``port_reset`` was moved to ACLK's falling edges.
    * - ``floorplan_bad``
      - a broken floorplan
      - floorplan
+   * - ``injection_missed``
+     - a fault that the generator proved untestable, listed as detected by
+       pattern 1
+     - fault injection
+   * - ``mutant_survives``
+     - a mutant of the test logic that no pattern can show
+     - test logic mutants
    * - ``patterns_flipped``
      - the pattern file with one expected unload bit and one expected
        output bit flipped
      - scan patterns
+   * - ``port_reset_order``
+     - the register port reset of release 1.2, which changes at ACLK edges
+     - crossing order
+   * - ``route_violations``
+     - a router DRC report with three violations, a missing report and one
+       in a changed format
+     - final stage
    * - ``scan_broken``
      - the final netlist with one scan input left open (``si_open``), one
        scan enable tied low (``se_held``), or ``scan_in[0]`` also driving a
