@@ -426,6 +426,16 @@ kept.
      - 0 router, 0 deck
      - 283.2 x 236.0, 63.3% placed
      - 49,579
+   * - 40
+     - 04c1f04, release 1.4
+     - sign-off from a clean clone, SIGNOFF PASS
+     - +3.0
+     - 0
+     - +6.4
+     - 0
+     - 0 router, 0 deck
+     - as run 38
+     - 49,579
 
 2 Readings
 ==========
@@ -480,6 +490,7 @@ Run   Source of the figures
 36    the clock tree stage's estimate from placement
 37    the flow's final report in OpenROAD's timer, one corner a session
 38    the sign-off command as in run 10, on the layout of the last pass
+40    the sign-off command with its release bars, as run 10
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
@@ -571,6 +582,12 @@ injection (``make patterns-check``).
      - every pattern passes with SRAM words unknown; every injected fault
        caught (500 detected, 50 chain, 200 test logic, seed 1); 40 of 40
        bist faults caught in the BIST run; 9 of 9 mutants caught
+   * - 40
+     - 04c1f04
+     - run 38
+     - 97.60%, 98.06% with the bist class
+     - 4,687
+     - equal to run 39's file; every check of run 39 passes again
 
 Runs 30a to 30c ran on uncommitted forms of the generator that commit
 c8451f2 holds in its final form: the fault-model fix of run 30a, and the
