@@ -3,6 +3,7 @@
 # Layout constraints, functional mode with scan_en free
 # ============================================================================
 
+source flow/output_budgets.tcl
 source constraints/ttu_func.sdc
 
 # ----------------------------------------------------------------------------

@@ -34,6 +34,7 @@ if {[file exists $::env(STAGE_HOOKS)/cts.tcl]} {
 
 set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
+set spare_prefix $::env(SPARE_PREFIX)
 
 # ----------------------------------------------------------------------------
 # Grid at the row ends beside macros
@@ -66,10 +67,33 @@ foreach inst [$block getInsts] {
     dict set before_tree [$inst getName] 1
 }
 
+# A flip-flop or clock gate marked dont_touch can stop the tree builder, so
+# the spare ones are free while it runs and held again as soon as it ends.
+set spare_clocked {}
+foreach inst [$block getInsts] {
+    if {![string match $spare_prefix* [$inst getName]]} {
+        continue
+    }
+    foreach mterm [[$inst getMaster] getMTerms] {
+        if {[$mterm getSigType] eq "CLOCK"} {
+            lappend spare_clocked $inst
+            break
+        }
+    }
+}
+foreach inst $spare_clocked {
+    $inst setDoNotTouch 0
+}
+
 clock_tree_synthesis \
     -root_buf  $tree_root \
     -buf_list  $tree_buffers \
     -max_skew  $tree_skew
+
+foreach inst $spare_clocked {
+    $inst setDoNotTouch 1
+}
+puts "cts: [llength $spare_clocked] spare flip-flops and clock gates free while the tree was built"
 
 set ::clock_tree_built 1
 
@@ -93,8 +117,16 @@ proc net_driver {net} {
 }
 
 set window_leaves [dict create]
+set spares_left_out 0
 foreach inst [$block getInsts] {
-    if {[string match *u_ingress.window* [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spares_left_out
+        continue
+    }
+    if {[string match *u_ingress.window* [$inst getName]]} {
         set leaf [net_driver [[$inst findITerm CLK] getNet]]
         dict set window_leaves [$leaf getName] $leaf
     }
@@ -126,7 +158,8 @@ dict for {name head} $window_heads {
     $input connect [[$above findITerm A] getNet]
     lappend lifted_clock_buffers $name
 }
-puts "cts: [llength $lifted_clock_buffers] clock buffers above the window registers moved up one level"
+puts "cts: [llength $lifted_clock_buffers] clock buffers above the window registers moved up one level,\
+      $spares_left_out spares left out"
 
 # ----------------------------------------------------------------------------
 # Large clock buffers off the row ends beside macros
@@ -216,9 +249,15 @@ set skew_step    5.0        ;# ps, least move worth a buffer
 set skew_limit   80.0       ;# ps, most added to one SRAM
 set skew_window  [expr {$tree_skew - 5.0}]
 
-# The ACLK divider register, clocked at the root, is no sink of the tree.
+# The ACLK divider register, clocked at the root, is no sink of the tree,
+# and the spare flip-flops' clocks are tied.
 set earliest_sink Inf
+set spares_left_out 0
 foreach pin [all_registers -clock_pins] {
+    if {[string match $spare_prefix* [get_full_name [$pin instance]]]} {
+        incr spares_left_out
+        continue
+    }
     if {[string match *aclk_divider* [get_full_name [$pin instance]]]} {
         continue
     }
@@ -228,7 +267,8 @@ foreach pin [all_registers -clock_pins] {
     }
 }
 set latest_allowed [expr {$earliest_sink + $skew_window}]
-puts "cts: earliest clock sink [format %.1f $earliest_sink] ps, SRAM clock pins held to [format %.1f $latest_allowed] ps"
+puts "cts: earliest clock sink [format %.1f $earliest_sink] ps, SRAM clock pins held to [format %.1f $latest_allowed] ps,\
+      $spares_left_out spare clock pins left out"
 
 proc worst_pin_slack {pins} {
     set worst Inf
@@ -342,16 +382,22 @@ repair_hold_in_two_passes $block $hold_margin
 # scan input behind the ACLK divider. A buffer at each pin still failing
 # gives it a net of its own, and a second round pads that.
 set fallback_cells 0
+set spares_left_out 0
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
                       -group_path_count 1000 -endpoint_path_count 1] {
     set pin [$path_end pin]
     if {[get_property $pin is_port] || [dict exists $sram_masters [get_property [$pin instance] ref_name]]} {
         continue
     }
+    if {[string match $spare_prefix* [get_full_name [$pin instance]]]} {
+        incr spares_left_out
+        continue
+    }
     insert_buffer -buffer_cell $hold_buffer -load_pins [get_full_name $pin] \
         -buffer_name hold_fallback -net_name hold_fallback
     incr fallback_cells
 }
+puts "cts: $fallback_cells hold fallback buffers, $spares_left_out spares left out"
 if {$fallback_cells > 0} {
     repair_timing -hold -hold_margin $hold_margin {*}$::hold_repair_options
 }
@@ -431,3 +477,9 @@ puts [read [open $summary]]
 # ----------------------------------------------------------------------------
 write_db  $results/6_cts.odb
 write_def $results/6_cts.def
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_stage cts
+source flow/spare_report.tcl

@@ -38,6 +38,7 @@ read_spef -corner fast $results/7_route.spef
 read_sdc $::env(FLOW_SDC)
 
 set block [ord::get_db_block]
+set spare_prefix $::env(SPARE_PREFIX)
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -125,7 +126,12 @@ set early_port_limit 28.0
 set early_buffer     BUFx4_ASAP7_75t_L
 set arrival_sum   0.0
 set arrival_count 0
+set spare_clocks  0
 foreach pin [all_registers -clock_pins] {
+    if {[string match $spare_prefix* [get_full_name [$pin instance]]]} {
+        incr spare_clocks
+        continue
+    }
     if {[string match *aclk_divider* [get_full_name [$pin instance]]]} {
         continue
     }
@@ -164,8 +170,8 @@ dict for {name leaf} $early_leaves {
     insert_buffer -buffer_cell $early_buffer -load_pins $name/A \
         -buffer_name port_clock -net_name port_clock
 }
-puts [format "eco: mean clock arrival %.1f ps, %d early port register leaves delayed" \
-          $mean_arrival [dict size $early_leaves]]
+puts [format "eco: mean clock arrival %.1f ps, %d early port register leaves delayed, %d spare clock pins left out" \
+          $mean_arrival [dict size $early_leaves] $spare_clocks]
 
 global_route -start_incremental
 
@@ -209,11 +215,11 @@ dict for {name net} $bypass_nets {
 puts "eco: $bypass_buffers buffers on [dict size $bypass_nets] read bypass select nets"
 
 # The scan output buffers drive the port from the low-threshold set, and the
-# repairs leave them so. The flow's timer counts a scan output's budget
-# from another reference pin than sign-off, and reads its hold 7 to 19 ps
-# worse (run 15) and its setup at least 14 ps worse (run 17). Its repairs
-# then resized the buffers down to the regular set, and the scan outputs
-# missed setup in the flow's final report (run 17).
+# repairs leave them so. Until run 41 the flow's timer read a scan output's
+# hold 7 to 19 ps worse (run 15) and its setup at least 14 ps worse (run 17)
+# than sign-off, and its repairs resized the buffers down to the regular
+# set, so that the scan outputs missed setup in the flow's final report
+# (run 17).
 set scan_out_cells {}
 set scan_out_nets  {}
 foreach buffer $scan_out_buffers {
@@ -287,8 +293,14 @@ proc cell_area {block} {
     return [expr {$area / $dbu / $dbu}]
 }
 
+# A spare keeps its dont_touch, which the clock network loses again below.
 set clock_cells {}
+set spares_left_out 0
 foreach inst [$block getInsts] {
+    if {[string match $spare_prefix* [$inst getName]]} {
+        incr spares_left_out
+        continue
+    }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
@@ -304,6 +316,7 @@ unset_dont_touch [get_cells $clock_cells]
 unset_dont_touch [get_nets $held_nets]
 set area_after_sizing [cell_area $block]
 puts [format "eco: cell area %.1f um2 before downsizing, %.1f um2 after" $area_before_sizing $area_after_sizing]
+puts "eco: [llength $clock_cells] clock network cells held through downsizing, $spares_left_out spares left out"
 
 # ----------------------------------------------------------------------------
 # ACLK divider at the clock root
@@ -370,17 +383,22 @@ if {$hold_worst < $hold_margin} {
 
     # Endpoints that hold repair leaves get one buffer at the pin each.
     set fallback_cells 0
+    set spares_left_out 0
     foreach path_end [find_timing_paths -path_delay min -slack_max 0 \
                           -group_path_count 200 -endpoint_path_count 1] {
         set pin [$path_end pin]
         if {[dict exists $sram_masters [get_property [$pin instance] ref_name]]} {
             continue
         }
+        if {[string match $spare_prefix* [get_full_name [$pin instance]]]} {
+            incr spares_left_out
+            continue
+        }
         insert_buffer -buffer_cell $hold_buffer -load_pins [get_full_name $pin] \
             -buffer_name eco_hold -net_name eco_hold
         incr fallback_cells
     }
-    puts "eco: $fallback_cells hold buffers placed by hand"
+    puts "eco: $fallback_cells hold buffers placed by hand, $spares_left_out spares left out"
 }
 unset_dont_touch [get_cells $scan_out_cells]
 unset_dont_touch [get_nets  $scan_out_nets]
@@ -505,9 +523,14 @@ proc through_hold_slack {name} {
 }
 
 set setup_pads [dict create]
+set spare_pads [dict create]
 foreach path_end [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
     foreach pin [[$path_end path] pins] {
         set name [get_full_name [$pin instance]]
+        if {[string match $spare_prefix* $name]} {
+            dict set spare_pads $name 1
+            continue
+        }
         if {[string match hold* $name] && [get_property $pin direction] eq "output"} {
             dict set setup_pads $name 1
         }
@@ -526,7 +549,8 @@ foreach name [lsort -command {apply {{a b} {
         incr setup_pads_taken
     }
 }
-puts "eco: $setup_pads_taken of [dict size $setup_pads] hold buffers taken off paths that miss setup"
+puts "eco: $setup_pads_taken of [dict size $setup_pads] hold buffers taken off paths that miss setup,\
+      [dict size $spare_pads] spares left out"
 
 # Each scan input is then checked alone at both corners and padded further
 # at its first flip-flop while it misses. Its hold was decided at the fast
@@ -589,9 +613,14 @@ read_sdc $shift_sdc
 set_propagated_clock [all_clocks]
 
 set shift_pins {}
+set spares_left_out 0
 foreach path_end [find_timing_paths -path_delay min -slack_max $hold_margin -corner fast \
                       -group_path_count 500 -endpoint_path_count 1] {
     set name [get_full_name [$path_end pin]]
+    if {[string match $spare_prefix* $name]} {
+        incr spares_left_out
+        continue
+    }
     if {[string match */SI $name] && [string map {\\ ""} $name] ni [string map {\\ ""} $scan_in_pins]} {
         lappend shift_pins $name
     }
@@ -609,7 +638,7 @@ foreach name $shift_pins {
     lappend scan_in_pins $name
     puts [format "eco: %-72s shift hold %5.1f ps" $name $slack]
 }
-puts "eco: $shift_cells hold buffers added on scan links in shift mode"
+puts "eco: $shift_cells hold buffers added on scan links in shift mode, $spares_left_out spares left out"
 
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -707,3 +736,9 @@ puts [read [open $summary]]
 # ----------------------------------------------------------------------------
 write_db  $results/8_eco.odb
 write_def $results/8_eco.def
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_stage eco
+source flow/spare_report.tcl

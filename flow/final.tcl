@@ -90,3 +90,11 @@ report_design_area                                       >> $summary
 report_cell_usage -verbose                               > $reports/8_final_cells.rpt
 
 puts [read [open $summary]]
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The fill and decaps go into the gaps around the fixed spares, which this
+# report shows unmoved.
+set spare_stage final
+source flow/spare_report.tcl

@@ -53,9 +53,10 @@ HOLD_CELLS      := HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L H
 RCX             := openroad
 
 # The final layout is timed by OpenROAD's timer, the one that sign-off runs.
-# The place-and-route tool's own timer takes another register as the mean
-# clock arrival for the port budgets, 42 ps earlier at SS in run 35, and
-# read the scan outputs 35 ps worse than sign-off.
+# The layout timer reads output budgets as sign-off does only through
+# flow/output_budgets.tcl, and still reads the register port's paths 9 to
+# 23 ps worse at SS and FF, since it removes no pessimism along ACLK's
+# source path through the divider (run 41).
 TIMER           := openroad
 
 # Every flip-flop needs a scan twin with the same pins, and scan flip-flops
@@ -71,13 +72,18 @@ DONT_USE_CELLS  := DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* DFFASRHQNx1_ASAP7_75t
 RTL_FILES       := $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
                         rtl/ttu_pkg.sv $(filter-out rtl/ttu_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
+# Every spare cell's name and tie net start with this prefix, which every
+# stage that picks cells by master, kind or slack leaves out.
+SPARE_PREFIX    := spare_
+
 # Synthesis reads the functional mode, layout the same with scan_en free.
 SYNTH_SDC       := constraints/ttu_func.sdc
 FLOW_SDC        := constraints/ttu_flow.sdc
-SDC_FILES       := $(wildcard constraints/*.sdc)
+SDC_FILES       := $(wildcard constraints/*.sdc) flow/output_budgets.tcl
 
 export RESULTS_DIR REPORTS_DIR LOG_DIR PLATFORM_DIR THREADS
 export LIB_FILES MACRO_LIB_FILES LEF_FILES SLVT_LIB_FILES SLVT_LEF_FILES RVT_LIB_FILES RVT_LEF_FILES RC_FILE DONT_USE_CELLS HOLD_CELLS RTL_FILES SYNTH_SDC FLOW_SDC
+export SPARE_PREFIX
 
 # ----------------------------------------------------------------------------
 # Stage runner
@@ -113,7 +119,8 @@ SYNTH_INPUTS     = $(RTL_FILES) $(SDC_FILES) $(SYNTH_SCRIPT) $(LIB_FILES) $(MACR
 FLOORPLAN_INPUTS = $(RESULTS_DIR)/1_synth.v $(RESULTS_DIR)/1_synth.sdc $(wildcard flow/floorplan*.tcl)
 PDN_INPUTS       = $(RESULTS_DIR)/2_floorplan.odb flow/floorplan_settings.tcl flow/pdn.tcl
 SCAN_INPUTS      = $(RESULTS_DIR)/3_pdn.odb flow/scan_swap.tcl
-PLACE_INPUTS     = $(RESULTS_DIR)/4_scan.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_INPUTS     = $(RESULTS_DIR)/4_scan.odb $(SDC_FILES) flow/place.tcl flow/scan_stitch.tcl flow/report_place.tcl \
+                   flow/spares.tcl flow/spare_report.tcl
 
 .PHONY: synth floorplan pdn scan place
 

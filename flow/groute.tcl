@@ -171,6 +171,12 @@ puts [read [open $summary]]
 write_db $results/7_groute.odb
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_stage groute
+source flow/spare_report.tcl
+
+# ----------------------------------------------------------------------------
 # Gate to detailed routing
 # ----------------------------------------------------------------------------
 set overflow [overflow_edges $reports/7_groute_congestion.rpt]

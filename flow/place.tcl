@@ -1,6 +1,6 @@
 # ============================================================================
 # place.tcl
-# Timing-driven placement, scan stitch and design repair
+# Timing-driven placement, spare cells, scan stitch and repair
 # ============================================================================
 
 set results $::env(RESULTS_DIR)
@@ -121,6 +121,12 @@ puts "port cells held at their pins: [llength $held]"
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The port cells are still held, so the spares keep clear of them.
+source flow/spares.tcl
+
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
@@ -163,3 +169,9 @@ source flow/report_place.tcl
 # ----------------------------------------------------------------------------
 write_db  $results/5_place.odb
 write_def $results/5_place.def
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_stage place
+source flow/spare_report.tcl

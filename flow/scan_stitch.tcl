@@ -123,13 +123,19 @@ proc take_nearest_on_time {pool_name point arrival count {skip {}}} {
 # can and needs no hold cells. The earlier chains' scan inputs are freed.
 set by_leaf [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
 
+# Spare scan flip-flops stay on no chain: their clock is tied.
 set pool {}
 set first_stages {}
 set port_clocked {}
 set groups [dict create]
+set spare_flops 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {![string match SDF* $master]} {
+        continue
+    }
+    if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+        incr spare_flops
         continue
     }
     if {![string match SDFH* $master]} {
@@ -153,6 +159,7 @@ foreach inst [$block getInsts] {
     }
 }
 set count [llength $pool]
+puts "scan_stitch: $spare_flops spare scan flip-flops left out"
 if {[llength $port_clocked] == 0} {
     error "scan_stitch: no flip-flop found on the register port clock"
 }
@@ -283,10 +290,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # Buffers that repair put on the earlier chains' links now drive nothing.
 set removed 1
 set dead    0
+set spare_drivers [dict create]
 while {$removed > 0} {
     set removed 0
     foreach inst [$block getInsts] {
-        if {[$inst isDoNotTouch] || ![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[string match $::env(SPARE_PREFIX)* [$inst getName]]} {
+            dict set spare_drivers [$inst getName] 1
+            continue
+        }
+        if {[$inst isDoNotTouch]} {
             continue
         }
         set net [[$inst findITerm Y] getNet]
@@ -304,4 +319,5 @@ while {$removed > 0} {
 
 puts "scan_stitch: $count flip-flops in $chains chains, [llength $first_stages] synchronizer first stages,\
       [llength $port_clocked] on the register port clock"
-puts "scan_stitch: [dict size $groups] leaf groups, $dead cells without loads removed"
+puts "scan_stitch: [dict size $groups] leaf groups, $dead cells without loads removed,\
+      [dict size $spare_drivers] spare buffers and inverters left out"

@@ -37,14 +37,14 @@ export FAST_LIB_FILES RVT_FAST_LIB_FILES TYPICAL_LIB_FILES STAGE_HOOKS VIEWS_DIR
 # ----------------------------------------------------------------------------
 CTS_INPUTS       = $(RESULTS_DIR)/5_place.odb $(SDC_FILES) $(wildcard $(STAGE_HOOKS)/cts.tcl) flow/cts.tcl flow/scan_stitch.tcl \
                    flow/hold_repair.tcl $(wildcard $(STAGE_HOOKS)/hold_repair.tcl) \
-                   flow/floorplan_settings.tcl flow/row_ends.tcl flow/row_end_straps.tcl
+                   flow/floorplan_settings.tcl flow/row_ends.tcl flow/row_end_straps.tcl flow/spare_report.tcl
 GROUTE_INPUTS    = $(RESULTS_DIR)/6_cts.odb $(SDC_FILES) flow/groute.tcl flow/hold_repair.tcl \
-                   $(wildcard $(STAGE_HOOKS)/hold_repair.tcl)
-DROUTE_INPUTS    = $(RESULTS_DIR)/7_groute.odb flow/droute.tcl
+                   $(wildcard $(STAGE_HOOKS)/hold_repair.tcl) flow/spare_report.tcl
+DROUTE_INPUTS    = $(RESULTS_DIR)/7_groute.odb flow/droute.tcl flow/spare_report.tcl
 ECO_INPUTS       = $(RESULTS_DIR)/7_route.odb $(RESULTS_DIR)/7_route.spef $(SDC_FILES) flow/eco.tcl flow/hold_repair.tcl \
-                   $(wildcard $(STAGE_HOOKS)/hold_repair.tcl)
-VT_INPUTS        = $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco.spef $(SDC_FILES) flow/vt_recover.tcl
-FINAL_INPUTS     = $(RESULTS_DIR)/8_vt.odb flow/final.tcl scripts/check_route.tcl
+                   $(wildcard $(STAGE_HOOKS)/hold_repair.tcl) flow/spare_report.tcl
+VT_INPUTS        = $(RESULTS_DIR)/8_eco.odb $(RESULTS_DIR)/8_eco.spef $(SDC_FILES) flow/vt_recover.tcl flow/spare_report.tcl
+FINAL_INPUTS     = $(RESULTS_DIR)/8_vt.odb flow/final.tcl scripts/check_route.tcl flow/spare_report.tcl
 TIMING_INPUTS    = $(RESULTS_DIR)/final.def $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/report_timing.tcl
 VIEWS_INPUTS     = $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(SDC_FILES) flow/views.tcl flow/views_lef.tcl \
                    flow/views_sdc.tcl

@@ -148,7 +148,9 @@ proc revert_on_paths {path_delay corner slack_limit swapped_name} {
 }
 
 # Cells of one flavour with a twin in the other and the margin of setup
-# slack, the most slack first. Cells that stay are entered in kept.
+# slack, the most slack first. Cells that stay are entered in kept. A spare
+# is on no timed path and so passes any margin, but a flavour is a base
+# layer that no metal fix can change back.
 proc candidates {block from to kept_name} {
     upvar $kept_name kept
     set found {}
@@ -159,6 +161,10 @@ proc candidates {block from to kept_name} {
             continue
         }
         set name [$inst getName]
+        if {[string match $::env(SPARE_PREFIX)* $name]} {
+            dict set kept $name "spare cell"
+            continue
+        }
         if {[clock_cell $inst]} {
             dict set kept $name "clock network"
             continue
@@ -247,7 +253,8 @@ set swapped  [dict create]
 set kept     [dict create]
 set slvt_candidates [candidates $block SL L kept]
 set to_lvt [swap_in_batches $slvt_candidates L swapped kept]
-puts "vt: $to_lvt of [llength $slvt_candidates] SLVT cells swapped to LVT"
+puts "vt: $to_lvt of [llength $slvt_candidates] SLVT cells swapped to LVT,\
+      [llength [lsearch -all -exact [dict values $kept] "spare cell"]] spares left out"
 
 # ----------------------------------------------------------------------------
 # LVT to RVT
@@ -257,31 +264,31 @@ puts "vt: $to_lvt of [llength $slvt_candidates] SLVT cells swapped to LVT"
 set lvt_kept [dict create]
 set lvt_candidates [candidates $block L R lvt_kept]
 set to_rvt [swap_in_batches $lvt_candidates R swapped lvt_kept]
-puts "vt: $to_rvt of [llength $lvt_candidates] LVT cells swapped to RVT"
+puts "vt: $to_rvt of [llength $lvt_candidates] LVT cells swapped to RVT,\
+      [llength [lsearch -all -exact [dict values $lvt_kept] "spare cell"]] spares left out"
 
 # ----------------------------------------------------------------------------
-# Setup floor on register and SRAM paths
+# Setup floor
 # ----------------------------------------------------------------------------
 # The repair stage may leave a path between registers or SRAMs a little
 # under 0 ps, as it did into a filter bank's address in run 38 (-1.6 ps
 # after the repair, -0.1 ps at the end). The cells of each such path, worst
 # first, take their SLVT twin, whose footprint and pins are the same, so
-# every wire stays. Paths from or to a port are left out: their budgets count
-# from a mean clock arrival that this timer places 42 ps earlier than
-# sign-off does (run 35). Swaps enter swapped, so that the check below can
-# take them back for hold.
+# every wire stays. Port paths are taken too, since the flow's constraints
+# read output budgets as sign-off does (run 41); the register port's paths
+# read worse here than at sign-off, which can only add swaps. Swaps enter
+# swapped, so that the check below can take them back for hold.
 set setup_floor 5.0
 set floor_swaps 0
 set floor_ends  [dict create]
+set floor_spares [dict create]
 for {set round 0} {$round < 100} {incr round} {
     set target ""
     foreach path_end [find_timing_paths -path_delay max -corner slow -slack_max $setup_floor \
                           -group_path_count 200 -endpoint_path_count 1 -sort_by_slack] {
         set points [get_property $path_end points]
         set end    [get_property [lindex $points end] pin]
-        set start  [get_property [lindex $points 0] pin]
-        if {[get_property $end is_port] || [get_property $start is_port]
-            || [dict exists $floor_ends [get_full_name $end]]} {
+        if {[dict exists $floor_ends [get_full_name $end]]} {
             continue
         }
         set target $path_end
@@ -293,7 +300,15 @@ for {set round 0} {$round < 100} {incr round} {
     set end_name [get_full_name [get_property [lindex [get_property $target points] end] pin]]
     set swaps 0
     foreach point [get_property $target points] {
-        set cell [get_full_name [[get_property $point pin] instance]]
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port]} {
+            continue
+        }
+        set cell [get_full_name [$pin instance]]
+        if {[string match $::env(SPARE_PREFIX)* $cell]} {
+            dict set floor_spares $cell 1
+            continue
+        }
         set inst [$block findInst $cell]
         if {$inst eq "NULL" || [clock_cell $inst] || [$inst isDoNotTouch]} {
             continue
@@ -317,7 +332,8 @@ for {set round 0} {$round < 100} {incr round} {
         dict set floor_ends $end_name 1
     }
 }
-puts "vt: $floor_swaps cells swapped to SLVT on paths under $setup_floor ps, [dict size $floor_ends] paths left with none to swap"
+puts "vt: $floor_swaps cells swapped to SLVT on paths under $setup_floor ps, [dict size $floor_ends] paths left with none to swap,\
+      [dict size $floor_spares] spares left out"
 
 # ----------------------------------------------------------------------------
 # Whole-design check in each mode
@@ -528,3 +544,9 @@ puts [read [open $summary]]
 # ----------------------------------------------------------------------------
 write_db  $results/8_vt.odb
 write_def $results/8_vt.def
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+set spare_stage vt
+source flow/spare_report.tcl
