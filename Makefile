@@ -16,6 +16,7 @@ include tools/equivalence.mk
 # ----------------------------------------------------------------------------
 PICTURE_DEF ?= $(RESULTS_DIR)/final.def
 PICTURE_PNG ?= $(REPORTS_DIR)/layout.png
+SPARES_PNG  ?= $(REPORTS_DIR)/spares.png
 CHECK_DEF   ?= $(RESULTS_DIR)/5_place.def
 
 .PHONY: picture check-floorplan
@@ -24,6 +25,8 @@ picture:
 	@mkdir -p $(dir $(PICTURE_PNG))
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(PICTURE_PNG) \
 	    openroad -no_init -exit scripts/layout_picture.tcl
+	$(PYTHON_EXE) scripts/spare_picture.py --def $(PICTURE_DEF) --out $(SPARES_PNG) --prefix $(SPARE_PREFIX) \
+	    $(foreach lef,$(LEF_FILES) $(SLVT_LEF_FILES) $(RVT_LEF_FILES),--lef $(lef))
 
 check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) openroad -no_init -exit scripts/check_floorplan.tcl
@@ -71,7 +74,9 @@ FINAL_DEF  := $(RESULTS_DIR)/final.def
 FINAL_SPEF := $(RESULTS_DIR)/final.spef
 MEASURE     = LAYOUT=$(FINAL_DEF) SPEF=$(FINAL_SPEF) SDC=constraints/ttu_$(MODE).sdc openroad -no_init -exit
 
-.PHONY: check-skew check-vt check-clock-slew
+SPARE_DEF  ?= $(FINAL_DEF)
+
+.PHONY: check-skew check-vt check-clock-slew check-spare-reach
 
 check-skew:
 	$(MEASURE) scripts/check_skew.tcl
@@ -81,6 +86,9 @@ check-vt:
 
 check-clock-slew:
 	$(MEASURE) scripts/check_clock_slew.tcl
+
+check-spare-reach:
+	python3 scripts/check_spare_reach.py $(SPARE_DEF)
 
 # ----------------------------------------------------------------------------
 # Power by cell group
@@ -131,6 +139,30 @@ paths:
 	    sed -n '/^mode/,$$p' $(REPORTS_DIR)/paths/$$report.log > $(REPORTS_DIR)/paths/$$report.rpt; \
 	    echo "$(REPORTS_DIR)/paths/$$report.rpt"; \
 	done
+
+# ----------------------------------------------------------------------------
+# Path classes in both timers
+# ----------------------------------------------------------------------------
+# The worst path of each class (cycles 3 and 4, executor rows, each port
+# group) in each mode on the final layout, read by the layout timer with
+# both corners loaded, as the flow's stages read them, and by sign-off's
+# timer one corner at a time. CLASS_LOGS of another build give the
+# comparison with that build.
+CLASS_LOGS    := $(REPORTS_DIR)/path_classes
+COMPARE_LOGS  ?= $(CLASS_LOGS)
+
+.PHONY: path-classes
+
+path-classes:
+	@mkdir -p $(CLASS_LOGS)
+	for mode in func shift; do \
+	    CLASS_MODE=$$mode CLASS_CORNERS="slow fast" $(PNR_RUN) scripts/path_classes.tcl > $(CLASS_LOGS)/layout_$$mode.log 2>&1 || exit 1; \
+	    for corner in slow fast; do \
+	        CLASS_MODE=$$mode CLASS_CORNERS=$$corner $(TIMER_RUN) scripts/path_classes.tcl > $(CLASS_LOGS)/signoff_$${mode}_$$corner.log 2>&1 || exit 1; \
+	    done; \
+	done
+	python3 scripts/path_classes.py layout $(CLASS_LOGS)/layout_*.log -- signoff $(CLASS_LOGS)/signoff_*.log \
+	    | tee $(REPORTS_DIR)/path_classes_timers.rpt
 
 # ----------------------------------------------------------------------------
 # Scan patterns

@@ -50,7 +50,9 @@ puts "limit design     [expr {$design_limit eq {} ? {none} : "$design_limit ps"}
 # ----------------------------------------------------------------------------
 # Every pin that carries a clock: tree buffers and inverters, clock gates,
 # the test clock mux and the clock pins of registers and SRAMs. The last
-# are also held to the typical corner's figure.
+# are also held to the typical corner's figure. A register clock pin that
+# no clock reaches has no slew to measure, so it fails the check, unless it
+# belongs to a spare, whose clock pin is tied.
 set tree_pins {}
 foreach pin [get_pins -hierarchical *] {
   if {[sta::is_clock $pin]} {
@@ -58,10 +60,19 @@ foreach pin [get_pins -hierarchical *] {
   }
 }
 set clock_pins [dict create]
+set unclocked  {}
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
-  dict set clock_pins [get_full_name $pin] 1
+  if {[is_spare $pin]} {
+    incr spare_pins
+  } elseif {![sta::is_clock $pin]} {
+    lappend unclocked [get_full_name $pin]
+  } else {
+    dict set clock_pins [get_full_name $pin] 1
+  }
 }
 puts "clock tree pins [llength $tree_pins], of them register and SRAM clock pins [dict size $clock_pins]"
+puts "spare clock pins left out: $spare_pins"
 if {[llength $tree_pins] == 0} {
   fail "no pin carries a clock"
 }
@@ -117,6 +128,9 @@ foreach corner $corners {
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
+if {[llength $unclocked] > 0} {
+  lappend misses "[llength $unclocked] register clock pins get no clock, first [lindex $unclocked 0]"
+}
 if {[llength $misses] > 0} {
   fail [join $misses {, }]
 }

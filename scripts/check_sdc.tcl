@@ -240,6 +240,33 @@ if {[info exists ::env(SDC_CHECK_MODE)]} {
         fault "check_setup, lines not understood: [llength $stray]" $stray
     }
 
+    # Spare flip-flops keep their clock pins tied low until an ECO wires
+    # them, and check_setup lists those pins as unclocked. Findings on spare
+    # pins are therefore left out by the prefix.
+    set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+    set spares       0
+    foreach inst [[ord::get_db_block] getInsts] {
+        incr spares [string match "${spare_prefix}*" [$inst getName]]
+    }
+    set spare_items     0
+    set spare_endpoints 0
+    set kept            {}
+    dict for {header items} $findings {
+        set others {}
+        foreach item $items {
+            if {[string match "${spare_prefix}*/*" $item]} {
+                incr spare_items
+                incr spare_endpoints [regexp {^unconstrained endpoints?$} $header]
+            } else {
+                lappend others $item
+            }
+        }
+        if {[llength $others] || ![llength $items]} {
+            dict set kept $header $others
+        }
+    }
+    set findings $kept
+
     # An output that carries a clock has no data check, and a reset input
     # bounded only by set_max_delay has no clock at its start. Both are
     # constrained. Some timers also list an input that drives nothing (the
@@ -296,7 +323,7 @@ if {[info exists ::env(SDC_CHECK_MODE)]} {
     # ------------------------------------------------------------------------
     # Result
     # ------------------------------------------------------------------------
-    set constrained [expr {$endpoints - [llength $unconstrained] - $clock_outputs - $unused}]
+    set constrained [expr {$endpoints - [llength $unconstrained] - $clock_outputs - $unused - $spare_endpoints}]
     lappend lines [format "%-6s commands %d, object queries %d, objects matched %d, clocks %s" \
                        $mode $command_count [llength $queries] $objects [join $clocks {, }]]
     dict for {name count} $commands {
@@ -304,6 +331,8 @@ if {[info exists ::env(SDC_CHECK_MODE)]} {
     }
     lappend lines [format "%-6s endpoints %d, constrained %d (by set_max_delay alone %d), clock outputs %d, unused inputs %d, unconstrained %d" \
                        $mode $endpoints $constrained $bounded $clock_outputs $unused [llength $unconstrained]]
+    lappend lines [format "%-6s spares %d, check_setup items on their pins left out %d (endpoints %d)" \
+                       $mode $spares $spare_items $spare_endpoints]
     if {![llength $faults]} {
         lappend lines [format "PASS: %s, %d SDC commands read, %d objects matched, %d clocks, %d constrained endpoints" \
                            $mode $command_count $objects [llength $clocks] $constrained]

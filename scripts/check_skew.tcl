@@ -30,7 +30,8 @@ read_timing $corners
 # count as skew. Registers of the divided clock are not sinks of clk.
 # The register that divides clk for a generated clock is left out as well:
 # its arrival is part of that clock's latency, which the timer holds on
-# every path between the two clocks.
+# every path between the two clocks. Spare flip-flops and clock gates are
+# left out by their prefix, since their clock pins are tied.
 set registers [dict create]
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
@@ -74,8 +75,13 @@ foreach name {u_clock_reset.aclk_divider$_DFF_P_} {
 set sinks      {}
 set unclocked  {}
 set macro_pins 0
+set spare_pins 0
 foreach pin [all_registers -clock_pins] {
   if {[dict exists $dividers [get_full_name [$pin instance]]]} {
+    continue
+  }
+  if {[is_spare $pin]} {
+    incr spare_pins
     continue
   }
 
@@ -96,6 +102,7 @@ foreach pin [all_registers -clock_pins] {
 
 puts [format "sinks of %s: %d clock pins, %d of them SRAM pins" $clock_name [llength $sinks] $macro_pins]
 puts "dividers left out: [expr {[dict size $dividers] ? [join [dict keys $dividers] {, }] : {none}}]"
+puts "spare clock pins left out: $spare_pins"
 
 # ----------------------------------------------------------------------------
 # Skew at each corner

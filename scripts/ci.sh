@@ -38,6 +38,7 @@ step crossing_order make crossing-order
 # ----------------------------------------------------------------------------
 step flow      make views
 step flow_gate scripts/check_flow.sh
+step spare_reach make check-spare-reach
 step early     signoff run signoff/ttu.toml --early build/ttu/5_place.def \
                  --out build/signoff/ci_early
 step equivalence make equivalence

@@ -27,6 +27,18 @@ proc required_file {variable} {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Every spare instance carries the flow's prefix. A spare flip-flop or clock
+# gate has its clock pin tied low, so no clock reaches it until an ECO wires
+# it.
+set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+
+proc is_spare {pin} {
+  return [string match "${::spare_prefix}*" [get_full_name [$pin instance]]]
+}
+
+# ----------------------------------------------------------------------------
 # Layout
 # ----------------------------------------------------------------------------
 # Every Vt flavour is read, so that a layout holding any of them loads.

@@ -87,6 +87,7 @@ check scan_shift    make -s scan-shift
 check reset         make -s reset-check
 check crossing      make -s crossing-order
 check floorplan     make -s check-floorplan
+check spare_reach   make -s check-spare-reach
 check power_typ     make -s power-typical
 check patterns      make -s patterns-check
 check mutants_scan  make -s patterns-mutants

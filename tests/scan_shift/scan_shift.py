@@ -32,9 +32,16 @@ INVERTER     = re.compile(r"INV\w*_ASAP7_75t_")
 FLIP_FLOP    = re.compile(r"(DFF|SDF)\w*_ASAP7_75t_")
 SCAN_FLOP    = re.compile(r"SDF\w*_ASAP7_75t_")
 
+TIE_CELL     = re.compile(r"TIE(LO|HI)\w*_ASAP7_75t_")
+CONSTANT     = re.compile(r"\d+'[bB][01]")
+
 # The ACLK divider register is clocked at the clock root, ahead of the
 # balanced tree, and stays a plain flip-flop on no chain.
 OFF_CHAIN    = re.compile(r"\\?u_clock_reset\.aclk_divider\b")
+
+# Spare flip-flops are on no chain, with clock, data, scan input and scan
+# enable tied low until an ECO wires them.
+SPARE        = re.compile(r"\\?" + re.escape(os.environ.get("SPARE_PREFIX", "spare_")))
 
 
 def fail(reason):
@@ -57,6 +64,7 @@ def read_netlist(path):
         fail(f"{path} has no scan_in bus")
 
     name = r"(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?)"
+    value = r"(\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?|\d+'[bB][01])"
     cells = {}
     loads = {}
     for statement in body.group(1).split(";"):
@@ -69,7 +77,7 @@ def read_netlist(path):
         instance = re.match(r"([A-Za-z_]\w*)\s+" + name + r"\s*\((.*)\)$", statement, re.S)
         if instance is None or instance[1] in ("input", "output", "wire", "inout"):
             continue
-        pins = dict(re.findall(r"\.(\w+)\s*\(\s*" + name + r"?\s*\)", instance[3]))
+        pins = dict(re.findall(r"\.(\w+)\s*\(\s*" + value + r"?\s*\)", instance[3]))
         cells[instance[2]] = (instance[1], pins)
         for pin, net in pins.items():
             if net:
@@ -136,8 +144,9 @@ def trace_chains(cells, loads, chains):
         print(f"chain {chain:2d}  length {length:5d}  inversions {inversion:5d}")
 
     flops = [name for name, (master, _) in cells.items() if FLIP_FLOP.match(master)]
-    missing = [name for name in flops if name not in on_chain and not OFF_CHAIN.match(name)]
-    print(f"flip-flops {len(flops)}, on chains {len(on_chain)}")
+    spares = [name for name in flops if SPARE.match(name)]
+    missing = [name for name in flops if name not in on_chain and not OFF_CHAIN.match(name) and not SPARE.match(name)]
+    print(f"flip-flops {len(flops)}, on chains {len(on_chain)}, spare flip-flops left out {len(spares)}")
     if missing:
         fail(f"{len(missing)} flip-flops on no chain, first {missing[0]}")
     if min(lengths) == 0:
@@ -145,14 +154,29 @@ def trace_chains(cells, loads, chains):
     return lengths, inverted
 
 
+def check_clocks(cells):
+    """Every flip-flop but the spares takes its clock from a net that is
+    neither open, nor a constant, nor driven by a tie cell. Returns the
+    nets that tie cells drive."""
+    tied = {pins[pin] for master, pins in cells.values() if TIE_CELL.match(master)
+            for pin in ("L", "H") if pin in pins}
+    unclocked = [name for name, (master, pins) in cells.items()
+                 if FLIP_FLOP.match(master) and not SPARE.match(name)
+                 and (not pins.get("CLK") or pins["CLK"] in tied or CONSTANT.fullmatch(pins["CLK"]))]
+    if unclocked:
+        fail(f"{len(unclocked)} flip-flops with the clock pin tied or open, first {unclocked[0]}")
+    return tied
+
+
 # ----------------------------------------------------------------------------
 # Scan ports in functional operation
 # ----------------------------------------------------------------------------
-def check_scan_ports(cells, loads, chains):
+def check_scan_ports(cells, loads, chains, tied):
     """The functional constraints drop the setup check from scan_in, since
     with scan_en at 0 no flip-flop selects SI. That holds only if scan_in
-    reaches SI pins alone and every scan flip-flop takes SE from scan_en.
-    Returns the misses found."""
+    reaches SI pins alone and every scan flip-flop but the spares takes SE
+    from scan_en. A spare takes SE from a tie cell. Returns the misses
+    found."""
     misses = []
     for chain in range(chains):
         pending = [f"scan_in[{chain}]"]
@@ -182,12 +206,18 @@ def check_scan_ports(cells, loads, chains):
                 pending.append((pins.get("Y", ""), inversions + 1))
     if inverted:
         misses.append(f"{len(inverted)} scan flip-flops take SE from scan_en inverted, first {min(inverted)}")
-    scan_flops = [name for name, (master, _) in cells.items() if SCAN_FLOP.match(master)]
+    scan_flops = [name for name, (master, _) in cells.items() if SCAN_FLOP.match(master) and not SPARE.match(name)]
     others = [name for name in scan_flops if name not in enabled]
     if others:
         misses.append(f"{len(others)} scan flip-flops take SE from elsewhere than scan_en, first {others[0]}")
+    spares = [name for name, (master, _) in cells.items() if SCAN_FLOP.match(master) and SPARE.match(name)]
+    loose = [name for name in spares
+             if not (cells[name][1].get("SE") in tied or CONSTANT.fullmatch(cells[name][1].get("SE") or ""))]
+    if loose:
+        misses.append(f"{len(loose)} spare scan flip-flops with SE not tied, first {loose[0]}")
     if not misses:
-        print(f"scan_in reaches SI pins alone; scan_en drives SE of all {len(scan_flops)} scan flip-flops")
+        print(f"scan_in reaches SI pins alone; scan_en drives SE of all {len(scan_flops)} scan flip-flops, "
+              f"SE of {len(spares)} spare scan flip-flops tied")
     return misses
 
 
@@ -229,7 +259,8 @@ def main():
     cells, loads, chains = read_netlist(NETLIST)
     print(f"netlist {NETLIST}, {len(cells)} cells, {chains} chains")
     lengths, inverted = trace_chains(cells, loads, chains)
-    misses = check_scan_ports(cells, loads, chains)
+    tied = check_clocks(cells)
+    misses = check_scan_ports(cells, loads, chains, tied)
     for miss in misses:
         print(f"MISS: {miss}")
 
