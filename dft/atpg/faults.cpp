@@ -22,6 +22,7 @@ const char *class_name(Class value) {
     case Class::Sram:       return "sram";
     case Class::OffChain:   return "off_chain";
     case Class::Aborted:    return "aborted";
+    case Class::Unused:     return "unused";
   }
   return "?";
 }
@@ -56,6 +57,7 @@ void FaultList::build(Model &model) {
       for (uint8_t v = 0; v < 2; v++) faults.push_back({(int)c, (int)p, v, -1});
   }
   collapse(model);
+  classify_spares(model);
   classify_structure(model);
   assign_units(model);
   mark_mux_faults(model);
@@ -167,23 +169,36 @@ void FaultList::collapse(const Model &model) {
       }
   }
 
-  // Output fault and its only load on a fanout-free net
-  std::vector<int> load_count(model.netlist.net_names.size(), 0);
-  std::vector<int> only_load(model.netlist.net_names.size(), -1);
+  // Output fault and its only load on a fanout-free net. Spare loads are
+  // counted apart: a spare input on a logic net changes no logic fault.
+  size_t nets = model.netlist.net_names.size();
+  std::vector<int> load_count(nets, 0), only_load(nets, -1);
+  std::vector<int> spare_load_count(nets, 0), only_spare_load(nets, -1);
   for (size_t c = 0; c < model.cells.size(); c++)
     for (size_t p = 0; p < model.cells[c].pins.size(); p++) {
       const CellPin &pin = model.cells[c].pins[p];
       if (pin.output) continue;
-      load_count[pin.net]++;
-      only_load[pin.net] = first[c] < 0 ? -1 : first[c] + 2 * (int)p;
+      int load = first[c] < 0 ? -1 : first[c] + 2 * (int)p;
+      if (model.cells[c].spare) {
+        spare_load_count[pin.net]++;
+        only_spare_load[pin.net] = load;
+      } else {
+        load_count[pin.net]++;
+        only_load[pin.net] = load;
+      }
     }
-  std::vector<char> port(model.netlist.net_names.size(), 0);
+  std::vector<char> port(nets, 0);
   for (const Port &p : model.netlist.ports) port[p.net] = 1;
   for (size_t f = 0; f < faults.size(); f += 2) {
     const CellPin &pin = model.cells[faults[f].cell].pins[faults[f].pin];
-    if (!pin.output || port[pin.net] || load_count[pin.net] != 1 || only_load[pin.net] < 0) continue;
-    join((int)f, only_load[pin.net]);
-    join((int)f + 1, only_load[pin.net] + 1);
+    if (!pin.output || pin.net < 0 || port[pin.net]) continue;
+    int load = -1;
+    if (!model.cells[faults[f].cell].spare && load_count[pin.net] == 1) load = only_load[pin.net];
+    if (model.cells[faults[f].cell].spare && load_count[pin.net] == 0 && spare_load_count[pin.net] == 1)
+      load = only_spare_load[pin.net];
+    if (load < 0) continue;
+    join((int)f, load);
+    join((int)f + 1, load + 1);
   }
 
   std::map<int, int> target_of;
@@ -205,6 +220,22 @@ void FaultList::collapse(const Model &model) {
       target.rule   = true;
       target.note   = "faulty cell function equals the fault-free one";
     }
+}
+
+// ----------------------------------------------------------------------------
+// Spare cells
+// ----------------------------------------------------------------------------
+void FaultList::classify_spares(const Model &model) {
+  for (Target &target : targets) {
+    const Cell &cell = model.cells[faults[target.fault].cell];
+    if (!cell.spare) continue;
+    target.status = Class::Unused;
+    target.rule   = true;
+    if (cell.lib->kind == CellKind::Flop) target.note = "spare flip-flop, clock tied low, on no chain";
+    else if (cell.lib->kind == CellKind::ClockGate) target.note = "spare clock gate, clock tied low";
+    else if (cell.lib->inputs.empty()) target.note = "spare tie cell, drives spare inputs only";
+    else target.note = "spare gate, output unconnected";
+  }
 }
 
 // ----------------------------------------------------------------------------
@@ -239,7 +270,8 @@ void FaultList::classify_structure(Model &model) {
   std::vector<std::vector<std::pair<int, int>>> pin_loads(nets);
   for (size_t c = 0; c < model.cells.size(); c++)
     for (size_t p = 0; p < model.cells[c].pins.size(); p++)
-      if (!model.cells[c].pins[p].output) pin_loads[model.cells[c].pins[p].net].push_back({(int)c, (int)p});
+      if (!model.cells[c].spare && !model.cells[c].pins[p].output)
+        pin_loads[model.cells[c].pins[p].net].push_back({(int)c, (int)p});
   std::vector<char> done(nets, 0);
   std::function<int(int)> sinks_of = [&](int net) -> int {
     if (done[net]) return sinks[net];
@@ -440,6 +472,7 @@ void FaultList::classify_structure(Model &model) {
     for (int input : model.gates[g].inputs) mark(input);
   }
   for (size_t t = 0; t < targets.size(); t++) {
+    if (targets[t].status == Class::Unused) continue;
     Site s = site(model, (int)t);
     bool touches = s.net >= 0 && shift_net[s.net];
     for (const PinUse &use : s.uses) {
@@ -465,11 +498,12 @@ void FaultList::classify_structure(Model &model) {
 // port or SRAM pin that it feeds, counted in cells; the clock network is
 // clock and reset. The memory test logic is a unit of its own: the bypass
 // muxes, bypass inverters and registers, observe and group fail registers,
-// and every combinational cell that feeds only these.
+// and every combinational cell that feeds only these. The spare cells form
+// the unit spare and take no part in the search.
 void FaultList::assign_units(Model &model) {
   unit_names = {"ingress", "hash", "filter", "table", "resolve", "action", "delay", "edit",
                 "lane update", "counters", "update", "register port", "MBIST", "memory test",
-                "clock and reset", "other"};
+                "clock and reset", "spare", "other"};
   auto unit = [&](const std::string &name) {
     return (int)(std::find(unit_names.begin(), unit_names.end(), name) - unit_names.begin());
   };
@@ -520,7 +554,7 @@ void FaultList::assign_units(Model &model) {
   for (size_t c = 0; c < model.cells.size(); c++) {
     Cell &cell = model.cells[c];
     bool endpoint = cell.macro || (cell.lib && cell.lib->kind != CellKind::Combinational);
-    if (!endpoint) continue;
+    if (!endpoint || cell.spare) continue;
     cell.unit = unit_of_name(model.cell_name((int)c));
     if (!cell.macro && cell.lib->kind == CellKind::ClockGate) cell.unit = clock_unit;
     if (cell.unit < 0) cell.unit = unassigned;
@@ -550,7 +584,7 @@ void FaultList::assign_units(Model &model) {
   }
   for (size_t c = 0; c < model.cells.size(); c++) {
     Cell &cell = model.cells[c];
-    if (cell.macro || !cell.lib || cell.lib->kind != CellKind::Combinational) continue;
+    if (cell.macro || cell.spare || !cell.lib || cell.lib->kind != CellKind::Combinational) continue;
     bool clock = false;
     int best = -1, best_distance = 1 << 30;
     for (const CellPin &pin : cell.pins) {
@@ -570,12 +604,13 @@ void FaultList::assign_units(Model &model) {
     "\\.(u_lookup_mux|u_update_mux|u_bypass_inverter|(bypass_enable|observe\\[[0-9]+\\]|group_fail\\[[0-9]+\\])\\$.*)$");
   std::vector<char> memory(model.cells.size(), 0);
   for (size_t c = 0; c < model.cells.size(); c++)
-    if (!model.cells[c].macro && model.cells[c].lib && std::regex_search(model.cell_name((int)c), memory_cell))
+    if (!model.cells[c].macro && !model.cells[c].spare && model.cells[c].lib &&
+        std::regex_search(model.cell_name((int)c), memory_cell))
       memory[c] = 1;
   std::vector<std::vector<int>> load_cells(nets);
   for (size_t c = 0; c < model.cells.size(); c++)
     for (const CellPin &pin : model.cells[c].pins)
-      if (!pin.output) load_cells[pin.net].push_back((int)c);
+      if (!model.cells[c].spare && !pin.output) load_cells[pin.net].push_back((int)c);
   std::vector<char> port(nets, 0);
   for (const Port &p : model.netlist.ports) port[p.net] = 1;
   for (int pass = 0; pass < 2; pass++)
@@ -592,6 +627,8 @@ void FaultList::assign_units(Model &model) {
     }
   for (size_t c = 0; c < model.cells.size(); c++)
     if (memory[c]) model.cells[c].unit = memory_unit;
+  for (Cell &cell : model.cells)
+    if (cell.spare) cell.unit = unit("spare");
   for (const Target &target : targets) target_unit.push_back(model.cells[faults[target.fault].cell].unit);
 }
 
@@ -619,6 +656,7 @@ void FaultList::mark_mux_faults(const Model &model) {
   std::vector<char> checked(model.cells.size(), 0);
   for (const Fault &fault : faults) {
     const Cell &cell = model.cells[fault.cell];
+    if (cell.spare) continue;
     if (!checked[fault.cell]) {
       checked[fault.cell] = std::regex_search(model.cell_name(fault.cell), mux_cell) ? 1 : 2;
       if (checked[fault.cell] == 1) {

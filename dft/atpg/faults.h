@@ -10,7 +10,9 @@
 #include <string>
 #include <vector>
 
-enum class Class : uint8_t { Open, Detected, Chain, Bist, Redundant, Blocked, Sram, OffChain, Aborted };
+// Unused holds every fault of a spare cell, which drives nothing until an
+// ECO connects it.
+enum class Class : uint8_t { Open, Detected, Chain, Bist, Redundant, Blocked, Sram, OffChain, Aborted, Unused };
 
 // Bypass mux faults: the memory leg (tested by the March run in functional
 // mode) and the select stuck at the memory value.
@@ -56,6 +58,7 @@ struct FaultList {
 
  private:
   void collapse(const Model &model);
+  void classify_spares(const Model &model);
   void classify_structure(Model &model);
   void assign_units(Model &model);
   void mark_mux_faults(const Model &model);

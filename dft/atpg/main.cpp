@@ -135,11 +135,11 @@ std::map<Class, long> tally(const FaultList &faults) {
 
 void print_tally(const char *step, const FaultList &faults, double seconds) {
   auto count = tally(faults);
-  std::printf("%-14s open %6ld  detected %6ld  chain %6ld  bist %5ld  redundant %5ld  blocked %5ld  sram %5ld"
-              "  off_chain %3ld  aborted %5ld  %6.1f s\n",
+  std::printf("%-14s open %6ld  detected %6ld  chain %6ld  bist %5ld  redundant %5ld  blocked %5ld  unused %5ld"
+              "  sram %5ld  off_chain %3ld  aborted %5ld  %6.1f s\n",
               step, count[Class::Open], count[Class::Detected], count[Class::Chain], count[Class::Bist],
-              count[Class::Redundant], count[Class::Blocked], count[Class::Sram], count[Class::OffChain],
-              count[Class::Aborted], seconds);
+              count[Class::Redundant], count[Class::Blocked], count[Class::Unused], count[Class::Sram],
+              count[Class::OffChain], count[Class::Aborted], seconds);
   std::fflush(stdout);
 }
 
@@ -449,13 +449,13 @@ int main(int argc, char **argv) {
     model.shift = std::max(model.shift, options.shift);
     long standard = 0;
     for (const Cell &cell : model.cells)
-      if (!cell.macro && cell.lib) standard++;
+      if (!cell.macro && !cell.spare && cell.lib) standard++;
     long scan = 0;
     for (const Flop &flop : model.flops) scan += flop.scan;
-    std::printf("netlist %s: %ld standard cells, %d fill/decap/tap cells, %zu SRAMs, %ld scan flip-flops, "
-                "%zu others, %zu chains, shift %d\n",
-                options.netlist.c_str(), standard, model.physical, model.macros.size(), scan, model.flops.size() - scan,
-                model.chains.size(), model.shift);
+    std::printf("netlist %s: %ld standard cells, %d spare cells, %d fill/decap/tap cells, %zu SRAMs, "
+                "%ld scan flip-flops, %zu others, %zu chains, shift %d\n",
+                options.netlist.c_str(), standard, model.spares, model.physical, model.macros.size(), scan,
+                model.flops.size() - scan, model.chains.size(), model.shift);
 
     if (!options.check.empty()) {
       std::string message;
@@ -471,6 +471,13 @@ int main(int argc, char **argv) {
     faults.build(model);
     std::vector<int8_t> in_shift = shift_levels(model);
     std::printf("faults: %zu uncollapsed, %zu collapsed\n", faults.faults.size(), faults.targets.size());
+    {
+      long uncollapsed = 0, collapsed = 0;
+      for (const Fault &fault : faults.faults) uncollapsed += faults.targets[fault.group].status == Class::Unused;
+      for (const Target &target : faults.targets) collapsed += target.status == Class::Unused;
+      std::printf("spares: %d cells left out of the model, %ld uncollapsed and %ld collapsed faults unused\n",
+                  model.spares, uncollapsed, collapsed);
+    }
     {
       long legs = 0, selects = 0;
       for (const Target &target : faults.targets) {

@@ -110,6 +110,8 @@ const std::regex physical_cell("(FILLER|FILLERxp5|DECAPx[0-9]+|TAPCELL)_ASAP7_75
 
 }  // namespace
 
+bool spare_name(const std::string &instance) { return instance.rfind("spare_", 0) == 0; }
+
 void Model::make_cells() {
   int nets = (int)netlist.net_names.size();
   source.assign(nets, Source::Floating);
@@ -121,12 +123,39 @@ void Model::make_cells() {
   for (const Port &port : netlist.ports)
     if (port.input) source[port.net] = Source::Input;
 
+  // Library cell of an instance and the net of each connected pin
+  auto connect = [&](const Instance &instance, std::map<std::string, int> &connected) -> const LibCell * {
+    auto found = library.cells.find(instance.type);
+    if (found == library.cells.end()) {
+      if (instance.pins.empty() && std::regex_match(instance.type, physical_cell)) return nullptr;
+      auto reason = library.refused.find(instance.type);
+      fail("cell " + instance.name + " of type " + instance.type + " cannot be modelled: " +
+           (reason == library.refused.end() ? std::string("not in the Liberty files read") : reason->second));
+    }
+    const LibCell &lib = found->second;
+    for (const auto &pin : instance.pins) {
+      if (pin.second.size() > 1) fail(instance.name + ": pin " + pin.first + " takes a bus");
+      bool known = lib.input_index(pin.first) >= 0 || lib.output_index(pin.first) >= 0;
+      if (!known) fail(instance.name + ": pin " + pin.first + " is not a pin of " + lib.name);
+      if (!pin.second.empty()) connected[pin.first] = pin.second[0];
+    }
+    for (const std::string &pin : lib.inputs)
+      if (!connected.count(pin)) fail(instance.name + ": input " + pin + " is not connected");
+    return &lib;
+  };
+
   std::map<std::string, int> refused;
+  std::vector<int> spare_instances;
   for (size_t index = 0; index < netlist.instances.size(); index++) {
     const Instance &instance = netlist.instances[index];
     Cell cell;
     cell.instance = (int)index;
     int id = (int)cells.size();
+
+    if (spare_name(instance.name)) {
+      spare_instances.push_back((int)index);
+      continue;
+    }
 
     if (instance.type == "assign") {
       Function buffer = parse_function("A", {"A"});
@@ -178,29 +207,16 @@ void Model::make_cells() {
       continue;
     }
 
-    auto found = library.cells.find(instance.type);
-    if (found == library.cells.end()) {
-      if (instance.pins.empty() && std::regex_match(instance.type, physical_cell)) {
-        physical++;
-        continue;
-      }
-      auto reason = library.refused.find(instance.type);
-      fail("cell " + instance.name + " of type " + instance.type + " cannot be modelled: " +
-           (reason == library.refused.end() ? std::string("not in the Liberty files read") : reason->second));
+    std::map<std::string, int> connected;
+    const LibCell *found = connect(instance, connected);
+    if (!found) {
+      physical++;
+      continue;
     }
-    const LibCell &lib = found->second;
+    const LibCell &lib = *found;
     cell.lib = &lib;
     cells.push_back(cell);
 
-    std::map<std::string, int> connected;
-    for (const auto &pin : instance.pins) {
-      if (pin.second.size() > 1) fail(instance.name + ": pin " + pin.first + " takes a bus");
-      bool known = lib.input_index(pin.first) >= 0 || lib.output_index(pin.first) >= 0;
-      if (!known) fail(instance.name + ": pin " + pin.first + " is not a pin of " + lib.name);
-      if (!pin.second.empty()) connected[pin.first] = pin.second[0];
-    }
-    for (const std::string &pin : lib.inputs)
-      if (!connected.count(pin)) fail(instance.name + ": input " + pin + " is not connected");
     for (const std::string &pin : lib.outputs)
       if (!connected.count(pin)) connected[pin] = add_net(instance.name + "/" + pin, Source::Floating);
 
@@ -237,6 +253,26 @@ void Model::make_cells() {
     }
   }
 
+  // Spare cells: pins for their faults, no gates and no added nets
+  for (int index : spare_instances) {
+    const Instance &instance = netlist.instances[index];
+    std::map<std::string, int> connected;
+    const LibCell *lib = connect(instance, connected);
+    if (!lib) {
+      physical++;
+      continue;
+    }
+    Cell cell;
+    cell.instance = index;
+    cell.lib      = lib;
+    cell.spare    = true;
+    for (const std::string &pin : lib->inputs) cell.pins.push_back({pin, false, connected[pin], {}, false});
+    for (const std::string &pin : lib->outputs)
+      cell.pins.push_back({pin, true, connected.count(pin) ? connected[pin] : -1, {}, false});
+    cells.push_back(cell);
+    spares++;
+  }
+
   source.resize(netlist.net_names.size(), Source::Floating);
   driver.resize(netlist.net_names.size(), -1);
   add_gate(add_type(parse_function("0", {})), {}, zero, -1, GateRole::Logic);
@@ -254,7 +290,7 @@ void Model::trace_clocks() {
   std::vector<std::vector<std::pair<int, int>>> pin_loads(nets);
   for (size_t c = 0; c < cells.size(); c++)
     for (size_t p = 0; p < cells[c].pins.size(); p++)
-      if (!cells[c].pins[p].output) pin_loads[cells[c].pins[p].net].push_back({(int)c, (int)p});
+      if (!cells[c].spare && !cells[c].pins[p].output) pin_loads[cells[c].pins[p].net].push_back({(int)c, (int)p});
 
   // Static values in test mode
   std::vector<int> value(nets, -3);
@@ -643,6 +679,46 @@ void Model::trace_chains() {
 }
 
 // ----------------------------------------------------------------------------
+// Spare cells
+// ----------------------------------------------------------------------------
+// A spare drives nothing but other spares, takes no clock and has every
+// input driven. One that logic reads is in use, and its faults would be
+// misclassified as unused, so the run stops.
+void Model::check_spares() {
+  int nets = (int)netlist.net_names.size();
+  std::vector<char> logic_load(nets, 0), spare_driven(nets, 0);
+  for (const Cell &cell : cells)
+    if (!cell.spare)
+      for (const CellPin &pin : cell.pins)
+        if (!pin.output) logic_load[pin.net] = 1;
+  for (const Port &port : netlist.ports)
+    if (!port.input) logic_load[port.net] = 1;
+
+  for (const Cell &cell : cells) {
+    if (!cell.spare) continue;
+    std::string name = netlist.instances[cell.instance].name;
+    for (const CellPin &pin : cell.pins) {
+      if (!pin.output || pin.net < 0) continue;
+      const std::string &net = netlist.net_names[pin.net];
+      if (logic_load[pin.net]) fail("spare cell " + name + " drives " + net + ", which logic or a port reads");
+      if (driver[pin.net] >= 0 || source[pin.net] != Source::Floating || spare_driven[pin.net])
+        fail("net " + net + " of spare cell " + name + " has a second driver");
+      spare_driven[pin.net] = 1;
+    }
+  }
+  for (const Cell &cell : cells) {
+    if (!cell.spare) continue;
+    std::string name = netlist.instances[cell.instance].name;
+    for (const CellPin &pin : cell.pins) {
+      if (pin.output) continue;
+      if (clock_net[pin.net]) fail("spare cell " + name + " takes the clock on " + pin.name);
+      bool driven = driver[pin.net] >= 0 || source[pin.net] != Source::Floating || spare_driven[pin.net];
+      if (!driven) fail("input " + pin.name + " of spare cell " + name + " has no driver");
+    }
+  }
+}
+
+// ----------------------------------------------------------------------------
 // Build
 // ----------------------------------------------------------------------------
 void Model::build(const std::string &netlist_path, const std::string &top, const std::vector<std::string> &liberty) {
@@ -658,6 +734,7 @@ void Model::build(const std::string &netlist_path, const std::string &top, const
   if (clk < 0 || test_mode < 0 || scan_en < 0) fail("netlist lacks clk, test_mode or scan_en");
 
   trace_clocks();
+  check_spares();
   qualify_macro_pins();
   levelize();
   trace_chains();

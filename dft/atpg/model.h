@@ -57,9 +57,15 @@ struct Cell {
   const LibCell        *lib = nullptr;
   std::vector<CellPin>  pins;
   bool                  macro = false;
+  bool                  spare = false;   // no gates; unconnected outputs have net -1
   int                   flop = -1;
   int                   unit = -1;
 };
+
+// Spare cells carry this instance name prefix. They stay out of the gate
+// model, so that the patterns and the classes of every other fault are
+// those of the netlist without them.
+bool spare_name(const std::string &instance);
 
 struct Flop {
   int   cell;
@@ -110,6 +116,7 @@ struct Model {
   std::vector<char>               clock_net;
   std::vector<int>                test_value;     // value that test_mode alone sets, -1 unknown
   int                             physical = 0;
+  int                             spares = 0;     // cells, listed after every other cell
 
   int                             clk = -1, test_mode = -1, scan_en = -1;
   int                             zero = -1, one = -1;
@@ -144,6 +151,7 @@ struct Model {
   void qualify_macro_pins();
   void levelize();
   void trace_chains();
+  void check_spares();
 };
 
 // Bit-parallel three-valued evaluation of one gate type.

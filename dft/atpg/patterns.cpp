@@ -441,8 +441,8 @@ void write_faults(const Model &model, const FaultList &faults, const std::string
 
 void write_coverage(const Model &model, const FaultList &faults, int pattern_count, const RunFacts &facts,
                     const std::string &path) {
-  const Class classes[] = {Class::Detected, Class::Chain,    Class::Bist,    Class::Redundant, Class::Blocked,
-                           Class::Sram,     Class::OffChain, Class::Aborted, Class::Open};
+  const Class classes[] = {Class::Detected, Class::Chain, Class::Bist,     Class::Redundant, Class::Blocked,
+                           Class::Unused,   Class::Sram,  Class::OffChain, Class::Aborted,   Class::Open};
   size_t units = faults.unit_names.size();
   std::vector<std::map<Class, long>> by_unit(units);
   std::map<Class, long> collapsed, uncollapsed;
@@ -452,14 +452,15 @@ void write_coverage(const Model &model, const FaultList &faults, int pattern_cou
   }
   for (const Fault &fault : faults.faults) uncollapsed[faults.targets[fault.group].status]++;
   // Detected and chain faults, with bist ones if asked, over all faults but
-  // the redundant ones and, unless asked, the blocked ones.
+  // the unused ones and, for test coverage, the redundant ones and, unless
+  // asked, the blocked ones. Negative where no fault is left to count.
   auto coverage = [](std::map<Class, long> &count, bool with_bist, bool test, bool blocked_untested) {
     long total = 0;
     for (auto &entry : count) total += entry.second;
     long found = count[Class::Detected] + count[Class::Chain] + (with_bist ? count[Class::Bist] : 0);
-    long base  = total;
+    long base  = total - count[Class::Unused];
     if (test) base -= count[Class::Redundant] + (blocked_untested ? 0 : count[Class::Blocked]);
-    return base > 0 ? 100.0 * found / base : 0.0;
+    return base > 0 ? 100.0 * found / base : -1.0;
   };
 
   std::ofstream out(path);
@@ -468,8 +469,10 @@ void write_coverage(const Model &model, const FaultList &faults, int pattern_cou
   out << "Stuck-at coverage of " << facts.netlist_path << "\n\n";
   long cells = 0;
   for (const Cell &cell : model.cells)
-    if (!cell.macro && cell.lib) cells++;
+    if (!cell.macro && !cell.spare && cell.lib) cells++;
   std::snprintf(line, sizeof line, "%-24s %10ld\n", "standard cells", cells);
+  out << line;
+  std::snprintf(line, sizeof line, "%-24s %10d\n", "spare cells", model.spares);
   out << line;
   std::snprintf(line, sizeof line, "%-24s %10zu\n", "faults, uncollapsed", faults.faults.size());
   out << line;
@@ -496,34 +499,43 @@ void write_coverage(const Model &model, const FaultList &faults, int pattern_cou
     {"fault coverage", false, false, false},
     {"fault coverage with bist", true, false, false},
   };
+  auto percent = [](double value, int width) {
+    char text[32];
+    if (value < 0) std::snprintf(text, sizeof text, "%*s", width, "-");
+    else std::snprintf(text, sizeof text, "%*.2f%%", width - 1, value);
+    return std::string(text);
+  };
   for (const Figure &figure : figures) {
-    std::snprintf(line, sizeof line, "%-42s %11.2f%% %11.2f%%\n", figure.name,
-                  coverage(collapsed, figure.with_bist, figure.test, figure.blocked_untested),
-                  coverage(uncollapsed, figure.with_bist, figure.test, figure.blocked_untested));
+    std::snprintf(line, sizeof line, "%-42s %s %s\n", figure.name,
+                  percent(coverage(collapsed, figure.with_bist, figure.test, figure.blocked_untested), 12).c_str(),
+                  percent(coverage(uncollapsed, figure.with_bist, figure.test, figure.blocked_untested), 12).c_str());
     out << line;
   }
   out << "\nTest coverage counts detected and chain faults over all faults but the\n"
-         "redundant and blocked ones. With bist, the bist class counts as detected;\n"
-         "with blocked untested, the blocked class stays in the count of faults.\n\n";
+         "redundant, blocked and unused ones, and fault coverage over all faults but\n"
+         "the unused ones. With bist, the bist class counts as detected; with blocked\n"
+         "untested, the blocked class stays in the count of faults. The unused class\n"
+         "holds every fault of the spare cells.\n\n";
 
   out << "By unit, collapsed faults. A combinational cell belongs to the unit of the\n"
          "nearest register, port or SRAM pin that it feeds, counted in cells; the\n"
-         "clock network belongs to clock and reset, and the memory test logic with\n"
-         "the cells that feed only it to memory test.\n\n";
-  std::snprintf(line, sizeof line, "%-16s %7s %8s %7s %6s %9s %7s %6s %9s %7s %8s %9s\n", "unit", "faults",
-                "detected", "chain", "bist", "redundant", "blocked", "sram", "off_chain", "aborted", "test cov",
-                "with bist");
+         "clock network belongs to clock and reset, the memory test logic with the\n"
+         "cells that feed only it to memory test, and the spare cells to spare.\n\n";
+  std::snprintf(line, sizeof line, "%-16s %7s %8s %7s %6s %9s %7s %6s %6s %9s %7s %8s %9s\n", "unit", "faults",
+                "detected", "chain", "bist", "redundant", "blocked", "unused", "sram", "off_chain", "aborted",
+                "test cov", "with bist");
   out << line;
   for (size_t u = 0; u < units; u++) {
     long total = 0;
     for (auto &entry : by_unit[u]) total += entry.second;
     if (total == 0) continue;
     std::map<Class, long> &count = by_unit[u];
-    std::snprintf(line, sizeof line, "%-16s %7ld %8ld %7ld %6ld %9ld %7ld %6ld %9ld %7ld %7.2f%% %8.2f%%\n",
+    std::snprintf(line, sizeof line, "%-16s %7ld %8ld %7ld %6ld %9ld %7ld %6ld %6ld %9ld %7ld %s %s\n",
                   faults.unit_names[u].c_str(), total, count[Class::Detected], count[Class::Chain],
-                  count[Class::Bist], count[Class::Redundant], count[Class::Blocked], count[Class::Sram],
-                  count[Class::OffChain], count[Class::Aborted] + count[Class::Open],
-                  coverage(count, false, true, false), coverage(count, true, true, false));
+                  count[Class::Bist], count[Class::Redundant], count[Class::Blocked], count[Class::Unused],
+                  count[Class::Sram], count[Class::OffChain], count[Class::Aborted] + count[Class::Open],
+                  percent(coverage(count, false, true, false), 8).c_str(),
+                  percent(coverage(count, true, true, false), 9).c_str());
     out << line;
   }
 

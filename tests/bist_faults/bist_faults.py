@@ -11,11 +11,12 @@
 Draws SAMPLE faults (default 40) of class bist from FAULTS with SEED. Where
 the list has no such class, or FAULTS is empty, they are drawn from the
 memory legs of every bypass mux in the netlist: A1 stuck at 0 and 1, A2
-stuck at 0 and B2 stuck at 1. Each fault runs the testbench's BIST test on a
-copy of the netlist with that fault switched on, and counts as caught where
-the BIST fail register reads non-zero after the run. A fault-free run goes
-first and must pass the whole test with the register at 0. JOBS runs go side
-by side, each limited to TIMEOUT seconds. The report's last line is
+stuck at 0 and B2 stuck at 1. No fault of a spare cell is drawn. Each fault
+runs the testbench's BIST test on a copy of the netlist with that fault
+switched on, and counts as caught where the BIST fail register reads
+non-zero after the run. A fault-free run goes first and must pass the whole
+test with the register at 0. JOBS runs go side by side, each limited to
+TIMEOUT seconds. The report's last line is
 
     BIST_INJECTION injected N caught C missed M
 """
@@ -50,6 +51,7 @@ TOP       = "bist_faults_tb"
 SOURCES   = [Path("rtl/ttu_pkg.sv"), Path("model/ttu_model.sv"), Path("tb/ttu_tb.sv")]
 
 MUX       = re.compile(r"\.g_bit\[\d+\]\.(g_lookup\.)?u_(lookup|update)_mux$")
+SPARE     = "spare_"
 LEGS      = (("A1", "0"), ("A1", "1"), ("A2", "0"), ("B2", "1"))
 WRAPPER   = re.compile(r"g_lane\[(\d+)\]\.g_used\.u_lane\.g_type\[(\d+)\]\."
                        r"(u_filter\.u_bank_a|u_filter\.u_bank_b|u_table\.u_subtable_0|u_table\.u_subtable_1|u_action\.u_bank)\.")
@@ -86,11 +88,15 @@ def draw_faults(cells):
                     continue
                 if len(words) != 6 or words[2] not in ("0", "1"):
                     fail(f"{FAULTS} line {number}: not 'instance pin 0|1 class pattern unit'")
+                if words[0].startswith(SPARE) != (words[3] == "unused"):
+                    fail(f"{FAULTS} line {number}: class {words[3]} on {words[0]}; the faults of the "
+                         f"spare cells, and only they, are unused")
                 if words[3] == "bist":
                     population.append((words[0], words[1], words[2]))
         print(f"faults: {len(population)} of class bist in {FAULTS}")
     if not population:
-        muxes = sorted(name.lstrip("\\") for name in cells if MUX.search(name))
+        muxes = sorted(name.lstrip("\\") for name in cells
+                       if MUX.search(name) and not name.lstrip("\\").startswith(SPARE))
         population = [(mux, pin, value) for mux in muxes for pin, value in LEGS]
         print(f"faults: {len(population)} on the memory legs of {len(muxes)} bypass muxes in {NETLIST}")
     if len(population) < SAMPLE or SAMPLE <= 0:

@@ -15,8 +15,9 @@ simulator of two states. FIRST and COUNT bound the proof to a range of
 patterns. FAULTS names the generator's faults.txt and turns the run into fault
 injection: SAMPLE faults of class detected (default 500), CHAIN_SAMPLE of
 class chain (default 50) and TEST_LOGIC_SAMPLE (default 200) of either class
-in the memory test logic, drawn with SEED. GATE_SIMULATOR is set by the make
-include in tools/.
+in the memory test logic, drawn with SEED. The faults of the spare cells
+(class unused) are never drawn. GATE_SIMULATOR is set by the make include in
+tools/.
 """
 
 import hashlib
@@ -60,6 +61,7 @@ KNOWN        = str.maketrans("01X", "110")
 # The trees that feed the observe registers have no names of their own.
 TEST_LOGIC   = re.compile(r"\.(g_bit\[\d+\]\.(g_lookup\.)?u_(lookup|update)_mux|u_bypass_inverter)$"
                           r"|\.(bypass_enable|observe\[\d+\]|group_fail\[\d+\])\$")
+SPARE_PREFIX = "spare_"
 
 
 def fail(reason):
@@ -453,10 +455,22 @@ def read_faults(path):
     return faults
 
 
+def without_spares(faults, path):
+    """The faults of every cell but the spares. A spare fault must be of class
+    unused and no other fault may be, or the list does not fit the netlist."""
+    for words in faults:
+        if words[0].startswith(SPARE_PREFIX) != (words[3] == "unused"):
+            fail(f"{path}: class {words[3]} on {words[0]}; the faults of the spare cells, and only they, "
+                 f"are unused")
+    kept = [words for words in faults if not words[0].startswith(SPARE_PREFIX)]
+    print(f"faults: {len(faults) - len(kept)} of the spare cells left out")
+    return kept
+
+
 def draw_faults(path):
     """The drawn faults as (kind, words). A fault of the test logic drawn in
     the first two kinds is not drawn again."""
-    faults = read_faults(path)
+    faults = without_spares(read_faults(path), path)
     detected = [words for words in faults if words[3] == "detected"]
     chain = [words for words in faults if words[3] == "chain"]
     logic = [words for words in faults if words[3] in ("detected", "chain")
