@@ -13,8 +13,14 @@ first plan, in which R9 repeats R1. Rows S1 to S6 come from the review of the
 revised plan. Rows R16 to R19 come from the review of the memory test logic
 of release 1.4, made once by a reviewer given the requirements, the plan and
 the built design, who found these four faults and no change to the function
-with ``test_mode`` at 0. The plan was fixed after each review, and the
-specification and the Interface document state the result.
+with ``test_mode`` at 0. Rows R20 to R24 come from the review of the spare
+cell plan of release 1.5, made once by a reviewer given the requirements, the
+plan and release 1.4's built design with the flow scripts and own checks of
+the spares. The reviewer found these five faults and none against the
+utilization or the base layout's timing, skew, SLVT share and IR drop,
+because the spares are LVT, on no timed path and never switch. The plan was
+fixed after each review, and the specification and the
+Interface document state the result.
 
 2 Findings
 ==========
@@ -265,3 +271,73 @@ named.
        arithmetic is reworked for the 3,228 muxes built (section 7.5.6).
      - the coverage report by class, and the BIST injection run
        (``make patterns-check``), run 39
+   * - R20
+     - The scan stitch takes every instance whose master is a scan
+       flip-flop, in both passes, so the scan flip-flop of every spare
+       cluster would join a chain. Its clock is tied, so it has no arrival,
+       which the second pass reads without a check, and a chain that holds
+       one does not shift.
+     - critical
+     - Every spare instance name starts with one fixed prefix, which both
+       stitch passes leave out, printing how many (section 14.5).
+     - the 104 spare scan flip-flops left out by both stitch passes of run
+       41, whose 16 chains keep release 1.4's lengths (section 7.4), and the
+       scan shift simulation on the final netlist in run 43
+   * - R21
+     - The scan shift simulation fails on a flip-flop on no chain, the
+       pattern generator stops on a flip-flop without a clock and on a scan
+       flip-flop on no chain, and the generator had no class for unused
+       cells. Counted as undetected, the 5,616 collapsed faults of the 104
+       clusters built take the test coverage with the bist class from 98.12%
+       to 95.68%, under the bound of 98% (section 14.6).
+     - major
+     - The generator classes every fault of a spare as unused, outside the
+       denominators of the test and fault coverage, and the coverage report
+       lists the class. The scan shift simulation takes the spares as off
+       the chains, with their clocks and scan enables tied (sections 14.5
+       and 14.6).
+     - ``make patterns`` and ``make patterns-check`` on run 41's netlist in
+       run 42, with the unused class in the coverage report, the bound of
+       ``make signoff`` in run 43, the cases ``atpg_spares``,
+       ``coverage_spares`` and ``injection_spare``, and the cases
+       ``unchained``, ``clock_tied`` and ``spare_se_open`` of
+       ``scan_broken``
+   * - R22
+     - The skew check fails on any register clock pin that no clock reaches,
+       and the SDC read-back counts the timer's findings of unclocked pins as
+       faults. The clock pins of every cluster's flip-flops and clock gate
+       are tied low, so both checks would fail on every cluster.
+     - major
+     - Both scripts, and the clock-pin slew check, leave spare instances out
+       and print how many. A flip-flop without the prefix and without a
+       clock still fails them.
+     - the skew, clock-pin slew and SDC read-back checks in run 43, and the
+       cases ``skew_unclocked_flop``, ``slew_unclocked_flop`` and
+       ``sdc_unclocked_flop``
+   * - R23
+     - The flavour stage skips only clock cells and dont_touch cells, and a
+       cell on no timed path meets any slack margin, so a spare flip-flop
+       without dont_touch would go to RVT. The spare flip-flops lose
+       dont_touch while the tree is built, and power recovery in the routed
+       repair has the same gap. A flavour is a base layer, which no
+       metal-only ECO can change back.
+     - major
+     - The spare flip-flops and clock gates get dont_touch back as soon as
+       the tree stands, and every repair, power recovery and the flavour
+       stage leave the prefix out (section 14.5).
+     - the comparison of the spares with placement's list after every stage
+       of run 41, which fails the stage on any change, and the case
+       ``swapped`` of ``spare_reach_far``
+   * - R24
+     - The plan's grid named west and south edge strips that the built
+       floorplan lacks, and left out the two action channels, whose middles
+       lie 48.6 um from the nearest bay against a bound of 20 um. A check
+       over every standard cell would also fail on the taps and fill in
+       those channels.
+     - major
+     - The grid takes its regions from the region table (section 9.3), with
+       a line of clusters in each action channel and one at its middle
+       (section 14.3). The reach check measures logic cells only, leaves out
+       taps, fill, decaps and macros and prints how many.
+     - the reach check on the final layouts of runs 41 and 43, and the cases
+       ``far``, ``no_gate`` and ``cut`` of ``spare_reach_far``

@@ -17,14 +17,14 @@ Almansa-TTU integration notes
 .. |aclk_arrival_slow|    replace:: 294.1 ps
 .. |aclk_arrival_typical| replace:: 217.9 ps
 .. |aclk_arrival_fast|    replace:: 173.8 ps
-.. |pattern_run|          replace:: 39
-.. |pattern_count|        replace:: 4,687
-.. |pattern_multi|        replace:: 496
-.. |pattern_cycles|       replace:: 2,373,118
-.. |pattern_time|         replace:: 11,865.6 us
-.. |test_coverage|        replace:: 98.06% with the bist class, 97.60% without
-.. |fault_coverage|       replace:: 95.37%
-.. |sram_faults|          replace:: 4,176
+.. |pattern_run|          replace:: 42
+.. |pattern_count|        replace:: 4,495
+.. |pattern_multi|        replace:: 492
+.. |pattern_cycles|       replace:: 2,275,958
+.. |pattern_time|         replace:: 11,379.8 us
+.. |test_coverage|        replace:: 98.12% with the bist class, 97.71% without
+.. |fault_coverage|       replace:: 95.47%
+.. |sram_faults|          replace:: 4,066
 
 Almansa-TTU, the VLAN tag translation unit, is delivered as one hard block,
 ``ttu``, on ASAP7. It holds two lookup lanes at 1.5 GHz, 20 SRAM macros and an
@@ -676,3 +676,52 @@ passes through an SRAM therefore rests on that view, and is an estimate. Every p
 figure, and the IR drop and currents of section 3, rest on the same view and on
 the specification's SRAM read powers of 6 mW for each 256x128 macro and 9 mW
 for each 2048x39 macro, so they are estimates as well.
+
+10 Spare cells
+==============
+
+10.1 Place and count
+--------------------
+
+The block carries spare cells, so that a fault found after the base masks
+are made can be fixed inside it by changing metal and via masks only (the
+specification, section 14). Their outputs drive nothing, so the function
+is that of a block without them.
+
+Every spare instance name starts with ``spare_`` and then names its cluster
+and cell (``spare_c07_nand2``). Each cluster holds two inverters, two
+buffers, a NAND2, a NOR2, an AND2, an OR2, an XOR2, an AOI21, an OAI21, two
+AO22, a scan flip-flop, a flip-flop and a clock gate, all LVT, and a tie-low
+cell that holds every one of their inputs low. The clusters stand on a grid
+over the band between the macro rows, the pair and action channels, the
+bays and the east strip, so that every logic cell lies within the reach
+bound of a spare of each function. The cells are placed locked and marked
+dont_touch, and every layout stage checks that they stay as placed. The
+specification
+gives the cells and their masters in its section 14.1, the bound in its
+section 14.2, and the clusters, cells and area of each region in its
+section 14.3.
+
+The spare flip-flops are on no scan chain, so the chains keep the lengths of
+section 7.1, and the coverage report counts the spares' faults in a class of
+their own, outside the denominators of the test and fault coverage (the
+specification, section 14.6).
+
+10.2 What a fix changes
+-----------------------
+
+The spares sit on the rows and rails of the block's own grid, as every cell
+does, so they add no supply, pin or strap. The outline and obstructions of
+section 1, the pin map of section 2 and the LEF abstract are those of a block
+without them, and a spare adds no arc to the timing models. Their leakage
+and the utilization with them are given in the specification, section 14.4.
+
+A fix that uses the spares is made on the block's own database and keeps
+the base masks. For the parent, the netlist, the SPEF and the timing models
+change, and the GDS changes in its metal and via layers only. The LEF
+abstract, the pins and the outline do not change, so the parent's
+floorplan, its routing around the block and its bumps stand as they are.
+The parent cannot reach the spares itself, because the abstract obstructs
+M1 to M8 over the whole block (section 1.3). Where a fix adds a spare
+flip-flop to a chain, the patterns are delivered again with the new chain
+lengths (section 7.3).

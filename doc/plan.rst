@@ -1241,8 +1241,10 @@ within the 150 um of section 11, where the eastern pair would need about
 ------------------------
 
 The regions between and beside the macros are listed below, with the basis of
-each size. The sizes are those of the built floorplan. The cell areas under
-the basis are planning estimates.
+each size. The sizes are those of the built floorplan, and together they take
+the whole core that the macros leave. The cell areas under the basis are
+planning estimates. The spare cells stand on a grid over these regions
+(section 14.3).
 
 .. list-table::
    :header-rows: 1
@@ -1259,9 +1261,11 @@ the basis are planning estimates.
      - about 320 um2 of cells, or 6.1 um at 62%, and room for 532 M4 pin
        connections and the hold buffers of the executor legs
    * - action channel
-     - 6 um x 166.6 um, 2 in all
+     - 6 um x 235.98 um, 2 in all
      - pin access of two banks only
-     - the action wrappers stand in the bays
+     - the action wrappers stand in the bays. The two banks face each other
+       over the middle 97.2 um, and at each end the channel runs beside one
+       bank and a bay
    * - bays
      - 20.33 um x 69.4 um, 4 in all
      - action wrappers and action registers
@@ -1596,6 +1600,39 @@ each run, before and after recovery, is recorded in runs/.
 Placed timing at SS, with scan flip-flops, clock gates, OCV and uncertainty,
 must come within 5% of the period (33 ps) before routing starts.
 
+11.1 Port budgets in the layout timer
+-------------------------------------
+
+The port budgets count from the mean clock arrival at the registers, which
+the constraints name as a reference register (``at_mean_arrival``). The two
+timers of the project read an output delay against that register
+differently. Sign-off's timer takes the register's late clock arrival for
+setup and its early arrival for hold, with no pessimism removed. The layout
+timer takes the early arrival for setup and the late one for hold, and
+removes the pessimism of the clock path that the launching register shares
+with the reference register. On release 1.4's layout it read every core
+output 36 ps worse at SS and 23 ps worse at FF than sign-off, which is the
+42 ps earlier reference arrival of earlier records less that removal. The
+cause lies in the tool. Input delays are read alike by both.
+
+The flow's constraints therefore give each output delay of a core-clock port
+against the clock alone, less the reference register's arrival as sign-off
+reads it: the late arrival of the slow corner for ``-max`` and the early
+arrival of the fast corner for ``-min``, the corners where each check binds.
+Every flow stage reads its constraints through this conversion, in both
+modes. The final timing and the sign-off command read the constraints
+unchanged.
+
+Two differences remain, both on the pessimistic side of the layout timer.
+It adds ACLK's source latency, through the divider, to a port delay that has
+no reference pin, so the register port's delays keep their reference pin,
+and it removes no pessimism along that source path where sign-off's timer
+removes up to 21 ps. The register port's paths therefore read 9 to 27 ps
+worse in the layout timer in func mode. With one value for ``-max`` and one
+for ``-min``, setup at FF and hold at SS read the other corner's arrival,
+where the slacks exceed 100 ps. ``make path-classes`` prints the worst path
+of each port group in both timers.
+
 12 Verification
 ===============
 
@@ -1675,22 +1712,26 @@ measure are checked by the project's own scripts, as listed below.
      - Passes when
    * - core clock skew
      - final layout, func and shift, SS and FF
-     - the skew over every register and SRAM clock pin, the ACLK divider
-       register aside, is at most 60 ps (section 11)
+     - every register and SRAM clock pin but the spares' gets a clock, and
+       the skew over them, the ACLK divider register aside, is at most
+       60 ps (section 11)
    * - clock-pin slew
      - final layout, func and shift, SS, FF and TT
-     - every pin of the clock trees (buffers, clock gates, the test clock
-       mux, register and SRAM clock pins) is within the constraints'
-       clock-path limit, and every register and SRAM clock pin within 60 ps
-       at TT
+     - every register and SRAM clock pin but the spares' gets a clock, every
+       pin of the clock trees (buffers, clock gates, the test clock mux,
+       register and SRAM clock pins) is within the constraints' clock-path
+       limit, and every register and SRAM clock pin within 60 ps at TT
    * - SLVT share
      - final layout
      - at most 25% of the standard cells are SLVT
    * - scan shift
      - final netlist, simulated
-     - a random pattern passes through every chain, every scan flip-flop is
-       on a chain, ``scan_in`` reaches scan inputs alone and ``scan_en``
-       drives the scan enable of every scan flip-flop (section 7.4)
+     - a random pattern passes through every chain, every flip-flop but the
+       ACLK divider and the spares is on a chain and no spare is, every
+       flip-flop but the spares takes its clock from a net that no tie cell
+       drives, ``scan_in`` reaches scan inputs alone, ``scan_en`` drives the
+       scan enable of every scan flip-flop but the spares, and every spare's
+       scan enable is tied (sections 7.4 and 14.1)
    * - four-state reset
      - RTL, simulated
      - no control output is unknown after both resets
@@ -1704,6 +1745,12 @@ measure are checked by the project's own scripts, as listed below.
      - every Liberty model and the LEF abstract carry exactly the hand-off
        netlist's signal ports, with their directions, and the supply pins
        VDD and VSS
+   * - SDC read-back
+     - hand-off netlist, SPEF and SDC of each mode
+     - every command reads back without error, every name matches, every
+       clock is present, and the timer's setup check finds no unclocked
+       register pin, unconstrained endpoint or loop, the findings on spare
+       pins aside and counted
    * - crossing order
      - RTL, simulated
      - every bench run passes with the register port taking its ``clk``-domain
@@ -1716,8 +1763,16 @@ measure are checked by the project's own scripts, as listed below.
        detected and 50 chain-test faults drawn from the fault list are each
        caught by the pattern that the list names, every fault of a sample
        drawn from the BIST class and injected into a BIST run is caught
-       (section 7.5.6), and the test coverage is at least the bound that the
+       (section 7.5.6), every fault of a spare and no other is unused
+       (section 14.6), and the test coverage is at least the bound that the
        run records state
+   * - spare reach
+     - final layout
+     - every logic cell (every instance but the spares, taps, fill, decaps
+       and macros) lies within 20 um of a spare of each of the 13 functions,
+       measured from centre to centre (section 14.2), every spare has a
+       master of the cluster (section 14.1), and the check prints how many
+       of each kind it left out
 
 ``make signoff`` builds the layout and the hand-off views, runs the sign-off
 command and then every own check, each with its own log. The views stage runs
@@ -1745,6 +1800,13 @@ before ``port_reset`` was moved to ACLK's falling edges.
        which never has a 1 written, and a list of expected classes with one
        wrong class
      - pattern generator
+   * - ``atpg_spares``
+     - the netlist of ``atpg_small`` with two spare clusters, which must
+       leave the patterns and every other fault's class unchanged and class
+       every spare fault as unused, and four copies that must stop the run:
+       the clusters without the prefix, once unclocked and once clocked on
+       no chain, a spare driving logic, and a spare clock gate on the clock
+     - pattern generator
    * - ``bist_injection_blind``
      - a stuck-at on an observe register's input, given as a bist fault
      - BIST injection
@@ -1763,6 +1825,10 @@ before ``port_reset`` was moved to ACLK's falling edges.
      - a bound above the reached coverage, and a report without its
        coverage line
      - scan patterns
+   * - ``coverage_spares``
+     - a report with 300 unused faults, one copy without the unused class
+       and one that counts them in the test coverage's denominator
+     - scan patterns
    * - ``floorplan_bad``
      - a broken floorplan
      - floorplan
@@ -1770,6 +1836,10 @@ before ``port_reset`` was moved to ACLK's falling edges.
      - a fault that the generator proved untestable, listed as detected by
        pattern 1
      - fault injection
+   * - ``injection_spare``
+     - a fault list with a spare's fault given as detected, and one with a
+       logic fault given as unused
+     - fault injection, BIST injection
    * - ``mutant_survives``
      - a mutant of the test logic that no pattern can show
      - test logic mutants
@@ -1786,12 +1856,37 @@ before ``port_reset`` was moved to ACLK's falling edges.
      - final stage
    * - ``scan_broken``
      - the final netlist with one scan input left open (``si_open``), one
-       scan enable tied low (``se_held``), or ``scan_in[0]`` also driving a
-       logic gate (``si_logic``)
+       scan enable tied low (``se_held``), ``scan_in[0]`` also driving a
+       logic gate (``si_logic``), a spare and a plain scan flip-flop on no
+       chain with every input tied low, of which only the plain one may fail
+       (``unchained``), one flip-flop's clock pin tied low
+       (``clock_tied``), or a spare scan flip-flop with its scan enable open
+       (``spare_se_open``)
      - scan shift
+   * - ``sdc_unclocked_flop``
+     - the hand-off netlist with a spare and a plain flip-flop, each with
+       its clock and data tied low, of which only the plain one may fail
+     - SDC read-back
+   * - ``sdc_unmatched``
+     - the hand-off constraints with a port renamed and the clock
+       ``aclk_out`` dropped
+     - SDC read-back
    * - ``skew_late_sram``
      - the final layout with one SRAM clocked late
      - core clock skew
+   * - ``skew_unclocked_flop``
+     - the final layout with a spare and a plain flip-flop, each with its
+       clock tied low, of which only the plain one may fail
+     - core clock skew
+   * - ``slew_unclocked_flop``
+     - the layout of ``skew_unclocked_flop``
+     - clock-pin slew
+   * - ``spare_reach_far``
+     - the final layout with every spare within reach of the logic cell
+       nearest the die's centre removed (``far``), with every spare clock
+       gate removed (``no_gate``), with the spare flip-flops swapped to RVT
+       (``swapped``), and cut off inside its component list (``cut``)
+     - spare reach
    * - ``views_mismatch``
      - a Liberty model missing one pin
      - views read-back
@@ -2149,28 +2244,32 @@ previous stage's database. The stages are listed below in order.
        twin (section 7.4)
    * - placement
      - port buffers kept and held beside their pins with the parser input
-       registers (section 9.6), global placement, chains stitched by
-       location, repair, a second setup repair with SLVT
+       registers (section 9.6), global placement, spare clusters placed and
+       locked (section 14.5), chains stitched by location, repair, a second
+       setup repair with SLVT
    * - clock tree
-     - clock trees, chains stitched again by clock leaf, constraints read
-       again at the mean clock arrival, setup repair, SRAM clock moves and
-       hold repair with the lookup legs held (section 11)
+     - clock trees, built with the spare flip-flops and clock gates free of
+       dont_touch (section 14.5), chains stitched again by clock leaf,
+       constraints read again at the mean clock arrival, setup repair, SRAM
+       clock moves and hold repair with the lookup legs held (section 11)
    * - global route
-     - signals on M2 to M7, repair on the routed estimates, antenna check,
-       and a stop on any gcell edge over capacity
+     - signals on M2 to M7, repair on the routed estimates with the spares
+       left out (section 14.5), antenna check, and a stop on any gcell edge
+       over capacity
    * - detailed route
      - routing on the global guides
    * - routed repair
-     - setup and hold repair on the extracted wires, scan input pads checked
-       at both corners, shift-mode pads on chain links (section 7.4),
-       incremental reroute
+     - setup and hold repair on the extracted wires, downsizing for power,
+       scan input pads checked at both corners, shift-mode pads on chain
+       links (section 7.4), incremental reroute, each with the spares left
+       out (section 14.5)
    * - Vt recovery
-     - SLVT cells back to LVT where 20 ps of setup slack remains
-       (section 11)
+     - SLVT cells back to LVT, and LVT cells to RVT, where 20 ps of setup
+       slack remains (section 11), with the spares left out (section 14.5)
    * - final
-     - fill, supply connections, layout checks, extraction, and timing of
-       each corner in a session of its own, as the sign-off command times
-       it
+     - fill around the locked spares, supply connections, layout checks,
+       extraction, and timing of each corner in a session of its own, as the
+       sign-off command times it
    * - GDS
      - the final layout merged with the kit's cell layouts
    * - views
@@ -2179,6 +2278,550 @@ previous stage's database. The stages are listed below in order.
        pins on the M9 straps, the netlist, one SDC per mode, one SPEF and the
        GDS, then the read-back check (section 12.2)
 
-One SPEF serves every corner, because the kit has one set of extraction
-rules. The use of the views in a parent design is described in the
+Every stage from placement to final ends by counting the spares and
+comparing them with the list that placement wrote (section 14.5). One SPEF
+serves every corner, because the kit has one set of extraction rules. The
+use of the views in a parent design is described in the
 integration notes.
+
+14 Spare cells
+==============
+
+The base layout carries spare cells, so that a fault found after the base
+masks are made can be fixed by changing the metal and via masks alone. They
+are added in release 1.5 and change nothing of the function, the RTL, the
+testbench or the reference model. The cells stand in clusters on a grid over
+the regions of section 9.3 and are placed and locked after global placement.
+Their outputs drive nothing, so equivalence and the testbench see no change
+of function, and LVS compares them as it does every cell.
+
+Every spare instance name starts with ``spare_``, followed by its cluster and
+its cell (``spare_c07_nand2`` is the NAND2 of cluster 7), and no other
+instance name starts with it. Each cluster's tie net is named the same way
+(``spare_c07_tie``). Every stage and check that collects cells by master,
+kind or slack leaves this prefix out and prints how many it left out
+(section 14.5).
+
+14.1 Cluster
+------------
+
+A cluster holds what small fixes need. Its cells are listed below with the
+area and leakage of each from the kit's LVT Liberty files. The leakage is
+the ``leakage_power`` group of each cell that has no ``when`` condition,
+which the files give as the mean over the cell's states, at SS (0.63 V,
+100 C) and TT (0.70 V, 25 C). Every master ends in ``_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 7 12 35 11 11 10
+
+   * - Cell
+     - Count
+     - Function
+     - Fixes served
+     - Area (um2)
+     - Leakage SS (nW)
+     - Leakage TT (nW)
+   * - INVx2
+     - 1
+     - inverter
+     - invert a signal or an enable
+     - 0.05832
+     - 9.664
+     - 1.006
+   * - INVx4
+     - 1
+     - inverter
+     - invert into a longer wire or more loads
+     - 0.08748
+     - 19.328
+     - 2.012
+   * - BUFx2
+     - 1
+     - buffer
+     - split a fan-out, delay a path for hold
+     - 0.07290
+     - 12.892
+     - 1.342
+   * - BUFx4
+     - 1
+     - buffer
+     - drive a long wire or a large fan-out
+     - 0.10206
+     - 22.562
+     - 2.348
+   * - NAND2x1
+     - 1
+     - nand2
+     - qualify or merge two conditions, active low
+     - 0.08748
+     - 7.241
+     - 0.853
+   * - NOR2x1
+     - 1
+     - nor2
+     - merge or qualify two conditions, active low
+     - 0.08748
+     - 8.959
+     - 0.807
+   * - AND2x2
+     - 1
+     - and2
+     - qualify a signal by an enable
+     - 0.08748
+     - 15.133
+     - 1.456
+   * - OR2x2
+     - 1
+     - or2
+     - merge two requests or conditions
+     - 0.08748
+     - 13.120
+     - 1.471
+   * - XOR2x1
+     - 1
+     - xor2
+     - flip a bit under a condition, compare two bits
+     - 0.17496
+     - 21.301
+     - 2.269
+   * - AOI21x1
+     - 1
+     - aoi21
+     - a qualified merge, A1 and A2 or B, in one stage
+     - 0.11664
+     - 12.227
+     - 1.214
+   * - OAI21x1
+     - 1
+     - oai21
+     - a merge then qualify, A1 or A2 and B, in one stage
+     - 0.11664
+     - 13.047
+     - 1.350
+   * - AO22x1
+     - 2
+     - ao22
+     - a 2:1 select with the inverter on its select, or a bypass
+     - 0.13122
+     - 10.294
+     - 1.054
+   * - SDFHx1
+     - 1
+     - scan_flop
+     - an added register that a fix can also join to a chain
+     - 0.36450
+     - 25.336
+     - 2.605
+   * - DFFHQNx1
+     - 1
+     - flop
+     - an added register off the chains
+     - 0.29160
+     - 21.519
+     - 2.223
+   * - ICGx1
+     - 1
+     - clock_gate
+     - gate the clock of added registers
+     - 0.26244
+     - 30.531
+     - 3.098
+   * - TIELOx1
+     - 1
+     - tie
+     - holds every input of the cluster low
+     - 0.04374
+     - 0.002
+     - 0.002
+   * - cluster
+     - 17
+     -
+     -
+     - 2.30364
+     - 253.45
+     - 26.16
+
+The function names are those of the reach check (section 14.2). The cell
+part of an instance name is the function, with the size where a function
+has two cells (``inverter_x2``, ``buffer_x4``), ``ao22_0`` and ``ao22_1`` for
+the two AO22 cells and ``tie_low`` for the tie cell. A cluster takes
+8.532 um of row width, placed over three or four adjacent rows so that the
+centre of every cell lies within 2 um of the cluster's centre.
+
+Spares are LVT, the default flavour of the logic (section 11), so a fix
+through a spare is no slower than the logic it patches, and the spares add
+nothing to the SLVT share. The flavour is a base layer, so no metal fix can
+change it later, and the flow keeps every spare out of the flavour swaps
+(section 14.5).
+
+The tie cell drives every input of its cluster over the cluster's tie net,
+the clock pins of the flip-flops and the clock gate included. The outputs
+stay open. The flip-flops and the clock gate are therefore on no scan chain
+and no clock tree, and no timing path starts or ends at them. The scan
+flip-flop's SE, SI, D and CLK pins are all tied low. A fix that uses a
+flip-flop or the clock gate joins its clock pin by metal to a leaf net of
+the tree near it. A fix that joins the scan flip-flop to a chain also
+connects SE to ``scan_en`` and SI into the chain, and the patterns are
+generated again.
+
+14.2 Reach bound
+----------------
+
+The bound is a Manhattan distance of 20 um from the centre of every logic
+cell to the centre of the nearest spare of each of the 13 functions of
+section 14.1. Logic cells are every instance but the spares, taps
+(``TAPCELL*``), fill (``FILLER*``), decaps (``DECAP*``) and the 20 macros.
+The macros are left out because a fix reaches an SRAM at its pins, which
+face the channels where the spares stand. The bound follows from the delay
+at SS of a wire of that length on M2 to M4, which short signal nets take.
+The kit's layer RC settings, which the layout stages use for estimated
+wires, give the values listed below, in the units of the Liberty files
+(kohm/um and fF/um).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Layer
+     - Resistance
+     - Capacitance
+   * - M2
+     - 4.62311E-02 kohm/um (46.2 ohm/um)
+     - 1.84542E-01 fF/um
+   * - M3
+     - 3.63251E-02 kohm/um (36.3 ohm/um)
+     - 1.53955E-01 fF/um
+   * - M4
+     - 2.03083E-02 kohm/um (20.3 ohm/um)
+     - 1.89434E-01 fF/um
+   * - mean of M2 to M4
+     - 3.42882E-02 kohm/um (34.3 ohm/um)
+     - 1.75977E-01 fF/um
+
+The driver is a spare BUFx2 or INVx2 at SS. Its output resistance is the
+slope of its delay over its load in the SS Liberty tables, between 2.88 and
+11.52 fF at an input slew of 10 ps. That gives 2.62 kohm rising and
+2.07 kohm falling for BUFx2, and 2.55 and 1.93 kohm for INVx2, and the worse
+edge, Rd = 2.6 kohm, is taken. The load at the far end is CL = 3 fF, about
+three inputs of the kit's x1 cells (an input of NAND2x1 or NOR2x1 takes
+0.96 or 0.97 fF). A wire of length L with resistance r and capacitance c per
+um then has the Elmore delay
+
+.. code-block:: text
+
+   t = Rd x (c L + CL) + r L x (c L / 2 + CL)
+
+which is 7.8 ps without wire. The delays at SS are listed below, with the
+wire's share over the driver's own 7.8 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 20 18 18
+
+   * - Length
+     - Wire resistance, mean
+     - Wire capacitance, mean
+     - Delay, mean of M2 to M4
+     - Delay, M2 alone
+     - Added by the wire, mean
+   * - 10 um
+     - 0.34 kohm
+     - 1.76 fF
+     - 13.7 ps
+     - 14.4 ps
+     - 5.9 ps
+   * - 20 um
+     - 0.69 kohm
+     - 3.52 fF
+     - 20.2 ps
+     - 21.9 ps
+     - 12.4 ps
+   * - 30 um
+     - 1.03 kohm
+     - 5.28 fF
+     - 27.3 ps
+     - 30.2 ps
+     - 19.5 ps
+   * - 40 um
+     - 1.37 kohm
+     - 7.04 fF
+     - 35.0 ps
+     - 39.4 ps
+     - 27.2 ps
+
+At 20 um the wire adds 12.4 ps, or 14.1 ps on M2 alone, which is about one
+LVT gate at SS with a load of a few fF (INVx2 takes 10.5 to 12.6 ps and
+NAND2x1 11.5 to 17.3 ps at 2.88 fF and 10 ps slew). A fix through one spare
+puts two such legs on the path, one to the spare and one from it, so the
+bound costs a fix about as much as one more gate. At 30 and 40 um the wire
+costs one and a half and two gates, and its own resistance term grows with
+the square of the length. A tighter bound costs area as the inverse square
+of the reach, so a grid at 10 um would take about four times the clusters of
+section 14.3 to save about 6 ps a leg. The bound is therefore 20 um.
+
+The check measures from cell centre to cell centre, each centre from the
+cell's place in the DEF and its size in the LEF. The grid of section 14.3 is
+laid at a reach of 18 um from the cluster centres, which leaves 2 um of the
+bound for the spread of a cluster's cells about its centre (section 14.1).
+
+14.3 Grid by region
+-------------------
+
+The clusters stand on a grid laid at the reach of 18 um (section 14.2). Each
+region of section 9.3 is covered on its own, so that every point of its rows
+lies within 18 um of a cluster centre. The width w of a region is that of the
+box that holds all its rows, as the placement script measures it. Two forms
+of grid are used.
+
+* A region whose rows are narrower than 36 um may take one line of clusters
+  along its middle. A point at the side of the rows is w/2 across from the
+  line, so the clusters stand at most 2 x (18 - w/2) apart along it, and the
+  end clusters half a pitch from the region's ends.
+* A region of any width may take a staggered grid, with clusters 36 um apart
+  along rows 18 um apart and each row shifted 18 um against the next, which
+  puts every point within 18 um of a centre. The grid is laid along either
+  axis and at four offsets about the region's centre, and the one that takes
+  the fewest points is used. A point outside the region whose reach still
+  meets it is moved onto the edge of the region's rows.
+
+Each region takes the form with fewer clusters. A region narrower than 18 um
+takes the line without the comparison. Each action channel takes a line with
+an odd count, so that one cluster stands at its middle, 118.0 um from the
+core's south edge. There the channel runs between both banks (section 9.3),
+and its middle lies 48.6 um from the nearest bay, beyond the bound of any
+cluster outside the channel. Every point is then pulled inside the rows by
+half a cluster, so that a cluster fits around it.
+
+The clusters of run 41 by region are listed below. Each cluster adds the 17
+cells and the area of section 14.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 18 16 10 14
+
+   * - Region
+     - Rows (um)
+     - Form
+     - Clusters
+     - Cells
+     - Area (um2)
+   * - band between the rows
+     - 168.64 x 67.50
+     - staggered
+     - 27
+     - 459
+     - 62.20
+   * - pair channel
+     - 6.80 wide
+     - line
+     - 8 x 3 = 24
+     - 408
+     - 55.29
+   * - action channel
+     - 6.00 wide
+     - line, odd count
+     - 2 x 9 = 18
+     - 306
+     - 41.47
+   * - bay
+     - 19.2 to 20.3 wide
+     - line
+     - 4 x 5 = 20
+     - 340
+     - 46.07
+   * - east strip
+     - 20.10 wide
+     - line
+     - 15
+     - 255
+     - 34.55
+   * - total
+     -
+     -
+     - 104
+     - 1,768
+     - 239.58
+
+An action channel's rows are 3.84 um wide where both banks bound them, but
+at each end they reach the side that the bay leaves open, so the box that
+holds them takes the channel's whole 6.00 um. The first estimate of the plan
+was 40 to 60 clusters. The grid takes more, because the narrow regions
+(channels of 6.8 and 6.0 um, the bays and the east strip of about 20 um) use
+little of each cluster's reach, and each region is covered on its own.
+
+On the final layout of run 41, the reach check measured at most 18.98 um
+from a logic cell to the nearest spare of a function, for the AND2 and the
+OR2.
+
+14.4 Area, leakage and utilization
+----------------------------------
+
+By the Liberty means of section 14.1, the 104 clusters leak 26.4 uW at SS and
+2.72 uW at TT. With every input held low and the flip-flops' outputs in
+either state, the state-dependent groups of the same files sum to 221.6 nW
+at SS and 24.0 nW at TT a cluster, so the mean figures are an upper
+estimate. The spares' leakage at SS is about 0.011% of the 238.8 mW of the
+first full sign-off run (section 10.1), and they do not switch.
+
+The utilization of the core, counting cells, taps and macros, is listed
+below for the routed layouts of release 1.4 and run 41. The outline, the
+macros and the power grid are those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Run 41
+   * - standard cells, spares aside
+     - 49,579, 6,948.7 um2
+     - 50,133, 6,895.8 um2
+   * - spares
+     - none
+     - 1,768 (section 14.3)
+   * - utilization without the spares
+     - 64.55%
+     - 64.47%
+   * - utilization with the spares
+     - 64.55%
+     - 64.83%
+
+The spares raise the utilization by 0.36 points.
+
+14.5 Treatment by stage
+-----------------------
+
+Every spare is placed LOCKED and carries dont_touch from placement on, as
+does its tie net. The spare flip-flops and clock gates alone lose it, while
+the clock tree is built. Each stage from placement to final writes a count
+of the spares by master and region, and compares every spare's master,
+place, orientation, placement status, dont_touch and tie connections with
+the list that placement wrote. A difference fails the stage. The stages
+and checks treat the spares as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Stage or check
+     - Treatment
+   * - placement
+     - After global placement, while the port cells are still held at their
+       pins, a script finds the regions and their rows by query, lays the
+       grid of section 14.3 and places each cluster where it fits nearest its
+       point, within 10 um, on four rows or three, whichever fits nearer,
+       with every cell within 2 um of the cluster's centre. The cells are
+       placed LOCKED, with their inputs on the tie net and dont_touch set.
+       The script fails where the regions do not take the whole core that
+       the macros leave, where a cluster finds no room, or where a point of
+       a region's rows, sampled every 0.5 um, lies farther than the bound
+       from every spare of some function. Repair and detailed placement then
+       work around the locked cells.
+   * - scan stitch, both passes
+     - Scan flip-flops with the prefix are left out of the pool by name. The
+       sweep of buffers without loads that follows each pass leaves the
+       spare buffers and inverters in place, though they drive nothing.
+   * - clock tree
+     - The spare flip-flops and clock gates are freed of dont_touch while
+       the tree is built, because a dont_touch flip-flop can stop the tree
+       builder, and get it back as soon as the tree stands. Their tied clock
+       pins are no sinks. The lift of the window registers' clock buffers and
+       the search for the earliest sink before the SRAM clock moves leave the
+       prefix out.
+   * - hold and setup repair
+     - In the clock tree stage, at global route and in the routed repair,
+       dont_touch keeps sizing and buffering off every spare and tie net.
+       The mean clock arrival of the routed repair, the buffers placed by
+       hand at pins that still miss hold, the removal of hold buffers from
+       paths that miss setup and the shift-mode pads on chain links leave
+       the prefix out.
+   * - power recovery
+     - The downsizing in the routed repair leaves every spare as built. It
+       sets and clears dont_touch on the clock network and the SRAM pin nets
+       only, never on a spare.
+   * - Vt recovery (flavour stage)
+     - The swaps of SLVT to LVT and of LVT to RVT and the SLVT setup floor
+       leave the prefix out and print how many they left. A spare is on no
+       timed path, so it would pass any slack margin.
+   * - fill
+     - Fill and decaps go into the gaps around the locked clusters.
+   * - views and netlist
+     - The spares and tie cells stand in the netlist, the DEF and the GDS as
+       every cell does, and their tie nets in the SPEF. They add no port,
+       pin or timing arc, so the LEF abstract and the timing models keep
+       their pins and arcs.
+   * - own checks
+     - The scan shift simulation, the skew, clock-pin slew and SDC read-back
+       checks and the pattern generator leave the prefix out and print how
+       many (section 12.2). The reach check measures the bound on the final
+       layout.
+
+14.6 Fault class
+----------------
+
+The pattern generator classes every fault of a spare as unused. The class
+stands outside the denominators of the test and the fault coverage, and the
+coverage report lists it with its count. The generator stops on a spare that
+drives logic or a port or takes a clock on a clock pin, and on a flip-flop
+without the prefix that has no clock or, as a scan flip-flop, is on no chain.
+
+Run 42's coverage report on run 41's netlist counts 5,616 collapsed and
+11,232 uncollapsed faults as unused, 54 and 108 a cluster. The collapsed
+faults are listed below by cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Cells
+     - Collapsed faults
+     - Cause in the report
+   * - spare gates
+     - 3,744
+     - output unconnected
+   * - spare flip-flops
+     - 1,352
+     - clock tied low, on no chain
+   * - spare clock gates
+     - 312
+     - clock tied low
+   * - tie cells
+     - 208
+     - drive spare inputs only
+
+Its test coverage is 97.71%, and 98.12% with the bist class. Counted as
+undetected, the unused faults would take the test coverage with the bist
+class to 95.68% (215,998 of 225,749), under the aim of 98% (section 7.5).
+
+14.7 Metal-only ECO
+-------------------
+
+The metal-only ECO that uses the spares is a job of its own and is not built
+in release 1.5. Its steps are listed below.
+
+1. The base's RTL and scripts stay as they are, so make rebuilds the base
+   database from a clean checkout.
+2. The change stands in eco/ as a patch of the RTL, and of the testbench
+   where the test changes. Make applies it to a copy of the sources and
+   synthesizes the copy, which gives the resynthesized netlist.
+3. A script on the base's final database takes the changed registers' fan-in
+   cones from the resynthesized netlist and maps each new gate onto a free
+   spare of its function, the nearest first. It disconnects the spare's
+   inputs from its tie net and connects them and the output to the fix's
+   nets. A flip-flop or clock gate takes its clock from the nearest leaf net
+   of the tree. Base gates that the fix leaves without loads stay in place
+   with their inputs connected.
+4. Only the changed nets are routed again, by incremental global and
+   detailed routing. No cell is added, removed, moved or resized and no
+   flavour changes, so the base layers and the fill stay as they are.
+5. The ECO signs off with its own configuration in signoff/, which reads the
+   same limits as the base and states its own targets. Its [frozen] table
+   starts from the base's final layout and keeps the logic, pins, outline
+   and base layers (``keep = ["logic", "pins", "outline", "base_layers"]``),
+   with every reconnected spare named under ``except`` with its reason.
+   Equivalence compares the ECO's final netlist with the resynthesized RTL,
+   and the testbench runs on the patched copy.
+6. The patterns are generated again on the ECO's netlist, in which the
+   reconnected spares' faults count with the logic.
