@@ -436,6 +436,26 @@ kept.
      - 0 router, 0 deck
      - as run 38
      - 49,579
+   * - 41a
+     - before aed63b3, 123 clusters, old output budgets
+     - final, not kept
+     - -6.8
+     - not recorded
+     - +5.5
+     - 0
+     - 0 router
+     - as run 38
+     - 51,723 with 2,091 spares
+   * - 41
+     - aed63b3
+     - sign-off in the project's tree with --record
+     - +1.5
+     - 0
+     - +7.9
+     - 0
+     - 0 router
+     - as run 38, 64.8% routed with spares
+     - 51,901 with 1,768 spares
 
 2 Readings
 ==========
@@ -588,6 +608,15 @@ injection (``make patterns-check``).
      - 97.60%, 98.06% with the bist class
      - 4,687
      - equal to run 39's file; every check of run 39 passes again
+   * - 42
+     - 0ed9baf
+     - run 41
+     - 97.71%, 98.12% with the bist class; 5,616 unused
+     - 4,495
+     - every pattern passes with SRAM words unknown; every injected fault
+       caught (500 detected, 50 chain, 200 test logic, seed 1; spare
+       faults never drawn); 40 of 40 bist faults caught; 9 of 9 mutants
+       caught
 
 Runs 30a to 30c ran on uncommitted forms of the generator that commit
 c8451f2 holds in its final form: the fault-model fix of run 30a, and the

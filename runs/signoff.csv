@@ -4,16 +4,16 @@ ttu,bench_latency_cycles,8
 ttu,bench_lookup_gbps,2016
 ttu,bench_workload_end_ns,2847
 ttu,bench_workload_start_ns,1248
-ttu,cell_area_um2,6948.67
+ttu,cell_area_um2,7135.39
 ttu,core_area_um2,66823.9
 ttu,die_area_um2,71384
 ttu,excepted_endpoints,24
 ttu,exceptions,6
-ttu,hold_slack_ns,0.006438
+ttu,hold_slack_ns,0.007928
 ttu,max_delays_ns,0.4
 ttu,period_ns,0.6667
-ttu,power_mw,239.203
-ttu,setup_slack_ns,0.002994
+ttu,power_mw,239.347
+ttu,setup_slack_ns,0.001532
 ttu,synth_cells,41024
 ttu,timed_endpoints,46509
-ttu,wire_length_um,977675
+ttu,wire_length_um,983708
