@@ -456,6 +456,16 @@ kept.
      - 0 router
      - as run 38, 64.8% routed with spares
      - 51,901 with 1,768 spares
+   * - 43
+     - 283db7e, release 1.5
+     - sign-off from a clean clone, SIGNOFF PASS
+     - +1.5
+     - 0
+     - +7.9
+     - 0
+     - 0 router, 0 deck
+     - as run 41
+     - 51,901 with 1,768 spares
 
 2 Readings
 ==========
@@ -617,6 +627,12 @@ injection (``make patterns-check``).
        caught (500 detected, 50 chain, 200 test logic, seed 1; spare
        faults never drawn); 40 of 40 bist faults caught; 9 of 9 mutants
        caught
+   * - 43
+     - 283db7e
+     - run 41
+     - 97.71%, 98.12% with the bist class; 5,616 unused
+     - 4,495
+     - equal to run 42's file; every check of run 42 passes again
 
 Runs 30a to 30c ran on uncommitted forms of the generator that commit
 c8451f2 holds in its final form: the fault-model fix of run 30a, and the
