@@ -1174,8 +1174,13 @@ outline is solved twice. The figures of the built design are listed below.
    * - die
      - 291.816 x 244.620 um
 
-The tap count is an upper bound. The tap step and the floorplan script place
-1,130 taps in all, so the core is about 0.3% larger than 62% requires.
+The layout of run 41 holds 5,750 taps, more than the script counts, because
+the macros and their halos cut the 874 rows into 5,126 segments and each
+segment holds at least one tap. The tap step places 872 taps on its pattern
+in the segments long enough for it and one in 4,620 of the 4,626 shorter
+segments, and the floorplan script places 258 in the segments that the step
+leaves bare. The taps take 167.7 um2, so the core is about 0.05% smaller
+than 62% requires.
 
 The macro rows stand on the north and south core edges, so past a row M2 and
 M4 run only in the margin between core and die. At 2.16 um the wires of the
