@@ -6,6 +6,7 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/stages.mk
+include flow/metal_eco.mk
 include tools/equivalence.mk
 -include model/model.mk
 
@@ -34,7 +35,7 @@ check-floorplan:
 # ----------------------------------------------------------------------------
 # IR drop maps
 # ----------------------------------------------------------------------------
-IR_SIGNOFF ?= build/signoff/$(DESIGN)
+IR_SIGNOFF ?= $(SIGNOFF_OUT)
 IR_DEF     ?= $(RESULTS_DIR)/final.def
 
 # The six worst regions of release 1.0, followed from release to release.
@@ -89,6 +90,13 @@ check-clock-slew:
 
 check-spare-reach:
 	python3 scripts/check_spare_reach.py $(SPARE_DEF)
+
+# An ECO's layout against its base: no layer below M1 may change.
+.PHONY: check-base-layers
+
+check-base-layers:
+	$(PYTHON_EXE) scripts/compare_gds.py --base $(ECO_BASE)/final.gds --eco $(RESULTS_DIR)/final.gds \
+	    --report $(REPORTS_DIR)/base_layers.rpt
 
 # ----------------------------------------------------------------------------
 # Power by cell group
@@ -187,7 +195,7 @@ PATTERN_NETLIST   ?= $(RESULTS_DIR)/final.v
 PATTERNS_DIR      := $(RESULTS_DIR)/patterns
 PATTERN_FLAGS     ?=
 PATTERN_RUN        = $(ATPG) --netlist $(PATTERN_NETLIST) --liberty-dir $(LIB_DIR) --out $(PATTERNS_DIR) \
-                       --threads $(THREADS) --seed 1 $(PATTERN_FLAGS)
+                       --threads $(THREADS) --seed 1 $(if $(ECO_EDITS),--edits $(ECO_EDITS)) $(PATTERN_FLAGS)
 PATTERN_BOUND     ?= 98.0
 PATTERN_BENCH      = NETLIST=$(PATTERN_NETLIST) PATTERNS=$(PATTERNS_DIR)/ttu.patterns FIRST=$(FIRST) COUNT=$(COUNT)
 PATTERN_PROOF      = $(PATTERN_BENCH) WORK_DIR=$(RESULTS_DIR)/patterns_check python3 tests/patterns/patterns.py
@@ -210,7 +218,7 @@ atpg:
 	$(call run_stage,atpg,$(ATPG_SOURCES),$(ATPG),$(ATPG_BUILD))
 
 patterns: atpg
-	$(call run_stage,patterns,$(PATTERN_NETLIST) $(ATPG),$(PATTERNS_DIR)/ttu.patterns,$(PATTERN_RUN))
+	$(call run_stage,patterns,$(PATTERN_NETLIST) $(ATPG) $(ECO_EDITS),$(PATTERNS_DIR)/ttu.patterns,$(PATTERN_RUN))
 
 patterns-coverage:
 	python3 scripts/check_coverage.py $(PATTERNS_DIR)/coverage.rpt $(PATTERN_BOUND) $(BIST_REPORT)
@@ -231,19 +239,20 @@ bist-faults: patterns
 # ----------------------------------------------------------------------------
 # Sign-off and landing checks
 # ----------------------------------------------------------------------------
-# SIGNOFF_BUILD lists the stages built before the checks. Every check runs
-# even after a failure, with its log in SIGNOFF_LOGS, and the run fails at
-# the end naming each failed check. A release run takes
-# SIGNOFF_FLAGS=--release.
-SIGNOFF_BUILD   := views
+# SIGNOFF_BUILD lists the stages built before the checks: the base and its
+# ECO. Every check of each level runs even after a failure, with its log in
+# SIGNOFF_LOGS, and the run fails at the end naming each failed check. A
+# release run takes SIGNOFF_FLAGS=--release.
+SIGNOFF_BUILD   := eco
 SIGNOFF_CORES   ?= 10
-SIGNOFF_OUT     ?= build/signoff/$(DESIGN)
+SIGNOFF_CONFIG  ?= signoff/ttu.toml
+SIGNOFF_OUT     ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 SIGNOFF_FLAGS   ?=
-SIGNOFF_COMMAND ?= signoff run signoff/ttu.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
+SIGNOFF_COMMAND ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT)
 SIGNOFF_LOGS    ?= $(REPORTS_DIR)/signoff
 ALL_CHECKS       = SCAN_NETLIST=$(RESULTS_DIR)/final.v scripts/signoff_all.sh $(SIGNOFF_LOGS)
 
-.PHONY: ci signoff measure run-case
+.PHONY: ci signoff signoff-level measure run-case
 
 ci:
 	scripts/ci.sh
@@ -255,6 +264,14 @@ measure:
 	@$(ALL_CHECKS)
 
 signoff: $(SIGNOFF_BUILD)
+	@status=0; \
+	echo "=== level ttu"; \
+	SIGNOFF_COMMAND="$(SIGNOFF_COMMAND)" $(ALL_CHECKS) || status=1; \
+	echo "=== level ttu_eco"; \
+	$(ECO_MAKE) signoff-level SIGNOFF_CONFIG=signoff/ttu_eco.toml || status=1; \
+	exit $$status
+
+signoff-level:
 	@SIGNOFF_COMMAND="$(SIGNOFF_COMMAND)" $(ALL_CHECKS)
 
 # ----------------------------------------------------------------------------

@@ -76,7 +76,7 @@ GDS_RUN          = $(PYTHON_EXE) scripts/gds_merge.py --def $(RESULTS_DIR)/final
                      --tech $(KLAYOUT_TECH) --top $(DESIGN) --out $(RESULTS_DIR)/final.gds \
                      $(foreach lef,$(LEF_FILES) $(SLVT_LEF_FILES) $(RVT_LEF_FILES),--lef $(lef)) $(foreach gds,$(CELL_GDS_FILES),--gds $(gds))
 
-.PHONY: cts groute route eco vt final views gds
+.PHONY: cts groute route repair vt final views gds
 
 cts: place
 	$(call run_stage,6_cts,$(CTS_INPUTS),$(RESULTS_DIR)/6_cts.odb,$(PNR_RUN) flow/cts.tcl)
@@ -88,11 +88,11 @@ route: groute
 	$(call run_stage,7_droute,$(DROUTE_INPUTS),$(RESULTS_DIR)/7_route.odb,$(PNR_RUN) flow/droute.tcl)
 	$(call extract,7_route_rcx,7_route)
 
-eco: route
+repair: route
 	$(call run_stage,8_eco,$(ECO_INPUTS),$(RESULTS_DIR)/8_eco.odb,$(PNR_RUN) flow/eco.tcl)
 	$(call extract,8_eco_rcx,8_eco)
 
-vt: eco
+vt: repair
 	$(call run_stage,8_vt,$(VT_INPUTS),$(RESULTS_DIR)/8_vt.odb,$(PNR_RUN) flow/vt_recover.tcl)
 
 final: vt

@@ -4,7 +4,8 @@
 # Landing gate on the flow's final reports
 # ============================================================================
 
-summary=build/ttu/reports/8_final_summary.rpt
+results=${RESULTS_DIR:-build/ttu}
+summary=${FLOW_SUMMARY:-$results/reports/8_final_summary.rpt}
 pending=signoff/pending
 status=0
 
@@ -50,7 +51,7 @@ fi
 # table, then a hold table, of the worst slack by path group; the least of
 # each table counts.
 worst() {
-  local report=build/ttu/reports/8_final_timing_$1.rpt
+  local report=$results/reports/8_final_timing_$1.rpt
   [ -f $report ] || return
   awk -v corner="corner $1," -v table=$2 '
     index($0, corner) == 1 { inside = 1; tables = 0; next }
@@ -67,7 +68,7 @@ for corner in slow fast; do
     check=$([ $table = 1 ] && echo setup || echo hold)
     slack=$(worst $corner $table)
     if [ -z "$slack" ]; then
-      echo "FAIL: no $check slack for corner $corner in build/ttu/reports/8_final_timing_$corner.rpt"
+      echo "FAIL: no $check slack for corner $corner in $results/reports/8_final_timing_$corner.rpt"
       exit 1
     fi
     echo "worst $check slack $corner $slack"

@@ -78,14 +78,25 @@ fi
 # ----------------------------------------------------------------------------
 # Own scripts
 # ----------------------------------------------------------------------------
+# The ECO's RTL differs from the base's in the identification constant, so
+# the RTL checks run at the base level alone; the ECO level adds its own
+# comparison with the base.
+if [ -n "${SIGNOFF_COMMAND:-}" ]; then
+  check ir_maps     make -s ir-maps
+fi
 check skew_func     make -s check-skew MODE=func
 check skew_shift    make -s check-skew MODE=shift
 check vt            make -s check-vt
 check slew_func     make -s check-clock-slew MODE=func
 check slew_shift    make -s check-clock-slew MODE=shift
 check scan_shift    make -s scan-shift
-check reset         make -s reset-check
-check crossing      make -s crossing-order
+if [ -z "${ECO_EDITS:-}" ]; then
+  check reset       make -s reset-check
+  check crossing    make -s crossing-order
+else
+  echo "reset and crossing: not run at the ECO level, whose RTL changes only the identification constant"
+  check base_layers make -s check-base-layers
+fi
 check floorplan     make -s check-floorplan
 check spare_reach   make -s check-spare-reach
 check power_typ     make -s power-typical
