@@ -104,6 +104,57 @@ if {[info exists ::env(SDC_CHECK_MODE)]} {
     }
 
     # ------------------------------------------------------------------------
+    # Edit table
+    # ------------------------------------------------------------------------
+    # The spares that the ECO's edit table lists are logic, and findings on
+    # their pins are kept. Without a table no spare is in use.
+    set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
+    set table        [expr {[info exists ::env(ECO_EDITS)] ? $::env(ECO_EDITS) : ""}]
+    set in_use       {}
+    if {$table ne ""} {
+        if {[catch {open $table} file]} {
+            fault "edit table $table cannot be read: $file"
+            finish
+        }
+        set rows [split [read $file] "\n"]
+        close $file
+
+        set connection {[^\s=,/]+=[^\s=,]+}
+        set taken_over {[^\s=,]+/[^\s=,/]+=[^\s=,]+}
+        set inputs_form [string map [list @ $connection] {^@(,@)*$}]
+        set output_form [string map [list @ $connection] {^@$}]
+        set taken_form  [string map [list @ $taken_over] {^(-|@(,@)*)$}]
+        set number      0
+        set bad_rows    {}
+        foreach row $rows {
+            incr number
+            set words [regexp -all -inline {\S+} $row]
+            if {![llength $words] || [string match "#*" [lindex $words 0]]} {
+                continue
+            }
+            if {[llength $words] != 5} {
+                lappend bad_rows "line $number: [llength $words] columns, not 5"
+                continue
+            }
+            lassign $words spare function inputs output taken
+            if {![string match "${spare_prefix}*" $spare] || ![regexp {^[a-z][a-z0-9_]*$} $function]} {
+                lappend bad_rows "line $number: $spare $function is not a spare and a function"
+            } elseif {![regexp $inputs_form $inputs] || ![regexp $output_form $output] ||
+                      ![regexp $taken_form $taken]} {
+                lappend bad_rows "line $number: inputs, output or replaced connections not understood"
+            } elseif {[dict exists $in_use $spare]} {
+                lappend bad_rows "line $number: $spare listed again"
+            } else {
+                dict set in_use $spare $number
+            }
+        }
+        if {[llength $bad_rows]} {
+            fault "edit table $table, rows not understood: [llength $bad_rows]" $bad_rows
+            finish
+        }
+    }
+
+    # ------------------------------------------------------------------------
     # Netlist and parasitics
     # ------------------------------------------------------------------------
     # The kit's own notes on its Liberty files stay in the log.
@@ -119,6 +170,17 @@ if {[info exists ::env(SDC_CHECK_MODE)]} {
     if {![read_quietly "netlist ttu.v" [list read_verilog $views/ttu.v]] ||
         ![read_quietly "netlist ttu.v" {link_design ttu}] ||
         ![read_quietly "parasitics ttu.spef" [list read_spef $views/ttu.spef]]} {
+        finish
+    }
+
+    set absent {}
+    dict for {spare number} $in_use {
+        if {[[ord::get_db_block] findInst $spare] eq "NULL"} {
+            lappend absent "$spare (line $number)"
+        }
+    }
+    if {[llength $absent]} {
+        fault "spares of the edit table not in the netlist: [llength $absent]" $absent
         finish
     }
 
@@ -242,19 +304,23 @@ if {[info exists ::env(SDC_CHECK_MODE)]} {
 
     # Spare flip-flops keep their clock pins tied low until an ECO wires
     # them, and check_setup lists those pins as unclocked. Findings on spare
-    # pins are therefore left out by the prefix.
-    set spare_prefix [expr {[info exists ::env(SPARE_PREFIX)] ? $::env(SPARE_PREFIX) : "spare_"}]
-    set spares       0
+    # pins are therefore left out by the prefix, but for the spares in use.
+    set spares 0
     foreach inst [[ord::get_db_block] getInsts] {
         incr spares [string match "${spare_prefix}*" [$inst getName]]
     }
     set spare_items     0
     set spare_endpoints 0
+    set used_items      0
     set kept            {}
     dict for {header items} $findings {
         set others {}
         foreach item $items {
-            if {[string match "${spare_prefix}*/*" $item]} {
+            set owner [regsub {/[^/]*$} $item ""]
+            if {[dict exists $in_use $owner]} {
+                incr used_items
+                lappend others $item
+            } elseif {[string match "${spare_prefix}*/*" $item]} {
                 incr spare_items
                 incr spare_endpoints [regexp {^unconstrained endpoints?$} $header]
             } else {
@@ -333,6 +399,8 @@ if {[info exists ::env(SDC_CHECK_MODE)]} {
                        $mode $endpoints $constrained $bounded $clock_outputs $unused [llength $unconstrained]]
     lappend lines [format "%-6s spares %d, check_setup items on their pins left out %d (endpoints %d)" \
                        $mode $spares $spare_items $spare_endpoints]
+    lappend lines [format "%-6s spares in use %d (edit table %s), check_setup items on their pins kept %d" \
+                       $mode [dict size $in_use] [expr {$table eq "" ? "none" : $table}] $used_items]
     if {![llength $faults]} {
         lappend lines [format "PASS: %s, %d SDC commands read, %d objects matched, %d clocks, %d constrained endpoints" \
                            $mode $command_count $objects [llength $clocks] $constrained]

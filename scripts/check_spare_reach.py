@@ -7,7 +7,8 @@
 
 The layout is DEF, LAYOUT from the environment or build/ttu/final.def.
 Cell outlines come from LEF_FILES, SLVT_LEF_FILES and RVT_LEF_FILES, which
-the make include of the flow sets.
+the make include of the flow sets. The spares that the ECO's edit table
+(ECO_EDITS, unset or empty for none) lists are in use and reach nothing.
 """
 
 import os
@@ -51,6 +52,35 @@ TURNED = {"E", "W", "FE", "FW"}
 def fail(reason):
     print(f"FAIL: {reason}")
     sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Spares in use
+# ----------------------------------------------------------------------------
+table_path = os.environ.get("ECO_EDITS", "")
+in_use     = {}
+if table_path:
+    try:
+        table = Path(table_path).read_text().splitlines()
+    except (OSError, UnicodeDecodeError) as error:
+        fail(f"edit table {table_path} cannot be read: {error}")
+    connection = r"[^\s=,/]+=[^\s=,]+"
+    taken_over = r"[^\s=,]+/[^\s=,/]+=[^\s=,]+"
+    for number, line in enumerate(table, 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 5:
+            fail(f"{table_path} line {number}: {len(words)} columns, not 5")
+        spare, function, inputs, output, taken = words
+        if not spare.startswith(SPARE_PREFIX) or not re.fullmatch(r"[a-z][a-z0-9_]*", function):
+            fail(f"{table_path} line {number}: {spare} {function} is not a spare and a function")
+        if (not re.fullmatch(f"{connection}(,{connection})*", inputs) or not re.fullmatch(connection, output)
+                or not re.fullmatch(f"-|{taken_over}(,{taken_over})*", taken)):
+            fail(f"{table_path} line {number}: inputs, output or replaced connections not understood")
+        if spare in in_use:
+            fail(f"{table_path} line {number}: {spare} listed again, first on line {in_use[spare]}")
+        in_use[spare] = number
 
 
 # ----------------------------------------------------------------------------
@@ -127,6 +157,8 @@ if len(components) != declared:
 left_out   = {kind: 0 for kind, _ in LEFT_OUT}
 logic      = []
 spares     = {function: [] for function in dict.fromkeys(FUNCTIONS.values())}
+used       = {function: 0 for function in spares}
+found_used = set()
 ties       = 0
 unknown    = []
 unplaced   = []
@@ -149,7 +181,10 @@ for name, master, match in components:
     centre = (int(match[1]) / units + width / 2, int(match[2]) / units + height / 2)
 
     if name.startswith(SPARE_PREFIX):
-        if master in FUNCTIONS:
+        if name in in_use and master in FUNCTIONS:
+            used[FUNCTIONS[master]] += 1
+            found_used.add(name)
+        elif master in FUNCTIONS:
             spares[FUNCTIONS[master]].append((name, centre))
         elif master == TIE_MASTER:
             ties += 1
@@ -165,12 +200,16 @@ if unknown:
     fail(f"{len(unknown)} components of a master without a LEF outline, first {unknown[0]}")
 if unplaced:
     fail(f"{len(unplaced)} components not placed, first {unplaced[0]}")
+absent = [name for name in in_use if name not in found_used]
+if absent:
+    fail(f"{len(absent)} spares of the edit table are not spare cells of {layout}, first {absent[0]}")
 
-spare_count = sum(map(len, spares.values())) + ties + len(strangers)
+spare_count = sum(map(len, spares.values())) + len(in_use) + ties + len(strangers)
 print(f"layout {layout}")
 print(f"logic cells {len(logic)}")
 print("left out of the logic cells: " + ", ".join(f"{kind} {count}" for kind, count in left_out.items())
       + f", macros {macros}, spares {spare_count}")
+print(f"edit table {table_path or 'none'}, spares in use {len(in_use)}, left out of the spares of their functions")
 print(f"spares {spare_count}, of them {ties} tie cells, by function:")
 
 # ----------------------------------------------------------------------------
@@ -185,10 +224,11 @@ missing      = []
 beyond_bound = []
 worst_reach  = None
 far_cells    = numpy.zeros(len(logic), dtype=bool)
-print(f"    {'function':<11} {'spares':>6}  {'worst um':>8}  {'beyond':>6}  {'nearest spare':<24}  logic cell at x, y um")
+print(f"    {'function':<11} {'free':>6}  {'in use':>6}  {'worst um':>8}  {'beyond':>6}  {'nearest spare':<24}  "
+      "logic cell at x, y um")
 for function, found in spares.items():
     if not found:
-        print(f"    {function:<11} {0:>6}")
+        print(f"    {function:<11} {0:>6}  {used[function]:>6}")
         missing.append(function)
         continue
     spare_centres = numpy.array([centre for _, centre in found])
@@ -204,7 +244,7 @@ for function, found in spares.items():
     beyond = int((nearest > REACH_LIMIT).sum())
     far_cells |= nearest > REACH_LIMIT
     x, y   = cell_centres[worst]
-    print(f"    {function:<11} {len(found):>6}  {nearest[worst]:>8.2f}  {beyond:>6}  "
+    print(f"    {function:<11} {len(found):>6}  {used[function]:>6}  {nearest[worst]:>8.2f}  {beyond:>6}  "
           f"{found[chosen[worst]][0]:<24}  {cell_names[worst]} at {x:.2f}, {y:.2f}")
     if beyond:
         beyond_bound.append(function)

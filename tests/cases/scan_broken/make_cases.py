@@ -3,7 +3,9 @@
 # make_cases.py
 # Netlists with one scan fault each
 # ============================================================================
-"""Writes six faulty copies of a stitched netlist into WORK_DIR:
+"""Writes six faulty copies of a stitched netlist into WORK_DIR, and two
+netlists with the edit table of ECO_EDITS (eco/edits.tsv unless set)
+applied:
 
     si_open.v        one flip-flop's scan input left open, so its chain
                      breaks
@@ -18,12 +20,20 @@
     clock_tied.v     one flip-flop's clock pin tied low, while its chain
                      still traces whole
     spare_se_open.v  a spare scan flip-flop with its scan enable left open
+    eco.v            the ECO netlist, which must pass with the table and
+                     fail without it
+    gate_closed.v    the ECO netlist with the test_mode input of the
+                     first scan output's gate moved to its cluster's
+                     tie-low net, so the gate holds the scan output at 0
+    columns.tsv      an edit table with a row of four columns
 
 run.sh beside this file makes them and runs the scan shift test on each.
 """
 
 import os
 import re
+import subprocess
+import sys
 from pathlib import Path
 
 netlist  = Path(os.environ.get("NETLIST", "build/ttu/final.v"))
@@ -73,3 +83,47 @@ probe = ("  AND2x2_ASAP7_75t_L scan_probe (\n"
          "  );\n")
 (work_dir / "si_logic.v").write_text(text[:body_end] + "  wire scan_probe_y;\n" + probe + text[body_end:])
 print(f"{work_dir / 'si_logic.v'}: scan_probe added on scan_in[0]")
+
+# ----------------------------------------------------------------------------
+# ECO netlists
+# ----------------------------------------------------------------------------
+table = Path(os.environ.get("ECO_EDITS") or "eco/edits.tsv")
+eco = work_dir / "eco.v"
+subprocess.run([sys.executable, str(Path(__file__).with_name("eco_netlist.py")), str(netlist), str(table), str(eco)],
+               check=True)
+
+# The gate is the first row that takes over the input of a scan port buffer.
+# Its inputs on neither the chain tail nor a tie net carry test_mode.
+rows = [line.split() for line in table.read_text().splitlines() if line.split() and not line.startswith("#")]
+text = eco.read_text()
+for spare, function, inputs, output, taken in rows:
+    if taken == "-":
+        continue
+    target, old = taken.split(",")[0].split("=")
+    instance = target.rsplit("/", 1)[0]
+    driver = re.search(r"\n\s*\w+\s+" + re.escape(instance) + r"\s*\((.*?)\);", text, re.S)
+    if driver and re.search(r"\.Y\(scan_out\[\d+\]\)", driver[1]):
+        break
+else:
+    sys.exit(f"make_cases: no row of {table} takes over a scan port buffer")
+
+cluster = re.match(re.escape(prefix) + r"(c\d+)_", spare)
+if cluster is None:
+    sys.exit(f"make_cases: {spare} belongs to no cluster")
+tie_net = f"{prefix}{cluster[1]}_tie"
+gate = re.search(r"\n\s*\w+\s+" + re.escape(spare) + r"\s*\((.*?)\);", text, re.S)
+closed = gate[1]
+moved = []
+for item in inputs.split(","):
+    pin, net = item.split("=")
+    if net != old and not re.fullmatch(re.escape(prefix) + r"c\d+_tie", net):
+        closed = re.sub(r"\." + pin + r"\([^)]*\)", f".{pin}({tie_net})", closed)
+        moved.append(pin)
+if not moved:
+    sys.exit(f"make_cases: {spare} has no input beside the chain tail and the tie net")
+(work_dir / "gate_closed.v").write_text(text[:gate.start(1)] + closed + text[gate.end(1):])
+(work_dir / "gate_closed.txt").write_text(spare + "\n")
+print(f"{work_dir / 'gate_closed.v'}: {spare} {', '.join(moved)} moved to {tie_net}")
+
+# A table row of four columns
+(work_dir / "columns.tsv").write_text(f"{spare} {function} {inputs} {output}\n")
