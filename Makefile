@@ -27,7 +27,8 @@ picture:
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(PICTURE_DEF) LAYOUT_PNG=$(PICTURE_PNG) \
 	    openroad -no_init -exit scripts/layout_picture.tcl
 	$(PYTHON_EXE) scripts/spare_picture.py --def $(PICTURE_DEF) --out $(SPARES_PNG) --prefix $(SPARE_PREFIX) \
-	    $(foreach lef,$(LEF_FILES) $(SLVT_LEF_FILES) $(RVT_LEF_FILES),--lef $(lef))
+	    $(foreach lef,$(LEF_FILES) $(SLVT_LEF_FILES) $(RVT_LEF_FILES),--lef $(lef)) \
+	    $(if $(ECO_EDITS),--edits $(ECO_EDITS) --nets $(RESULTS_DIR)/10_edit_nets.txt)
 
 check-floorplan:
 	CHECK_DEF=$(CHECK_DEF) openroad -no_init -exit scripts/check_floorplan.tcl

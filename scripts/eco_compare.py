@@ -139,6 +139,26 @@ for name in sorted(set(base["NETS"]) | set(eco["NETS"])):
         misses.append(f"net {name} is not routed in the ECO")
 
 # ----------------------------------------------------------------------------
+# Wire of the rerouted nets
+# ----------------------------------------------------------------------------
+def wire_length(statement):
+    """Length in DEF units of a net's routed segments, vias left out."""
+    total = 0
+    body = statement[statement.find("+ ROUTED"):] if statement and "+ ROUTED" in statement else ""
+    for path in re.split(r"\+ ROUTED|\bNEW\b", body)[1:]:
+        last = None
+        for x, y in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+-?\d+)?\s*\)", path):
+            point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+            if last:
+                total += abs(point[0] - last[0]) + abs(point[1] - last[1])
+            last = point
+    return total
+
+
+wire_before = sum(wire_length(base["NETS"].get(name)) for name in listed)
+wire_after = sum(wire_length(eco["NETS"].get(name)) for name in listed)
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 components = base.get("COMPONENTS", {})
@@ -151,6 +171,8 @@ for spare, function, net in spares:
     print(f"    {spare:<22} {function:<8} {where:<26} output {net}")
 print(f"nets rerouted {rerouted} of {len(listed)} in the table, nets in the ECO {len(eco['NETS'])}, "
       f"in the base {len(base['NETS'])}")
+print(f"wire of the rerouted nets {wire_after / 1000:.1f} um, in the base {wire_before / 1000:.1f} um, "
+      f"added {(wire_after - wire_before) / 1000:.1f} um")
 if misses:
     fail("; ".join(misses))
 print("PASS: every base cell, pin and special net unchanged, nets changed only as the table says")
