@@ -22,6 +22,9 @@ RADIUS        = 130.0      # um from the port buffer, candidates considered
 CLEARANCE     = 5.0        # um from every cell of a cycle 3 or 4 cone
 SPARE_PREFIX  = "spare_"
 GATES         = ("AO22x1_ASAP7_75t_L", "AND2x2_ASAP7_75t_L")
+TEST_BUFFER   = "BUFx4_ASAP7_75t_L"
+TEST_MODE_REACH = 30.0     # um from the test_mode net's pins, a gate's direct branch
+COLUMN_PITCH  = 10.0       # um, clusters of one column share a buffer
 
 FUNCTIONS = {
     "INVx2_ASAP7_75t_L": "inverter", "INVx4_ASAP7_75t_L": "inverter",
@@ -213,13 +216,50 @@ missing = [f"scan_out[{index}]" for index in range(len(outputs)) if index not in
 if missing:
     fail(f"no spare within {RADIUS:g} um keeps the reach limit for {', '.join(missing)}")
 
+# ----------------------------------------------------------------------------
+# Test mode to the gates
+# ----------------------------------------------------------------------------
+# The test_mode net already spans the die, and 16 more branches to the far
+# gates break the slew limit at their pins (0.425 ns against 0.32 in run
+# 45). A gate farther than TEST_MODE_REACH from every pin of the net takes
+# test_mode through a spare buffer, one for each column of clusters. The
+# buffer is the one with the least wire from the net's nearest pin to it,
+# counted twice, and from it to the column's middle, and it keeps the reach
+# limit.
+test_pins = [centres[name] for name in loads[TEST_MODE] + [driver[TEST_MODE]] if name in centres]
+feeds = {index: TEST_MODE for index in chosen}
+columns = defaultdict(list)
+for index, (name, wire, clearance) in chosen.items():
+    centre = centres[name]
+    if min(distance(centre, pin) for pin in test_pins) > TEST_MODE_REACH:
+        columns[round(centre[0] / COLUMN_PITCH)].append(index)
+
+buffer_rows = []
+for column in sorted(columns):
+    members = columns[column]
+    middle = numpy.mean([centres[chosen[index][0]] for index in members], axis=0)
+    candidates = sorted((distance(centres[name], middle) + 2 * min(distance(centres[name], pin) for pin in test_pins), name)
+                        for name, master in masters.items()
+                        if master == TEST_BUFFER and name.startswith(SPARE_PREFIX) and name not in used)
+    pick = next((name for _, name in candidates
+                 if worst_reach(FUNCTIONS[TEST_BUFFER], used | {name}) <= REACH_LIMIT), None)
+    if pick is None:
+        fail(f"no spare buffer keeps the reach limit for the column at x {middle[0]:.1f} um")
+    used.add(pick)
+    net = f"eco_test_mode_{len(buffer_rows)}"
+    buffer_rows.append((pick, net, members))
+    for index in members:
+        feeds[index] = net
+    print(f"ROW {pick:<20} buffer    {'A=' + TEST_MODE:<58} Y={net:<17} -")
+    print(f"    test_mode to {len(members)} gates at x {middle[0]:.1f} um")
+
 total = 0.0
 for index, (tail, buffer, source) in enumerate(outputs):
     name, wire, clearance = chosen[index]
     total += wire
     cluster = name.split("_")[1]
-    pins = f"A1={tail},A2={TEST_MODE},B1=spare_{cluster}_tie,B2=spare_{cluster}_tie" \
-        if masters[name].startswith("AO22") else f"A={tail},B={TEST_MODE}"
+    pins = f"A1={tail},A2={feeds[index]},B1=spare_{cluster}_tie,B2=spare_{cluster}_tie" \
+        if masters[name].startswith("AO22") else f"A={tail},B={feeds[index]}"
     print(f"ROW {name:<20} and2      {pins:<58} Y=eco_scan_out_{index:<3} {buffer}/A={tail}")
     print(f"    scan_out[{index}] tail from {source}, wire {wire:.1f} um, {clearance:.1f} um clear of cycle 3 and 4")
 print(f"wire added, estimated: {total:.0f} um")
