@@ -87,6 +87,7 @@ equivalence:
 	echo "equivalence: exit $$status after $$(( $$(date +%s) - start )) s, log in $(EQ_DIR)/run.log"; \
 	if [ $$status -ne 0 ] || ! grep -Eq '"verdict": *"EQUIVALENT"' report.json 2>/dev/null; then \
 	    tail -n 20 run.log; \
+	    grep -o 'Found difference for PO: [^ ]*' run.log | sed 's/^.*PO: /equivalence: output differs: /' | sort -u; \
 	    echo "equivalence: FAILED"; \
 	    exit 1; \
 	fi; \
