@@ -9,11 +9,12 @@
 ECO_BASE        := build/ttu
 ECO_DIR         := build/ttu_eco
 ECO_EDITS_FILE  := eco/edits.tsv
+ECO_EQ_DIR      ?= build/eq_eco
 ECO_PATCHES     := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES     := $(ECO_DIR)/sources
 ECO_RTL_FILES   := $(addprefix $(ECO_SOURCES)/,$(RTL_FILES))
 ECO_MAKE         = $(MAKE) --no-print-directory RESULTS_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)" \
-                     ECO_EDITS=$(ECO_EDITS_FILE) EQ_DIR=build/eq_eco
+                     ECO_EDITS=$(ECO_EDITS_FILE) EQ_DIR=$(ECO_EQ_DIR)
 
 # Spares in use, read by the pattern generator and the own checks; empty for
 # the base.
