@@ -25,8 +25,21 @@ close $file
 # The router moves neighbouring wires and clock trunks even where they are
 # marked fixed, so every base net is made special here, its shapes copied to
 # special wiring, which the router treats as obstructions. This session is a
-# scratch copy: only the routed nets' wiring leaves it.
+# scratch copy: only the routed nets' wiring leaves it. A held net under a
+# non-default rule (the clock tree's double spacing) has its wires widened
+# by the rule's extra spacing, so that the routed nets keep that spacing
+# from the held wires, as the rule asks of them.
+set extra [dict create]
+foreach rule [$block getNonDefaultRules] {
+    foreach layer_rule [$rule getLayerRules] {
+        set layer [$layer_rule getLayer]
+        dict set extra [$rule getName] [$layer getName] \
+            [expr {max(0, [$layer_rule getSpacing] - [$layer getSpacing])}]
+    }
+}
+
 set held 0
+set widened 0
 set shape [odb::dbShape]
 foreach net [$block getNets] {
     if {[dict exists $routed [$net getName]] || [$net isSpecial]} {
@@ -36,6 +49,8 @@ foreach net [$block getNets] {
     if {$wire eq "NULL"} {
         continue
     }
+    set rule [$net getNonDefaultRule]
+    set margins [expr {$rule eq "NULL" ? {} : [dict get $extra [$rule getName]]}]
     set special [odb::dbSWire_create $net ROUTED]
     set shapes [odb::dbWireShapeItr]
     $shapes begin $wire
@@ -49,15 +64,21 @@ foreach net [$block getNets] {
             odb::dbSBox_create $special $via [expr {[$shape xMin] - [$box xMin]}] \
                 [expr {[$shape yMin] - [$box yMin]}] NONE
         } else {
-            odb::dbSBox_create $special [$shape getTechLayer] [$shape xMin] [$shape yMin] \
-                [$shape xMax] [$shape yMax] NONE
+            set layer [$shape getTechLayer]
+            set margin 0
+            if {[dict exists $margins [$layer getName]]} {
+                set margin [dict get $margins [$layer getName]]
+            }
+            odb::dbSBox_create $special $layer [expr {[$shape xMin] - $margin}] [expr {[$shape yMin] - $margin}] \
+                [expr {[$shape xMax] + $margin}] [expr {[$shape yMax] + $margin}] NONE
+            incr widened [expr {$margin > 0}]
         }
     }
     odb::dbWire_destroy $wire
     $net setSpecial
     incr held
 }
-puts "metal_route: $held base nets held as special wiring, [dict size $routed] nets to route"
+puts "metal_route: $held base nets held as special wiring, $widened wire shapes widened by their rule's spacing, [dict size $routed] nets to route"
 
 # ----------------------------------------------------------------------------
 # Routing
