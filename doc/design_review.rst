@@ -18,9 +18,12 @@ cell plan of release 1.5, made once by a reviewer given the requirements, the
 plan and release 1.4's built design with the flow scripts and own checks of
 the spares. The reviewer found these five faults and none against the
 utilization or the base layout's timing, skew, SLVT share and IR drop,
-because the spares are LVT, on no timed path and never switch. The plan was
-fixed after each review, and the specification and the
-Interface document state the result.
+because the spares are LVT, on no timed path and never switch. Rows R25 to
+R29 come from the review of the metal-only ECO of release 1.6 (section 15),
+made once by a reviewer given the requirements, the plan and release 1.5's
+built design, who found these five faults. The plan was fixed after each
+review, and the specification and the Interface document state the
+result.
 
 2 Findings
 ==========
@@ -341,3 +344,73 @@ named.
        taps, fill, decaps and macros and prints how many.
      - the reach check on the final layouts of runs 41 and 43, and the cases
        ``far``, ``no_gate`` and ``cut`` of ``spare_reach_far``
+   * - R25
+     - The scan output pins lie on the south edge below the double-type
+       action pair, where lane 1's cycle 4 ends at +1.5 ps at SS in run 41,
+       and a new wire beside one of its nets adds about 1 fF, or 1 to 3 ps
+       through its driver. The incremental router also moves neighbouring
+       nets and clock trunks, so a plan that routes only the touched nets
+       again would still move base wires.
+     - critical
+     - Every other base wire is held as special wiring, and only the nets
+       of the edit table are routed and spliced into the patched DEF. The
+       spares are chosen by their distance from the cycle 3 and 4 cones as
+       well as from the chain tails, and each AND stands between the chain
+       tail and the kept port buffer (sections 15.4 and 15.6).
+     - ``nets_rerouted`` equal to the table's 60 nets and every other net
+       unchanged in run 45's comparison with the base, cycles 3 and 4 and
+       every other path class beside run 41's in run 45's record, and the
+       base-layer comparison in run 47 with its case ``gds_base_changed``
+   * - R26
+     - A read decodes ``s_axi_araddr`` without a register, and the write
+       address register holds the last write's address. A revision decoded
+       from it makes a write to 0x020 and then a read of 0x000 return
+       revision 8'h01, and a write to 0x000 and then a read of STATUS flip
+       STATUS bits 9 and 8. Gates at the read data register's input without
+       the handshake term would change a held response. The edited path is
+       of the register inputs class, with 47.9 ps at SS in run 41.
+     - major
+     - The edit changes the read value ahead of the load and reset
+       multiplexer, from the netlist's own ID select. Bit 9's AO22 stands
+       5 um from the read data flip-flops, and bit 8 takes only a constant
+       (section 15.3).
+     - the three cases of ``R26`` in ``+test=regs`` on the ECO's netlist,
+       and the register inputs class in run 45's record
+   * - R27
+     - The pattern generator stops on a spare that drives logic or a port.
+       The scan shift simulation follows chains only through buffers and
+       inverters, so the 16 gated scan outputs break both chain tracers.
+       The SDC read-back leaves out findings on spare pins, which would
+       hide an unconstrained ECO gate.
+     - major
+     - The edit table is the list of spares in use. The generator, the scan
+       shift simulation, the pattern proof and the SDC read-back treat those
+       spares as logic, and the tracers pass a gate whose other inputs the
+       shift values hold at their non-controlling value (section 15.5).
+     - each tool on the ECO's netlist in runs 45 and 46, and the cases
+       ``atpg_eco_netlist``, ``atpg_eco_table``, ``gate_closed`` of
+       ``scan_broken`` and ``sdc_eco_gate``
+   * - R28
+     - The reach check counts every spare of a function, those already in
+       use included. Once the lowest cluster's AND2 in the south bay is
+       used, a cell at the bay's south-west corner lies about 30 um from
+       the next AND2, and the check would still pass.
+     - major
+     - The reach check leaves out the spares of the edit table and runs on
+       the ECO's layout, and the edits take AO22 cells before AND2 cells
+       (section 15.4).
+     - the reach check on the ECO's layout in run 45, and the case
+       ``spare_reach_used``
+   * - R29
+     - CI takes 55 minutes already. An ECO level checked in CI as the base
+       is would add a synthesis, an incremental route of the whole block,
+       its own bench, mutants, equivalence and early run, and the pattern
+       proof again, 25 to 60 minutes in all.
+     - major
+     - The ECO starts from the base's routed database and routes only its
+       own nets. CI adds the ECO stage, its lock, design and bench checks,
+       its early run, equivalence, scan shift, reach and base-layer checks
+       and its bad-input cases, about ten minutes. The ECO's full sign-off
+       and pattern proof run in ``make signoff`` (section 15.8).
+     - ``.ci/run`` whole from a clean clone, with its time in the README,
+       in run 47

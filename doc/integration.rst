@@ -725,3 +725,105 @@ The parent cannot reach the spares itself, because the abstract obstructs
 M1 to M8 over the whole block (section 1.3). Where a fix adds a spare
 flip-flop to a chain, the patterns are delivered again with the new chain
 lengths (section 7.3).
+
+11 Metal-only ECO releases
+==========================
+
+11.1 Views handed over again
+----------------------------
+
+A metal-only ECO changes the block's function within its base masks, as
+section 10.2 describes. Release 1.6 is such an ECO on the base layout of
+release 1.5 (the specification, section 15). Its views are made by
+``make eco`` into ``build/ttu_eco/views/`` under the file names of section
+8.1, and its patterns by ``make eco-patterns`` into
+``build/ttu_eco/patterns/``. The parent receives again the views listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - View
+     - Files
+     - Change
+   * - netlist
+     - ``ttu.v``
+     - the spare cells that the ECO uses connected into the logic
+   * - parasitics
+     - ``ttu.spef``
+     - extracted again, with the ECO's nets
+   * - timing models
+     - ``ttu_func_slow.lib``, ``ttu_func_typical.lib``,
+       ``ttu_func_fast.lib``, ``ttu_shift_slow.lib``,
+       ``ttu_shift_fast.lib``
+     - written again from the ECO's netlist and parasitics, each corner in
+       a session of its own, with the rules of section 8.2
+   * - constraints
+     - ``ttu_func.sdc``, ``ttu_shift.sdc``
+     - written again from the ECO's layout, with the reference pins of
+       section 5.2
+   * - GDS
+     - ``ttu.gds``
+     - changed in the metal and via layers from M1 up only
+   * - patterns
+     - ``ttu.patterns``, with its fault list and coverage report
+     - generated again on the ECO's netlist (section 7.3)
+
+11.2 What stays
+---------------
+
+The items listed below are those of the base and do not change in an ECO
+release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Base
+   * - LEF abstract
+     - ``ttu.lef``, equal to the base's byte for byte
+   * - pins
+     - the pin map of section 2, with every pin's shape, layer, edge and
+       order
+   * - outline
+     - the die and core of section 1.1
+   * - base layers
+     - every layer of the GDS below M1
+   * - supplies and obstructions
+     - the M9 straps, the bump map and the obstructions of sections 1.3
+       and 3.1
+
+The parent's floorplan, its routing around the block and its bumps
+therefore stand as they are. Every layer of the ECO's GDS below M1 is the
+base's, shape for shape, so the base masks made for release 1.5 serve the
+ECO and only the metal and via masks from M1 up are made again. CI and the
+ECO's sign-off compare the two GDS files layer by layer and fail on any
+change below M1 (``make eco-check-base-layers``), and ``make eco`` fails
+unless the LEF abstract equals the base's.
+
+11.3 What the parent sees
+-------------------------
+
+The changes of release 1.6 at the ports are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Port or register
+     - Release 1.6
+   * - ``scan_out[15:0]``
+     - 0 while ``test_mode`` is 0, so in func the outputs do not switch and
+       carry no timed path. In shift they show the chains as before, with
+       the budgets of section 5.4.
+   * - ID
+     - bits [15:8] hold the revision of release 1.6 (Interface, section
+       6.2)
+
+The chains keep their lengths and order (section 7.1), and the tester
+applies the new pattern file as section 7.3 gives. The ECO adds 22 spare cells
+and changes no supply, so the block's current and IR drop change by those
+gates alone. The ECO's sign-off measures the drop again, and the parent's
+share of section 3.3 follows from that figure.

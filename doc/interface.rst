@@ -210,13 +210,19 @@ The remaining ports are listed below.
    * - ``scan_out``
      - out
      - 16
-     - scan chain outputs, bit i for chain i
+     - scan chain outputs, bit i for chain i, 0 while ``test_mode`` is 0
 
 The reset inputs pass synchronizers inside the block, and their minimum
 lengths are given in the specification, section 8.2.
 
 Every flip-flop but the ACLK divider register is on a scan chain. The chains
 and their lengths are given in the specification, section 7.4.
+
+Each scan output is the end of its chain ANDed with ``test_mode``, so it is 0
+in functional operation and shows its chain in shift and capture. This holds
+from the metal-only ECO of release 1.6 on (specification, section 15).
+Release 1.5 and earlier drive each scan output from the end of its chain in
+every mode.
 
 2 Port timing
 =============
@@ -699,7 +705,7 @@ named reads 0 and is ignored on writes.
    * - 000
      - ID
      - RO
-     - {16'h5454, 8'h01, LANES[7:0]}, 5454_0102 for two lanes
+     - {16'h5454, revision[7:0], LANES[7:0]}
    * - 004
      - STATUS
      - RO, W1C
@@ -744,6 +750,23 @@ named reads 0 and is ignored on writes.
      - DROPSL
      - RO
      - headers of lane L dropped
+
+ID bits [15:8] hold the revision of the layout, listed below with the ID
+that two lanes read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Layout
+     - Revision
+     - ID, two lanes
+   * - base layout, release 1.5
+     - 8'h01
+     - 5454_0102
+   * - metal-only ECO, release 1.6
+     - 8'h02
+     - 5454_0202
 
 The macro numbering m of BIST_FAIL is given in the specification, section 4.
 BIST_FAIL and the counters are core registers. The three counters of each lane

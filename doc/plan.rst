@@ -2830,3 +2830,636 @@ in release 1.5. Its steps are listed below.
    and the testbench runs on the patched copy.
 6. The patterns are generated again on the ECO's netlist, in which the
    reconnected spares' faults count with the logic.
+
+Section 15 specifies the ECO of release 1.6, which follows these steps
+except where it states otherwise.
+
+15 Metal-only ECO (release 1.6)
+===============================
+
+Release 1.6 changes two functions of release 1.5 by a metal-only ECO on its
+routed layout, with the spare cells of section 14. Release 1.5 is the
+base. Its RTL, testbench, reference model and flow scripts stay as they are,
+and make still rebuilds its final DEF equal to that of run 41 (MD5
+``495edae5edc1a90adf896c6551553d80``). The ECO is a stage of its own,
+``make eco``, which starts from the base's final database, reconnects 22
+spares and routes only the nets that they touch. It writes its layout to
+build/ttu_eco/ under the base's file names (``final.def``, ``final.v``,
+``final.spef``, ``final.gds`` and ``final.odb``) and signs off as the level
+``ttu_eco`` (section 15.7).
+
+15.1 Changes
+------------
+
+The two changes are listed below with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 24 40
+
+   * - Change
+     - Release 1.5
+     - Release 1.6
+     - Reason
+   * - scan outputs
+     - ``scan_out[i]`` follows the tail of chain i in every mode
+     - ``scan_out[i]`` is the tail of chain i AND ``test_mode``
+     - In functional operation the outputs followed functional registers
+       and switched into the parent's wiring for no function, and their
+       functional port budget set the block's worst setup path in release
+       1.4 (``scan_out[9]``, +3.0 ps).
+   * - revision
+     - ID bits [15:8] hold 8'h01
+     - ID bits [15:8] hold 8'h02
+     - Software can tell the two layouts apart (Interface, section 6.2).
+
+With the gate, the scan outputs are 0 whenever ``test_mode`` is 0, as the
+RTL's ``scan_out`` already is, and unchanged in shift and capture, where
+``test_mode`` is 1. The change is one of the scan insertion and not of the
+RTL. Each gate is a spare AO22 with A1 on the chain's tail net, A2 on
+``test_mode`` after its input buffer (net ``_010336_``) and B1 and B2 left
+on its cluster's tie-low net. It stands between the tail net and the port
+buffer that the output keeps from synthesis (section 9.6), so every scan
+output is still driven by its port buffer. The chain lengths of section 7.4
+and the shift data do not change.
+
+The revision is the one RTL change. The patch eco/rtl.patch sets
+``IDENTIFICATION = {16'h5454, 8'h02, LANES}`` in ``ttu_regs``, and
+eco/tb.patch changes the testbench (section 15.5). Make applies every patch
+in eco/ to a copy of the sources under build/ttu_eco/sources and
+synthesizes the copy once, which gives the ECO's synthesized netlist.
+
+15.2 Edit table
+---------------
+
+The netlist edits stand in eco/edits.tsv, one row a spare, with five
+columns separated by white space, as listed below. Lines that start with
+``#`` are comments.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Column
+     - Content
+   * - spare
+     - the spare instance
+   * - function
+     - the function that the spare realizes with its connections, for
+       example ``and2``, ``inverter`` or ``tie_high``
+   * - inputs
+     - every input as ``PIN=NET``, comma-separated. A pin on its cluster's
+       tie net (``spare_cNN_tie``) stays tied.
+   * - output
+     - the output as ``PIN=NET``, a net that the base does not hold
+   * - replaces
+     - the base pins that the output takes over, comma-separated, as
+       ``INSTANCE/PIN=OLDNET``, or ``-`` for none. Each pin moves from
+       OLDNET to the output net.
+
+The table is also the list of spares in use, which the pattern generator
+and proof, the scan shift simulation, the SDC read-back and the reach check
+read (section 15.5). The file in eco/ is the source. The table below
+repeats it, in its order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 31 19 19
+
+   * - Spare
+     - Function
+     - Inputs
+     - Output
+     - Base pins taken over
+   * - ``spare_c36_inverter_x2``
+     - tie_high
+     - ``A=spare_c36_tie``
+     - ``Y=eco_tie_high``
+     - ``_052187_/C1=net10873``
+   * - ``spare_c37_ao22_0``
+     - ao22
+     - ``A1=_020272_``, ``A2=_020331_``, ``B1=_020647_``, ``B2=_020647_``
+     - ``Y=eco_rdata_value_9``
+     - ``_052206_/A1=_020272_``, ``_052206_/A2=_020331_``
+   * - ``spare_c51_buffer_x4``
+     - buffer
+     - ``A=_010336_``
+     - ``Y=eco_test_mode_0``
+     - -
+   * - ``spare_c80_buffer_x4``
+     - buffer
+     - ``A=_010336_``
+     - ``Y=eco_test_mode_1``
+     - -
+   * - ``spare_c61_buffer_x4``
+     - buffer
+     - ``A=_010336_``
+     - ``Y=eco_test_mode_2``
+     - -
+   * - ``spare_c60_buffer_x4``
+     - buffer
+     - ``A=_010336_``
+     - ``Y=eco_test_mode_3``
+     - -
+   * - ``spare_c81_ao22_1``
+     - and2
+     - ``A1=_003003_``, ``A2=_010336_``,
+       ``B1=spare_c81_tie``, ``B2=spare_c81_tie``
+     - ``Y=eco_scan_out_0``
+     - ``_072338_/A=_003003_``
+   * - ``spare_c52_ao22_1``
+     - and2
+     - ``A1=_003019_``, ``A2=eco_test_mode_0``,
+       ``B1=spare_c52_tie``, ``B2=spare_c52_tie``
+     - ``Y=eco_scan_out_1``
+     - ``_072339_/A=_003019_``
+   * - ``spare_c79_ao22_1``
+     - and2
+     - ``A1=_000464_``, ``A2=_010336_``,
+       ``B1=spare_c79_tie``, ``B2=spare_c79_tie``
+     - ``Y=eco_scan_out_2``
+     - ``_072340_/A=_000464_``
+   * - ``spare_c80_ao22_1``
+     - and2
+     - ``A1=_002201_``, ``A2=_010336_``,
+       ``B1=spare_c80_tie``, ``B2=spare_c80_tie``
+     - ``Y=eco_scan_out_3``
+     - ``_072341_/A=_002201_``
+   * - ``spare_c82_ao22_1``
+     - and2
+     - ``A1=_000474_``, ``A2=eco_test_mode_1``,
+       ``B1=spare_c82_tie``, ``B2=spare_c82_tie``
+     - ``Y=eco_scan_out_4``
+     - ``_072342_/A=_000474_``
+   * - ``spare_c62_ao22_1``
+     - and2
+     - ``A1=_001905_``, ``A2=eco_test_mode_2``,
+       ``B1=spare_c62_tie``, ``B2=spare_c62_tie``
+     - ``Y=eco_scan_out_5``
+     - ``_072343_/A=_001905_``
+   * - ``spare_c61_ao22_0``
+     - and2
+     - ``A1=_001085_``, ``A2=_010336_``,
+       ``B1=spare_c61_tie``, ``B2=spare_c61_tie``
+     - ``Y=eco_scan_out_6``
+     - ``_072344_/A=_001085_``
+   * - ``spare_c60_ao22_1``
+     - and2
+     - ``A1=_000870_``, ``A2=_010336_``,
+       ``B1=spare_c60_tie``, ``B2=spare_c60_tie``
+     - ``Y=eco_scan_out_7``
+     - ``_072345_/A=_000870_``
+   * - ``spare_c62_ao22_0``
+     - and2
+     - ``A1=_000962_``, ``A2=eco_test_mode_2``,
+       ``B1=spare_c62_tie``, ``B2=spare_c62_tie``
+     - ``Y=eco_scan_out_8``
+     - ``_072346_/A=_000962_``
+   * - ``spare_c83_ao22_1``
+     - and2
+     - ``A1=net12837``, ``A2=eco_test_mode_1``,
+       ``B1=spare_c83_tie``, ``B2=spare_c83_tie``
+     - ``Y=eco_scan_out_9``
+     - ``_072347_/A=net12837``
+   * - ``spare_c94_ao22_1``
+     - and2
+     - ``A1=_000475_``, ``A2=eco_test_mode_3``,
+       ``B1=spare_c94_tie``, ``B2=spare_c94_tie``
+     - ``Y=eco_scan_out_10``
+     - ``_072348_/A=_000475_``
+   * - ``spare_c93_ao22_0``
+     - and2
+     - ``A1=_000452_``, ``A2=eco_test_mode_3``,
+       ``B1=spare_c93_tie``, ``B2=spare_c93_tie``
+     - ``Y=eco_scan_out_11``
+     - ``_072349_/A=_000452_``
+   * - ``spare_c92_ao22_1``
+     - and2
+     - ``A1=_000454_``, ``A2=eco_test_mode_3``,
+       ``B1=spare_c92_tie``, ``B2=spare_c92_tie``
+     - ``Y=eco_scan_out_12``
+     - ``_072350_/A=_000454_``
+   * - ``spare_c91_ao22_1``
+     - and2
+     - ``A1=_000958_``, ``A2=eco_test_mode_3``,
+       ``B1=spare_c91_tie``, ``B2=spare_c91_tie``
+     - ``Y=eco_scan_out_13``
+     - ``_072351_/A=_000958_``
+   * - ``spare_c90_ao22_1``
+     - and2
+     - ``A1=_000469_``, ``A2=eco_test_mode_3``,
+       ``B1=spare_c90_tie``, ``B2=spare_c90_tie``
+     - ``Y=eco_scan_out_14``
+     - ``_072352_/A=_000469_``
+   * - ``spare_c89_ao22_1``
+     - and2
+     - ``A1=_000024_``, ``A2=eco_test_mode_3``,
+       ``B1=spare_c89_tie``, ``B2=spare_c89_tie``
+     - ``Y=eco_scan_out_15``
+     - ``_072353_/A=_000024_``
+
+The first two rows make the revision (section 15.3), the next four carry
+``test_mode`` to the scan output gates far from its net, and the other 16
+gate the scan outputs (section 15.4). The 22 spares touch 60 nets: the 22
+output nets that they add, the 16 chain tail nets, ``_010336_``, the four
+nets of the revision edit, and the tie nets of the 17 clusters whose inputs
+leave them. The tie-high inverter's input stays on its tie net, so that
+cluster's tie net is not touched.
+
+15.3 Revision edit
+------------------
+
+The register port decodes a read from ``s_axi_araddr`` without a register.
+The read data register loads ``read_error ? 0 : read_value`` on the read
+handshake and holds otherwise, and ``port_reset`` clears it (Interface,
+section 6.1). In the netlist the load and reset multiplexers at the D pins
+of bits 8 and 9 are an AO332 and an AO32. The edit changes bits 8 and 9 of
+the read value ahead of them, from the netlist's own ID select, and never
+from the write address register, which holds the last write's address.
+
+The fan-in cones of the D pins of ``s_axi_rdata[8]`` and ``[9]`` in the base
+netlist were evaluated from the Liberty functions of the kit's cells on
+random vectors, a quarter of them with ``s_axi_araddr`` at 0. Net
+``_020647_`` is exactly (``s_axi_araddr`` == 0) AND NOT ``port_reset``,
+which is the ID select, and ``net10873`` is its complement. The two edits
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Bit
+     - Base cone
+     - Edit
+   * - 8
+     - takes the ID term only through pin C1 of the OA331 ``_052187_``,
+       which is on ``net10873``
+     - C1 tied to 1, which removes the term. ``spare_c36_inverter_x2``, its
+       input left on its cluster's tie-low net, drives the constant
+       (``eco_tie_high``).
+   * - 9
+     - the AO221 ``_052206_``, whose A pair (``_020272_`` and
+       ``_020331_``) had 122 ps of setup slack at SS in the layout timer on
+       run 41's layout, while its C input carries the bit's worst path
+       (36.9 ps)
+     - ``spare_c37_ao22_0`` ORs ``_020647_`` into the A pair: the pair's
+       nets move to the AO22's A pair, ``_020647_`` drives its B pair, and
+       its output takes both A pins of ``_052206_``
+
+The AO22 stands 5 um from the flip-flops and lies off the bit's worst path.
+The edited paths belong to the register inputs class, which has 47.9 ps of
+setup slack at SS in run 41. Bit 8's pin carries a constant and no timing,
+so its spare need not lie within the reach bound, and the inverter stands
+about 24 um from ``_052187_``.
+
+Both edits lie ahead of the load and reset multiplexer, so a response held
+by ``s_axi_rready`` at 0 keeps its data, and neither reads the write address
+register. A random evaluation of the edited cones gave the D pin values
+listed below on every vector, where old is the base's value, idsel is
+``_020647_`` and load is the read handshake.
+
+.. code-block:: text
+
+   bit 8 = old AND NOT (idsel AND load)
+   bit 9 = old OR (idsel AND load)
+
+The proof is the equivalence check of section 15.5.
+
+15.4 Scan output gates
+----------------------
+
+The scan output pins lie on the south edge from 217 to 277 um in core
+coordinates, below the double-type action pair, where lane 1's cycle 4 ends
+at +1.5 ps at SS in run 41. A new wire beside one of that path's nets would
+add its coupling there. The spares for the 16 gates were therefore chosen
+by scripts/eco_spares.py on the base layout, with the two revision spares
+held, by the rules listed below.
+
+1. The candidates are the AO22 cells of the clusters within 130 um of the
+   scan output's port buffer, then their AND2 cells.
+2. A candidate stands at least 5 um from every cell of the cycle 3 and 4
+   cones, which are the forward combinational cones from the filter banks'
+   and table subtables' read data (13,590 cells).
+3. A candidate must leave every spare function within the 20 um bound of
+   section 14.2, measured as the reach check measures it, with the
+   candidate and the spares chosen before it left out.
+4. Of all pairs of scan output and candidate, the one that adds the least
+   wire, from the tail's driver to the spare and on to the port buffer, is
+   taken first, and the rest are ranked again.
+5. A gate farther than 30 um from every pin of the ``test_mode`` net
+   ``_010336_`` takes ``test_mode`` through a spare BUFx4, one for each
+   column of clusters. The buffer is the one with the least wire from the
+   net's nearest pin to it, counted twice, and from it to the column's
+   middle, and it keeps the reach bound.
+
+A cluster holds one AND2 and two AO22 cells, and no AND2 near the ports
+kept the bound, so all 16 gates are AO22 cells. Each cluster gives at most
+one, except c62, which gives both because its neighbours keep the bound.
+The 15 clusters chosen stand in both action channels, in the double-type
+pair's bay and in the east strip, 8.2 to 118.6 um clear of the cycle 3 and 4
+cones, and the script estimates the added wire
+at 1,530 um. With every gate on ``_010336_``, the first layout of run 45
+broke the slew limit at 12 of the far gates' ``test_mode`` pins (0.4251 ns
+against 0.32), which the buffers of rule 5 clear. The reach that remains
+with the 22 spares of the table left out, by the same script, is listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Function
+     - Spares in use
+     - Worst distance to a free spare
+   * - ao22
+     - 17
+     - 19.93 um
+   * - inverter
+     - 1
+     - 18.66 um
+   * - buffer
+     - 4
+     - 18.20 um
+   * - every other function
+     - 0
+     - as in run 41, at most 18.98 um (and2, or2)
+
+``test_mode`` is a constant in the analysis of both modes (section 7.3), so
+the scan outputs are untimed in func, where they are constant 0, and timed
+in shift only.
+
+15.5 Proof and tests
+--------------------
+
+Equivalence proves the ECO's netlist against the patched RTL, read as
+synthesis reads it, with the stages of the patched synthesis as hints
+(``make eco-equivalence``). As for the base, both sides leave out
+``scan_out``, which the RTL ties to 0, so the scan gates are covered by the
+testbench and the chain tracers below.
+
+The patched testbench runs on the patched RTL and on the ECO's netlist. It
+expects the ID of release 1.6 and adds the checks listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Run
+     - Check
+   * - every run
+     - At every rising ``clk`` edge after reset at which ``test_mode`` is 0,
+       ``scan_out`` must be 0, and a run in which no edge was checked
+       fails. On the base netlist the check fails with
+       ``ERROR cycle 24: scan_out ffff with test_mode at 0``.
+   * - ``+test=regs``, case ``R26``
+     - A write to CMD_KEY (0x020) and then a read of ID. A write to ID,
+       answered SLVERR, and then a read of STATUS, which reads exactly
+       0000_0021 there. A read of ID presented while a read response of
+       DEFAULT_LO, holding 5A5A_A5A5 with bits 9 and 8 opposite to the
+       revision's, is held by ``s_axi_rready`` at 0 for 6 ACLK cycles. The
+       held response must not change, and the ID read then returns the ID.
+
+The pattern generator, both chain tracers (the scan shift simulation and
+the pattern proof) and the SDC read-back read the edit table, which make
+passes to them as ``ECO_EDITS``, and treat its spares as logic. Every other
+spare stays as section 14.5 gives it. The tracers pass a gate whose other
+inputs the shift values hold at their non-controlling value (``test_mode``
+at 1, the tie nets at 0). The gates' ``test_mode`` inputs cannot be tested
+stuck at 1, since ``test_mode`` is 1 through every shift and capture, and
+the generator classes them blocked with that reason. The reach check leaves
+out the spares of the table and runs on the ECO's layout. The patterns are
+generated again on the ECO's netlist and proved, with the coverage bound of
+98.0%.
+
+The checks that the ECO adds or changes are listed below with the
+bad-input cases under tests/cases on which each must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Check
+     - Passes when
+     - Case
+   * - base layers
+     - no layer of the ECO's GDS below M1 differs from the base's
+     - ``gds_base_changed``: a change of the gate layer, a layer that the
+       kit's map does not name, V0 in one file only, a missing file, and a
+       metal edit that must pass
+   * - pattern generator
+     - the spares of the table are logic, the chain passes the gate, and
+       the gate's ``test_mode`` input stuck at 1 is blocked with its reason
+     - ``atpg_eco_netlist``: a small netlist with an AO22 gate on a scan
+       output and an edit of its logic, which must pass, and netlists or
+       tables with the gate on ``scan_en``, a replaced pin left on its old
+       net, the gate tied closed, a wrong function, a spare left out of the
+       table, no table, a row of four columns and a missing table
+   * - pattern proof, BIST injection, mutants, coverage
+     - the table is read and agrees with the fault list
+     - ``atpg_eco_table``: a missing table, a row of four columns, a spare
+       that the netlist does not hold, and a spare in use that the fault
+       list classes unused
+   * - scan shift
+     - every chain passes its gate
+     - ``scan_broken``: the ECO's netlist without the table
+       (``eco_untabled``), with one gate's ``test_mode`` input on its tie
+       net (``gate_closed``), and with a row of four columns (``columns``)
+   * - SDC read-back
+     - no finding on a spare of the table is left out
+     - ``sdc_eco_gate``: a spare gate in use in a loop and a spare
+       flip-flop in use without a clock, both of which must be named, and a
+       row of four columns
+   * - spare reach
+     - every function keeps the bound without the spares of the table
+     - ``spare_reach_used``: tables that take the AND2 or both AO22 cells
+       that the worst-placed logic cells depend on, a spare that the
+       layout does not hold, a row of four columns, an output that is no
+       ``PIN=NET``, and a missing table
+
+15.6 Routing and what the ECO leaves
+------------------------------------
+
+The incremental router moves neighbouring nets and clock trunks as well,
+even where their wires are marked fixed. The ECO therefore routes its nets
+with every other wire of the base held, in the steps listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Step
+     - Work
+   * - edit
+     - flow/metal_edit.tcl reads the base's final database and applies the
+       table by query. It lifts dont_touch on the spares, their tie nets and
+       the base cells and nets that it reconnects, and sets it again after
+       the edit. Every touched net loses its wires, and the patched DEF is
+       written.
+   * - route
+     - flow/metal_route.tcl reads the patched DEF in a scratch session,
+       makes every other signal net special, with its shapes copied as
+       special wiring, and routes only the nets of the table on M2 to M7.
+       As special wiring the held clock wires lose their double-spacing
+       rule, so their wire shapes are widened there by the rule's extra
+       spacing, and the routed nets keep the clock rule's spacing from
+       them. The nets that the ECO adds (``eco_*``) are routed under that
+       rule themselves and keep twice the minimum spacing from every base
+       wire. The base nets that the table touches are routed by the default
+       rule, as in the base. The router's own count at the end of this
+       session includes the widened shapes and is not read; the check of
+       the final step is.
+   * - splice
+     - scripts/def_splice.py puts only the wiring of the table's nets into
+       the patched DEF.
+   * - final
+     - flow/metal_final.tcl checks placement, router DRC, antennas, supply
+       connectivity and unrouted nets, and writes ``final.odb``,
+       ``final.def`` and ``final.v``. A violation, an antenna net or an
+       unrouted net fails the stage.
+   * - compare
+     - scripts/eco_compare.py compares the ECO's DEF with the base's and
+       fails unless every component, pin, special net and net is the
+       base's, except the nets of the table.
+   * - extraction to views
+     - extraction, timing, the GDS merge, the Liberty models, SDC, netlist
+       and LEF abstract as for the base, and a byte comparison of the LEF
+       abstract with the base's
+
+The comparison of run 45 with the base is listed below, from its
+comparison and final reports.
+
+.. code-block:: text
+
+   components 172693, unchanged 172693
+   nets rerouted 60 of 60 in the table, nets in the ECO 53406, in the base 53384
+   wire of the rerouted nets 2527.7 um, in the base 638.0 um, added 1889.7 um
+   PASS: every base cell, pin and special net unchanged, nets changed only as the table says
+   router violations 0
+   antenna nets      0
+   unrouted nets     0
+   LEF abstract equal to the base, build/ttu/views/ttu.lef
+
+What the ECO changes and what it leaves are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - ECO
+   * - cells
+     - nothing is placed, moved, sized, removed or swapped. The 22 spares of
+       the table keep their masters, places and flavour and are reconnected.
+   * - nets
+     - the 60 nets of the table are routed again, 22 of them added. Every
+       other net keeps its wires.
+   * - layers
+     - the wires and vias of those nets change, on M1 and above. No layer
+       below M1 changes, and scripts/compare_gds.py
+       (``make eco-check-base-layers``) fails on any change there.
+   * - fill
+     - stays as the base's, since no cell moves
+   * - clock tree
+     - its cells, places, sinks and wires stay the base's. No spare
+       flip-flop or clock gate is used.
+   * - pins, outline, LEF abstract
+     - stay the base's
+
+Drop and power change by the 22 spares alone.
+
+15.7 Sign-off
+-------------
+
+The ECO signs off as the level ``ttu_eco``, configured in
+signoff/ttu_eco.toml. It includes the locked ``ttu_eco.limits.toml``, a copy
+of ``ttu.limits.toml``, so every target of release 1.5 holds. It reads the
+patched sources under build/ttu_eco/sources, the synthesized patched RTL as
+its synthesized netlist, and the ECO's DEF and GDS. Its [frozen] table
+starts from the base's final DEF and keeps the kinds listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Kind
+     - Held equal to the base
+   * - ``base_layers``
+     - the same cells in the same places, fill included
+   * - ``pins``
+     - the pin shapes
+   * - ``pin_order``
+     - each pin's edge and order along it
+   * - ``outline``
+     - die and core
+   * - ``ports``
+     - the port list
+   * - ``clock_tree``
+     - the tree's cells, places and sinks
+
+The logic is not kept, because the ECO changes the function. Equivalence
+with the patched RTL (section 15.5) stands in its place. The ECO's own
+targets are listed below, beside every target of release 1.5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Target
+   * - ``cells_added``, ``cells_removed``, ``cells_resized``,
+       ``cells_moved``
+     - 0
+   * - ``nets_rerouted``
+     - at most 60, the nets of the table (section 15.6)
+
+New wires can couple onto old ones, so the record of the ECO's layout gives
+the worst path of each path class of run 41's record, among them cycles 3
+and 4, the register inputs and the test outputs, beside run 41's.
+At this level the own checks of section 12.2 run on the ECO's layout and
+netlist with the edit table, and the base-layer comparison joins them. The
+four-state reset simulation and the crossing order run at the base level
+only, because the ECO's RTL differs from the base's in the identification
+constant alone.
+
+15.8 Procedure for a later ECO
+------------------------------
+
+A later metal-only ECO keeps release 1.5 as its base, whose masks it must
+not change, and adds its patches and rows to those of release 1.6. It
+follows the steps listed below.
+
+1. Write the RTL change, and the testbench change that tests it, as patches
+   in eco/. The base's rtl/, tb/ and model/ stay as they are. A change
+   that software can see also raises the revision in ID bits [15:8].
+2. Derive each edit from the base netlist, as section 15.3 does: evaluate
+   the fan-in cones of the changed registers' D pins from the kit's Liberty
+   functions, find the base's own nets for the new terms, and evaluate the
+   edited cones against the intended function before the rows are
+   written.
+3. Choose the spares by their distance from the driver and loads, and from
+   the cones of the classes with the least slack, with the reach bound kept
+   once the spares in use are left out. AO22 cells are taken before AND2
+   cells (section 15.4). scripts/eco_spares.py ranks them for gates of the
+   scan outputs' form, with the spares already in use held by ``--fixed``.
+4. Add the rows to eco/edits.tsv.
+5. Run ``make eco``. It builds the base up to its views, unchanged, then
+   the patched sources and their synthesis, the edit, route, splice, final
+   and comparison steps of section 15.6, extraction, timing, the GDS and the
+   views.
+6. Set ``nets_rerouted`` in signoff/ttu_eco.toml to the count of the
+   comparison report.
+7. Run ``make eco-equivalence``, ``make eco-scan-shift``,
+   ``make eco-check-spare-reach`` and ``make eco-check-base-layers``, and
+   the sign-off command on ``signoff/ttu_eco.toml`` with ``--only
+   lock,design,bench``.
+8. Run ``make signoff``, which signs off the levels ``ttu`` and ``ttu_eco``,
+   each with its own checks. At the level ``ttu_eco`` these include the
+   patterns, generated again on the ECO's netlist and proved
+   (``make eco-patterns-check`` runs them alone).
+9. Hand over the ECO's views and patterns (integration notes, section
+   11).
+
+The runs of release 1.6 are run 45 (the ECO's layout with this edit
+table), run 46 (the ECO's patterns) and run 47 (the release run). The
+timing, pattern and sign-off figures of the level ``ttu_eco`` are those of
+their records in runs/.
