@@ -9,12 +9,20 @@ The bound applies to the test coverage with the bist class counted detected
 when the BIST injection report's last line shows every injected fault
 caught, and to the test coverage without it otherwise. Every figure must
 follow from the class counts, with the unused class (the faults of the
-spare cells) outside every denominator.
+spare cells) outside every denominator. ECO_EDITS names the edit table of
+an ECO netlist, whose spare cells are logic: the report must count as many
+spare cells in use as the table has rows, and a report without a table
+none.
 """
 
+import os
 import re
 import sys
 from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "tests" / "patterns"))
+
+from fault_netlist import EditTableError, read_edit_table
 
 
 def fail(reason):
@@ -54,7 +62,11 @@ COLUMNS  = ("collapsed", "uncollapsed")
 figures = {}
 totals = {}
 patterns = None
+in_use = None
 for line in lines:
+    match = re.fullmatch(r"spare cells in use\s+(\d+)", line)
+    if match:
+        in_use = int(match[1])
     match = re.fullmatch(r"([a-z ,]+?)\s+(\d+\.\d\d)%\s+(\d+\.\d\d)%", line)
     if match and match[1] in FIGURES:
         figures[match[1]] = (float(match[2]), float(match[3]))
@@ -73,6 +85,20 @@ if patterns is None:
 for column in COLUMNS:
     if column not in totals:
         fail(f"{report} has no line 'faults, {column}'")
+
+# Spare cells in use against the edit table
+table = os.environ.get("ECO_EDITS", "")
+if table:
+    try:
+        rows = len(read_edit_table(table))
+    except EditTableError as error:
+        fail(str(error))
+    if in_use is None:
+        fail(f"{report} has no line 'spare cells in use', so it was not made with the edit table {table}")
+    if in_use != rows:
+        fail(f"{report} counts {in_use} spare cells in use, the edit table {table} lists {rows}")
+elif in_use:
+    fail(f"{report} counts {in_use} spare cells in use, and no edit table is given")
 
 # Class table, from its heading to the first blank line
 heading = next((index for index, line in enumerate(lines)
@@ -146,6 +172,8 @@ unused = classes["unused"]
 print(f"test coverage {figures['test coverage'][0]:.2f}%, with bist {figures['test coverage with bist'][0]:.2f}%, "
       f"fault coverage {figures['fault coverage'][0]:.2f}%, {patterns} patterns")
 print(f"unused (spare cells): {unused[0]} collapsed and {unused[1]} uncollapsed faults, outside the denominators")
+if table:
+    print(f"spare cells in use: {in_use}, as the edit table {table} lists")
 print(f"BIST injection: {injected} injected, {caught} caught, {missed} missed; "
       f"bound {bound:.2f}% on the {name}")
 if figure < bound:

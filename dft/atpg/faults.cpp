@@ -58,6 +58,7 @@ void FaultList::build(Model &model) {
   }
   collapse(model);
   classify_spares(model);
+  classify_test_mode_pins(model);
   classify_structure(model);
   assign_units(model);
   mark_mux_faults(model);
@@ -235,6 +236,33 @@ void FaultList::classify_spares(const Model &model) {
     else if (cell.lib->kind == CellKind::ClockGate) target.note = "spare clock gate, clock tied low";
     else if (cell.lib->inputs.empty()) target.note = "spare tie cell, drives spare inputs only";
     else target.note = "spare gate, output unconnected";
+  }
+}
+
+// ----------------------------------------------------------------------------
+// Test-mode pins of the spares in use
+// ----------------------------------------------------------------------------
+// An input of an ECO gate that test_mode sets cannot be tested stuck at the
+// value that it holds, since test_mode is 1 through every shift and capture.
+void FaultList::classify_test_mode_pins(const Model &model) {
+  std::vector<int> without_mode(model.netlist.net_names.size(), -1);
+  if (model.netlist.constant_zero >= 0) without_mode[model.netlist.constant_zero] = 0;
+  if (model.netlist.constant_one >= 0) without_mode[model.netlist.constant_one] = 1;
+  for (const Gate &gate : model.gates) {
+    if (gate.role != GateRole::Logic) continue;
+    std::vector<int> values;
+    for (int input : gate.inputs) values.push_back(without_mode[input]);
+    without_mode[gate.output] = ternary(model.types[gate.type].function, values);
+  }
+  for (const Fault &fault : faults) {
+    Target &target = targets[fault.group];
+    const Cell &cell = model.cells[fault.cell];
+    const CellPin &pin = cell.pins[fault.pin];
+    if (!cell.in_use || pin.output || target.status != Class::Open) continue;
+    if (model.test_value[pin.net] != fault.value || without_mode[pin.net] >= 0) continue;
+    target.status = Class::Blocked;
+    target.rule   = true;
+    target.note   = "ECO gate input that test_mode holds at the stuck value in every test";
   }
 }
 

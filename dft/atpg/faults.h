@@ -11,7 +11,8 @@
 #include <vector>
 
 // Unused holds every fault of a spare cell, which drives nothing until an
-// ECO connects it.
+// ECO connects it. The spares of the edit table are logic, with their
+// faults in the other classes.
 enum class Class : uint8_t { Open, Detected, Chain, Bist, Redundant, Blocked, Sram, OffChain, Aborted, Unused };
 
 // Bypass mux faults: the memory leg (tested by the March run in functional
@@ -59,6 +60,7 @@ struct FaultList {
  private:
   void collapse(const Model &model);
   void classify_spares(const Model &model);
+  void classify_test_mode_pins(const Model &model);
   void classify_structure(Model &model);
   void assign_units(Model &model);
   void mark_mux_faults(const Model &model);

@@ -50,6 +50,7 @@ struct Options {
   std::string  check;
   int          shift = 0;
   std::string  sram = "write";
+  std::string  edits;
 };
 
 void usage() {
@@ -59,7 +60,7 @@ void usage() {
                "                [--stop-share F] [--conflicts N] [--shift N] [--check FILE]\n"
                "                [--sram unknown|zero|write|zero,write] [--frame-conflicts N]\n"
                "                [--frame-targets N] [--select-targets N] [--frame-refills N]\n"
-               "                [--frame-stall N]\n");
+               "                [--frame-stall N] [--edits FILE]\n");
   std::exit(2);
 }
 
@@ -91,6 +92,7 @@ Options parse(int argc, char **argv) {
     else if (word == "--check") options.check = value();
     else if (word == "--shift") options.shift = std::stoi(value());
     else if (word == "--sram") options.sram = value();
+    else if (word == "--edits") options.edits = value();
     else usage();
   }
   if (options.sram != "unknown" && options.sram != "zero" && options.sram != "write" && options.sram != "zero,write")
@@ -444,18 +446,26 @@ int main(int argc, char **argv) {
     // Netlist and faults
     // ------------------------------------------------------------------------
     Model model;
-    model.build(options.netlist, options.top, liberty_files(options.liberty_dir));
+    EditTable edits;
+    if (!options.edits.empty()) edits.read(options.edits);
+    model.build(options.netlist, options.top, liberty_files(options.liberty_dir),
+                options.edits.empty() ? nullptr : &edits);
     // A longer shift than the longest chain pads every load.
     model.shift = std::max(model.shift, options.shift);
     long standard = 0;
     for (const Cell &cell : model.cells)
-      if (!cell.macro && !cell.spare && cell.lib) standard++;
+      if (!cell.macro && !cell.spare && !cell.in_use && cell.lib) standard++;
     long scan = 0;
     for (const Flop &flop : model.flops) scan += flop.scan;
     std::printf("netlist %s: %ld standard cells, %d spare cells, %d fill/decap/tap cells, %zu SRAMs, "
                 "%ld scan flip-flops, %zu others, %zu chains, shift %d\n",
-                options.netlist.c_str(), standard, model.spares, model.physical, model.macros.size(), scan,
-                model.flops.size() - scan, model.chains.size(), model.shift);
+                options.netlist.c_str(), standard, model.spares + model.spares_listed + model.spare_ties,
+                model.physical, model.macros.size(), scan, model.flops.size() - scan, model.chains.size(), model.shift);
+    if (model.edit_table)
+      std::printf("edit table %s: %d spare cells in use, %d spare tie cells that hold their tied inputs\n",
+                  options.edits.c_str(), model.spares_listed, model.spare_ties);
+    if (model.held_gates)
+      std::printf("chains: %d gates on the links with their other inputs held in shift\n", model.held_gates);
 
     if (!options.check.empty()) {
       std::string message;
@@ -477,6 +487,16 @@ int main(int argc, char **argv) {
       for (const Target &target : faults.targets) collapsed += target.status == Class::Unused;
       std::printf("spares: %d cells left out of the model, %ld uncollapsed and %ld collapsed faults unused\n",
                   model.spares, uncollapsed, collapsed);
+      if (model.edit_table) {
+        long in_use = 0, blocked = 0;
+        for (const Target &target : faults.targets) {
+          const Cell &cell = model.cells[faults.faults[target.fault].cell];
+          in_use += cell.in_use;
+          blocked += cell.in_use && target.status == Class::Blocked;
+        }
+        std::printf("spares in use: %d cells modelled as logic, %ld collapsed faults, %ld of them blocked on "
+                    "test_mode\n", model.spares_listed + model.spare_ties, in_use, blocked);
+      }
     }
     {
       long legs = 0, selects = 0;
@@ -1216,6 +1236,7 @@ int main(int argc, char **argv) {
     write_faults(model, faults, options.out + "/faults.txt");
     RunFacts facts;
     facts.netlist_path = options.netlist;
+    facts.edits_path   = options.edits;
     facts.command      = command;
     facts.threads      = options.threads;
     facts.sat_bound    = options.random_only ? std::string("none, random patterns only")

@@ -112,7 +112,7 @@ const std::regex physical_cell("(FILLER|FILLERxp5|DECAPx[0-9]+|TAPCELL)_ASAP7_75
 
 bool spare_name(const std::string &instance) { return instance.rfind("spare_", 0) == 0; }
 
-void Model::make_cells() {
+void Model::make_cells(const std::vector<char> &in_use) {
   int nets = (int)netlist.net_names.size();
   source.assign(nets, Source::Floating);
   driver.assign(nets, -1);
@@ -152,7 +152,7 @@ void Model::make_cells() {
     cell.instance = (int)index;
     int id = (int)cells.size();
 
-    if (spare_name(instance.name)) {
+    if (spare_name(instance.name) && !in_use[index]) {
       spare_instances.push_back((int)index);
       continue;
     }
@@ -214,7 +214,10 @@ void Model::make_cells() {
       continue;
     }
     const LibCell &lib = *found;
-    cell.lib = &lib;
+    cell.lib    = &lib;
+    cell.in_use = in_use[index] != 0;
+    spares_listed += in_use[index] == 1;
+    spare_ties += in_use[index] == 2;
     cells.push_back(cell);
 
     for (const std::string &pin : lib.outputs)
@@ -604,6 +607,32 @@ void Model::trace_chains() {
   for (size_t f = 0; f < flops.size(); f++)
     if (flops[f].next >= 0) flop_of_next[flops[f].next] = (int)f;
 
+  // Values that hold all through the shift: test_mode and scan_en at 1, tie
+  // cells and constants. Every other input and state is unknown.
+  std::vector<int> held(netlist.net_names.size(), -1);
+  held[test_mode] = 1;
+  held[scan_en]   = 1;
+  if (netlist.constant_zero >= 0) held[netlist.constant_zero] = 0;
+  if (netlist.constant_one >= 0) held[netlist.constant_one] = 1;
+  for (const Gate &gate : gates) {
+    if (gate.role != GateRole::Logic) continue;
+    std::vector<int> values;
+    for (int input : gate.inputs) values.push_back(held[input]);
+    held[gate.output] = ternary(types[gate.type].function, values);
+  }
+
+  // Output of a gate as a function of one of its nets, the other inputs
+  // held: 0 buffers, 1 inverts, -1 does not pass.
+  auto passes = [&](const Gate &gate, int net) {
+    std::vector<int> values;
+    for (int input : gate.inputs) values.push_back(input == net ? 0 : held[input]);
+    int low = ternary(types[gate.type].function, values);
+    for (size_t i = 0; i < gate.inputs.size(); i++)
+      if (gate.inputs[i] == net) values[i] = 1;
+    int high = ternary(types[gate.type].function, values);
+    return low >= 0 && high >= 0 && low != high ? low : -1;
+  };
+
   std::vector<char> on_chain(flops.size(), 0);
   for (Chain &chain : chains) {
     chain.scan_out = -1;
@@ -614,7 +643,7 @@ void Model::trace_chains() {
     int parity = 0;
     int captured_parity = 0;
     for (;;) {
-      // Buffers and inverters from net to the next scan input or scan_out
+      // Gates that pass the net, to the next scan input or scan_out
       struct Reach {
         int kind, target, inversions;
         std::vector<int> path;
@@ -632,11 +661,12 @@ void Model::trace_chains() {
           const Gate &gate = gates[use.gate];
           if (gate.role == GateRole::Next && use.input == flops[flop_of_next[use.gate]].si) {
             found.push_back({0, flop_of_next[use.gate], inversions, path});
-          } else if (gate.role == GateRole::Logic && gate.inputs.size() == 1 &&
-                     (types[gate.type].fast == Fast::Buffer || types[gate.type].fast == Fast::Inverter)) {
+          } else if (gate.role == GateRole::Logic) {
+            int inverts = passes(gate, n);
+            if (inverts < 0) continue;
             std::vector<int> longer = path;
             longer.push_back(use.gate);
-            pending.push_back({gate.output, inversions + (types[gate.type].fast == Fast::Inverter), longer});
+            pending.push_back({gate.output, inversions + inverts, longer});
           }
         }
       }
@@ -646,7 +676,10 @@ void Model::trace_chains() {
         fail("chain " + std::to_string(chain.index) + " is broken: " + where + " reaches " +
              std::to_string(found.size()) + " scan inputs or outputs");
       const Reach &reach = found[0];
-      for (int g : reach.path) chain.path_gates.push_back(g);
+      for (int g : reach.path) {
+        chain.path_gates.push_back(g);
+        held_gates += gates[g].inputs.size() > 1;
+      }
       parity += reach.inversions;
       if (reach.kind == 1) {
         if (reach.target != chain.index)
@@ -721,10 +754,16 @@ void Model::check_spares() {
 // ----------------------------------------------------------------------------
 // Build
 // ----------------------------------------------------------------------------
-void Model::build(const std::string &netlist_path, const std::string &top, const std::vector<std::string> &liberty) {
+void Model::build(const std::string &netlist_path, const std::string &top, const std::vector<std::string> &liberty,
+                  const EditTable *edits) {
   for (const std::string &path : liberty) library.read(path);
   netlist.read(netlist_path, top);
-  make_cells();
+  std::vector<char> in_use(netlist.instances.size(), 0);
+  if (edits) {
+    edit_table = true;
+    in_use = spares_in_use(*edits, netlist, library);
+  }
+  make_cells(in_use);
 
   for (const Port &port : netlist.ports) {
     if (port.name == "clk") clk = port.net;

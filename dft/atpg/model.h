@@ -4,6 +4,7 @@
 // ============================================================================
 #pragma once
 
+#include "edits.h"
 #include "liberty.h"
 #include "netlist.h"
 
@@ -58,13 +59,15 @@ struct Cell {
   std::vector<CellPin>  pins;
   bool                  macro = false;
   bool                  spare = false;   // no gates; unconnected outputs have net -1
+  bool                  in_use = false;  // spare cell that the edit table puts in use, modelled as logic
   int                   flop = -1;
   int                   unit = -1;
 };
 
 // Spare cells carry this instance name prefix. They stay out of the gate
 // model, so that the patterns and the classes of every other fault are
-// those of the netlist without them.
+// those of the netlist without them. The spares of the edit table and the
+// tie cells that hold their tied inputs are modelled as logic.
 bool spare_name(const std::string &instance);
 
 struct Flop {
@@ -88,7 +91,7 @@ struct Chain {
   int               scan_out;
   std::vector<int>  flops;            // position order
   bool              out_inverted = false;
-  std::vector<int>  path_gates;       // buffers and inverters on the links
+  std::vector<int>  path_gates;       // gates on the links, other inputs held in shift
 };
 
 struct Macro {
@@ -116,7 +119,11 @@ struct Model {
   std::vector<char>               clock_net;
   std::vector<int>                test_value;     // value that test_mode alone sets, -1 unknown
   int                             physical = 0;
-  int                             spares = 0;     // cells, listed after every other cell
+  int                             spares = 0;     // cells left out, listed after every other cell
+  int                             spares_listed = 0;  // in use by the edit table
+  int                             spare_ties = 0;     // tie cells that hold tied inputs of those
+  bool                            edit_table = false;
+  int                             held_gates = 0;     // gates on chain links with side inputs held
 
   int                             clk = -1, test_mode = -1, scan_en = -1;
   int                             zero = -1, one = -1;
@@ -138,7 +145,8 @@ struct Model {
   std::vector<char>               net_output;     // measured output
   std::vector<char>               net_macro;      // SRAM observation point
 
-  void build(const std::string &netlist_path, const std::string &top, const std::vector<std::string> &liberty);
+  void build(const std::string &netlist_path, const std::string &top, const std::vector<std::string> &liberty,
+             const EditTable *edits = nullptr);
   int  add_type(const Function &function);
   int  add_net(const std::string &name, Source kind);
   int  add_gate(int type, const std::vector<int> &inputs, int output, int cell, GateRole role);
@@ -146,7 +154,7 @@ struct Model {
   int  input_pin(const Gate &gate, int input) const;
 
  private:
-  void make_cells();
+  void make_cells(const std::vector<char> &in_use);
   void trace_clocks();
   void qualify_macro_pins();
   void levelize();

@@ -469,11 +469,19 @@ void write_coverage(const Model &model, const FaultList &faults, int pattern_cou
   out << "Stuck-at coverage of " << facts.netlist_path << "\n\n";
   long cells = 0;
   for (const Cell &cell : model.cells)
-    if (!cell.macro && !cell.spare && cell.lib) cells++;
+    if (!cell.macro && !cell.spare && !cell.in_use && cell.lib) cells++;
   std::snprintf(line, sizeof line, "%-24s %10ld\n", "standard cells", cells);
   out << line;
-  std::snprintf(line, sizeof line, "%-24s %10d\n", "spare cells", model.spares);
+  std::snprintf(line, sizeof line, "%-24s %10d\n", "spare cells",
+                model.spares + model.spares_listed + model.spare_ties);
   out << line;
+  if (model.edit_table) {
+    std::snprintf(line, sizeof line, "%-24s %10d\n", "spare cells in use", model.spares_listed);
+    out << line;
+    std::snprintf(line, sizeof line, "%-24s %10d\n", "spare tie cells in use", model.spare_ties);
+    out << line;
+    out << "edit table               " << facts.edits_path << "\n";
+  }
   std::snprintf(line, sizeof line, "%-24s %10zu\n", "faults, uncollapsed", faults.faults.size());
   out << line;
   std::snprintf(line, sizeof line, "%-24s %10zu\n\n", "faults, collapsed", faults.targets.size());
@@ -514,13 +522,19 @@ void write_coverage(const Model &model, const FaultList &faults, int pattern_cou
   out << "\nTest coverage counts detected and chain faults over all faults but the\n"
          "redundant, blocked and unused ones, and fault coverage over all faults but\n"
          "the unused ones. With bist, the bist class counts as detected; with blocked\n"
-         "untested, the blocked class stays in the count of faults. The unused class\n"
-         "holds every fault of the spare cells.\n\n";
+         "untested, the blocked class stays in the count of faults. The unused class\n";
+  if (!model.edit_table)
+    out << "holds every fault of the spare cells.\n\n";
+  else
+    out << "holds every fault of the spare cells that the edit table leaves out of\n"
+           "use. The spare cells in use and the spare tie cells that hold their tied\n"
+           "inputs are logic, with their faults in the other classes.\n\n";
 
   out << "By unit, collapsed faults. A combinational cell belongs to the unit of the\n"
          "nearest register, port or SRAM pin that it feeds, counted in cells; the\n"
          "clock network belongs to clock and reset, the memory test logic with the\n"
-         "cells that feed only it to memory test, and the spare cells to spare.\n\n";
+         "cells that feed only it to memory test, and the "
+      << (model.edit_table ? "unused spare cells to spare.\n\n" : "spare cells to spare.\n\n");
   std::snprintf(line, sizeof line, "%-16s %7s %8s %7s %6s %9s %7s %6s %6s %9s %7s %8s %9s\n", "unit", "faults",
                 "detected", "chain", "bist", "redundant", "blocked", "unused", "sram", "off_chain", "aborted",
                 "test cov", "with bist");

@@ -28,6 +28,7 @@ struct SramSplit {
 
 struct RunFacts {
   std::string  netlist_path;
+  std::string  edits_path;     // empty without an edit table
   std::string  command;
   double       seconds = 0;
   int          threads = 0;

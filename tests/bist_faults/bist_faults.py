@@ -11,7 +11,9 @@
 Draws SAMPLE faults (default 40) of class bist from FAULTS with SEED. Where
 the list has no such class, or FAULTS is empty, they are drawn from the
 memory legs of every bypass mux in the netlist: A1 stuck at 0 and 1, A2
-stuck at 0 and B2 stuck at 1. No fault of a spare cell is drawn. Each fault
+stuck at 0 and B2 stuck at 1. No fault of a spare cell is drawn; ECO_EDITS
+names the edit table whose spare cells, with the spare tie cells that hold
+their tied inputs, are logic and hold no unused fault. Each fault
 runs the testbench's BIST test on a copy of the netlist with that fault
 switched on, and counts as caught where the BIST fail register reads
 non-zero after the run. A fault-free run goes first and must pass the whole
@@ -36,7 +38,7 @@ sys.path.insert(0, str(ROOT / "tests" / "scan_shift"))
 sys.path.insert(0, str(ROOT / "tests" / "patterns"))
 
 import scan_shift
-from fault_netlist import write_fault_netlist
+from fault_netlist import EditTableError, edit_table, spares_in_use, write_fault_netlist
 
 NETLIST   = Path(os.environ.get("NETLIST", "build/ttu/final.v"))
 FAULTS    = os.environ.get("FAULTS", "")
@@ -78,7 +80,14 @@ def fail_bit(instance):
 # ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
-def draw_faults(cells):
+def draw_faults(cells, table, rows):
+    try:
+        in_use = spares_in_use(table, rows, cells, SPARE)
+    except EditTableError as error:
+        fail(str(error))
+    if table:
+        print(f"edit table {table}: spare cells listed {len(rows)}, in use with their tie cells {len(in_use)}")
+    which = "the spare cells out of the edit table" if table else "the spare cells"
     population = []
     if FAULTS:
         with open(FAULTS) as handle:
@@ -88,9 +97,10 @@ def draw_faults(cells):
                     continue
                 if len(words) != 6 or words[2] not in ("0", "1"):
                     fail(f"{FAULTS} line {number}: not 'instance pin 0|1 class pattern unit'")
-                if words[0].startswith(SPARE) != (words[3] == "unused"):
-                    fail(f"{FAULTS} line {number}: class {words[3]} on {words[0]}; the faults of the "
-                         f"spare cells, and only they, are unused")
+                unused = words[0].startswith(SPARE) and words[0] not in in_use
+                if unused != (words[3] == "unused"):
+                    fail(f"{FAULTS} line {number}: class {words[3]} on {words[0]}; the faults of "
+                         f"{which}, and only they, are unused")
                 if words[3] == "bist":
                     population.append((words[0], words[1], words[2]))
         print(f"faults: {len(population)} of class bist in {FAULTS}")
@@ -145,13 +155,17 @@ def main():
         fail(f"netlist {NETLIST} not found")
     if FAULTS and not Path(FAULTS).is_file():
         fail(f"fault list {FAULTS} not found")
+    try:
+        table, rows = edit_table()
+    except EditTableError as error:
+        fail(str(error))
     WORK_DIR.mkdir(parents=True, exist_ok=True)
 
     # A report left by an earlier run must never stand for this one
     REPORT.unlink(missing_ok=True)
 
     cells, _, _ = scan_shift.read_netlist(NETLIST)
-    picked = draw_faults(cells)
+    picked = draw_faults(cells, table, rows)
     netlist = WORK_DIR / "fault_netlist.v"
     problems = write_fault_netlist(NETLIST, netlist, [[fault] for fault in picked])
     for index, problem in sorted(problems.items()):

@@ -7,11 +7,14 @@
 one on an output pin does so for the whole net the pin drives. Fault k (from 1)
 is on while bit k-1 of the added input fault_on is 1. A fault may edit several
 pins at once, and an input pin may take the net of another pin of its cell
-(value @PIN), which is how the mutants of the test logic are written.
+(value @PIN), which is how the mutants of the test logic are written. The
+edit table of an ECO netlist, which ECO_EDITS names, is read here for the
+scripts that draw faults.
 
     python3 tests/patterns/fault_netlist.py NETLIST OUTPUT FAULTS.txt
 """
 
+import os
 import re
 import sys
 from pathlib import Path
@@ -20,8 +23,77 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scan_shift"))
 
 import scan_shift
 
-FLAVOUR = re.compile(r"_ASAP7_75t_(R|L|SL)$")
-HEADER  = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+FLAVOUR  = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+HEADER   = re.compile(r"^[ \t]*([A-Za-z_]\w*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\(", re.M)
+TIE_CELL = re.compile(r"TIE(LO|HI)\w*_ASAP7_75t_")
+ITEM     = re.compile(r"([^=,\s]+)=([^=,\s]+)")
+
+
+class EditTableError(Exception):
+    pass
+
+
+# ----------------------------------------------------------------------------
+# Edit table
+# ----------------------------------------------------------------------------
+def read_edit_table(path):
+    """Rows of the edit table: spare, function, inputs and output as
+    {pin: net}, and the pins taken over as (instance, pin, old net)."""
+    try:
+        text = Path(path).read_text()
+    except OSError as error:
+        raise EditTableError(f"cannot read the edit table {path}: {error.strerror}")
+    rows = {}
+    for number, line in enumerate(text.splitlines(), 1):
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        where = f"edit table {path} line {number}"
+        if len(words) != 5:
+            raise EditTableError(f"{where}: not 'spare function inputs output replaces' but {len(words)} columns")
+        spare, function, inputs, output, replaces = words
+        spare = spare.lstrip("\\")
+        columns = {"input": inputs.split(","), "output": [output],
+                   "replaced": [] if replaces == "-" else replaces.split(",")}
+        for column, items in columns.items():
+            for item in items:
+                if not ITEM.fullmatch(item) or (column == "replaced" and "/" not in item.split("=")[0]):
+                    form = "INSTANCE/PIN=NET" if column == "replaced" else "PIN=NET"
+                    raise EditTableError(f"{where}: {column} item '{item}' is not {form}")
+        if spare in rows:
+            raise EditTableError(f"{where}: spare {spare} is listed twice")
+        pins = [item.split("=")[0] for item in columns["input"]]
+        if len(set(pins)) != len(pins):
+            raise EditTableError(f"{where}: an input pin is given twice")
+        rows[spare] = {"function": function,
+                       "inputs": dict(item.split("=") for item in columns["input"]),
+                       "output": tuple(output.split("=")),
+                       "replaces": [tuple(item.split("=")[0].rsplit("/", 1)) + (item.split("=")[1],)
+                                    for item in columns["replaced"]]}
+    return rows
+
+
+def edit_table():
+    """The path of the table that ECO_EDITS names and its rows, or no path
+    and no rows where ECO_EDITS is unset or empty."""
+    path = os.environ.get("ECO_EDITS", "")
+    return (path, read_edit_table(path)) if path else (None, {})
+
+
+def spares_in_use(path, rows, cells, prefix):
+    """The spare cells that the table puts in use: its rows and the spare
+    tie cells that hold their tied inputs."""
+    names = {name.lstrip("\\"): name for name in cells}
+    for spare in rows:
+        if spare not in names:
+            raise EditTableError(f"edit table {path} names {spare}, which the netlist does not hold")
+        if not spare.startswith(prefix):
+            raise EditTableError(f"edit table {path} names {spare}, which is no spare cell")
+    tied = {net for row in rows.values() for net in row["inputs"].values()}
+    ties = {plain for plain, name in names.items()
+            if plain.startswith(prefix) and TIE_CELL.match(cells[name][0])
+            and set(cells[name][1].values()) & tied}
+    return set(rows) | ties
 
 
 def cell_pins():

@@ -23,7 +23,8 @@ MUTANT_WRAPPERS names the wrappers and MUTANTS the mutants of each:
     observe_test_mode_1 the same input seen as 1, which no scan pattern can
                         show (the bad input of tests/cases/mutant_survives)
 
-FIRST and COUNT bound the patterns, as in patterns.py.
+FIRST and COUNT bound the patterns and ECO_EDITS names the edit table of an
+ECO netlist, as in patterns.py.
 """
 
 import os
@@ -182,6 +183,7 @@ def build(netlist):
 # ----------------------------------------------------------------------------
 def main():
     patterns, ports, cells, loads = bench.load(bench.NETLIST, bench.PATTERNS)
+    bench.spares_of_table(cells)
     mutants = build(Netlist(cells, loads))
     for number, (name, edits, note) in enumerate(mutants, 1):
         print(f"mutant {number}: {name}: {note}")

@@ -16,8 +16,10 @@ patterns. FAULTS names the generator's faults.txt and turns the run into fault
 injection: SAMPLE faults of class detected (default 500), CHAIN_SAMPLE of
 class chain (default 50) and TEST_LOGIC_SAMPLE (default 200) of either class
 in the memory test logic, drawn with SEED. The faults of the spare cells
-(class unused) are never drawn. GATE_SIMULATOR is set by the make include in
-tools/.
+(class unused) are never drawn. ECO_EDITS names the edit table of an ECO
+netlist: its spare cells and the spare tie cells that hold their tied inputs
+are logic, and every fault of theirs of class detected or chain is injected
+as well. GATE_SIMULATOR is set by the make include in tools/.
 """
 
 import hashlib
@@ -32,7 +34,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scan_shift"))
 
 import scan_shift
-from fault_netlist import write_fault_netlist
+from fault_netlist import EditTableError, edit_table, spares_in_use, write_fault_netlist
 
 NETLIST      = Path(os.environ.get("NETLIST", "build/ttu/final.v"))
 PATTERNS     = Path(os.environ.get("PATTERNS", "build/ttu/patterns/ttu.patterns"))
@@ -67,6 +69,12 @@ SPARE_PREFIX = "spare_"
 def fail(reason):
     print(f"FAIL: {reason}")
     sys.exit(1)
+
+
+try:
+    EDIT_TABLE, EDIT_ROWS = edit_table()
+except EditTableError as error:
+    fail(str(error))
 
 
 # ----------------------------------------------------------------------------
@@ -455,22 +463,37 @@ def read_faults(path):
     return faults
 
 
-def without_spares(faults, path):
-    """The faults of every cell but the spares. A spare fault must be of class
-    unused and no other fault may be, or the list does not fit the netlist."""
+def without_spares(faults, path, in_use):
+    """The faults of every cell but the unused spares. A fault of a spare
+    cell out of use must be of class unused and no other fault may be, or
+    the list does not fit the netlist and its edit table."""
     for words in faults:
-        if words[0].startswith(SPARE_PREFIX) != (words[3] == "unused"):
-            fail(f"{path}: class {words[3]} on {words[0]}; the faults of the spare cells, and only they, "
-                 f"are unused")
-    kept = [words for words in faults if not words[0].startswith(SPARE_PREFIX)]
+        unused = words[0].startswith(SPARE_PREFIX) and words[0] not in in_use
+        if unused != (words[3] == "unused"):
+            which = "the spare cells out of the edit table" if EDIT_TABLE else "the spare cells"
+            fail(f"{path}: class {words[3]} on {words[0]}; the faults of {which}, and only they, are unused")
+    kept = [words for words in faults if words[3] != "unused"]
     print(f"faults: {len(faults) - len(kept)} of the spare cells left out")
     return kept
 
 
-def draw_faults(path):
+def spares_of_table(cells):
+    """Spare cells in use by the edit table that ECO_EDITS names."""
+    try:
+        in_use = spares_in_use(EDIT_TABLE, EDIT_ROWS, cells, SPARE_PREFIX)
+    except EditTableError as error:
+        fail(str(error))
+    if EDIT_TABLE:
+        print(f"edit table {EDIT_TABLE}: spare cells listed {len(EDIT_ROWS)}, "
+              f"in use with their tie cells {len(in_use)}")
+    return in_use
+
+
+def draw_faults(path, in_use):
     """The drawn faults as (kind, words). A fault of the test logic drawn in
-    the first two kinds is not drawn again."""
-    faults = without_spares(read_faults(path), path)
+    the first two kinds is not drawn again, nor one of the spares in use
+    drawn in the first three."""
+    faults = without_spares(read_faults(path), path, in_use)
     detected = [words for words in faults if words[3] == "detected"]
     chain = [words for words in faults if words[3] == "chain"]
     logic = [words for words in faults if words[3] in ("detected", "chain")
@@ -490,6 +513,13 @@ def draw_faults(path):
         fail(f"{len(logic)} faults of the test logic left, fewer than the {LOGIC_SAMPLE} asked for")
     picked += [("test logic", words) for words in draw.sample(logic, LOGIC_SAMPLE)]
     print(f"injecting {SAMPLE} detected, {CHAIN_SAMPLE} chain and {LOGIC_SAMPLE} test logic faults, seed {SEED}")
+    if EDIT_TABLE:
+        taken = {tuple(words[:3]) for _, words in picked}
+        spares = [words for words in faults if words[0] in in_use]
+        shown = [words for words in spares if words[3] in ("detected", "chain") and tuple(words[:3]) not in taken]
+        picked += [("edit table", words) for words in shown]
+        print(f"injecting {len(shown)} more detected and chain faults of the spare cells in use, of their "
+              f"{len(spares)} faults")
     return picked
 
 
@@ -581,8 +611,8 @@ def prove(patterns, ports, cells):
     print("PASS")
 
 
-def inject(patterns, ports, cells):
-    picked = draw_faults(FAULTS)
+def inject(patterns, ports, cells, in_use):
+    picked = draw_faults(FAULTS, in_use)
     if not picked:
         fail(f"no fault drawn from {FAULTS}")
     for _, words in picked:
@@ -631,7 +661,7 @@ def inject(patterns, ports, cells):
           f"{len(good_bad)} with mismatches")
     for line in good_bad:
         print(f"  {line}")
-    for kind in ("detected", "chain", "test logic"):
+    for kind in ("detected", "chain", "test logic") + (("edit table",) if EDIT_TABLE else ()):
         drawn = sum(1 for drawn_kind, _ in picked if drawn_kind == kind)
         hit = caught.count(kind)
         print(f"{kind:10s}  injected {drawn:4d}  caught {hit:4d}  missed {drawn - hit:4d}")
@@ -648,8 +678,9 @@ def main():
     if MEMORY_FILL not in ("x", "random"):
         fail(f"MEMORY_FILL is {MEMORY_FILL}, not x or random")
     patterns, ports, cells, _ = load(NETLIST, PATTERNS)
+    in_use = spares_of_table(cells)
     if FAULTS:
-        inject(patterns, ports, cells)
+        inject(patterns, ports, cells, in_use)
     else:
         prove(patterns, ports, cells)
 
