@@ -45,6 +45,21 @@ step equivalence make equivalence
 step measure   make measure
 
 # ----------------------------------------------------------------------------
+# Metal-only ECO on the base layout
+# ----------------------------------------------------------------------------
+step eco       make eco
+step eco_gate  env RESULTS_DIR=build/ttu_eco FLOW_SUMMARY=build/ttu_eco/reports/10_final_summary.rpt \
+                 scripts/check_flow.sh
+step eco_function signoff run signoff/ttu_eco.toml --only lock,design,bench -j 8 \
+                 --out build/signoff/ci_eco_function
+step eco_early signoff run signoff/ttu_eco.toml --early build/ttu_eco/final.def \
+                 --out build/signoff/ci_eco_early
+step eco_equivalence make eco-equivalence
+step eco_scan_shift make eco-scan-shift SCAN_NETLIST=build/ttu_eco/final.v
+step eco_spare_reach make eco-check-spare-reach
+step eco_base_layers make eco-check-base-layers
+
+# ----------------------------------------------------------------------------
 # Scan patterns, proof bounded to the first patterns and fewer faults
 # ----------------------------------------------------------------------------
 step patterns  make patterns

@@ -97,7 +97,11 @@ else
   echo "reset and crossing: not run at the ECO level, whose RTL changes only the identification constant"
   check base_layers make -s check-base-layers
 fi
-check floorplan     make -s check-floorplan
+if [ -z "${ECO_EDITS:-}" ]; then
+  check floorplan   make -s check-floorplan
+else
+  echo "floorplan: not run at the ECO level, whose placement is the base's (frozen base layers)"
+fi
 check spare_reach   make -s check-spare-reach
 check power_typ     make -s power-typical
 check patterns      make -s patterns-check
