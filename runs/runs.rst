@@ -466,6 +466,86 @@ kept.
      - 0 router, 0 deck
      - as run 41
      - 51,901 with 1,768 spares
+   * - 44
+     - b2f9937, on run 41's layout
+     - flavour stage alone on a copy with the routed repair's downsizing set back, not kept
+     - +13.3 layout
+     - not recorded
+     - not recorded
+     - not run
+     - not run
+     - as run 41
+     - 51,901 with 1,768 spares, 1,834 SLVT
+   * - 45a
+     - before d4dcbe7, 19 spares
+     - ECO final, not kept
+     - -31.0 layout
+     - not recorded
+     - not recorded
+     - 0
+     - 0 router
+     - as run 41
+     - 51,901, 19 spares in use
+   * - 45b
+     - before d4dcbe7, 18 spares
+     - ECO final, not kept
+     - +5.0 layout
+     - 0
+     - not recorded
+     - 0
+     - 0 router
+     - as run 41
+     - 51,901, 18 spares in use
+   * - 45c
+     - before d4dcbe7, 19 spares
+     - ECO final, not kept
+     - +8.2 layout
+     - 0
+     - not recorded
+     - 0
+     - 0 router
+     - as run 41
+     - 51,901, 19 spares in use
+   * - 45d
+     - before d4dcbe7, 18 spares
+     - ECO sign-off, SIGNOFF FAIL (electrical: slew)
+     - +1.6
+     - 0
+     - +8.3
+     - 0
+     - 0 router, 0 deck
+     - as run 41
+     - 51,901, 18 spares in use
+   * - 45e
+     - before d4dcbe7, 21 spares
+     - ECO electrical and slack, FAIL (slew)
+     - +1.6
+     - 0
+     - +8.3
+     - 0
+     - 0 router
+     - as run 41
+     - 51,901, 21 spares in use
+   * - 45f
+     - d4dcbe7
+     - ECO sign-off with --record, SIGNOFF PASS
+     - +1.5
+     - 0
+     - +8.1
+     - 0
+     - 0 router, 0 deck
+     - as run 41
+     - 51,901, 22 spares in use
+   * - 45
+     - 6afd1a0
+     - ECO sign-off with --record, SIGNOFF PASS
+     - +1.5
+     - 0
+     - +7.8
+     - 0
+     - 0 router, 0 deck
+     - as run 41
+     - 51,901, 22 spares in use
 
 2 Readings
 ==========
