@@ -713,6 +713,15 @@ injection (``make patterns-check``).
      - 97.71%, 98.12% with the bist class; 5,616 unused
      - 4,495
      - equal to run 42's file; every check of run 42 passes again
+   * - 46
+     - 4b5610f
+     - run 45
+     - 97.34%, 98.04% with the bist class; 5,523 unused, 19 blocked by
+       ``test_mode`` at the scan gates
+     - 4,460
+     - every pattern passes with SRAM words unknown; every injected fault
+       caught (500 detected, 50 chain, 200 test logic and 54 of the spares
+       in use, seed 1); 40 of 40 bist faults caught; 9 of 9 mutants caught
 
 Runs 30a to 30c ran on uncommitted forms of the generator that commit
 c8451f2 holds in its final form: the fault-model fix of run 30a, and the
