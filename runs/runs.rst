@@ -546,6 +546,16 @@ kept.
      - 0 router, 0 deck
      - as run 41
      - 51,901, 22 spares in use
+   * - 47
+     - 9d02f85, release 1.6
+     - sign-off of both levels from a clean clone, SIGNOFF PASS twice
+     - +1.5, +1.5
+     - 0
+     - +7.9, +7.8
+     - 0
+     - 0 router, 0 deck
+     - as run 41
+     - 51,901, 22 spares in use at ``ttu_eco``
 
 2 Readings
 ==========
@@ -722,6 +732,13 @@ injection (``make patterns-check``).
      - every pattern passes with SRAM words unknown; every injected fault
        caught (500 detected, 50 chain, 200 test logic and 54 of the spares
        in use, seed 1); 40 of 40 bist faults caught; 9 of 9 mutants caught
+   * - 47
+     - 9d02f85
+     - runs 41 and 45
+     - as runs 42 and 46
+     - 4,495 and 4,460
+     - equal to the files of runs 42 and 46; every check of both passes
+       again
 
 Runs 30a to 30c ran on uncommitted forms of the generator that commit
 c8451f2 holds in its final form: the fault-model fix of run 30a, and the
