@@ -276,6 +276,29 @@ signoff-level:
 	@SIGNOFF_COMMAND="$(SIGNOFF_COMMAND)" $(ALL_CHECKS)
 
 # ----------------------------------------------------------------------------
+# Hand-off package
+# ----------------------------------------------------------------------------
+# Each level's views, sign-off parasitics, IR maps, patterns and sign-off
+# logs are copied into HANDOFF_DIR with a manifest. Nothing is built, so the
+# target runs after make signoff, and fails naming each missing input.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_RUN  = python3 scripts/handoff.py --level $(notdir $(RESULTS_DIR)) --results $(RESULTS_DIR) \
+                 --signoff $(SIGNOFF_OUT) --out $(HANDOFF_DIR)/$(notdir $(RESULTS_DIR)) --versions '$(TOOL_VERSIONS)'
+
+.PHONY: handoff handoff-level
+
+handoff:
+	@status=0; \
+	echo "=== level ttu"; \
+	$(HANDOFF_RUN) || status=1; \
+	echo "=== level ttu_eco"; \
+	$(ECO_MAKE) handoff-level SIGNOFF_CONFIG=signoff/ttu_eco.toml || status=1; \
+	exit $$status
+
+handoff-level:
+	@$(HANDOFF_RUN)
+
+# ----------------------------------------------------------------------------
 # Housekeeping
 # ----------------------------------------------------------------------------
 .PHONY: versions clean

@@ -827,3 +827,178 @@ applies the new pattern file as section 7.3 gives. The ECO adds 22 spare cells
 and changes no supply, so the block's current and IR drop change by those
 gates alone. The ECO's sign-off measures the drop again, and the parent's
 share of section 3.3 follows from that figure.
+
+12 Hand-off package
+===================
+
+12.1 Files
+----------
+
+``make handoff``, run after ``make signoff``, copies the files of each level
+into a folder of its own, ``build/handoff/ttu/`` for the base and
+``build/handoff/ttu_eco/`` for the ECO, with a manifest beside them. It builds
+nothing, and a level with any input missing or empty fails with each such
+file named and gets no folder at all. The files of a level's folder are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 18 30
+
+   * - File
+     - Content
+     - Corner, mode
+     - Use by the parent
+   * - ``ttu.gds``
+     - the final layout merged with the kit's cell layouts
+     - every corner and mode
+     - merged into the chip's layout for DRC, LVS and the masks
+   * - ``ttu.lef``
+     - abstract with pins, supply straps and obstructions
+     - every corner and mode
+     - floorplan, routing around the block and bumps (sections 1 to 4)
+   * - ``ttu.v``
+     - final netlist with scan chains
+     - every corner and mode
+     - chip netlist, and flat timing with the parasitics and constraints
+   * - ``ttu_func_slow.lib``
+     - timing model
+     - SS, func
+     - timing of the chip with the block as one cell (section 8.2)
+   * - ``ttu_func_typical.lib``
+     - timing model
+     - TT, func
+     - as above
+   * - ``ttu_func_fast.lib``
+     - timing model
+     - FF, func
+     - as above
+   * - ``ttu_shift_slow.lib``
+     - timing model
+     - SS, shift
+     - as above
+   * - ``ttu_shift_fast.lib``
+     - timing model
+     - FF, shift
+     - as above
+   * - ``ttu_slow.spef``, ``ttu_typical.spef``, ``ttu_fast.spef``
+     - parasitics of the routed block, the sign-off command's extraction
+       of each corner
+     - SS, TT, FF, both modes
+     - flat timing of the block's netlist inside the chip
+   * - ``ttu_func.sdc``, ``ttu_shift.sdc``
+     - the block's constraints with the reference pins of section 5.2
+     - every corner, func and shift
+     - flat timing with the netlist and parasitics, and the port budgets
+       of sections 5.3 and 5.4
+   * - ``ir_VDD.png``, ``ir_VSS.png``
+     - map of the static drop of each rail at the virus power
+     - TT, func
+     - the parent's share of the IR drop limit (section 3.3)
+   * - ``ir_worst_regions.rst``
+     - the worst regions of each rail, with what lies there
+     - TT, func
+     - as above, and the bump map's check against the hot spots
+   * - ``ttu.patterns``
+     - stuck-at scan patterns with the chains' lengths and order
+     - tester timing of section 7.3, shift
+     - the tester's program (section 7.3)
+   * - ``faults.txt``
+     - fault list with the class and detecting pattern of each fault
+     - shift
+     - diagnosis of failing patterns, and the chip's fault grading
+   * - ``coverage.rpt``
+     - coverage by fault class
+     - shift
+     - the chip's test coverage figures (section 7.3)
+   * - ``signoff.log``
+     - the sign-off command's report, ending in the ``SIGNOFF`` line
+     - every corner, both modes
+     - record of the block's sign-off
+   * - ``signoff_summary.log``
+     - one line for each of the project's own checks and the verdict
+     - every corner, both modes
+     - as above
+   * - ``MANIFEST.txt``
+     - size and SHA-256 of every file, release and tools (section 12.3)
+     -
+     - check of the delivery
+
+The view folder's ``ttu.spef`` is not in the package. It is the flow's own
+extraction, which ``flow/extract.tcl`` makes with the extractor, the kit's
+rules at model index 0 and the cut resistances that the sign-off command
+uses, and the timing models are written from it. The package carries the
+sign-off command's files instead, since sign-off's timing ran on those. The
+kit has one set of extraction rules, so the three corner files of a level
+are equal. On the build of release 1.6 the view's ``ttu.spef`` equals
+``SS.spef`` of the sign-off output apart from its ``*DATE`` line, at both
+levels. ``make handoff`` compares the two files in the same way and fails
+when they differ, because the timing models would then not match the
+parasitics handed over.
+
+12.2 Files of the two levels
+----------------------------
+
+The two folders of release 1.6 were compared by the SHA-256 of every file in
+their manifests, as ``make handoff`` wrote them from the build of that
+release. The results agree with sections 11.1 and 11.2 and are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Files
+     - ``ttu`` against ``ttu_eco``
+   * - ``ttu.lef``
+     - equal
+   * - ``ttu.gds``
+     - differ, in the metal and via layers from M1 up only (section 11.2)
+   * - ``ttu.v``, the five timing models, the three SPEF files
+     - differ
+   * - ``ttu_func.sdc``, ``ttu_shift.sdc``
+     - differ in the reference pins alone, since another register lies
+       nearest the mean clock arrival in the ECO's tree
+   * - ``ttu.patterns``, ``faults.txt``, ``coverage.rpt``
+     - differ, generated again on the ECO's netlist with its 22 spare cells
+       in use
+   * - ``ir_VDD.png``, ``ir_VSS.png``, ``ir_worst_regions.rst``
+     - differ, measured again at the ECO level
+   * - ``signoff.log``, ``signoff_summary.log``
+     - differ, each naming its own level
+
+The build of release 1.6 has no ``summary.log``, so that comparison ran with
+one written from the lines that the release run printed. The GDS was
+compared by checksum alone here. Its layers below M1 are held to the base's
+by ``make eco-check-base-layers``.
+
+12.3 Manifest
+-------------
+
+``MANIFEST.txt`` is plain text in four parts, listed below in order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Part
+     - Lines
+   * - Release
+     - the commit of the checkout that ran ``make handoff``
+       (``git rev-parse HEAD``), and whether that checkout had uncommitted
+       changes
+   * - Sign-off
+     - the last ``SIGNOFF`` line of ``signoff.log`` and the verdict line of
+       ``signoff_summary.log`` (``PASS: N checks`` or ``FAIL: ...``), as
+       written. A level handed over without sign-off carries its ``FAIL``
+       lines. A log without such a line fails the hand-off.
+   * - Tools
+     - each tool of the Tools document, section 1, with its version command
+       and the first line that it printed. A tool that is not installed
+       fails the hand-off, except rumur, on which no file of the package
+       rests, which is written as not on the path.
+   * - Files
+     - one line a file: its name, size in bytes, SHA-256 and the build file
+       that it was copied from
+
+The parent checks a delivery by the size and SHA-256 of each file against
+the manifest.

@@ -11,6 +11,9 @@ cd "$(dirname "$0")/.."
 logs=${1:?log folder missing}
 mkdir -p "$logs"
 
+# Every line printed below is kept as the level's summary for the hand-off.
+exec > >(tee "$logs/summary.log")
+
 checks=0
 failures=""
 signoff_status=""
