@@ -2659,6 +2659,12 @@ On the final layout of run 41, the reach check measured at most 18.98 um
 from a logic cell to the nearest spare of a function, for the AND2 and the
 OR2.
 
+The picture below marks the spare clusters of run 41 in red, each drawn 1 um
+larger than it is, over the macros (green) and the other cells (grey).
+
+.. image:: ../runs/spares.png
+   :width: 480
+
 14.4 Area, leakage and utilization
 ----------------------------------
 
@@ -3338,6 +3344,12 @@ comparison and final reports.
    antenna nets      0
    unrouted nets     0
    LEF abstract equal to the base, build/ttu/views/ttu.lef
+
+The picture below shows the ECO of run 45, with the 22 spares in use in
+yellow and the wires of its 60 nets in blue, each drawn wider than it is.
+
+.. image:: ../runs/eco_spares.png
+   :width: 480
 
 What the ECO changes and what it leaves are listed below.
 

@@ -98,6 +98,12 @@ Each master has 104 instances, and AO22x1 has 208, so the layout holds
        or2            104     18.98       0  spare_c30_or2             _054088_ at 64.67, 4.46
    PASS: every logic cell within 20 um of a spare of each function
 
+The picture below marks the spare clusters in red, each drawn 1 um larger
+than it is, over the macros (green) and the other cells (grey).
+
+.. image:: spares.png
+   :width: 480
+
 Every stage compared the spares with the list that placement wrote. Each
 printed the same line, with its own name:
 
