@@ -411,6 +411,14 @@ named.
        own nets. CI adds the ECO stage, its lock, design and bench checks,
        its early run, equivalence, scan shift, reach and base-layer checks
        and its bad-input cases, about ten minutes. The ECO's full sign-off
-       and pattern proof run in ``make signoff`` (section 15.8).
-     - ``.ci/run`` whole from a clean clone, with its time in the README,
-       in run 47
+       and pattern proof run in ``make signoff`` (section 15.8). CI took 73
+       min 30 s alone with the ECO's steps at 807 s, so three steps moved
+       to ``make signoff`` alone: the traffic test's power (312 s), the
+       proof of every pattern with its injections (158 s, CI keeps the
+       bounded proof) and the GDS base-layer comparison (278 s, CI keeps
+       its case). The pattern generation (1,059 s) runs beside the own
+       checks and the ECO, and the repeats inside ``make measure`` (23 s)
+       were dropped.
+     - ``.ci/run`` whole from a clean clone in run 47 (78 min 30 s, the
+       cores shared), and alone in run 48: 73 min 30 s before the move and
+       42 min 17 s after it, the ECO's steps 550 s

@@ -556,6 +556,16 @@ kept.
      - 0 router, 0 deck
      - as run 41
      - 51,901, 22 spares in use at ``ttu_eco``
+   * - 48
+     - cc14c4c, fcdbcf8
+     - CI alone from clean clones, both levels through the views
+     - not run
+     - not run
+     - not run
+     - 0
+     - 0 router
+     - as run 41
+     - 51,901, 22 spares in use at ``ttu_eco``
 
 2 Readings
 ==========
@@ -611,6 +621,8 @@ Run   Source of the figures
 37    the flow's final report in OpenROAD's timer, one corner a session
 38    the sign-off command as in run 10, on the layout of the last pass
 40    the sign-off command with its release bars, as run 10
+48    CI's gate on the flow's final reports of both levels, without the
+      sign-off command's timing
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
