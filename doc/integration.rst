@@ -930,7 +930,7 @@ rules at model index 0 and the cut resistances that the sign-off command
 uses, and the timing models are written from it. The package carries the
 sign-off command's files instead, since sign-off's timing ran on those. The
 kit has one set of extraction rules, so the three corner files of a level
-are equal. On the build of release 1.6 the view's ``ttu.spef`` equals
+are equal. In the release runs of releases 1.6 and 1.7 the view's ``ttu.spef`` equals
 ``SS.spef`` of the sign-off output apart from its ``*DATE`` line, at both
 levels. ``make handoff`` compares the two files in the same way and fails
 when they differ, because the timing models would then not match the
@@ -939,9 +939,9 @@ parasitics handed over.
 12.2 Files of the two levels
 ----------------------------
 
-The two folders of release 1.6 were compared by the SHA-256 of every file in
-their manifests, as ``make handoff`` wrote them from the build of that
-release. The results agree with sections 11.1 and 11.2 and are listed below.
+The two folders of release 1.7 were compared by the SHA-256 of every file in
+their manifests, as ``make handoff`` wrote them in its release run. The
+results agree with sections 11.1 and 11.2 and are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -966,9 +966,7 @@ release. The results agree with sections 11.1 and 11.2 and are listed below.
    * - ``signoff.log``, ``signoff_summary.log``
      - differ, each naming its own level
 
-The build of release 1.6 has no ``summary.log``, so that comparison ran with
-one written from the lines that the release run printed. The GDS was
-compared by checksum alone here. Its layers below M1 are held to the base's
+The GDS was compared by checksum alone here. Its layers below M1 are held to the base's
 by ``make eco-check-base-layers``.
 
 12.3 Manifest

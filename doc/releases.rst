@@ -59,10 +59,10 @@ runs that made their layouts and stuck-at patterns.
      - runs 41 and 45
      - runs 42 and 46
    * - 1.7
-     - the commit that adds this section
+     - 867d5cf
      - 49
      - runs 41 and 45
-     - runs 42 and 46
+     - runs 42 and 49
 
 1 Release 1.0
 =============
@@ -707,10 +707,16 @@ The weaknesses known at release 1.6 are listed below.
 8 Release 1.7
 =============
 
-Release 1.7 is made from the commit that adds this section, and its release
-run is run 49. It changes no design, layout or pattern, so the figures of
-both levels are those of release 1.6 (runs 41, 42, 45 and 46). The changes
-are listed below.
+Release 1.7 is commit 867d5cf. Its release run, run 49, gave SIGNOFF PASS
+at both levels with every own check passing, in 2 hours 0 minutes 11
+seconds, and ``make handoff`` then wrote both packages. It changes no design
+or layout: the final DEFs and netlists of both levels and the base's pattern
+file equal those of runs 41, 42 and 45. The ECO's pattern file differs from
+run 46's. Run 49 showed that the pattern generator, given the same netlist,
+edit table, seed and thread count, writes either run 46's set or run 49's,
+as its multi-frame SAT phase goes. Run 49's set passed the whole proof and
+is the one handed over. The other figures of both levels are those of
+release 1.6. The changes are listed below.
 
 1. ``make handoff`` writes the hand-off package, one folder a level under
    build/handoff: the GDS, LEF abstract, Liberty models, netlist, SPEF of
@@ -729,8 +735,8 @@ are listed below.
 4. ``make signoff`` keeps the lines that it prints for each level in
    ``summary.log``, which the hand-off package carries.
 
-The CI time moved as listed below. Both times were taken with CI alone on
-the machine, in run 48.
+The figures that moved are listed below. Both CI times were taken with CI
+alone on the machine, in run 48.
 
 .. list-table::
    :header-rows: 1
@@ -742,6 +748,18 @@ the machine, in run 48.
    * - ``.ci/run`` alone
      - 73 min 30 s, 53 steps (commit cc14c4c)
      - 42 min 17 s, 60 steps (commit fcdbcf8)
+   * - ECO patterns
+     - 4,460 (run 46)
+     - 4,455 (run 49)
+   * - ECO test coverage, with the bist class
+     - 97.34%, 98.04% (run 46)
+     - 97.36%, 98.06% (run 49)
+   * - release run, two levels
+     - 2 h 8 min 45 s, CI beside it (run 47)
+     - 2 h 0 min 11 s, alone (run 49)
 
 The weaknesses of release 1.6 stay open, except the CI time, which run 48
-records before and after the change.
+records before and after the change. One is added: the generator's
+multi-frame SAT phase gives one of two ECO pattern sets from the same inputs,
+and what makes a problem's outcome depend on the worker that solves it was
+not found (run 49).

@@ -566,6 +566,16 @@ kept.
      - 0 router
      - as run 41
      - 51,901, 22 spares in use at ``ttu_eco``
+   * - 49
+     - 867d5cf, release 1.7
+     - sign-off of both levels from a clean clone, SIGNOFF PASS twice
+     - +1.5, +1.5
+     - 0
+     - +7.9, +7.8
+     - 0
+     - 0 router, 0 deck
+     - as run 41
+     - 51,901, 22 spares in use at ``ttu_eco``
 
 2 Readings
 ==========
@@ -751,6 +761,16 @@ injection (``make patterns-check``).
      - 4,495 and 4,460
      - equal to the files of runs 42 and 46; every check of both passes
        again
+   * - 49
+     - 867d5cf
+     - runs 41 and 45
+     - base as run 42; ECO 97.36%, 98.06% with the bist class
+     - 4,495 and 4,455
+     - base equal to run 42's file; the ECO's differs from run 46's, the
+       generator giving either set from the same inputs; every pattern
+       passes with SRAM words unknown; every injected fault caught (500
+       detected, 50 chain, 200 test logic, 54 edit table); 40 of 40 bist
+       faults caught; 9 of 9 mutants caught
 
 Runs 30a to 30c ran on uncommitted forms of the generator that commit
 c8451f2 holds in its final form: the fault-model fix of run 30a, and the
