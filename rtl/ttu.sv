@@ -170,6 +170,8 @@ module ttu
   logic [1:0]   head_valid;
   logic [159:0] head_command;
   logic [1:0]   pending_many;
+  logic         bist_accept;
+  logic [1:0]   bist_queue_applied;
 
   ttu_update #(
     .LANES (LANES)
@@ -182,6 +184,9 @@ module ttu
     .error_clear_toggle  (error_clear_toggle),
     .lane_done           (lane_done),
     .lane_error          (lane_error),
+    .bist_accept         (bist_accept),
+    .bist_busy           (bist_busy),
+    .bist_queue_applied  (bist_queue_applied),
     .queue_count         (queue_count),
     .queue_full          (queue_full),
     .queue_empty         (queue_empty),
@@ -215,7 +220,8 @@ module ttu
     .start_toggle       (bist_start_toggle),
     .lanes_empty        (lanes_empty),
     .executors_idle     (executors_idle),
-    .queue_empty        (queue_empty),
+    .queue_applied      (bist_queue_applied),
+    .bist_accept        (bist_accept),
     .bist_request       (bist_request),
     .bist_running       (bist_running),
     .bist_busy          (bist_busy),

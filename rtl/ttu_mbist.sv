@@ -13,8 +13,9 @@ module ttu_mbist
 
   input  logic [1:0]                     lanes_empty,
   input  logic [1:0]                     executors_idle,
-  input  logic                           queue_empty,
+  input  logic [1:0]                     queue_applied,
 
+  output logic                           bist_accept,
   output logic                           bist_request,
   output logic                           bist_running,
   output logic                           bist_busy,
@@ -82,7 +83,7 @@ module ttu_mbist
   logic address_done;
   logic run_done;
 
-  assign drained      = (&lanes_empty) & (&executors_idle) & queue_empty;
+  assign drained      = (&lanes_empty) & (&executors_idle) & (&queue_applied);
   assign descending   = (element == 3'd3) | (element == 3'd4);
   assign two_accesses = (element != 3'd0) & (element != 3'd5);
   assign last_address = descending ? (address == '0) : (address == address_t'(LAST_ADDRESS));
@@ -159,6 +160,7 @@ module ttu_mbist
     end
   end
 
+  assign bist_accept  = (state == STATE_IDLE) & start;
   assign bist_request = (state != STATE_IDLE);
   assign bist_busy    = (state != STATE_IDLE);
   assign bist_running = (state == STATE_RUN) | (state == STATE_FINISH);

@@ -19,6 +19,10 @@ module ttu_update
   input  logic [1:0]                lane_done,
   input  logic [1:0]                lane_error,
 
+  input  logic                      bist_accept,
+  input  logic                      bist_busy,
+  output logic [1:0]                bist_queue_applied,
+
   output logic [3:0]                queue_count,
   output logic                      queue_full,
   output logic                      queue_empty,
@@ -78,12 +82,18 @@ module ttu_update
   // pending counts the entries that a lane has not applied yet. An entry is
   // freed once both lanes have applied it, so the occupancy is the larger
   // count. An absent lane keeps a count of zero.
+  //
+  // before_bist counts the entries that a lane had not applied when a BIST
+  // start was accepted. While the BIST is busy the head is offered only
+  // while that count is above zero, so a command written after the start
+  // waits in the queue until the run ends.
   logic [3:0] pending [2];
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_lane
     if (lane < LANES) begin : g_used
       logic [POINTER_BITS-1:0] head;
       logic [3:0]              count;
+      logic [3:0]              before_bist;
       logic                    done;
 
       assign done = lane_done[lane] & head_valid[lane];
@@ -99,14 +109,25 @@ module ttu_update
         end
       end
 
-      assign pending[lane]      = count;
-      assign head_valid[lane]   = count != '0;
-      assign pending_many[lane] = count > 4'(BUBBLE_PENDING_LIMIT);
+      always_ff @(posedge clk) begin
+        if (reset)
+          before_bist <= '0;
+        else if (bist_accept)
+          before_bist <= count - {3'b000, done};
+        else if (done && before_bist != '0)
+          before_bist <= before_bist - 1'b1;
+      end
+
+      assign pending[lane]            = count;
+      assign head_valid[lane]         = (count != '0) & (~bist_busy | (before_bist != '0));
+      assign pending_many[lane]       = count > 4'(BUBBLE_PENDING_LIMIT);
+      assign bist_queue_applied[lane] = before_bist == '0;
       assign head_command[COMMAND_BITS*lane +: COMMAND_BITS] = entry[head];
     end else begin : g_absent
-      assign pending[lane]      = '0;
-      assign head_valid[lane]   = 1'b0;
-      assign pending_many[lane] = 1'b0;
+      assign pending[lane]            = '0;
+      assign head_valid[lane]         = 1'b0;
+      assign pending_many[lane]       = 1'b0;
+      assign bist_queue_applied[lane] = 1'b1;
       assign head_command[COMMAND_BITS*lane +: COMMAND_BITS] = '0;
     end
   end
