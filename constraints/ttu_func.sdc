@@ -55,6 +55,16 @@ set_input_delay  {*}$port_clock -min 0   $register_inputs
 set_output_delay {*}$port_clock -max 530 $register_outputs
 set_output_delay {*}$port_clock -min 0   $register_outputs
 
+# port_quiet holds the port's handshake outputs at 0 while a port reset that
+# met a core reset lasts. It changes only at a clk edge at which those
+# outputs are 0 on both sides, or while the divider is held, when the next
+# ACLK edge is at least four clk edges away, or while s_axi_aresetn is low,
+# when the master takes no transfer. The setup check to the master's next
+# ACLK edge is dropped; the hold check stays. The power-up test asserts the
+# condition at every change.
+set_false_path -setup -from [get_pins u_clock_reset.port_quiet*/CLK] \
+    -to [get_ports {s_axi_awready s_axi_wready s_axi_arready s_axi_bvalid s_axi_rvalid}]
+
 # test pins, south edge
 set_input_delay  {*}$core_clock -max 530 $test_inputs
 set_input_delay  {*}$core_clock -min 0   $test_inputs

@@ -85,6 +85,7 @@ module ttu
   logic aclk;
   logic core_reset;
   logic port_reset;
+  logic port_quiet;
 
   ttu_clock_reset u_clock_reset (
     .clk           (clk),
@@ -94,7 +95,8 @@ module ttu
     .aclk          (aclk),
     .aclk_out      (aclk_out),
     .core_reset    (core_reset),
-    .port_reset    (port_reset)
+    .port_reset    (port_reset),
+    .port_quiet    (port_quiet)
   );
 
   // Chains are stitched after placement; the RTL only reserves the ports.
@@ -126,6 +128,7 @@ module ttu
   ) u_regs (
     .aclk                (aclk),
     .port_reset          (port_reset),
+    .port_quiet          (port_quiet),
     .core_reset          (core_reset),
     .s_axi_awaddr        (s_axi_awaddr),
     .s_axi_awvalid       (s_axi_awvalid),

@@ -11,7 +11,8 @@ module ttu_clock_reset (
   output logic aclk,
   output logic aclk_out,
   output logic core_reset,
-  output logic port_reset
+  output logic port_reset,
+  output logic port_quiet
 );
 
   // --------------------------------------------------------------------------
@@ -88,8 +89,16 @@ module ttu_clock_reset (
   // and a simulation's, clocked a delta after the divider, its new one.
   // aclk_phase follows the divider on the balanced tree, since the divider's
   // own output is a clock net.
+  //
+  // port_quiet holds the port's handshake outputs and the default action at
+  // their reset values while a port reset that met a core reset lasts. At
+  // power-up the divider can be held from the first clk edge, and the port's
+  // registers then take their reset only at the first ACLK edges after the
+  // restart; port_quiet covers them up to then. In an AXI reset alone it
+  // stays 0.
   logic [2:0] release_shift;
   logic       aclk_phase;
+  logic       port_reset_next;
 
   always_ff @(posedge clk) begin
     if (divider_hold) begin
@@ -99,10 +108,13 @@ module ttu_clock_reset (
     end
   end
 
+  assign port_reset_next = axi_reset | divider_hold | (|release_shift);
+
   always_ff @(posedge clk) begin
     release_shift <= {release_shift[1:0], divider_hold};
     if (aclk_phase | divider_hold) begin
-      port_reset <= axi_reset | divider_hold | (|release_shift);
+      port_reset <= port_reset_next;
+      port_quiet <= port_reset_next & (port_quiet | core_reset);
     end
   end
 

@@ -10,6 +10,7 @@ module ttu_regs
 ) (
   input  logic                    aclk,
   input  logic                    port_reset,
+  input  logic                    port_quiet,
   input  logic                    core_reset,
 
   input  logic [11:0]             s_axi_awaddr,
@@ -71,7 +72,7 @@ module ttu_regs
   localparam logic [1:0] RESPONSE_OKAY   = 2'b00;
   localparam logic [1:0] RESPONSE_SLVERR = 2'b10;
 
-  localparam logic [31:0] IDENTIFICATION = {16'h5454, 8'h01, 8'(LANES)};
+  localparam logic [31:0] IDENTIFICATION = {16'h5454, 8'h03, 8'(LANES)};
 
   // Counters of lane L sit at 0x040 + 0x10 L.
   function automatic register_t decode(input logic [11:0] address);
@@ -118,8 +119,11 @@ module ttu_regs
     end
   end
 
-  assign s_axi_awready = port_active & ~write_address_held & ~s_axi_bvalid;
-  assign s_axi_wready  = port_active & ~write_data_held & ~s_axi_bvalid;
+  logic write_response_valid;
+  logic read_response_valid;
+
+  assign s_axi_awready = port_active & ~write_address_held & ~write_response_valid & ~port_quiet;
+  assign s_axi_wready  = port_active & ~write_data_held & ~write_response_valid & ~port_quiet;
 
   logic write_perform;
 
@@ -187,15 +191,17 @@ module ttu_regs
   // Write response
   always_ff @(posedge aclk) begin
     if (port_reset) begin
-      s_axi_bvalid <= 1'b0;
-      s_axi_bresp  <= RESPONSE_OKAY;
+      write_response_valid <= 1'b0;
+      s_axi_bresp          <= RESPONSE_OKAY;
     end else if (write_perform) begin
-      s_axi_bvalid <= 1'b1;
-      s_axi_bresp  <= write_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+      write_response_valid <= 1'b1;
+      s_axi_bresp          <= write_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
     end else if (s_axi_bready) begin
-      s_axi_bvalid <= 1'b0;
+      write_response_valid <= 1'b0;
     end
   end
+
+  assign s_axi_bvalid = write_response_valid & ~port_quiet;
 
   // ==========================================================================
   // Registers
@@ -204,6 +210,7 @@ module ttu_regs
   logic [31:0] command_action;
   logic [15:0] command_control;
   logic [31:0] default_shadow;
+  logic [ACTION_BITS-1:0] default_value;
   logic        queue_overflow;
 
   always_ff @(posedge aclk) begin
@@ -212,18 +219,20 @@ module ttu_regs
       command_action  <= '0;
       command_control <= '0;
       default_shadow  <= '0;
-      default_action  <= '0;
+      default_value   <= '0;
     end else if (write_accept) begin
       case (write_register)
         REGISTER_CMD_KEY:     command_key     <= write_data;
         REGISTER_CMD_ACTION:  command_action  <= write_data;
         REGISTER_CMD_CONTROL: command_control <= {write_data[22:20], write_data[18:16], write_data[12], write_data[9:8], write_data[6:0]};
         REGISTER_DEFAULT_LO:  default_shadow  <= write_data;
-        REGISTER_DEFAULT_HI:  default_action  <= {write_data[6:0], default_shadow};
+        REGISTER_DEFAULT_HI:  default_value   <= {write_data[6:0], default_shadow};
         default:              ;
       endcase
     end
   end
+
+  assign default_action = default_value & ~{ACTION_BITS{port_quiet}};
 
   // The core takes the command word one clk cycle after the push toggle
   // changes, long before the next write can reach a holding register.
@@ -273,7 +282,7 @@ module ttu_regs
   // ==========================================================================
   // Read channel
   // ==========================================================================
-  assign s_axi_arready = port_active & ~s_axi_rvalid;
+  assign s_axi_arready = port_active & ~read_response_valid & ~port_quiet;
 
   register_t   read_register;
   logic        read_lane;
@@ -307,8 +316,8 @@ module ttu_regs
       REGISTER_BIST_FAIL:  read_value = {12'b0, bist_fail};
       REGISTER_CMD_KEY:    read_value = command_key;
       REGISTER_CMD_ACTION: read_value = command_action;
-      REGISTER_DEFAULT_LO: read_value = default_action[31:0];
-      REGISTER_DEFAULT_HI: read_value = {25'b0, default_action[38:32]};
+      REGISTER_DEFAULT_LO: read_value = default_value[31:0];
+      REGISTER_DEFAULT_HI: read_value = {25'b0, default_value[38:32]};
       REGISTER_LOOKUPS:    read_value = read_lane ? lookups[63:32] : lookups[31:0];
       REGISTER_HITS:       read_value = read_lane ? hits[63:32] : hits[31:0];
       REGISTER_DROPS:      read_value = read_lane ? drops[63:32] : drops[31:0];
@@ -328,16 +337,18 @@ module ttu_regs
   // Read response
   always_ff @(posedge aclk) begin
     if (port_reset) begin
-      s_axi_rvalid <= 1'b0;
-      s_axi_rresp  <= RESPONSE_OKAY;
-      s_axi_rdata  <= '0;
+      read_response_valid <= 1'b0;
+      s_axi_rresp         <= RESPONSE_OKAY;
+      s_axi_rdata         <= '0;
     end else if (s_axi_arvalid && s_axi_arready) begin
-      s_axi_rvalid <= 1'b1;
-      s_axi_rresp  <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
-      s_axi_rdata  <= read_error ? 32'b0 : read_value;
+      read_response_valid <= 1'b1;
+      s_axi_rresp         <= read_error ? RESPONSE_SLVERR : RESPONSE_OKAY;
+      s_axi_rdata         <= read_error ? 32'b0 : read_value;
     end else if (s_axi_rready) begin
-      s_axi_rvalid <= 1'b0;
+      read_response_valid <= 1'b0;
     end
   end
+
+  assign s_axi_rvalid = read_response_valid & ~port_quiet;
 
 endmodule

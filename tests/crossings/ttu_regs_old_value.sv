@@ -14,6 +14,7 @@ module ttu_regs
 ) (
   input  logic                    aclk,
   input  logic                    port_reset,
+  input  logic                    port_quiet,
   input  logic                    core_reset,
 
   input  logic [11:0]             s_axi_awaddr,
@@ -101,6 +102,7 @@ module ttu_regs
   ) u_core (
     .aclk                (aclk),
     .port_reset          (port_reset_taken),
+    .port_quiet          (port_quiet),
     .core_reset          (core_reset_taken),
     .s_axi_awaddr        (s_axi_awaddr),
     .s_axi_awvalid       (s_axi_awvalid),
