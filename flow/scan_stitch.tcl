@@ -246,6 +246,19 @@ foreach chain $ports position [lsort -integer [dict keys $heads]] {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
+# Each scan output is the chain's tail AND test_mode, so the outputs stay at
+# 0 in functional operation, as the RTL's scan_out does. The gate goes in on
+# the first stitch, beside the output's port buffer, and the later stitch
+# moves only its chain input.
+set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set test_mode   [[$block findBTerm test_mode] getNet]
+foreach iterm [$test_mode getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isInputSignal] && [string match BUF* $master]} {
+        set test_mode [[[$iterm getInst] findITerm Y] getNet]
+    }
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
     set order [concat [dict get $heads $chain] [dict get $strips $chain] [dict get $tails $chain]]
 
@@ -268,18 +281,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         incr link
     }
 
-    # The scan output's port buffer moves from the tie cell to the chain.
-    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set buffer   ""
-    foreach iterm [$port_net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set buffer [$iterm getInst]
+    # The scan output's port buffer moves from the tie cell to the gate.
+    set gate [$block findInst "scan_out_gate_$chain"]
+    if {$gate eq "NULL"} {
+        set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set buffer   ""
+        foreach iterm [$port_net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set buffer [$iterm getInst]
+            }
         }
+        if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
+            error "scan_stitch: scan_out\[$chain\] has no port buffer"
+        }
+        set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$chain"]
+        set box  [$buffer getBBox]
+        $gate setLocation [$box xMin] [$box yMin]
+        $gate setPlacementStatus PLACED
+        [$gate findITerm B] connect $test_mode
+        set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+        [$gate findITerm Y] connect $gated
+        [$buffer findITerm A] connect $gated
     }
-    if {$buffer eq "" || ![string match BUF* [[$buffer getMaster] getName]]} {
-        error "scan_stitch: scan_out\[$chain\] has no port buffer"
-    }
-    [$buffer findITerm A] connect $net
+    [$gate findITerm A] connect $net
 
     puts [format "scan_stitch: chain %2d, %5d flip-flops" $chain [llength $order]]
 }
