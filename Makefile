@@ -6,7 +6,6 @@
 include tools/tools.mk
 include flow/flow.mk
 include flow/stages.mk
-include flow/metal_eco.mk
 include tools/equivalence.mk
 -include model/model.mk
 
@@ -91,13 +90,6 @@ check-clock-slew:
 
 check-spare-reach:
 	python3 scripts/check_spare_reach.py $(SPARE_DEF)
-
-# An ECO's layout against its base: no layer below M1 may change.
-.PHONY: check-base-layers
-
-check-base-layers:
-	$(PYTHON_EXE) scripts/compare_gds.py --base $(ECO_BASE)/final.gds --eco $(RESULTS_DIR)/final.gds \
-	    --report $(REPORTS_DIR)/base_layers.rpt
 
 # ----------------------------------------------------------------------------
 # Power by cell group
@@ -240,11 +232,11 @@ bist-faults: patterns
 # ----------------------------------------------------------------------------
 # Sign-off and landing checks
 # ----------------------------------------------------------------------------
-# SIGNOFF_BUILD lists the stages built before the checks: the base and its
-# ECO. Every check of each level runs even after a failure, with its log in
-# SIGNOFF_LOGS, and the run fails at the end naming each failed check. A
-# release run takes SIGNOFF_FLAGS=--release.
-SIGNOFF_BUILD   := eco
+# SIGNOFF_BUILD lists the stages built before the checks. Every check runs
+# even after a failure, with its log in SIGNOFF_LOGS, and the run fails at
+# the end naming each failed check. A release run takes
+# SIGNOFF_FLAGS=--release.
+SIGNOFF_BUILD   := views
 SIGNOFF_CORES   ?= 10
 SIGNOFF_CONFIG  ?= signoff/ttu.toml
 SIGNOFF_OUT     ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
@@ -253,7 +245,7 @@ SIGNOFF_COMMAND ?= signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_F
 SIGNOFF_LOGS    ?= $(REPORTS_DIR)/signoff
 ALL_CHECKS       = SCAN_NETLIST=$(RESULTS_DIR)/final.v scripts/signoff_all.sh $(SIGNOFF_LOGS)
 
-.PHONY: ci signoff signoff-level measure run-case
+.PHONY: ci signoff measure run-case
 
 ci:
 	scripts/ci.sh
@@ -265,37 +257,21 @@ measure:
 	@$(ALL_CHECKS)
 
 signoff: $(SIGNOFF_BUILD)
-	@status=0; \
-	echo "=== level ttu"; \
-	SIGNOFF_COMMAND="$(SIGNOFF_COMMAND)" $(ALL_CHECKS) || status=1; \
-	echo "=== level ttu_eco"; \
-	$(ECO_MAKE) signoff-level SIGNOFF_CONFIG=signoff/ttu_eco.toml || status=1; \
-	exit $$status
-
-signoff-level:
 	@SIGNOFF_COMMAND="$(SIGNOFF_COMMAND)" $(ALL_CHECKS)
 
 # ----------------------------------------------------------------------------
 # Hand-off package
 # ----------------------------------------------------------------------------
-# Each level's views, sign-off parasitics, IR maps, patterns and sign-off
-# logs are copied into HANDOFF_DIR with a manifest. Nothing is built, so the
-# target runs after make signoff, and fails naming each missing input.
+# The views, sign-off parasitics, IR maps, patterns and sign-off logs are
+# copied into HANDOFF_DIR with a manifest. Nothing is built, so the target
+# runs after make signoff, and fails naming each missing input.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_RUN  = python3 scripts/handoff.py --level $(notdir $(RESULTS_DIR)) --results $(RESULTS_DIR) \
                  --signoff $(SIGNOFF_OUT) --out $(HANDOFF_DIR)/$(notdir $(RESULTS_DIR)) --versions '$(TOOL_VERSIONS)'
 
-.PHONY: handoff handoff-level
+.PHONY: handoff
 
 handoff:
-	@status=0; \
-	echo "=== level ttu"; \
-	$(HANDOFF_RUN) || status=1; \
-	echo "=== level ttu_eco"; \
-	$(ECO_MAKE) handoff-level SIGNOFF_CONFIG=signoff/ttu_eco.toml || status=1; \
-	exit $$status
-
-handoff-level:
 	@$(HANDOFF_RUN)
 
 # ----------------------------------------------------------------------------

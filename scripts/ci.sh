@@ -100,29 +100,22 @@ step floorplan  make -s check-floorplan
 step spare_reach make check-spare-reach
 
 # ----------------------------------------------------------------------------
-# Metal-only ECO on the base layout
-# ----------------------------------------------------------------------------
-# The GDS comparison of the base layers runs in make signoff; its bad-input
-# case runs below.
-step eco       make eco
-step eco_gate  env RESULTS_DIR=build/ttu_eco FLOW_SUMMARY=build/ttu_eco/reports/10_final_summary.rpt \
-                 scripts/check_flow.sh
-step eco_function signoff run signoff/ttu_eco.toml --only lock,design,bench -j 8 \
-                 --out build/signoff/ci_eco_function
-step eco_early signoff run signoff/ttu_eco.toml --early build/ttu_eco/final.def \
-                 --out build/signoff/ci_eco_early
-step eco_equivalence make eco-equivalence
-step eco_scan_shift make eco-scan-shift SCAN_NETLIST=build/ttu_eco/final.v
-step eco_spare_reach make eco-check-spare-reach
-
-# ----------------------------------------------------------------------------
 # Own checks on bad inputs
 # ----------------------------------------------------------------------------
-# Many cases read the base's fault list and patterns.
+# Many cases read the fault list and patterns. The cases of release 1.6's
+# metal-only ECO need its base layout, which the current layout replaces;
+# they run with its scripts at commit 704c158.
 finish patterns
 
+eco_cases="atpg_eco_netlist atpg_eco_table eco_bench_base eco_compare_changed eco_equivalence_base
+           gds_base_changed sdc_eco_gate"
 for case in tests/cases/*/run.sh; do
-  step "case_$(basename $(dirname $case))" make -s run-case CASE=$case
+  name=$(basename $(dirname $case))
+  if [[ " $(echo $eco_cases) " == *" $name "* ]]; then
+    echo "=== case_$name: not run, a case of the release 1.6 ECO"
+    continue
+  fi
+  step "case_$name" make -s run-case CASE=$case
 done
 
 # ----------------------------------------------------------------------------

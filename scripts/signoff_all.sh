@@ -17,6 +17,7 @@ exec > >(tee "$logs/summary.log")
 checks=0
 failures=""
 signoff_status=""
+level=$(basename "${RESULTS_DIR:-ttu}")
 
 # ----------------------------------------------------------------------------
 # One check
@@ -54,12 +55,19 @@ check() {
     signoff_status=$status
   elif [ $code -ne 0 ]; then
     status=FAIL
+  elif grep -qE '^[A-Z ]+ OPEN' "$log"; then
+    status=OPEN
   fi
 
+  # An own check's row in signoff/pending has the key LEVEL/CHECK[/ITEM],
+  # since the sign-off command refuses a key LEVEL:CHECK that names none of
+  # its own checks. A check that reads the list itself ends OPEN when each
+  # of its misses is listed there, and names the list in its log either way.
   if [ "$status" != PASS ] && [ "$status" != PARTIAL ]; then
     failures="$failures $name"
     note=$(reason "$log")
-    if grep -qE "^$name[[:space:]]" signoff/pending 2>/dev/null; then
+    if ! grep -q 'signoff/pending' "$log" &&
+       grep -qE "^$level/$name(/[^[:space:]]+)?[[:space:]]" signoff/pending 2>/dev/null; then
       note="$note (listed in signoff/pending)"
     fi
   fi
@@ -81,9 +89,6 @@ fi
 # ----------------------------------------------------------------------------
 # Own scripts
 # ----------------------------------------------------------------------------
-# The ECO's RTL differs from the base's in the identification constant, so
-# the RTL checks run at the base level alone; the ECO level adds its own
-# comparison with the base.
 if [ -n "${SIGNOFF_COMMAND:-}" ]; then
   check ir_maps     make -s ir-maps
 fi
@@ -93,18 +98,9 @@ check vt            make -s check-vt
 check slew_func     make -s check-clock-slew MODE=func
 check slew_shift    make -s check-clock-slew MODE=shift
 check scan_shift    make -s scan-shift
-if [ -z "${ECO_EDITS:-}" ]; then
-  check reset       make -s reset-check
-  check crossing    make -s crossing-order
-else
-  echo "reset and crossing: not run at the ECO level, whose RTL changes only the identification constant"
-  check base_layers make -s check-base-layers
-fi
-if [ -z "${ECO_EDITS:-}" ]; then
-  check floorplan   make -s check-floorplan
-else
-  echo "floorplan: not run at the ECO level, whose placement is the base's (frozen base layers)"
-fi
+check reset         make -s reset-check
+check crossing      make -s crossing-order
+check floorplan     make -s check-floorplan
 check spare_reach   make -s check-spare-reach
 check power_typ     make -s power-typical
 check patterns      make -s patterns-check
