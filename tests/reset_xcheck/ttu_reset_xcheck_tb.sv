@@ -10,7 +10,6 @@ module ttu_reset_xcheck_tb;
 
   localparam real PERIOD_NS      = 0.6667;
   localparam int  RESET_CYCLES   = 16;
-  localparam int  PORT_CYCLES    = 16;
   localparam int  CHECK_CYCLES   = 400;
   localparam int  CONTROLS       = 16;
 
@@ -125,6 +124,11 @@ module ttu_reset_xcheck_tb;
     "aclk_out"
   };
 
+  // Outputs as each clk edge samples them
+  clocking sample @(posedge clk);
+    input control;
+  endclocking
+
   int unknown    = 0;
   int aclk_edges = 0;
 
@@ -134,13 +138,12 @@ module ttu_reset_xcheck_tb;
     repeat (RESET_CYCLES) @(negedge clk);
     rst_n         = 1'b1;
     s_axi_aresetn = 1'b1;
-    repeat (PORT_CYCLES) @(negedge clk);
 
-    repeat (CHECK_CYCLES) begin
-      @(negedge clk);
+    for (int edge_count = 1; edge_count <= CHECK_CYCLES; edge_count++) begin
+      @(sample);
       for (int i = 0; i < CONTROLS; i++) begin
-        if ($isunknown(control[CONTROLS - 1 - i])) begin
-          if (unknown < 20) $display("unknown %s at %0t", NAMES[i], $time);
+        if ($isunknown(sample.control[CONTROLS - 1 - i])) begin
+          if (unknown < 20) $display("unknown %s at clk edge %0d after both resets", NAMES[i], edge_count);
           unknown++;
         end
       end
