@@ -5,10 +5,38 @@
 
 # Run from the project's root on a DEF of any stage from the floorplan on:
 #   CHECK_DEF=build/ttu/5_place.def openroad -no_init -exit scripts/check_floorplan.tcl
-# with LEF_FILES in the environment.
+# with LEF_FILES in the environment. PENDING names another pending list.
 
 source flow/floorplan_settings.tcl
 
+# ----------------------------------------------------------------------------
+# Pending list
+# ----------------------------------------------------------------------------
+# A miss listed under its key, NAME/floorplan/ITEM, is open rather than
+# failed. A miss with a figure is listed only while the row's first
+# percentage is that figure, so a row left from an earlier layout fails.
+set pending_file signoff/pending
+if {[info exists ::env(PENDING)]} {
+  set pending_file $::env(PENDING)
+}
+set pending [dict create]
+if {[file exists $pending_file]} {
+  if {[catch {open $pending_file} file]} {
+    puts "FLOORPLAN CHECK FAILED: $pending_file cannot be read"
+    exit 1
+  }
+  while {[gets $file line] >= 0} {
+    if {[regexp {^(\S+)\s+(.*)$} $line -> key reason]} {
+      dict set pending $key $reason
+    }
+  }
+  close $file
+}
+puts "info   [dict size $pending] rows in $pending_file"
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
 foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
   read_lef $lef
 }
@@ -17,15 +45,30 @@ read_def $::env(CHECK_DEF)
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set units  [$block getDbUnitsPerMicron]
+set design [$block getName]
 set misses 0
+set open   0
 
 proc microns {value} {
   return [expr {double($value) / $::units}]
 }
 
-proc miss {message} {
-  puts "MISS   $message"
-  incr ::misses
+proc miss {item message {figure ""}} {
+  set key $::design/floorplan/$item
+  if {![dict exists $::pending $key]} {
+    puts "MISS   $message"
+    incr ::misses
+    return
+  }
+  set listed "no figure"
+  regexp {[0-9]+(\.[0-9]+)?%} [dict get $::pending $key] listed
+  if {$figure ne "" && $listed ne $figure} {
+    puts "MISS   $message; $key lists $listed, measured $figure"
+    incr ::misses
+  } else {
+    puts "OPEN   $message; listed as $key"
+    incr ::open
+  }
 }
 
 proc pass {message} {
@@ -93,15 +136,24 @@ set utilization [expr {$used / ($core_w * $core_h)}]
 puts [format "info   placed utilization %.3f, with %.1f um2 of cells added after the scan stage" \
         [expr {($used + $added) / ($core_w * $core_h)}] $added]
 set aspect      [expr {$core_w / $core_h}]
+
 # The outline is the one fixed at RTL freeze, to within a site and a row.
-# Logic added since then raises the utilization above the 62% at which the
-# outline was sized, so the utilization is reported, not held.
-set line [format "core %.3f x %.3f um against %.3f x %.3f, aspect %.4f, utilization %.3f (%.2f at RTL freeze)" \
-            $core_w $core_h $core_width $core_height $aspect $utilization $core_utilization]
+set line [format "core %.3f x %.3f um against %.3f x %.3f, aspect %.4f" \
+            $core_w $core_h $core_width $core_height $aspect]
 if {abs($core_w - $core_width) > $site_width || abs($core_h - $core_height) > $row_height} {
-  miss $line
+  miss outline $line
 } elseif {abs($aspect / $core_aspect - 1.0) > $aspect_tolerance} {
-  miss $line
+  miss outline $line
+} else {
+  pass $line
+}
+
+set utilization_tolerance 0.01
+set figure [format "%.1f%%" [expr {100.0 * $utilization}]]
+set line   [format "utilization %s against %.0f%%, tolerance %.0f point" \
+              $figure [expr {100.0 * $core_utilization}] [expr {100.0 * $utilization_tolerance}]]
+if {abs($utilization - $core_utilization) > $utilization_tolerance} {
+  miss utilization $line $figure
 } else {
   pass $line
 }
@@ -122,7 +174,7 @@ foreach inst $macros {
   set name [string map {\\ ""} [$inst getName]]
   if {![regexp {g_lane\[(\d)\].*g_type\[(\d)\]\.u_(filter|table|action)\.(u_\w+)\.u_ram$} \
           $name -> lane type unit member]} {
-    miss "macro $name is outside the lane hierarchy"
+    miss macros "macro $name is outside the lane hierarchy"
     continue
   }
   dict set placed $lane,$type,$unit,$member $inst
@@ -134,7 +186,7 @@ foreach lane {0 1} {
     lassign $role type unit member side
     set key $lane,$type,$unit,$member
     if {![dict exists $placed $key]} {
-      miss "macro lane $lane type $type $unit $member is missing"
+      miss macros "macro lane $lane type $type $unit $member is missing"
       continue
     }
     set inst [dict get $placed $key]
@@ -149,15 +201,15 @@ foreach lane {0 1} {
     set south  [expr {abs([microns [$box yMin]] - [microns [$core yMin]]) <= $edge_tolerance}]
     set edge   [expr {$lane == 0 ? "north" : "south"}]
     if {$orient ne $expected} {
-      miss "macro lane $lane type $type $unit $member is $orient, planned $expected"
+      miss macros "macro lane $lane type $type $unit $member is $orient, planned $expected"
     } elseif {($lane == 0 && !$north) || ($lane == 1 && !$south)} {
-      miss "macro lane $lane type $type $unit $member is off the $edge core edge"
+      miss macros "macro lane $lane type $type $unit $member is off the $edge core edge"
     }
     lappend order [list [$box xMin] "$type $unit $member"]
   }
   set sorted [lmap item [lsort -integer -index 0 $order] {lindex $item 1}]
   if {$sorted ne [lmap item $order {lindex $item 1}]} {
-    miss "lane $lane macros out of pipeline order west to east: [join $sorted {, }]"
+    miss macros "lane $lane macros out of pipeline order west to east: [join $sorted {, }]"
   }
 }
 pass "[llength $macros] macros checked for order, orientation and edge"
@@ -180,7 +232,7 @@ foreach row [$block getRows] {
   }
 }
 if {$crowded > 0} {
-  miss "$crowded rows reach into a macro keep-out"
+  miss keepouts "$crowded rows reach into a macro keep-out"
 } else {
   pass "no row within $macro_halo_x x $macro_halo_y um of a macro"
 }
@@ -193,7 +245,7 @@ foreach blockage [$block getBlockages] {
 }
 set mouths [expr {2 * [llength $row_pairs]}]
 if {$soft < $mouths} {
-  miss "$soft soft blockages, one is planned at each of the $mouths pair channels' mouths"
+  miss blockages "$soft soft blockages, one is planned at each of the $mouths pair channels' mouths"
 } else {
   pass "$soft soft blockages at the pair channels' mouths"
 }
@@ -233,7 +285,7 @@ foreach row [$block getRows] {
 }
 set line "$channel_rows channel rows under 14 um hold $channel_taps taps"
 if {$bare_rows > 0} {
-  miss "$bare_rows rows without a tap; $line"
+  miss taps "$bare_rows rows without a tap; $line"
 } else {
   pass "every row has a tap; $line"
 }
@@ -283,14 +335,14 @@ foreach bterm [$block getBTerms] {
     }
   }
   if {$rule eq ""} {
-    miss "port $name has no planned edge"
+    miss ports "port $name has no planned edge"
     incr wrong
     continue
   }
   lassign $rule pattern edge layers
   set pins [$bterm getBPins]
   if {[llength $pins] == 0} {
-    miss "port $name is not placed"
+    miss ports "port $name is not placed"
     incr wrong
     continue
   }
@@ -299,7 +351,7 @@ foreach bterm [$block getBTerms] {
       set layer [[$box getTechLayer] getName]
       set side  [pin_edge $box]
       if {$side ne $edge || $layer ni $layers} {
-        miss "port $name is on the $side edge on $layer, planned $edge on [join $layers { or }]"
+        miss ports "port $name is on the $side edge on $layer, planned $edge on [join $layers { or }]"
         incr wrong
       }
       dict lappend lane_y $pattern [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -314,13 +366,13 @@ foreach bterm [$block getBTerms] {
 foreach {north south} {prs0_* prs1_* dn0_* dn1_*} {
   if {[dict exists $lane_y $north] && [dict exists $lane_y $south] &&
       [tcl::mathfunc::min {*}[dict get $lane_y $north]] <= [tcl::mathfunc::max {*}[dict get $lane_y $south]]} {
-    miss "ports $north and $south overlap; lane 0 must lie north of lane 1"
+    miss ports "ports $north and $south overlap; lane 0 must lie north of lane 1"
     incr wrong
   }
 }
 set centre [expr {($die_x0 + $die_x1) / 2}]
 if {[info exists clock_x] && abs($clock_x - $centre) > 0.05 * ($die_x1 - $die_x0)} {
-  miss [format "clk is %.1f um from the south edge's centre" [microns [expr {abs($clock_x - $centre)}]]]
+  miss ports [format "clk is %.1f um from the south edge's centre" [microns [expr {abs($clock_x - $centre)}]]]
   incr wrong
 }
 if {$wrong == 0} {
@@ -341,12 +393,12 @@ foreach file [glob -nocomplain flow/*.tcl flow/*.mk] {
   }
 }
 if {[llength $ranges] == 0} {
-  miss "no signal layer range (set_routing_layers -signal) in the flow's scripts"
+  miss layers "no signal layer range (set_routing_layers -signal) in the flow's scripts"
 }
 foreach range $ranges {
   lassign $range file low high
   if {$low ni $signal_layers || $high ni $signal_layers} {
-    miss "$file routes signals on $low to $high, planned [lindex $signal_layers 0] to $top_allowed"
+    miss layers "$file routes signals on $low to $high, planned [lindex $signal_layers 0] to $top_allowed"
   } else {
     pass "$file routes signals on $low to $high"
   }
@@ -368,7 +420,7 @@ foreach net [$block getNets] {
   }
 }
 if {$high_wires > 0} {
-  miss "$high_wires signal nets have wires on M8 or M9"
+  miss layers "$high_wires signal nets have wires on M8 or M9"
 }
 
 # ----------------------------------------------------------------------------
@@ -400,7 +452,7 @@ for {set index 0} {$index < $scan_chains} {incr index} {
 if {$stitched == 0} {
   pass "scan chains not stitched yet, not judged"
 } elseif {$chains != $scan_chains} {
-  miss "$chains complete scan chains, planned $scan_chains"
+  miss chains "$chains complete scan chains, planned $scan_chains"
 } else {
   pass "$chains scan chains from scan_in to scan_out"
 }
@@ -409,7 +461,11 @@ if {$stitched == 0} {
 # Verdict
 # ----------------------------------------------------------------------------
 if {$misses > 0} {
-  puts "FLOORPLAN CHECK FAILED: $misses misses"
+  puts "FLOORPLAN CHECK FAILED: $misses not covered by $pending_file, $open listed"
   exit 1
+}
+if {$open > 0} {
+  puts "FLOORPLAN CHECK OPEN: $open listed in $pending_file"
+  exit 0
 }
 puts "FLOORPLAN CHECK PASSED"

@@ -3,7 +3,7 @@
 # Floorplan with one macro turned and one port moved
 # ============================================================================
 
-foreach lef $::env(LEF_FILES) {
+foreach lef [concat $::env(LEF_FILES) $::env(SLVT_LEF_FILES) $::env(RVT_LEF_FILES)] {
   read_lef $lef
 }
 read_def $::env(GOOD_DEF)
