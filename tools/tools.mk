@@ -24,7 +24,9 @@ PNR_RUN         = $(PNR) -no_init -no_splash -threads $(THREADS) -exit
 SIM            := poppy
 SIMULATOR      := $(SIM) sim
 GATE_SIMULATOR := $(SIM) sim -nospecify -f {files} --top {top} --seed {seed}
-export SIMULATOR GATE_SIMULATOR
+# Two-state start of {module}: {start} is random:N for drawn values or 1
+START_SIMULATOR := $(SIM) sim --two-state={start} --two-state-module {module}
+export SIMULATOR GATE_SIMULATOR START_SIMULATOR
 EQUIVALENCE    := eqcheck
 
 # ----------------------------------------------------------------------------
