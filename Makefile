@@ -53,10 +53,15 @@ ir-maps:
 # ----------------------------------------------------------------------------
 SCAN_NETLIST ?= $(lastword $(wildcard $(RESULTS_DIR)/5_place.v $(RESULTS_DIR)/final.v))
 
-.PHONY: reset-check crossing-order scan-shift
+.PHONY: reset-check power-up crossing-order scan-shift
 
 reset-check:
 	tests/reset_xcheck/run.sh 1
+
+# Register port power-up from random two-state start states, in each order
+# of releasing the resets, with the check of port_quiet's timing exception
+power-up:
+	tests/power_up/run.sh
 
 # Every bench run with the register port taking clk-domain inputs a delta
 # after ACLK, as in simulation, and before it, as in the hardware.

@@ -343,4 +343,27 @@ package ttu_model;
 
   endclass
 
+  // --------------------------------------------------------------------------
+  // Memory BIST
+  // --------------------------------------------------------------------------
+  typedef ttu_reference image_list_t [$];
+
+  // Images after a BIST run. The commands queued before the start request
+  // are applied in the drain and then erased, because the March test leaves
+  // every macro at 0. Commands written after the start wait for the run's
+  // end and are applied to the empty tables in their order.
+  function automatic image_list_t bist_images(command_t later [$], output bit error);
+    image_list_t  images;
+    ttu_reference image;
+    image = new();
+    error = 1'b0;
+    images.push_back(image);
+    foreach (later[i]) begin
+      image = images[images.size() - 1].copy();
+      if (image.apply(later[i])) error = 1'b1;
+      images.push_back(image);
+    end
+    return images;
+  endfunction
+
 endpackage

@@ -96,6 +96,7 @@ step slew_func  make -s check-clock-slew MODE=func
 step slew_shift make -s check-clock-slew MODE=shift
 step scan_shift make -s scan-shift
 step reset      make -s reset-check
+step power_up   make -s power-up
 step floorplan  make -s check-floorplan
 step spare_reach make check-spare-reach
 

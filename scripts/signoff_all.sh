@@ -99,6 +99,7 @@ check slew_func     make -s check-clock-slew MODE=func
 check slew_shift    make -s check-clock-slew MODE=shift
 check scan_shift    make -s scan-shift
 check reset         make -s reset-check
+check power_up      make -s power-up
 check crossing      make -s crossing-order
 check floorplan     make -s check-floorplan
 check spare_reach   make -s check-spare-reach

@@ -173,9 +173,14 @@ module ttu_tb;
   longint watchdog      = 200000;
   string  test_name     = "";
 
+  // Errors counted without a message (expect_waiting) do not use up the
+  // messages
+  int     printed       = 0;
+
   function automatic void fail(string text);
     errors++;
-    if (errors <= 30) $display("ERROR cycle %0d: %s", cycle, text);
+    printed++;
+    if (printed <= 30) $display("ERROR cycle %0d: %s", cycle, text);
   endfunction
 
   function automatic void report_case(string name, int errors_before);
@@ -243,6 +248,29 @@ module ttu_tb;
     for (int lane = 0; lane < 2; lane++) begin
       if (floor[lane] < retired) floor[lane] = retired;
     end
+  endfunction
+
+  // BIST: commands pushed after the start request follow the run
+  longint bist_mark        = 0;
+  bit     bist_error       = 1'b0;
+  bit     waiting_reported = 1'b0;
+
+  function automatic void model_bist_start();
+    bist_mark        = retired + pending.size();
+    bist_error       = error_expected;
+    waiting_reported = 1'b0;
+  endfunction
+
+  // Called once the run has taken the macros and before it ends
+  function automatic void model_bist_run();
+    command_t later [$];
+    bit       error;
+    model_retire(bist_mark);
+    later = pending;
+    images = bist_images(later, error);
+    error_expected = bist_error | error;
+    for (int lane = 0; lane < 2; lane++) floor[lane] = retired;
+    if (retire_target < retired) retire_target = retired;
   endfunction
 
   function automatic void apply_marks();
@@ -915,6 +943,7 @@ module ttu_tb;
   int     first_write_edge = 0;
   longint core_low_edges   = 0;
   longint core_high_edges  = 0;
+  longint axi_low_edges    = 0;
   longint axi_high_edges   = 0;
   longint test_mode_edges  = 0;
   logic   aclk_last        = 1'b0;
@@ -925,31 +954,36 @@ module ttu_tb;
 
   // Fall: the port's outputs are 0 from the second ACLK edge, or from the
   // third where ACLK rises at the first clk edge. ACLK rises three times
-  // and then stops low.
-  bit axi_fall_seen = 1'b0;
-
+  // and then stops low. Where the core is already in reset, or both resets
+  // fall together, ACLK stops the same way, but the outputs are 0 from clk
+  // edge 4, one ACLK edge earlier (Interface, section 9.3). A core reset
+  // that begins later in the AXI reset ends the check of the outputs.
   task automatic track_axi_fall();
     logic [PORT_OUTPUTS-1:0] at_fall;
     logic [PORT_OUTPUTS-1:0] previous;
     logic [PORT_OUTPUTS-1:0] now;
     logic                    aclk_before;
     bit                      idle;
+    bit                      core_down;
+    bit                      outputs_checked;
     int                      rises;
     int                      phase;
     int                      expected;
     int                      stop;
 
-    axi_fall_seen = 1'b1;
-    idle          = port_idle;
-    at_fall       = port_outputs();
-    previous      = at_fall;
-    aclk_before   = aclk_out;
-    rises         = 0;
-    phase         = 0;
-    expected      = 2;
-    stop          = 0;
+    idle            = port_idle;
+    core_down       = (rst_n !== 1'b1);
+    outputs_checked = 1'b1;
+    at_fall         = port_outputs();
+    previous        = at_fall;
+    aclk_before     = aclk_out;
+    rises           = 0;
+    phase           = 0;
+    expected        = 2;
+    stop            = 0;
     for (int clock_edge = 1; s_axi_aresetn === 1'b0; clock_edge++) begin
       @(negedge clk);
+      if (!core_down && rst_n !== 1'b1) outputs_checked = 1'b0;
       if (aclk_out === 1'b1 && aclk_before === 1'b0) begin
         rises++;
         if (rises == 1) phase = (clock_edge == 1);
@@ -959,43 +993,63 @@ module ttu_tb;
       if (aclk_out !== 1'b0 && clock_edge > 7) fail($sformatf("ACLK at %b %0d clk edges into the AXI reset", aclk_out, clock_edge));
       aclk_before = aclk_out;
       now = port_outputs();
-      for (int i = 0; i < PORT_OUTPUTS; i++) begin
-        if (rises >= expected && now[i] !== 1'b0) begin
-          fail($sformatf("%s at %b after ACLK edge %0d of the AXI reset", PORT_OUTPUT_NAME[i], now[i], rises));
+      if (core_down) begin
+        if (clock_edge >= 4 && now !== '0) begin
+          fail($sformatf("port outputs %b %0d clk edges into an AXI reset that met a core reset", now, clock_edge));
         end
-        if (idle && rises < expected && now[i] !== at_fall[i]) begin
-          fail($sformatf("%s changed after ACLK edge %0d of the AXI reset, expected at edge %0d", PORT_OUTPUT_NAME[i], rises, expected));
+        if (idle && clock_edge < 3 && now !== at_fall) begin
+          fail($sformatf("port outputs %b changed at clk edge %0d of an AXI reset that met a core reset", now, clock_edge));
         end
-        if (rises == expected && previous[i] === 1'b1 && now[i] === 1'b0) port_fall_edge[phase][i] = rises;
+      end
+      else if (outputs_checked) begin
+        for (int i = 0; i < PORT_OUTPUTS; i++) begin
+          if (rises >= expected && now[i] !== 1'b0) begin
+            fail($sformatf("%s at %b after ACLK edge %0d of the AXI reset", PORT_OUTPUT_NAME[i], now[i], rises));
+          end
+          if (idle && rises < expected && now[i] !== at_fall[i]) begin
+            fail($sformatf("%s changed after ACLK edge %0d of the AXI reset, expected at edge %0d", PORT_OUTPUT_NAME[i], rises, expected));
+          end
+          if (rises == expected && previous[i] === 1'b1 && now[i] === 1'b0) port_fall_edge[phase][i] = rises;
+        end
       end
       previous = now;
       if (clock_edge == 10) begin
         if (rises != 3) fail($sformatf("ACLK rose %0d times in the AXI reset, expected 3", rises));
         if (stop != 7 - phase) fail($sformatf("ACLK stopped at clk edge %0d of the AXI reset, expected %0d", stop, 7 - phase));
-        aclk_fall_rises[phase] = rises;
-        aclk_stop_edge[phase]  = stop;
+        if (!core_down) begin
+          aclk_fall_rises[phase] = rises;
+          aclk_stop_edge[phase]  = stop;
+        end
       end
     end
   endtask
 
-  // Rise: ACLK restarts at the fourth clk edge, the port is in reset at the
-  // first two ACLK edges and its ready outputs rise at the third. At
-  // power-up the port is unknown until the first ACLK edge.
+  // Rise: ACLK is low until the fourth clk edge, at which it restarts,
+  // whatever rst_n does, and at power-up in every order of release. The
+  // port is in reset at the first two ACLK edges after the restart, and its
+  // outputs are 0 at every clk edge up to ACLK edge 3, after which the
+  // ready outputs are 1. The outputs are then followed up to the first
+  // response, the first edge with a valid output at 1.
+  logic [PORT_OUTPUTS-1:0] first_response_outputs;
+
   task automatic track_axi_rise();
     logic [PORT_OUTPUTS-1:0] now;
     logic                    aclk_before;
-    bit                      known;
+    bit                      ready_seen;
     int                      rises;
     int                      restart;
     int                      ready_rise;
 
-    known          = axi_fall_seen;
-    axi_fall_seen  = 1'b0;
-    aclk_before    = aclk_out;
-    rises          = 0;
-    restart        = 0;
-    ready_rise     = 0;
-    first_response = 0;
+    aclk_before            = aclk_out;
+    rises                  = 0;
+    restart                = 0;
+    ready_seen             = 1'b0;
+    ready_rise             = 0;
+    first_response         = 0;
+    first_response_outputs = 'x;
+    now = port_outputs();
+    if (now !== '0) fail($sformatf("port outputs %b as the AXI reset ends", now));
+    if (aclk_out !== 1'b0) fail($sformatf("ACLK at %b as the AXI reset ends", aclk_out));
     for (int clock_edge = 1; clock_edge <= 16 && s_axi_aresetn === 1'b1; clock_edge++) begin
       @(negedge clk);
       if (aclk_out === 1'b1 && aclk_before === 1'b0) begin
@@ -1005,11 +1059,16 @@ module ttu_tb;
       if (rises == 0 && aclk_out !== 1'b0) fail($sformatf("ACLK at %b before its restart, clk edge %0d after the AXI reset", aclk_out, clock_edge));
       aclk_before = aclk_out;
       now = port_outputs();
-      if ((known || rises > 0) && ready_rise == 0 && now !== '0) begin
+      if ($isunknown(now)) fail($sformatf("port outputs %b after ACLK edge %0d from the AXI reset's end", now, rises));
+      if (!ready_seen && now !== '0) begin
+        ready_seen = 1'b1;
         ready_rise = rises;
         if (now !== 5'b00111) fail($sformatf("port outputs %b after ACLK edge %0d from the AXI reset's end, expected 00111", now, rises));
       end
-      if (ready_rise > 0 && first_response == 0 && (now[3] === 1'b1 || now[4] === 1'b1)) first_response = rises;
+      if (ready_seen && first_response == 0 && (now[3] !== 1'b0 || now[4] !== 1'b0)) begin
+        first_response         = rises;
+        first_response_outputs = now;
+      end
     end
     if (restart != 4) fail($sformatf("ACLK restarted at clk edge %0d after the AXI reset, expected 4", restart));
     if (ready_rise != 3) fail($sformatf("ready outputs rose at ACLK edge %0d after the AXI reset, expected 3", ready_rise));
@@ -1029,12 +1088,16 @@ module ttu_tb;
   always @(posedge clk) begin
     core_low_edges  = (rst_n === 1'b0) ? core_low_edges + 1 : 0;
     core_high_edges = (rst_n === 1'b1) ? core_high_edges + 1 : 0;
+    axi_low_edges   = (s_axi_aresetn === 1'b0) ? axi_low_edges + 1 : 0;
     axi_high_edges  = (s_axi_aresetn === 1'b1) ? axi_high_edges + 1 : 0;
     test_mode_edges = (test_mode === 1'b0) ? test_mode_edges + 1 : 0;
   end
 
   // In a core reset the lanes are silent from the fourth clk edge until
-  // headers presented after it could leave, and ACLK keeps running
+  // headers presented after it could leave, and ACLK keeps running. In an
+  // AXI reset ACLK stops whatever rst_n does: it is low from clk edge 7 of
+  // the reset, and the port's outputs are 0 from there too, at power-up
+  // from every start state (Interface, sections 9.2 and 9.3).
   int core_silent_after = 0;
 
   always @(negedge clk) begin
@@ -1045,6 +1108,12 @@ module ttu_tb;
     end
     if (axi_high_edges >= 5 && test_mode === 1'b0 && test_mode_edges >= 8 && aclk_out === aclk_last) begin
       fail($sformatf("ACLK at %b for two clk edges with the register port out of reset", aclk_out));
+    end
+    if (axi_low_edges >= 7 && port_outputs() !== '0) begin
+      fail($sformatf("port outputs %b %0d clk edges into the AXI reset", port_outputs(), axi_low_edges));
+    end
+    if (axi_low_edges >= 7 && test_mode === 1'b0 && aclk_out !== 1'b0) begin
+      fail($sformatf("ACLK at %b %0d clk edges into the AXI reset", aclk_out, axi_low_edges));
     end
     aclk_last = aclk_out;
   end
@@ -1306,12 +1375,58 @@ module ttu_tb;
     end
   endfunction
 
+  // Power-up order of releasing the resets, chosen by the run
+  typedef enum int {
+    RELEASE_TOGETHER,
+    RELEASE_CORE_FIRST,
+    RELEASE_AXI_FIRST
+  } release_t;
+
+  localparam int RELEASE_GAP = 12;
+
+  release_t release_order = RELEASE_TOGETHER;
+
+  // Both resets are low from time 0 for exactly the minimum length, and
+  // are released together, the core reset first or the AXI reset first.
+  // ACLK stays stopped while s_axi_aresetn is low, so in every order the
+  // AXI reset's end is followed as in an AXI reset alone (track_axi_rise):
+  // the port's outputs are 0 at every clk edge up to ACLK edge 3 after the
+  // restart and the ready outputs are 1 after it. The master reads STATUS
+  // from the restart on, and the first response is the read's, at ACLK
+  // edge 4, with no write response beside it. Where the core reset ends
+  // last, the read sees the core in reset.
   task automatic power_up();
-    rst_n         = 1'b0;
-    s_axi_aresetn = 1'b0;
-    wait_cycles(RESET_CYCLES + 4);
-    rst_n         = 1'b1;
-    s_axi_aresetn = 1'b1;
+    bit [31:0] data;
+    bit [1:0]  response;
+
+    wait_cycles(RESET_CYCLES);
+    case (release_order)
+      RELEASE_CORE_FIRST: begin
+        rst_n = 1'b1;
+        wait_cycles(RELEASE_GAP);
+        s_axi_aresetn = 1'b1;
+      end
+      RELEASE_AXI_FIRST: begin
+        s_axi_aresetn = 1'b1;
+      end
+      default: begin
+        rst_n         = 1'b1;
+        s_axi_aresetn = 1'b1;
+      end
+    endcase
+    axi_read(ADDRESS_STATUS, data, response, 1'b1);
+    if (response !== OKAY) fail($sformatf("first read after power-up: response %0d", response));
+    if (first_response != 4) fail($sformatf("first read after power-up answered at ACLK edge %0d, expected 4", first_response));
+    if (first_response_outputs !== 5'b10011) begin
+      fail($sformatf("port outputs %b at the first response after power-up, expected 10011", first_response_outputs));
+    end
+    if (release_order == RELEASE_AXI_FIRST) begin
+      if (data !== 32'h0001_0000) fail($sformatf("STATUS %h read after power-up with the core still in reset", data));
+      rst_n = 1'b1;
+    end
+    else if ((data & 32'h0001_0F3F) !== 32'h0000_0020) begin
+      fail($sformatf("STATUS %h read after power-up in the clear sequence", data));
+    end
     wait_cycles(4);
     check_enable  = 1'b1;
     key_register    = '0;
@@ -1321,6 +1436,8 @@ module ttu_tb;
     model_reset();
     wait_ready();
     read_check(ADDRESS_STATUS, 32'h0000_0021, 32'h0001_0F3F);
+    $display("NOTE power-up, %s: ACLK restarts at clk edge %0d, the ready outputs rise at ACLK edge %0d, the first read is answered at ACLK edge %0d",
+             release_order.name(), aclk_restart, ready_rise_edge, first_response);
   endtask
 
   // Core reset alone; headers in flight and during the clear sequence may vanish
@@ -1980,7 +2097,7 @@ module ttu_tb;
     command_t  c;
 
     errors_before = errors;
-    read_check(ADDRESS_ID, 32'h5454_0102);
+    read_check(ADDRESS_ID, 32'h5454_0302);
     read_check(ADDRESS_STATUS, 32'h0000_0021);
     read_check(ADDRESS_BIST_FAIL, 32'h0000_0000);
 
@@ -2000,7 +2117,7 @@ module ttu_tb;
     write_expect(ADDRESS_LOOKUPS, 32'h0, SLVERR);
     write_expect(ADDRESS_HITS + 12'h10, 32'h0, SLVERR);
     write_expect(ADDRESS_CMD_CONTROL, 32'h0000_1000, SLVERR);
-    read_check(ADDRESS_ID, 32'h5454_0102);
+    read_check(ADDRESS_ID, 32'h5454_0302);
     read_check(ADDRESS_STATUS, 32'h0000_0021);
     key_register = 32'hA5A5_0001;
     report_case("slverr", errors_before);
@@ -2209,7 +2326,7 @@ module ttu_tb;
     wait_cycles(4);
     axi_test_clock   = 1'b1;
     test_clock_check = 1'b1;
-    read_check(ADDRESS_ID, 32'h5454_0102);
+    read_check(ADDRESS_ID, 32'h5454_0302);
     entry = random_entry(TYPE_SINGLE);
     pool  = '{entry};
     insert(entry, random_action());
@@ -2226,7 +2343,7 @@ module ttu_tb;
     clock_period_ns  = period_ns;
     axi_test_clock   = 1'b0;
     wait_cycles(8);
-    read_check(ADDRESS_ID, 32'h5454_0102);
+    read_check(ADDRESS_ID, 32'h5454_0302);
     report_case("test_mode_capture", errors_before);
 
     // Counters
@@ -2278,10 +2395,51 @@ module ttu_tb;
     wait_cycles(100);
   endtask
 
+  // While the BIST is busy after its drain, STATUS shows exactly the
+  // commands written after the start. Each run reports its first mismatch
+  // and counts the others (waiting_reported, cleared at each start).
+  task automatic expect_waiting(bit [31:0] status, int waiting);
+    if (status[11:8] != waiting || status[STATUS_QUEUE_EMPTY] !== (waiting == 0)) begin
+      if (waiting_reported) errors++;
+      else fail($sformatf("STATUS %h in the BIST run, expected %0d commands waiting in the queue", status, waiting));
+      waiting_reported = 1'b1;
+    end
+  endtask
+
+  // Looks a rule's key up in both lanes and expects a hit with its action
+  task automatic probe_rule(entry_t entry, bit [38:0] action, string what);
+    header_t header;
+    int      probes [2];
+    result_t want;
+
+    if (entry.key_type == TYPE_DOUBLE) begin
+      header = tagged_header(entry.key[30:24], 2, {4'($urandom()), entry.key[23:12]}, {4'($urandom()), entry.key[11:0]});
+    end
+    else begin
+      header = tagged_header(entry.key[30:24], 1, {4'($urandom()), entry.key[23:12]}, 16'($urandom()));
+    end
+    want = edit(header, action, 1'b1);
+    if (final_image().process(header, defaults[defaults.size() - 1]) != want) fail($sformatf("model: %s does not hit with its action", what));
+    for (int lane = 0; lane < 2; lane++) send_probe(lane, header, probes[lane]);
+    while (directed[0].size() > 0 || directed[1].size() > 0) @(negedge clk);
+    wait_cycles(LATENCY + 2);
+    for (int lane = 0; lane < 2; lane++) begin
+      if (probe_state[probes[lane]] != 1) begin
+        fail($sformatf("lane %0d: no output for the lookup of %s", lane, what));
+      end
+      else if (probe_result[probes[lane]] != want) begin
+        fail($sformatf("lane %0d: lookup of %s\n  expected %s\n  seen     %s", lane, what, show(want), show(probe_result[probes[lane]])));
+      end
+    end
+  endtask
+
   task automatic test_bist();
     entry_t    earlier [$];
     entry_t    later   [$];
     entry_t    entry;
+    entry_t    late;
+    bit [38:0] late_action;
+    longint    queued;
     int        errors_before;
     bit [31:0] status;
     longint    start;
@@ -2317,13 +2475,14 @@ module ttu_tb;
     drop_window[1] = 1'b1;
     reg_write(ADDRESS_BIST_CONTROL, 32'h1);
     start = last_bvalid_cycle;
+    model_bist_start();
     wait_cycles(LATENCY + 4);
     running_from = cycle;
     wait_cycles(600);
     read_status(status);
     if (status[STATUS_BIST_BUSY] !== 1'b1) fail($sformatf("BIST not busy, STATUS %h", status));
     if (status[11:8] != 0) fail($sformatf("BIST running with %0d commands queued", status[11:8]));
-    model_reset();
+    model_bist_run();
     reg_write(ADDRESS_BIST_CONTROL, 32'h1);
 
     // Commands written during the run wait for its end
@@ -2378,6 +2537,75 @@ module ttu_tb;
     check_counters();
     report_case("R6", errors_before);
 
+    // A command written at once after a BIST start waits through the drain
+    // and the run. Both parsers present a double-tagged header in every
+    // cycle and ignore the bubble request, so the queue is full at the
+    // start. Only the eight commands queued before it are drained.
+    errors_before = errors;
+    traffic(100, 1'b0, TRAFFIC_VIRUS);
+    for (int i = 0; i < QUEUE_DEPTH; i++) begin
+      entry = random_entry(i % 2);
+      pool.push_back(entry);
+      insert(entry, random_action());
+    end
+    read_status(status);
+    if (status[11:8] != QUEUE_DEPTH) fail($sformatf("STATUS %h before the BIST start, expected a full queue", status));
+
+    // The insert of a new single-type key K at subtable 0, way 0, is
+    // written at once after the start: CMD_KEY, CMD_ACTION, then
+    // CMD_CONTROL as soon as the drain has freed a place in the queue. The
+    // drain still holds commands from before the start when it is queued.
+    drop_window[0] = 1'b1;
+    drop_window[1] = 1'b1;
+    reg_write(ADDRESS_BIST_CONTROL, 32'h1);
+    start = last_bvalid_cycle;
+    model_bist_start();
+    late        = random_entry(TYPE_SINGLE);
+    late_action = random_action();
+    reg_write(ADDRESS_CMD_KEY, late.key);
+    key_register = late.key;
+    reg_write(ADDRESS_CMD_ACTION, late_action[31:0]);
+    action_register = late_action[31:0];
+    for (int tries = 0; tries < 8; tries++) begin
+      read_status(status);
+      if (status[11:8] < QUEUE_DEPTH) break;
+    end
+    command(make_command(COMMAND_INSERT, late, late_action, 1'b0, 2'd0));
+    queued = last_bvalid_cycle - start;
+    read_status(status);
+    $display("NOTE command written behind the BIST start: queued %0d cycles after the start, STATUS %h after it", queued, status);
+    if (status[STATUS_BIST_BUSY] !== 1'b1) fail($sformatf("STATUS %h after a command written behind the BIST start", status));
+    if (status[11:8] < 2) fail($sformatf("STATUS %h: the drain had ended before the command behind the BIST start was read back", status));
+    traffic(0);
+
+    wait_cycles(600);
+    read_status(status);
+    expect_waiting(status, 1);
+    model_bist_run();
+    while (cycle - start < BIST_CYCLES - 1000) begin
+      wait_cycles(1000);
+      read_status(status);
+      if (status[STATUS_BIST_BUSY]) expect_waiting(status, 1);
+    end
+    do begin
+      read_status(status);
+      if (status[STATUS_BIST_BUSY]) expect_waiting(status, 1);
+    end while (status[STATUS_BIST_BUSY] && cycle - start < BIST_CYCLES + 4000);
+    done = last_accept_cycle - start;
+    if (status[STATUS_BIST_DONE] !== 1'b1 || status[STATUS_BIST_BUSY] !== 1'b0) fail($sformatf("BIST did not end, STATUS %h", status));
+    if (done > BIST_CYCLES + 500) fail($sformatf("BIST took %0d cycles with a command written behind its start", done));
+    $display("NOTE BIST with a command written behind its start ended within %0d cycles of the start", done);
+    read_check(ADDRESS_BIST_FAIL, 32'h0000_0000, 32'h000F_FFFF);
+    drop_window_close();
+    wait_queue_empty();
+    probe_rule(late, late_action, "the command written behind the BIST start");
+    pool.push_back(late);
+    traffic(80);
+    wait_cycles(200);
+    drain();
+    check_counters();
+    report_case("command_after_bist_start", errors_before);
+
     // Relocations and inserts after a core reset that follows the run
     errors_before = errors;
     traffic(0);
@@ -2410,11 +2638,12 @@ module ttu_tb;
     end
   endtask
 
-  task automatic wait_bist_end(longint start, longint limit, output longint done);
+  task automatic wait_bist_end(longint start, longint limit, int waiting, output longint done);
     bit [31:0] status;
     wait_cycles(BIST_CYCLES - 1000);
     do begin
       read_status(status);
+      if (status[STATUS_BIST_BUSY]) expect_waiting(status, waiting);
     end while (status[STATUS_BIST_BUSY] && cycle - start < limit);
     done = last_accept_cycle - start;
     if (status[STATUS_BIST_BUSY] !== 1'b0 || status[STATUS_BIST_DONE] !== 1'b1) fail($sformatf("BIST did not end, STATUS %h", status));
@@ -2438,6 +2667,8 @@ module ttu_tb;
 
   task automatic test_bist_reset();
     entry_t    entry;
+    entry_t    late;
+    bit [38:0] late_action;
     int        errors_before;
     bit [31:0] status;
     longint    start;
@@ -2489,15 +2720,21 @@ module ttu_tb;
     report_case("core_reset_in_bist", errors_before);
 
     // A BIST start in the clear sequence is taken at once and the run
-    // begins when the clear sequence ends
+    // begins when the clear sequence ends. A command written behind the
+    // start waits in the queue until the run ends.
     errors_before = errors;
     traffic(100, 1'b0, TRAFFIC_VIRUS);
     core_reset_pulse();
     start = cycle;
     reg_write(ADDRESS_BIST_CONTROL, 32'h1);
+    model_bist_start();
+    late        = random_entry(TYPE_SINGLE);
+    late_action = random_action();
+    command(make_command(COMMAND_INSERT, late, late_action, 1'b0, 2'd0));
     read_status(status);
     if (status[STATUS_READY] !== 1'b0 || status[STATUS_BIST_BUSY] !== 1'b1) fail($sformatf("STATUS %h after a BIST start in the clear sequence", status));
-    model_reset();
+    expect_waiting(status, 1);
+    model_bist_run();
 
     // Every header is dropped, so DROPS rises by the headers sent between
     // two reads, each taken at its edge or the one before
@@ -2523,11 +2760,11 @@ module ttu_tb;
       end
     end
     counts_logged = 1'b0;
-    wait_bist_end(start, CLEAR_CYCLES + BIST_CYCLES + 2000, done);
+    wait_bist_end(start, CLEAR_CYCLES + BIST_CYCLES + 2000, 1, done);
     if (done < CLEAR_CYCLES + BIST_CYCLES - 8) fail($sformatf("BIST ended %0d cycles after a start in the clear sequence", done));
     if (done > CLEAR_CYCLES + BIST_CYCLES + 500) fail($sformatf("BIST took %0d cycles after a start in the clear sequence", done));
     $display("NOTE BIST started in the clear sequence ended within %0d cycles of the core reset's end", done + 4);
-    read_check(ADDRESS_STATUS, 32'h0000_0025, 32'h0001_0F27);
+    read_check(ADDRESS_STATUS, 32'h0000_0005, 32'h0001_0007);
     read_check(ADDRESS_BIST_FAIL, 32'h0000_0000);
     drop_window_close();
     traffic(80);
@@ -2539,6 +2776,8 @@ module ttu_tb;
       insert(entry, random_action());
     end
     wait_queue_empty();
+    probe_rule(late, late_action, "the command written behind the BIST start in the clear sequence");
+    pool.push_back(late);
     wait_cycles(200);
     drain();
     if (seen_drops[0] == 0 || seen_drops[1] == 0) fail("no header dropped during the BIST run");
@@ -2818,7 +3057,7 @@ module ttu_tb;
     end
     axi_reset_pulse(1'b1);
     axi_read(ADDRESS_ID, data, response, 1'b1);
-    if (response !== OKAY || data !== 32'h5454_0102) fail($sformatf("first read after the port reset: %h, response %0d", data, response));
+    if (response !== OKAY || data !== 32'h5454_0302) fail($sformatf("first read after the port reset: %h, response %0d", data, response));
     if (first_response != 4) fail($sformatf("first read after the port reset answered at ACLK edge %0d, expected 4", first_response));
     first_read_edge = first_response;
     default_settle();
@@ -2925,6 +3164,9 @@ module ttu_tb;
     end
     wait_queue_empty();
     set_default(random_action());
+    // Round 0 asserts both resets together; in round 1 the AXI reset
+    // falls six cycles into the core reset (Interface, section 9.3). Both
+    // are released together.
     for (int round = 0; round < 2; round++) begin
       drop_window[0] = 1'b1;
       drop_window[1] = 1'b1;
@@ -2932,6 +3174,7 @@ module ttu_tb;
       uncounted_window = 1'b1;
       default_change('0);
       rst_n         = 1'b0;
+      if (round == 1) wait_cycles(6);
       s_axi_aresetn = 1'b0;
       wait_cycles(LATENCY + 4);
       model_reset();
@@ -2988,13 +3231,31 @@ module ttu_tb;
       "edit":       watchdog = 12000;
       "default":    watchdog = 8000;
       "regs":       watchdog = 8000;
-      "bist":       watchdog = 30000;
+      "bist":       watchdog = 56000;
       "reset_core": watchdog = 20000;
       "reset_axi":  watchdog = 16000;
       "reset_both": watchdog = 8000;
       "bist_reset": watchdog = 32000;
       default:      watchdog = 1000;
     endcase
+
+    // Power-up release orders, spread over the runs
+    case (test_name)
+      "traffic", "edit", "bist", "reset_axi":         release_order = RELEASE_CORE_FIRST;
+      "commands", "default", "bist_reset", "reset_both": release_order = RELEASE_AXI_FIRST;
+      default:                                         release_order = RELEASE_TOGETHER;
+    endcase
+    begin
+      string order;
+      if ($value$plusargs("release=%s", order)) begin
+        case (order)
+          "together":   release_order = RELEASE_TOGETHER;
+          "core_first": release_order = RELEASE_CORE_FIRST;
+          "axi_first":  release_order = RELEASE_AXI_FIRST;
+          default:      fail($sformatf("unknown release order %s", order));
+        endcase
+      end
+    end
 
     power_up();
     case (test_name)
