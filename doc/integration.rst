@@ -427,14 +427,15 @@ The minimum lengths are listed below (the specification, section 8.2).
      - at any time after power-up
    * - both together
      - 16 ``clk`` cycles
-     - at power-up, where both must be asserted together
+     - at power-up, where both must be asserted together and may be
+       released in either order
 
 After ``rst_n`` rises, the block clears its tables for 256 cycles and then sets
 STATUS.ready. Headers presented during the clearing are dropped. ACLK keeps
-running through a core reset alone. What each reset clears is given in the
-Interface document, section 9.
+running through a core reset and stops in an AXI reset. What each reset
+clears is given in the Interface document, section 9.
 
-In an AXI reset the register port's master sees three edges of
+In an AXI reset alone the register port's master sees three edges of
 ``aclk_out``, the last by the sixth ``clk`` edge after ``s_axi_aresetn``
 falls, and then none until ``aclk_out`` restarts at the fourth ``clk`` edge
 after it rises. At the first two of those three edges, or all three when
@@ -447,6 +448,14 @@ same input ignores the responses at those edges. After the restart the ready
 outputs rise after the third edge of ``aclk_out``, and the first handshake
 completes at the fourth. The edges are listed in the Interface document,
 section 9.2.
+
+At power-up ``aclk_out`` can make a few edges and is low from the seventh
+``clk`` edge at the latest. The port's ready and valid outputs are 0 from then
+until the port leaves reset, whatever their state at power-up, and
+``aclk_out`` restarts at the fourth
+``clk`` edge after ``s_axi_aresetn`` rises, whichever reset is released first,
+with the edges of an AXI reset alone from then on. The edges are listed in the
+Interface document, section 9.3.
 
 7 Test interface
 ================
@@ -482,7 +491,7 @@ The test pins are listed below with their values in each mode.
      - chain outputs
      - 16 chains
 
-Scan is full and shifts at 200 MHz. The 8,067 scan flip-flops are stitched by
+Scan is full and shifts at 200 MHz. The 8,076 scan flip-flops are stitched by
 placement into 16 chains of about equal length, 504 or 505 flip-flops each.
 The exact lengths and order follow each build; the pattern file of section
 7.3 gives them for the delivered netlist. The ACLK divider register is the one
@@ -549,9 +558,10 @@ The stuck-at patterns are delivered with the netlist as one text file,
 4, with a fault list and a coverage report beside it. A tester applies them
 as follows:
 
-1. Power up with both resets asserted together for 16 ``clk`` cycles
-   (section 6), then hold ``rst_n`` and ``s_axi_aresetn`` at 1 and
-   ``test_mode`` at 1 for the whole test.
+1. Power up with both resets asserted together for 16 ``clk`` cycles with
+   ``clk`` running (section 6), release them in either order, then hold
+   ``rst_n`` and ``s_axi_aresetn`` at 1 and ``test_mode`` at 1 for the whole
+   test.
 2. Run every tester cycle at 5 ns: the inputs change 0.5 ns into the cycle,
    the outputs are strobed at 4.5 ns, and ``clk`` rises at the end of the
    cycle and falls 2.5 ns into the next.
@@ -587,7 +597,7 @@ are listed below (run |pattern_run|).
    * - Figure
      - Value
    * - chains and lengths
-     - 16, 13 of 504 and 3 of 505 flip-flops
+     - 16, 4 of 504 and 12 of 505 flip-flops
    * - patterns, of which three-capture
      - |pattern_count|, |pattern_multi|
    * - tester cycles and time at 200 MHz
@@ -733,12 +743,13 @@ lengths (section 7.3).
 ----------------------------
 
 A metal-only ECO changes the block's function within its base masks, as
-section 10.2 describes. Release 1.6 is such an ECO on the base layout of
-release 1.5 (the specification, section 15). Its views are made by
-``make eco`` into ``build/ttu_eco/views/`` under the file names of section
-8.1, and its patterns by ``make eco-patterns`` into
-``build/ttu_eco/patterns/``. The parent receives again the views listed
-below.
+section 10.2 describes. Releases 1.6 and 1.7 were such an ECO on the base
+layout of release 1.5 (the specification, section 15). Release 1.8 is a new
+base layout, handed over as sections 8 and 12 give, and a later ECO starts
+from it. An ECO's views are made by ``make eco`` into
+``build/ttu_eco/views/`` under the file names of section 8.1, and its
+patterns by ``make eco-patterns`` into ``build/ttu_eco/patterns/``. The
+parent receives again the views listed below.
 
 .. list-table::
    :header-rows: 1
@@ -834,12 +845,10 @@ share of section 3.3 follows from that figure.
 12.1 Files
 ----------
 
-``make handoff``, run after ``make signoff``, copies the files of each level
-into a folder of its own, ``build/handoff/ttu/`` for the base and
-``build/handoff/ttu_eco/`` for the ECO, with a manifest beside them. It builds
-nothing, and a level with any input missing or empty fails with each such
-file named and gets no folder at all. The files of a level's folder are
-listed below.
+``make handoff``, run after ``make signoff``, copies the block's files into
+``build/handoff/ttu/``, with a manifest beside them. It builds nothing, and
+with any input missing or empty it fails with each such file named and
+writes no folder at all. The files are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -920,7 +929,7 @@ listed below.
      - every corner, both modes
      - as above
    * - ``MANIFEST.txt``
-     - size and SHA-256 of every file, release and tools (section 12.3)
+     - size and SHA-256 of every file, release and tools (section 12.2)
      -
      - check of the delivery
 
@@ -929,47 +938,13 @@ extraction, which ``flow/extract.tcl`` makes with the extractor, the kit's
 rules at model index 0 and the cut resistances that the sign-off command
 uses, and the timing models are written from it. The package carries the
 sign-off command's files instead, since sign-off's timing ran on those. The
-kit has one set of extraction rules, so the three corner files of a level
-are equal. In the release runs of releases 1.6 and 1.7 the view's ``ttu.spef`` equals
-``SS.spef`` of the sign-off output apart from its ``*DATE`` line, at both
-levels. ``make handoff`` compares the two files in the same way and fails
+kit has one set of extraction rules, so the three corner files are equal.
+The view's ``ttu.spef`` equals ``SS.spef`` of the sign-off output apart from
+its ``*DATE`` line. ``make handoff`` compares the two files in the same way and fails
 when they differ, because the timing models would then not match the
 parasitics handed over.
 
-12.2 Files of the two levels
-----------------------------
-
-The two folders of release 1.7 were compared by the SHA-256 of every file in
-their manifests, as ``make handoff`` wrote them in its release run. The
-results agree with sections 11.1 and 11.2 and are listed below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 36 64
-
-   * - Files
-     - ``ttu`` against ``ttu_eco``
-   * - ``ttu.lef``
-     - equal
-   * - ``ttu.gds``
-     - differ, in the metal and via layers from M1 up only (section 11.2)
-   * - ``ttu.v``, the five timing models, the three SPEF files
-     - differ
-   * - ``ttu_func.sdc``, ``ttu_shift.sdc``
-     - differ in the reference pins alone, since another register lies
-       nearest the mean clock arrival in the ECO's tree
-   * - ``ttu.patterns``, ``faults.txt``, ``coverage.rpt``
-     - differ, generated again on the ECO's netlist with its 22 spare cells
-       in use
-   * - ``ir_VDD.png``, ``ir_VSS.png``, ``ir_worst_regions.rst``
-     - differ, measured again at the ECO level
-   * - ``signoff.log``, ``signoff_summary.log``
-     - differ, each naming its own level
-
-The GDS was compared by checksum alone here. Its layers below M1 are held to the base's
-by ``make eco-check-base-layers``.
-
-12.3 Manifest
+12.2 Manifest
 -------------
 
 ``MANIFEST.txt`` is plain text in four parts, listed below in order.
@@ -987,8 +962,8 @@ by ``make eco-check-base-layers``.
    * - Sign-off
      - the last ``SIGNOFF`` line of ``signoff.log`` and the verdict line of
        ``signoff_summary.log`` (``PASS: N checks`` or ``FAIL: ...``), as
-       written. A level handed over without sign-off carries its ``FAIL``
-       lines. A log without such a line fails the hand-off.
+       written. A package handed over without sign-off carries its
+       ``FAIL`` lines. A log without such a line fails the hand-off.
    * - Tools
      - each tool of the Tools document, section 1, with its version command
        and the first line that it printed. A tool that is not installed

@@ -661,10 +661,11 @@ section 5.4.
 While ``prsL_bubble_req`` is 1, the parser must leave ``prsL_valid`` at 0 in at
 least one cycle of every 4 consecutive cycles. Every command then completes
 in each lane within 55 cycles of reaching the head of that lane's queue. A
-BIST run or a core reset extends the bound, because a command that reaches
-the head during the BIST run, or during the clear sequence after the reset,
-waits until it ends. A parser that ignores the request only delays commands,
-and the queue may then fill (section 7.3).
+BIST run or a core reset extends the bound, because a command written after
+a BIST start waits until the run ends, and one that reaches the head during
+the clear sequence after a core reset waits until the sequence ends. A parser
+that ignores the request only delays commands, and the queue may then fill
+(section 7.3).
 
 A header presented while ``prsL_bubble_req`` is 1 is looked up as usual, except
 in the cases of section 3.6.
@@ -685,8 +686,9 @@ rises at the end of the cycle in which the read address is accepted. The
 channels never wait on the core, and a command write to a full queue
 completes at once (section 7.3).
 
-Addresses are byte addresses of 32-bit registers. An error response has no
-effect, and an error read returns 0.
+Addresses are byte addresses of 32-bit registers. An address whose two low
+bits are not 0 is not in the map. An error response has no effect, and an
+error read returns 0.
 
 6.2 Register map
 ----------------
@@ -767,6 +769,9 @@ that two lanes read.
    * - metal-only ECO, release 1.6
      - 8'h02
      - 5454_0202
+   * - base layout, release 1.8
+     - 8'h03
+     - 5454_0302
 
 The macro numbering m of BIST_FAIL is given in the specification, section 4.
 BIST_FAIL and the counters are core registers. The three counters of each lane
@@ -793,7 +798,7 @@ writing 0 leaves it.
    * - 1
      - bist_busy
      - 1 from the start request to the end of the run, the drain of the
-       queue and pipelines included
+       pipelines and of the commands queued before the start included
    * - 2
      - bist_done
      - a BIST run has ended, set 4 ``clk`` cycles after the run's last
@@ -815,6 +820,10 @@ writing 0 leaves it.
    * - 16
      - core_in_reset
      - the core is in reset
+
+A STATUS read whose address is accepted after a write's response reflects
+that write, because the core takes each request at the ``clk`` edge after
+the ACLK edge at which the write takes effect.
 
 6.4 Error responses
 -------------------
@@ -952,12 +961,14 @@ STATUS.cmd_error then shows whether any of them failed.
 =============
 
 A write of 1 to BIST_CONTROL bit 0 starts the BIST. The sequence and its
-length (20,480 cycles after the queue and pipelines drain) are given in the
-specification, section 6. While STATUS.bist_busy is 1, both bubble requests
-are 1 and new headers are dropped (section 3.6). Dropped headers do not hold
-up the drain, so a parser that ignores the bubble request cannot hold the
-BIST off. A command that reaches the head of a lane's queue during the run
-waits until the run ends.
+length (20,480 cycles after the drain) are given in the specification,
+section 6. While STATUS.bist_busy is 1, both bubble requests are 1 and new
+headers are dropped (section 3.6). Dropped headers do not hold up the drain,
+so a parser that ignores the bubble request cannot hold the BIST off.
+Commands queued before the start are applied before the run, and a command
+written after the start waits in the queue until the run ends. Such a
+command is counted in STATUS.queue_count, with STATUS.queue_empty at 0, and
+never holds the run off.
 
 When the run ends, STATUS.bist_busy falls, STATUS.bist_done is set and
 BIST_FAIL holds one fail flag for each macro, all 0 for a passing run. Every
@@ -980,16 +991,17 @@ keeps its state. The effects are listed below.
    * - Part
      - In a core reset
    * - lookup lanes
-     - headers ignored, ``dnL_valid`` at 0, headers in flight lost
+     - headers ignored, ``dnL_valid`` at 0 and headers in flight lost from
+       clk edge 4
    * - command queue and executors
      - cleared, so queued commands are lost
    * - BIST
      - aborted, STATUS.bist_busy and bist_done cleared
-   * - counters, STATUS.cmd_error
+   * - counters, BIST_FAIL, STATUS.cmd_error
      - cleared
    * - register port
-     - transfers continue, CMD_KEY, CMD_ACTION, the default action and
-       STATUS.queue_overflow kept
+     - transfers continue, CMD_KEY, CMD_ACTION, the default action, its
+       DEFAULT_LO shadow and STATUS.queue_overflow kept
    * - core registers
      - the accesses of section 6.4 complete with SLVERR, and STATUS reads
        complete with bit 16 at 1, bit 4 valid and the other bits 0
@@ -998,18 +1010,26 @@ A STATUS write during a core reset completes with SLVERR and changes nothing
 if its bit 3 is 1. If its bit 3 is 0, it completes with OKAY, and a 1 in its
 bit 4 clears STATUS.queue_overflow.
 
-A command whose write completed with OKAY but which the core had not queued
-when the reset began is lost, like every queued command. After the reset the
-clear sequence runs for 256 cycles, during which commands and a BIST start
-are accepted and wait, and then STATUS.ready is set.
+A core reset acts through the synchronizer. Counting edges as in section
+9.2, from each change of ``rst_n``, the lanes stop at clk edge 4 after
+``rst_n`` falls, so ``dnL_valid`` can be 1 up to clk edge 3 for headers
+presented before the fall. The register port answers as during a core reset
+at ACLK edges from clk edge 3 after the fall to clk edge 1 after the rise,
+and either way at clk edge 2 after each change. A write that completed with
+OKAY before then counts as written before the reset, so a command not yet
+queued and a BIST start are lost.
+
+After the reset the clear sequence runs for 256 cycles, during which commands
+and a BIST start are accepted and wait, and then STATUS.ready is set.
 
 9.2 AXI reset alone
 -------------------
 
 While ``s_axi_aresetn`` is asserted alone, the core keeps running, lookups
 continue and queued commands are applied. The register port is reset.
-CMD_KEY, CMD_ACTION, the default action and STATUS.queue_overflow are
-cleared, so headers that miss take the all-zero default action.
+CMD_KEY, CMD_ACTION, the default action, its DEFAULT_LO shadow and
+STATUS.queue_overflow are cleared, so headers that miss take the all-zero
+default action.
 
 The edges at which the port enters and leaves reset are listed below. They
 are counted from each change of ``s_axi_aresetn``: clk edge 1 is the first
@@ -1037,6 +1057,12 @@ edge of ACLK after it. They hold for a reset of at least the minimum length
      - 0 until a response, which comes at ACLK edge 4 at the earliest for a
        read and 5 for a write
 
+These edges hold with ``test_mode`` at 0. With ``test_mode`` at 1 ACLK is
+``clk``, and the ready and valid outputs are 0 after clk edge 4 or 5 after
+the fall, by the phase of the divider, which no port shows. After the rise
+they are 0 until clk edge 8, the ready outputs are 1 after it, and a response
+comes at clk edge 9 at the earliest for a read and 10 for a write.
+
 The port's registers take their reset values at the ACLK edge at which the
 ready and valid outputs fall, and every transfer in progress is abandoned
 there without a response. The port is in reset at that edge and at each
@@ -1054,21 +1080,52 @@ after ACLK edge 3, the first edge at which the port is out of reset, so the
 first handshake completes at ACLK edge 4.
 
 AXI asks a slave to drive ``s_axi_bvalid`` and ``s_axi_rvalid`` low during
-reset. As the master sees it, the block meets that from the stop of ACLK on.
-Between the fall and the stop the master sees three ACLK edges, the last at
-clk edge 5 or 6, and at the first two of them (all three when ACLK rises at
-clk edge 1) the valid outputs can still show a response from before the reset.
-From the stop to the restart ACLK has no edge, and from the restart the master
-sees both valid outputs low at every edge until its first new request is
-answered.
+reset. In an AXI reset alone the block meets that, as the master sees it,
+from the stop of ACLK on. Between the fall and the stop the master sees three
+ACLK edges, the last at clk edge 5 or 6, and at the first two of them (all
+three when ACLK rises at clk edge 1) the valid outputs can still show a
+response from before the reset. From the stop to the restart ACLK has no
+edge, and from the restart the master sees both valid outputs low at every
+edge until its first new request is answered.
 
 9.3 Both resets
 ---------------
 
-At power-up both resets must be asserted together. Asserted together, they
-combine the effects above. The minimum length of each reset is given in the
-specification, section 8.2. STATUS.core_in_reset and STATUS.ready show when
-the core can take commands and headers.
+At power-up both resets must be asserted together, with ``clk`` running.
+They may be released in either order. The minimum length of each reset is
+given in the specification, section 8.2. Asserted together, the resets
+combine the effects above. ACLK stops as in an AXI reset alone, and restarts
+at clk edge 4 after ``s_axi_aresetn`` rises, whichever reset is released
+first; from then on the column "``s_axi_aresetn`` rises" of section 9.2
+applies. While ``rst_n`` is still low after that, the register port answers
+as in a core reset (section 9.1).
+
+While a port reset meets a core reset, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and the default action
+used by the lanes are held at 0, until the port leaves reset. The cases are
+listed below, with clk edges counted from the change named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - ACLK and the register port
+   * - power-up
+     - ACLK can make a few edges and is low from clk edge 7 at the latest,
+       counted from the start of the reset. The five outputs and the default
+       action are 0 from clk edge 7 at the latest. The port's registers take
+       their reset values at ACLK edges 1 and 2 after the restart, whatever
+       their state at power-up.
+   * - ``s_axi_aresetn`` falls during a core reset
+     - as in section 9.2, except that the five outputs are 0 from the clk edge
+       at which the port's reset begins, clk edge 3 or 4 after the fall, one
+       ACLK edge before the table of section 9.2 gives
+   * - ``rst_n`` falls during an AXI reset
+     - as in section 9.2; the outputs are already 0
+
+STATUS.core_in_reset and STATUS.ready show when the core can take commands
+and headers.
 
 10 Requests that meet
 =====================
@@ -1094,14 +1151,19 @@ below.
      - the queued command keeps the values it was queued with
    * - CMD_CONTROL write while the queue is full
      - SLVERR, nothing queued, STATUS.queue_overflow set
+   * - CMD_CONTROL write to a full queue in the cycle in which a command
+       leaves it
+     - either queued with OKAY, or SLVERR with nothing queued and
+       STATUS.queue_overflow set
    * - CMD_CONTROL write during a core reset
      - SLVERR, nothing queued
-   * - CMD_CONTROL write during the clear sequence or a BIST run
-     - queued, and applied after it
+   * - CMD_CONTROL write during the clear sequence or while
+       STATUS.bist_busy is 1
+     - queued, and applied after the clear sequence or the BIST run
    * - BIST start with commands queued or headers in flight
      - headers already presented complete normally, later headers are
-       dropped, and every queued command is applied before the macros are
-       tested
+       dropped, and every command queued before the start is applied before
+       the macros are tested
    * - BIST start while the BIST is busy
      - OKAY, no effect
    * - BIST start during a core reset

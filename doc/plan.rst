@@ -15,7 +15,8 @@ The block is implemented flat on ASAP7 at 1.5 GHz and signed off as one level
 named ``ttu``. The top module is ``ttu``, and its one sizing parameter is
 ``LANES`` (planned 2, range 1 to 2). The plan put one lane at about 34,000
 cells and ten SRAM macros, and the block at about 75,000 cells and 20 macros.
-The synthesized block has 33,823 cells and 20 macros (section 9.1).
+The synthesized block has 41,003 cells and 20 macros, and its scan netlist
+fills the core to 63.1% against the 62% of the outline, a miss (section 9.1).
 
 A 64-byte frame occupies 84 bytes (672 bits) on the line, preamble and
 inter-frame gap included. A 1.6 Tb/s pipe therefore carries 2.38 G frames/s.
@@ -449,13 +450,21 @@ R10 in ``+test=commands`` and that of R3 in ``+test=ordering`` (section 12.1).
 
 The BIST is started from the register port (Interface, section 8). It first
 raises both bubble requests and drops new headers. It then waits until both
-lanes' pipelines are empty, the queue is empty and both executors are idle, so
-commands queued before the start are applied first. A pipeline counts as
-empty when no accepted header is in flight. Headers that arrive after the
-request are dropped and do not count, so a parser that ignores the bubble
-request cannot hold the BIST off. The clear sequence also finishes before the
-BIST takes the macros. Only then does it run, and a command that reaches the
-head of a lane's queue during the run waits until the run ends.
+lanes' pipelines are empty, both executors are idle and each lane has applied
+the commands queued before the start request. A pipeline counts as empty when
+no accepted header is in flight. Headers that arrive after the request are
+dropped and do not count, so a parser that ignores the bubble request cannot
+hold the BIST off. The clear sequence also finishes before the BIST takes the
+macros. Only then does it run.
+
+Each lane counts the commands that it had not applied when the start request
+was taken. During the drain it offers the head of the queue to its executor
+only while that count is above zero, and during the run not at all. The drain
+ends when both counts are zero, both pipelines are empty and both executors
+are idle. A command written after the start therefore waits in the queue
+until the run ends and is applied then, and later commands never hold the run
+off. STATUS.bist_busy is 1 from the start request to the end of the run, the
+drain included.
 
 The run is a March C- over all 20 macros in parallel, with a solid background
 (every bit of a word written with the same value). The elements are listed
@@ -628,12 +637,14 @@ therefore keeps a flip-flop without a scan input and is on no chain. The kit
 has no scan flip-flop with a reset pin, so every reset in the design is
 synchronous.
 
-The 8,067 scan flip-flops form 16 chains, from ``scan_in[15:0]`` to
-``scan_out[15:0]``, balanced to within one flip-flop: 13 chains hold 504 and
-3 hold 505. One load takes 505 cycles, or 2.525 us at 200 MHz. The chains
-are stitched
-by location after global placement and stitched again once the clock tree
-stands. The second stitch orders the flip-flops by the centre of
+The 8,076 scan flip-flops form 16 chains, from ``scan_in[15:0]`` to
+``scan_out[15:0]``, balanced to within one flip-flop: 4 chains hold 504 and
+12 hold 505. One load takes 505 cycles, or 2.525 us at 200 MHz. Each scan
+output is the tail of its chain AND ``test_mode``, through an AND2 cell that
+the first stitch puts in ahead of the output's port buffer, so the outputs
+stay at 0 in functional operation, as the RTL's ``scan_out`` is. The chains
+are stitched by location after global placement and stitched again once the
+clock tree stands. The second stitch orders the flip-flops by the centre of
 their clock leaf and then by their position within it, so that a link joins
 flip-flops of one leaf where it can and needs no hold cells. Each chain starts
 and ends at the flip-flops nearest its pins. No chain starts or ends on a
@@ -1050,18 +1061,30 @@ registered copy of ``core_reset``.
 
 The register port is reset by ``port_reset``, a ``clk``-domain register set by
 ``axi_reset`` and held for 4 ``clk`` cycles after ``divider_hold`` falls, so it
-is still asserted on the first ACLK edges after ACLK restarts. It changes only
-at ``clk`` edges on which ACLK falls, or while the divider is held, so that the
-register port takes a new value of it at the following ACLK edge. At an edge
-on which ACLK rises the hardware would take its old value, and a zero-delay
-simulation, in which ACLK follows its divider by a delta, its new one.
-``aclk_phase``, a register on the balanced tree that toggles with the divider,
-marks those edges, since the divider's own output is a clock net. The register
-port's registers that carry requests into the core (command push, BIST start,
-error clear) are also reset by ``core_reset``, which they see because ACLK runs
-during a core reset. The core-side registers that detect those requests are
-reset by ``core_reset`` or ``port_reset``. A crossing between the two domains is
-thus cleared on both sides by either reset.
+is still asserted on the first two ACLK edges after ACLK restarts. It changes
+only at ``clk`` edges on which ACLK falls, or while the divider is held, so
+that the register port takes a new value of it at the following ACLK edge. At
+an edge on which ACLK rises the hardware would take its old value, and a
+zero-delay simulation, in which ACLK follows its divider by a delta, its new
+one. ``aclk_phase``, a register on the balanced tree that toggles with the
+divider, marks those edges, since the divider's own output is a clock net.
+
+``port_quiet``, a ``clk``-domain register loaded at the same edges as
+``port_reset``, is set when a port reset meets a core reset and falls with
+``port_reset``. While it is set, the register port's five handshake outputs
+and the default action that it passes to the lanes are held at 0. In an AXI
+reset alone it stays 0. At power-up the divider can be held from the first
+``clk`` edge, so the register port's registers take their reset only at the
+first two ACLK edges after the restart, and ``port_quiet`` holds what they
+drive at their reset values until then. The outputs' path from ``port_quiet``
+carries no setup check (section 11).
+
+The register port's registers that carry requests into the core (command
+push, BIST start, error clear) are also reset by ``core_reset``, which they
+see because ACLK runs during a core reset. The core-side registers that
+detect those requests are reset by ``core_reset`` or ``port_reset``. A
+crossing between the two domains is thus cleared on both sides by either
+reset.
 
 What each reset alone does at the ports and registers is given in Interface,
 section 9.
@@ -1092,7 +1115,9 @@ Each reset input must stay low for at least the length given below, with
        ``port_reset``
    * - both, at power-up
      - 16 ``clk`` cycles, together
-     - as above, for both domains at once
+     - for the core, as for ``rst_n`` alone; for the register port, 2
+       synchronizer cycles, 4 shift register cycles and 1 cycle in which
+       ``port_reset`` and ``port_quiet`` are set, 7 cycles in all
 
 The longest of these sums is 8 cycles, and 16 gives twice that. The testbench
 applies each reset alone, and both together, at exactly 16 cycles.
@@ -1101,10 +1126,25 @@ applies each reset alone, and both together, at exactly 16 cycles.
 ------------
 
 At power-up both resets must be asserted together, for at least 16 ``clk``
-cycles with ``clk`` running. The divider and the register port reach a known
-state only through the AXI reset, and the core only through the core reset.
-A crossing request register left unknown by one reset alone could start a
-command or a BIST run once the other reset ends.
+cycles with ``clk`` running, and they may be released in either order. The
+divider and the register port reach a known state only through the AXI
+reset, and the core only through the core reset. A crossing request register
+left unknown by one reset alone could start a command or a BIST run once the
+other reset ends.
+
+At power-up the divider may make a few edges before the shift register is
+full, and is then held. Counting ``clk`` edges from the start of the
+power-up reset, ACLK is low from edge 7 at the latest until it restarts at
+``clk`` edge 4 after ``s_axi_aresetn`` rises, in either order of release, and
+``port_reset`` and ``port_quiet`` are set by edge 7. The
+register port's registers, the request toggles towards the core included,
+take their reset values at the first two ACLK edges after the restart.
+Until then ``port_quiet`` holds the five handshake outputs and the default
+action at 0, and the core ignores the request toggles while ``port_reset``
+is set, so no power-up value reaches the master or the core. From the
+restart the edges are those of an AXI reset alone (Interface, section 9.2).
+In four-state simulation ACLK and the handshake outputs are known from edge
+7 on.
 
 After the core reset ends, the clear sequence runs for 256 cycles before
 STATUS.ready is set.
@@ -1193,6 +1233,27 @@ run table in runs/.
 
 The outline is frozen on these figures at RTL freeze. A later change of the
 RTL needs a reason from a report, a review or a failing test.
+
+The RTL has grown since, by the memory test logic of release 1.4 above all,
+and the outline has not, since the die area is a fixed goal. The current
+figures of run 50 are listed below. The floorplan check holds the
+utilization of the placed scan netlist to 62% within one point, and 63.1% is
+a miss, listed in signoff/pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - synthesized cells
+     - 41,003, 8,077 of them registers
+   * - utilization, placed scan netlist, cells of the scan stage
+     - 63.1%
+   * - utilization, placed, every cell
+     - 64.5%
+   * - utilization, routed
+     - 65%, by the layout tool's report
 
 9.2 Macro placement
 -------------------
@@ -1580,6 +1641,15 @@ estimates that rest on those figures.
 The read bypass muxes of section 7.5 start both SRAM paths, and section
 7.5.7 budgets them against the slack of release 1.3.
 
+``port_quiet`` (section 8.1) reaches the five handshake outputs of the
+register port from a ``clk`` edge on which ACLK falls, which would leave
+666.7 - 530 - 20 = 117 ps. The constraints drop the setup check of that
+path and keep its hold check: ``port_quiet`` changes only at a ``clk`` edge
+at which the five outputs are 0 on both sides, or while the divider is held,
+when the next ACLK edge is at least four ``clk`` edges away, or while
+``s_axi_aresetn`` is low, when the master takes no transfer. The power-up
+check (section 12.2) asserts this at every change of ``port_quiet``.
+
 Both SRAM paths hold only if no hold buffer sits on their lookup legs and the
 SRAM clocks are balanced to the registers around them. The clock tree stage
 repairs hold with the SRAM address and enable nets held, so the executor and
@@ -1739,12 +1809,30 @@ measure are checked by the project's own scripts, as listed below.
        scan enable is tied (sections 7.4 and 14.1)
    * - four-state reset
      - RTL, simulated
-     - no control output is unknown after both resets
+     - no control output is unknown at any ``clk`` edge from the first after
+       both resets rise, with no wait
+   * - power-up
+     - RTL, simulated from drawn two-state start states
+     - from a start of all ones and 120 drawn starts, in each order of
+       releasing the resets (40 starts an order): ACLK low and the five
+       handshake outputs and the default action 0 from ``clk`` edge 7 of the
+       power-up reset, the outputs 0 at every ``clk`` edge up to ACLK edge 3
+       after the restart and the ready outputs alone 1 after it, the first
+       response a STATUS read at ACLK edge 4, and a command write then
+       queued, applied and hit in both lanes. Reset sequences follow: an
+       AXI reset alone, a core reset alone, both overlapping and released
+       in each order, and a core reset beginning 0 to 8 cycles after
+       ``s_axi_aresetn`` rises. At every change of ``port_quiet``,
+       ``s_axi_aresetn`` is 0, the divider is held, or the five outputs are
+       0 before and after the edge (section 11)
    * - floorplan
      - placed layout
-     - utilization, keep-outs, soft blockages, a tap in every row, macro
-       order, orientation and edge, pin edges and layers, signal routing on
-       M2 to M7 only, and 16 complete chains
+     - the outline as frozen at RTL freeze, utilization 62% within one
+       point, keep-outs, soft blockages, a tap in every row, macro order,
+       orientation and edge, pin edges and layers, signal routing on M2 to
+       M7 only, and 16 complete chains. A miss listed in signoff/pending
+       under ``ttu/floorplan/ITEM``, with the figure measured, is reported
+       open
    * - views read-back
      - hand-off views
      - every Liberty model and the LEF abstract carry exactly the hand-off
@@ -1784,10 +1872,9 @@ command and then every own check, each with its own log. The views stage runs
 the read-back itself. The target fails at the end, naming each check that
 failed, and a check that cannot run counts as failed.
 
-Every own check but the four-state reset simulation and the crossing order
-has a bad-input case under tests/cases, on which it must fail. CI runs them
-all. They are listed below. The crossing order was seen failing on the RTL
-before ``port_reset`` was moved to ACLK's falling edges.
+Every own check has a bad-input case under tests/cases, on which it must
+fail. CI runs them all but those of the metal-only ECO (section 15). They
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1835,7 +1922,8 @@ before ``port_reset`` was moved to ACLK's falling edges.
        and one that counts them in the test coverage's denominator
      - scan patterns
    * - ``floorplan_bad``
-     - a broken floorplan
+     - a broken floorplan, with one of its misses listed in a pending list
+       of the case's own
      - floorplan
    * - ``injection_missed``
      - a fault that the generator proved untestable, listed as detected by
@@ -1852,9 +1940,20 @@ before ``port_reset`` was moved to ACLK's falling edges.
      - the pattern file with one expected unload bit and one expected
        output bit flipped
      - scan patterns
+   * - ``port_power_up``
+     - a copy of the RTL whose ``port_quiet`` stays 0, as the register
+       port's power-up was in release 1.7
+     - four-state reset
+   * - ``port_quiet_core_reset``
+     - a copy of the RTL whose ``port_quiet`` follows a core reset alone
+     - power-up (the ``port_quiet`` assertion)
    * - ``port_reset_order``
      - the register port reset of release 1.2, which changes at ACLK edges
      - crossing order
+   * - ``power_up_random``
+     - a copy of the RTL whose handshake outputs and default action
+       ``port_quiet`` does not gate
+     - power-up
    * - ``route_violations``
      - a router DRC report with three violations, a missing report and one
        in a changed format
@@ -1993,12 +2092,19 @@ row by row.
    * - 9.2: the master's view of the valid outputs
      - ``reset_axi``
      - the AXI reset edge checks with responses held
-   * - 9.3: both resets asserted together at power-up
+   * - 9.3: both resets asserted together at power-up and released in
+       either order
      - every run
-     - the power-up of each run and the AXI reset edge checks at its end
+     - the power-up of each run, released together (``virus``,
+       ``ordering``, ``regs``, ``reset_core``), the core reset first
+       (``traffic``, ``edit``, ``bist``, ``reset_axi``) or the AXI reset
+       first (``commands``, ``default``, ``bist_reset``, ``reset_both``),
+       with the AXI reset edge checks at the AXI reset's end and the first
+       response, a STATUS read, at ACLK edge 4
    * - 9.3: asserted together, the effects combine
      - ``reset_both``
-     - ``R8``
+     - ``R8``, and in its second round the AXI reset falling six cycles
+       into a core reset, with the five outputs 0 from ``clk`` edge 4
    * - 9.3: the minimum length of each reset
      - ``reset_core``, ``reset_axi``, ``reset_both``
      - every reset pulse is 16 ``clk`` cycles long
@@ -2026,9 +2132,14 @@ row by row.
    * - 10: CMD_CONTROL write during a core reset
      - ``reset_core``
      - ``core_registers_in_reset``
-   * - 10: CMD_CONTROL write during the clear sequence or a BIST run
-     - ``reset_core``, ``bist``
-     - ``S2``, ``R6``
+   * - 10: CMD_CONTROL write during the clear sequence or while
+       STATUS.bist_busy is 1
+     - ``reset_core``, ``bist``, ``bist_reset``
+     - ``S2``, ``R6``, ``command_after_bist_start`` (a command written
+       behind a start with a full queue and both parsers busy waits
+       through the drain and the run, STATUS shows it queued, and its key
+       hits in both lanes after the run), ``bist_start_in_clear`` (the
+       same behind a start in the clear sequence)
    * - 10: BIST start with commands queued or headers in flight
      - ``bist``
      - ``R6``
@@ -2095,6 +2206,9 @@ with the two clocks synchronous, takes the old one. The crossings from
    * - ``u_clock_reset.port_reset``
      - every register of ``u_regs``
      - the port's reset
+   * - ``u_clock_reset.port_quiet``
+     - every register that a handshake output enables
+     - the handshake outputs held at 0 (section 8.3)
    * - ``u_clock_reset.u_sync_core.q`` (``core_reset``)
      - ``s_axi_bresp``, ``s_axi_rresp``, ``s_axi_rdata``,
        ``command_control``, ``queue_overflow``, the three request toggles
@@ -2222,7 +2336,9 @@ Updated there, a zero-delay simulation would reset the port at ACLK edge 2
 and the hardware at edge 3. Its register therefore changes only on ``clk``
 edges on which ACLK falls, or while the divider is held, so that both orders
 reset the port at edge 3, and run.sh fails if ``port_reset`` changes at an
-ACLK edge.
+ACLK edge. ``port_quiet`` is updated at the same ``clk`` edges as
+``port_reset``, so the stand-in takes it unchanged and run.sh does not
+count it.
 
 13 Layout flow
 ==============
@@ -2809,8 +2925,8 @@ class to 95.68% (215,998 of 225,749), under the aim of 98% (section 7.5).
 14.7 Metal-only ECO
 -------------------
 
-The metal-only ECO that uses the spares is a job of its own and is not built
-in release 1.5. Its steps are listed below.
+The metal-only ECO that uses the spares is a job of its own and is not part
+of the build. Its steps are listed below.
 
 1. The base's RTL and scripts stay as they are, so make rebuilds the base
    database from a clean checkout.
@@ -2837,11 +2953,17 @@ in release 1.5. Its steps are listed below.
 6. The patterns are generated again on the ECO's netlist, in which the
    reconnected spares' faults count with the logic.
 
-Section 15 specifies the ECO of release 1.6, which follows these steps
-except where it states otherwise.
+Section 15 specifies the ECO of releases 1.6 and 1.7, which follows these
+steps except where it states otherwise.
 
-15 Metal-only ECO (release 1.6)
-===============================
+15 Metal-only ECO (releases 1.6 and 1.7)
+========================================
+
+Release 1.8 replaces this ECO by a new base layout, which carries the scan
+output gates (section 7.4) and its own revision. The ECO's make include,
+scripts, edit table, patches and sign-off configuration stay in the tree
+outside the build and CI, and run at commit 704c158 on that commit's base,
+as this section describes.
 
 Release 1.6 changes two functions of release 1.5 by a metal-only ECO on its
 routed layout, with the spare cells of section 14. Release 1.5 is the
@@ -3436,13 +3558,14 @@ constant alone.
 15.8 Procedure for a later ECO
 ------------------------------
 
-A later metal-only ECO keeps release 1.5 as its base, whose masks it must
-not change, and adds its patches and rows to those of release 1.6. It
-follows the steps listed below.
+A later metal-only ECO takes release 1.8 as its base, whose masks it must
+not change. No spare of that base is in use. It follows the steps listed
+below.
 
 1. Write the RTL change, and the testbench change that tests it, as patches
-   in eco/. The base's rtl/, tb/ and model/ stay as they are. A change
-   that software can see also raises the revision in ID bits [15:8].
+   in eco/, in place of those of release 1.6. The base's rtl/, tb/ and
+   model/ stay as they are. A change that software can see also raises the
+   revision in ID bits [15:8].
 2. Derive each edit from the base netlist, as section 15.3 does: evaluate
    the fan-in cones of the changed registers' D pins from the kit's Liberty
    functions, find the base's own nets for the new terms, and evaluate the
@@ -3451,12 +3574,12 @@ follows the steps listed below.
 3. Choose the spares by their distance from the driver and loads, and from
    the cones of the classes with the least slack, with the reach bound kept
    once the spares in use are left out. AO22 cells are taken before AND2
-   cells (section 15.4). scripts/eco_spares.py ranks them for gates of the
-   scan outputs' form, with the spares already in use held by ``--fixed``.
-4. Add the rows to eco/edits.tsv.
-5. Run ``make eco``. It builds the base up to its views, unchanged, then
-   the patched sources and their synthesis, the edit, route, splice, final
-   and comparison steps of section 15.6, extraction, timing, the GDS and the
+   cells (section 15.4).
+4. Write the rows into eco/edits.tsv in place of those of release 1.6.
+5. Include ``flow/metal_eco.mk`` in the Makefile again and run ``make
+   eco``. It builds the base up to its views, unchanged, then the patched
+   sources and their synthesis, the edit, route, splice, final and
+   comparison steps of section 15.6, extraction, timing, the GDS and the
    views.
 6. Set ``nets_rerouted`` in signoff/ttu_eco.toml to the count of the
    comparison report.
@@ -3464,14 +3587,12 @@ follows the steps listed below.
    ``make eco-check-spare-reach`` and ``make eco-check-base-layers``, and
    the sign-off command on ``signoff/ttu_eco.toml`` with ``--only
    lock,design,bench``.
-8. Run ``make signoff``, which signs off the levels ``ttu`` and ``ttu_eco``,
-   each with its own checks. At the level ``ttu_eco`` these include the
-   patterns, generated again on the ECO's netlist and proved
-   (``make eco-patterns-check`` runs them alone).
+8. Sign off the level ``ttu_eco`` with its own checks, the patterns
+   generated again on the ECO's netlist and proved included.
 9. Hand over the ECO's views and patterns (integration notes, section
    11).
 
 The runs of release 1.6 are run 45 (the ECO's layout with this edit
-table), run 46 (the ECO's patterns) and run 47 (the release run). The
-timing, pattern and sign-off figures of the level ``ttu_eco`` are those of
-their records in runs/.
+table), run 46 (the ECO's patterns) and run 47 (the release run); release
+1.7 signed it off again in run 49. The timing, pattern and sign-off figures
+of the level ``ttu_eco`` are those of their records in runs/.
