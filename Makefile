@@ -191,7 +191,10 @@ ATPG_BUILD         = mkdir -p $(dir $(ATPG)) && g++ -std=c++17 -O2 -pthread -o $
                        $(filter %.cpp,$(ATPG_SOURCES)) -lz3 -lz
 PATTERN_NETLIST   ?= $(RESULTS_DIR)/final.v
 PATTERNS_DIR      := $(RESULTS_DIR)/patterns
-PATTERN_FLAGS     ?=
+# The write-read step takes 640 select faults, not the generator's 160: at
+# 160 the select faults left beyond the bound held the test coverage with
+# the bist class at 97.89%, under the bound of 98.0%.
+PATTERN_FLAGS     ?= --select-targets 640
 PATTERN_RUN        = $(ATPG) --netlist $(PATTERN_NETLIST) --liberty-dir $(LIB_DIR) --out $(PATTERNS_DIR) \
                        --threads $(THREADS) --seed 1 $(if $(ECO_EDITS),--edits $(ECO_EDITS)) $(PATTERN_FLAGS)
 PATTERN_BOUND     ?= 98.0
