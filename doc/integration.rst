@@ -4,27 +4,27 @@ Almansa-TTU integration notes
 
 .. figures of the sign-off run recorded in runs/
 
-.. |signoff_run|          replace:: 38
-.. |virus_power|          replace:: 239.2 mW
+.. |signoff_run|          replace:: 52
+.. |virus_power|          replace:: 239.4 mW
 .. |rail_current|         replace:: 342 mA
 .. |bump_current|         replace:: 22.8 mA
-.. |block_drop_pct|       replace:: 1.29%
-.. |block_ir_pct|         replace:: 1.61%
-.. |parent_ir_pct|        replace:: 1.39%
-.. |clk_arrival_slow|     replace:: 301.4 ps
-.. |clk_arrival_typical|  replace:: 228.5 ps
-.. |clk_arrival_fast|     replace:: 186.6 ps
-.. |aclk_arrival_slow|    replace:: 294.1 ps
-.. |aclk_arrival_typical| replace:: 217.9 ps
-.. |aclk_arrival_fast|    replace:: 173.8 ps
-.. |pattern_run|          replace:: 42
-.. |pattern_count|        replace:: 4,495
-.. |pattern_multi|        replace:: 492
+.. |block_drop_pct|       replace:: 1.33%
+.. |block_ir_pct|         replace:: 1.66%
+.. |parent_ir_pct|        replace:: 1.34%
+.. |clk_arrival_slow|     replace:: 322.2 ps
+.. |clk_arrival_typical|  replace:: 239.7 ps
+.. |clk_arrival_fast|     replace:: 192.0 ps
+.. |aclk_arrival_slow|    replace:: 329.6 ps
+.. |aclk_arrival_typical| replace:: 246.0 ps
+.. |aclk_arrival_fast|    replace:: 196.9 ps
+.. |pattern_run|          replace:: 51
+.. |pattern_count|        replace:: 4,661
+.. |pattern_multi|        replace:: 625
 .. |pattern_cycles|       replace:: 2,275,958
 .. |pattern_time|         replace:: 11,379.8 us
-.. |test_coverage|        replace:: 98.12% with the bist class, 97.71% without
-.. |fault_coverage|       replace:: 95.47%
-.. |sram_faults|          replace:: 4,066
+.. |test_coverage|        replace:: 98.11% with the bist class, 97.64% without
+.. |fault_coverage|       replace:: 95.40%
+.. |sram_faults|          replace:: 4,106
 
 Almansa-TTU, the VLAN tag translation unit, is delivered as one hard block,
 ``ttu``, on ASAP7. It holds two lookup lanes at 1.5 GHz, 20 SRAM macros and an

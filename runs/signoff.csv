@@ -1,22 +1,22 @@
 name,figure,value
-ttu,bench_cycles,4342
+ttu,bench_cycles,4336
 ttu,bench_latency_cycles,8
 ttu,bench_lookup_gbps,2016
-ttu,bench_workload_end_ns,2847
-ttu,bench_workload_start_ns,1248
-ttu,cell_area_um2,7135.39
+ttu,bench_workload_end_ns,2843
+ttu,bench_workload_start_ns,1244
+ttu,cell_area_um2,7221.44
 ttu,core_area_um2,66823.9
 ttu,die_area_um2,71384
-ttu,excepted_endpoints,24
-ttu,exceptions,6
-ttu,hold_slack_ns,0.007928
+ttu,excepted_endpoints,29
+ttu,exceptions,7
+ttu,hold_slack_ns,0.003184
 ttu,max_delays_ns,0.4
 ttu,period_ns,0.6667
-ttu,power_mw,239.347
-ttu,setup_slack_ns,0.001532
-ttu,synth_cells,41024
-ttu,timed_endpoints,46509
-ttu,wire_length_um,983708
+ttu,power_mw,239.436
+ttu,setup_slack_ns,0.009437
+ttu,synth_cells,40983
+ttu,timed_endpoints,46538
+ttu,wire_length_um,957213
 ttu_eco,bench_cycles,4342
 ttu_eco,bench_latency_cycles,8
 ttu_eco,bench_lookup_gbps,2016
