@@ -20,8 +20,8 @@ Almansa-TTU integration notes
 .. |pattern_run|          replace:: 51
 .. |pattern_count|        replace:: 4,661
 .. |pattern_multi|        replace:: 625
-.. |pattern_cycles|       replace:: 2,275,958
-.. |pattern_time|         replace:: 11,379.8 us
+.. |pattern_cycles|       replace:: 2,360,220
+.. |pattern_time|         replace:: 11,801.1 us
 .. |test_coverage|        replace:: 98.11% with the bist class, 97.64% without
 .. |fault_coverage|       replace:: 95.40%
 .. |sram_faults|          replace:: 4,106

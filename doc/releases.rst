@@ -7,8 +7,9 @@ repository. A release is built and signed off once from a clean clone of its
 commit, with an empty build folder and an empty home folder, by ``make
 signoff SIGNOFF_FLAGS=--release``, and a later commit adds the record of that
 run. Each release stays buildable from its commit. Releases 1.0 to 1.5 have
-the one level ``ttu``. From release 1.6 on, a metal-only ECO on release 1.5's
-layout is the second level, ``ttu_eco``. The run records are in runs/, and
+the one level ``ttu``. Releases 1.6 and 1.7 add a metal-only ECO on release
+1.5's layout as the second level, ``ttu_eco``. Release 1.8 is a new base
+layout and has the one level ``ttu`` again. The run records are in runs/, and
 the run table lists every run.
 
 The releases are listed below with their commits, their release runs and the
@@ -63,6 +64,11 @@ runs that made their layouts and stuck-at patterns.
      - 49
      - runs 41 and 45
      - runs 42 and 49
+   * - 1.8
+     - the commit adding section 9
+     - not yet run
+     - run 50
+     - run 51
 
 1 Release 1.0
 =============
@@ -763,3 +769,77 @@ records before and after the change. One is added: the generator's
 multi-frame SAT phase gives one of two ECO pattern sets from the same inputs,
 and what makes a problem's outcome depend on the worker that solves it was
 not found (run 49).
+
+9 Release 1.8
+=============
+
+Release 1.8 is the commit that adds this section, and its release run from
+a clean clone has not yet run. It repairs two faults of the RTL found at the
+ports, lays the repaired RTL out as a new base (run 50), and signs it off
+again (run 52, SIGNOFF PASS). It is not signed off as a design: the
+floorplan check, which holds the 62% utilization again, ends open on the
+placed scan netlist's 63.1%, listed in signoff/pending. The changes are
+listed below.
+
+1. The register port's five handshake outputs and the default action are
+   held at 0 by ``port_quiet`` while a port reset meets a core reset. At
+   power-up the ACLK divider could be held from the first ``clk`` edge, and
+   the master could then sample ``s_axi_bvalid`` and ``s_axi_rvalid`` at 1
+   at the first ACLK edge after the restart. The resets may now be released
+   in either order (Interface, section 9.3).
+2. A command written after a BIST start stays queued through the drain and
+   the run and is applied after it. Before, it was applied in the drain and
+   then erased by the March test, and later writes put the run off
+   (specification, section 6).
+3. The scan output gates and the revision stand in the base: each scan
+   output is its chain's tail AND ``test_mode``, and ID bits [15:8] read
+   8'h03. The metal-only ECO of releases 1.6 and 1.7 leaves the build and
+   CI; its files stay in the tree and run at commit 704c158.
+4. The four-state reset check looks at every ``clk`` edge from the first
+   after both resets, and a power-up check runs the port from 121 drawn and
+   all-ones start states in each release order, with an assertion for the
+   new timing exception on ``port_quiet``. Each has bad-input cases.
+5. The write-read step of the pattern generator takes 640 select faults, to
+   hold the test coverage with the bist class over 98.0% (run 51).
+6. The Interface and the specification close nine gaps and two false
+   statements at the ports, and the specification gives the current cell
+   count and utilization.
+
+The figures that moved are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.7, base
+     - Release 1.8
+   * - setup, func, SS
+     - +1.5 ps (run 41)
+     - +9.4 ps (run 52)
+   * - hold, func and shift, FF
+     - +8.3 ps, +7.9 ps (run 41)
+     - +3.2 ps, +3.6 ps (run 52)
+   * - synthesized cells, registers
+     - 41,024, 8,068
+     - 41,003, 8,077 (run 50)
+   * - standard cells, routed utilization
+     - 51,901, 64.8% (run 41)
+     - 51,498, 65.0% (run 50)
+   * - SLVT share
+     - 5.4% (run 41)
+     - 4.4% (run 50)
+   * - test coverage, with the bist class
+     - 97.71%, 98.12% (run 42)
+     - 97.64%, 98.11% (run 51)
+   * - patterns
+     - 4,495 (run 42)
+     - 4,661 (run 51)
+   * - static drop, VDD
+     - 1.28% (run 41)
+     - 1.33% (run 52)
+
+The weaknesses of release 1.7 stay open but those of the ECO level, which
+leaves the build. Two are added: hold at FF is +3.2 ps on the parser inputs,
+whose trim is judged before the rerouted nets are extracted (run 50), and
+the utilization miss is listed.

@@ -1,6 +1,6 @@
-=========================================================
+==========================================================
 Run 50: base layout of the repaired RTL, scan output gates
-=========================================================
+==========================================================
 
 1 Run
 =====

@@ -1,6 +1,6 @@
-=============================================
+==============================================
 Run 51: stuck-at patterns of the repaired base
-=============================================
+==============================================
 
 1 Run
 =====

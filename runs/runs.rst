@@ -576,6 +576,28 @@ kept.
      - 0 router, 0 deck
      - as run 41
      - 51,901, 22 spares in use at ``ttu_eco``
+   * - 50
+     - e872ebc
+     - views of the repaired RTL with the scan output gates; layout-side
+       sign-off checks with --only
+     - +9.4
+     - 0
+     - +3.2
+     - 0
+     - 0 router
+     - as run 41, 63.1% placed scan netlist (a miss), 65.0% routed
+     - 51,498 with 1,768 spares
+   * - 52
+     - 6f05dc7
+     - sign-off in the project's tree with --record, SIGNOFF PASS; own
+       checks but the floorplan check pass
+     - +9.4
+     - 0
+     - +3.2
+     - 0
+     - 0 router, 0 deck
+     - as run 50
+     - 51,498 with 1,768 spares
 
 2 Readings
 ==========
@@ -633,6 +655,10 @@ Run   Source of the figures
 40    the sign-off command with its release bars, as run 10
 48    CI's gate on the flow's final reports of both levels, without the
       sign-off command's timing
+50    the sign-off command's slack and electrical groups, with the
+      layout-side checks; utilization placed from the floorplan check and
+      routed from the sign-off command
+52    the sign-off command as in run 10
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
@@ -771,6 +797,20 @@ injection (``make patterns-check``).
        passes with SRAM words unknown; every injected fault caught (500
        detected, 50 chain, 200 test logic, 54 edit table); 40 of 40 bist
        faults caught; 9 of 9 mutants caught
+   * - 51a
+     - e872ebc, 160 select faults
+     - run 50
+     - 97.43%, 97.89% with the bist class
+     - 4,539
+     - not run; the bound of 98.0% missed
+   * - 51
+     - 6f05dc7
+     - run 50
+     - 97.64%, 98.11% with the bist class
+     - 4,661
+     - every pattern passes with SRAM words unknown; every injected fault
+       caught (500 detected, 50 chain, 200 test logic, seed 1); 40 of 40
+       bist faults caught; 9 of 9 mutants caught (run 52)
 
 Runs 30a to 30c ran on uncommitted forms of the generator that commit
 c8451f2 holds in its final form: the fault-model fix of run 30a, and the
