@@ -1964,8 +1964,10 @@ are listed below.
        logic gate (``si_logic``), a spare and a plain scan flip-flop on no
        chain with every input tied low, of which only the plain one may fail
        (``unchained``), one flip-flop's clock pin tied low
-       (``clock_tied``), or a spare scan flip-flop with its scan enable open
-       (``spare_se_open``)
+       (``clock_tied``), a spare scan flip-flop with its scan enable open
+       (``spare_se_open``), or the ``test_mode`` input of scan output 0's
+       gate tied low (``output_gate_closed``); the ECO's netlists of
+       section 15.5 only where ``ECO_EDITS`` names an edit table
      - scan shift
    * - ``sdc_unclocked_flop``
      - the hand-off netlist with a spare and a plain flip-flop, each with

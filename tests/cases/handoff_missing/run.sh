@@ -44,7 +44,7 @@ make_tree() {
 }
 
 handoff() {
-  make -s --no-print-directory handoff-level RESULTS_DIR=$results SIGNOFF_OUT=$signoff \
+  make -s --no-print-directory handoff RESULTS_DIR=$results SIGNOFF_OUT=$signoff \
     HANDOFF_DIR=$work/handoff > "$work/$1.log" 2>&1
 }
 

@@ -3,9 +3,8 @@
 # make_cases.py
 # Netlists with one scan fault each
 # ============================================================================
-"""Writes six faulty copies of a stitched netlist into WORK_DIR, and two
-netlists with the edit table of ECO_EDITS (eco/edits.tsv unless set)
-applied:
+"""Writes seven faulty copies of a stitched netlist into WORK_DIR, and,
+where ECO_EDITS names an edit table, two netlists with it applied:
 
     si_open.v        one flip-flop's scan input left open, so its chain
                      breaks
@@ -20,6 +19,9 @@ applied:
     clock_tied.v     one flip-flop's clock pin tied low, while its chain
                      still traces whole
     spare_se_open.v  a spare scan flip-flop with its scan enable left open
+    output_gate_closed.v
+                     the test_mode input of scan output 0's gate tied low,
+                     so the gate holds the scan output at 0
     eco.v            the ECO netlist, which must pass with the table and
                      fail without it
     gate_closed.v    the ECO netlist with the test_mode input of the
@@ -84,10 +86,21 @@ probe = ("  AND2x2_ASAP7_75t_L scan_probe (\n"
 (work_dir / "si_logic.v").write_text(text[:body_end] + "  wire scan_probe_y;\n" + probe + text[body_end:])
 print(f"{work_dir / 'si_logic.v'}: scan_probe added on scan_in[0]")
 
+# A scan output gate held closed
+gate = re.search(r"\n\s*AND2\w+\s+scan_out_gate_0\s*\((.*?)\);", text, re.S)
+if gate is None:
+    sys.exit("make_cases: no scan output gate scan_out_gate_0")
+closed = re.sub(r"\.B\([^)]*\)", ".B(case_tie)", gate[1])
+faulty = text[:gate.start()] + "\n" + tie + text[gate.start() + 1:gate.start(1)] + closed + text[gate.end(1):]
+(work_dir / "output_gate_closed.v").write_text(faulty)
+print(f"{work_dir / 'output_gate_closed.v'}: scan_out_gate_0 B tied low")
+
 # ----------------------------------------------------------------------------
 # ECO netlists
 # ----------------------------------------------------------------------------
-table = Path(os.environ.get("ECO_EDITS") or "eco/edits.tsv")
+if not os.environ.get("ECO_EDITS"):
+    sys.exit(0)
+table = Path(os.environ["ECO_EDITS"])
 eco = work_dir / "eco.v"
 subprocess.run([sys.executable, str(Path(__file__).with_name("eco_netlist.py")), str(netlist), str(table), str(eco)],
                check=True)
