@@ -65,8 +65,8 @@ runs that made their layouts and stuck-at patterns.
      - runs 41 and 45
      - runs 42 and 49
    * - 1.8
-     - the commit adding section 9
-     - not yet run
+     - 21c1389
+     - 53
      - run 50
      - run 51
 
@@ -773,8 +773,9 @@ not found (run 49).
 9 Release 1.8
 =============
 
-Release 1.8 is the commit that adds this section, and its release run from
-a clean clone has not yet run. It repairs two faults of the RTL found at the
+Release 1.8 is commit 21c1389. Its release run, run 53, gave SIGNOFF PASS
+under the release bars with every own check but the floorplan check
+passing, in 2 hours 5 minutes 38 seconds, with the final DEF and netlist of run 50. It repairs two faults of the RTL found at the
 ports, lays the repaired RTL out as a new base (run 50), and signs it off
 again (run 52, SIGNOFF PASS). It is not signed off as a design: the
 floorplan check, which holds the 62% utilization again, ends open on the

@@ -598,6 +598,17 @@ kept.
      - 0 router, 0 deck
      - as run 50
      - 51,498 with 1,768 spares
+   * - 53
+     - 21c1389, release 1.8
+     - sign-off from a clean clone, SIGNOFF PASS; own checks but the
+       floorplan check pass
+     - +9.4
+     - 0
+     - +3.2
+     - 0
+     - 0 router, 0 deck
+     - as run 50
+     - 51,498 with 1,768 spares
 
 2 Readings
 ==========
@@ -659,6 +670,7 @@ Run   Source of the figures
       layout-side checks; utilization placed from the floorplan check and
       routed from the sign-off command
 52    the sign-off command as in run 10
+53    the sign-off command with its release bars, as run 10
 ====  =====================================================================
 
 Run 01 ran on the tree of commit 6d25ecf with flow scripts that were not yet
