@@ -660,12 +660,11 @@ section 5.4.
 
 While ``prsL_bubble_req`` is 1, the parser must leave ``prsL_valid`` at 0 in at
 least one cycle of every 4 consecutive cycles. Every command then completes
-in each lane within 55 cycles of reaching the head of that lane's queue. A
-BIST run or a core reset extends the bound, because a command written after
-a BIST start waits until the run ends, and one that reaches the head during
-the clear sequence after a core reset waits until the sequence ends. A parser
-that ignores the request only delays commands, and the queue may then fill
-(section 7.3).
+in each lane within 55 cycles of reaching the head of that lane's queue, or of
+the end of the BIST run that held it, whichever is later. A core reset extends
+the bound, because a command that reaches the head during the clear sequence
+after a core reset waits until the sequence ends. A parser that ignores the
+request only delays commands, and the queue may then fill (section 7.3).
 
 A header presented while ``prsL_bubble_req`` is 1 is looked up as usual, except
 in the cases of section 3.6.

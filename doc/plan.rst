@@ -333,8 +333,9 @@ The executor raises its lane's ``prsL_bubble_req`` while the lane has more than
 one unapplied command, while its head command has waited more than the age
 limit of 32 cycles, during a core reset and the clear sequence, and while the
 BIST is requested or running. The wait is counted from the first cycle in
-which the command is at the head of that lane's queue. The request is
-registered, and the core reset sets its register.
+which the command is at the head of that lane's queue, or, for a command held
+by the BIST (section 6), from the end of the run. The request is registered,
+and the core reset sets its register.
 
 The parser's obligation and the completion bound are stated in Interface,
 section 5. The bound is the age limit plus 23 cycles. The 23 cycles are the
